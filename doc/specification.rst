@@ -1,0 +1,647 @@
+=============================
+Tapaculo-MBF specification
+=============================
+
+Tapaculo-MBF is the micro-beamformer core of a matrix-probe ASIC on IHP SG13G2.
+One die serves 16 x 12 transducer elements. Every 8 cycles of the 125 MHz fabric
+clock it takes one 10-bit sample from each element, delays each sample by a
+programmed amount, adds the delayed samples onto configurable row and column
+buses, and sends 32 channel sums of 14 bits to the cable serializers. The
+configuration of each acquisition event comes from an event map written over
+AHB-Lite. A sequencer, triggered by the cable controller, swaps it in at a
+period boundary.
+
+This document is the block's specification. The ports and registers, with every
+outcome that verification needs, are in the interface description
+(``interface.rst``). The reference model in ``model/`` follows this document.
+
+Levels, clocks and names
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``mbf_top``
+     - ``design.json``, ``signoff/mbf_top.toml``
+   * - partition level
+     - ``mbf_partition``
+     - ``designs/mbf_partition.json``, ``signoff/mbf_partition.toml``; hardened once, placed four times
+   * - partition instances
+     - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
+     - NW and NE in R0, SW and SE in MX
+   * - fabric clock
+     - ``clk``, 8.0 ns
+     - partitions, AHB-Lite, sequencer, crossbar, output stage
+   * - event clock
+     - ``clk_evt``, 50.0 ns
+     - event interface only, asynchronous to ``clk``
+   * - resets
+     - ``rst_n``, ``rst_evt_n``
+     - active low, asserted asynchronously; ``rst_n`` released synchronously to ``clk``, ``rst_evt_n`` through a reset synchronizer
+   * - modes
+     - ``func``, ``shift``
+     - shift: both clocks at 40.0 ns, ``scan_en`` = 1
+   * - sizing parameter
+     - ``COLS`` in ``mbf_pkg``
+     - element columns per partition, 8
+
+``COLS`` is 8 in this release. The partition then holds four tile columns, a
+sample period is 8 cycles, and each partition has four delay banks.
+
+Element array and partitions
+============================
+
+The die is divided into four quadrants of 8 x 6 elements, one per partition.
+Inside a partition, element coordinates are (x, y) with x = 0 to 7 from west to
+east and y = 0 to 5 from the front-end edge towards the die's centre line. The
+quadrant is eight tiles of 2 x 3 elements. Tile (c, r) has tile column c = 0 to
+3 and tile row r = 0 or 1, and holds elements x = 2c, 2c + 1 and y = 3r to
+3r + 2. Its tile index is t = 4r + c. Inside a tile, element e = 2 * (y - 3r) +
+(x - 2c) runs from 0 to 5.
+
+The SW and SE partitions are mirrored (MX), so their front-end edge is the
+south edge of the die. Die column X runs 0 to 15 from west to east and die row
+Y runs 0 to 11 from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - index P
+     - die column
+     - die row
+   * - NW
+     - 0
+     - x
+     - y
+   * - NE
+     - 1
+     - 8 + x
+     - y
+   * - SW
+     - 2
+     - x
+     - 11 - y
+   * - SE
+     - 3
+     - 8 + x
+     - 11 - y
+
+Samples are 10-bit two's complement. Sums are 14-bit two's complement. A full
+row of 16 elements reaches at most 16 x -512 = -8,192, so no sum overflows.
+
+Data flow
+=========
+
+Capture
+-------
+
+The front end delivers one tile (60 bits) per cycle on ``fe_data``, in the slot
+order below, so each element is sampled once every 8 cycles. Element e of the
+tile is ``fe_data[10e+9:10e]``. The capture register takes ``fe_data`` in every
+cycle. ``fe_frame`` is high for one cycle, the cycle before slot 0.
+``fe_gain`` carries, in each slot's cycle, the gain code of the tile in that
+slot.
+
+Period and schedule
+-------------------
+
+Each partition has a reference cycle X for every sample period n (X_n). Tile
+(c, r) adds onto its row buses in cycle X + c and onto its column buses in
+cycle X + r. The slot order and the memory schedule are (cycles relative to X):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot s
+     - tile (c, r)
+     - t
+     - bank
+     - capture
+     - write
+     - read
+     - tile register valid
+   * - 0
+     - (0, 0)
+     - 0
+     - 0
+     - -11
+     - -10
+     - -9
+     - -6
+   * - 1
+     - (2, 0)
+     - 2
+     - 2
+     - -10
+     - -9
+     - -8
+     - -5
+   * - 2
+     - (0, 1)
+     - 4
+     - 0
+     - -9
+     - -8
+     - -7
+     - -4
+   * - 3
+     - (2, 1)
+     - 6
+     - 2
+     - -8
+     - -7
+     - -6
+     - -3
+   * - 4
+     - (1, 0)
+     - 1
+     - 1
+     - -7
+     - -6
+     - -5
+     - -2
+   * - 5
+     - (3, 0)
+     - 3
+     - 3
+     - -6
+     - -5
+     - -4
+     - -1
+   * - 6
+     - (1, 1)
+     - 5
+     - 1
+     - -5
+     - -4
+     - -3
+     - 0
+   * - 7
+     - (3, 1)
+     - 7
+     - 3
+     - -4
+     - -3
+     - -2
+     - 1
+
+Sample n of the tile in slot s is on ``fe_data`` in cycle X_n - 11 + s. The
+capture register holds it in the write cycle, when it is written straight into
+the tile's bank. The partition's ``sync`` input is high in cycle X_n - 13 of
+every period, and ``fe_frame`` in cycle X_n - 12.
+
+The sequencer places the west partitions (NW, SW) at X_n = 8n + 14 and the
+east partitions (NE, SE) at X_n = 8n + 18, counting cycle 0 as the cycle that
+follows the first rising edge of ``clk`` at which ``rst_n`` is high. The east
+partitions run four cycles behind the west ones, so a row sum that leaves tile
+column 3 of a west partition meets tile column 0 of its east neighbour in the
+next cycle. North and south partitions share a phase, so column partial sums
+meet at the centre line in the same cycle. Sample n counts from 0 after every
+release of ``rst_n``.
+
+Coarse delay
+------------
+
+Each tile has 128 entries in its bank. A bank of 256 x 64 serves the two tiles
+of one tile column: tile (c, r) uses addresses 128r to 128r + 127 of bank c.
+Sample n of a tile is written at address 128r + (n mod 128), with the 60 sample
+bits in bits 59:0 and zeros in bits 63:60.
+
+The coarse delay D runs from 1 to 128 periods and is programmed as D - 1 (7
+bits). The read for sample period n takes sample n - D + 1, from address
+128r + ((n - D + 1) mod 128). With D = 1 the read takes the sample written in
+the cycle before, two cycles after it arrived. The bank's memory is not
+cleared by a reset, so a read can return a sample written before the last
+release of ``rst_n``, or a word never written since power-up.
+
+A bank read in cycle R returns its word in cycle R + 1, which the bank's
+read-data register holds in cycle R + 2.
+
+Fine delay
+----------
+
+Each element keeps a window of its last four reads, w0 to w3. In cycle R + 2,
+w0 is the word in the read-data register, and w1 to w3 are the three earlier
+reads of the element's tile, newest first. At the end of that cycle the window
+shifts (w3 takes w2, w2 takes w1, w1 takes w0) and the tile register takes the
+interpolated sample of every element:
+
+    f = min(code, 12), i = f / 4, q = f mod 4
+
+    out = floor((w[i] * (4 - q) + w[i+1] * q + 2) / 4)
+
+The fine code counts quarter samples, so codes 0 to 12 delay by 0 to 3.0
+samples. Codes 13 to 15 are taken as 12 because the window has no fifth entry.
+The result is always within the 10-bit range. The window and tile registers
+are cleared by ``rst_n``.
+
+The programmed delay of an element is therefore D - 1 + f / 4 periods beyond
+the fixed latency below.
+
+Switch cells
+------------
+
+Every tile has three row-bus stages (one per element row) and two column-bus
+stages (one per element column), each a 14-bit register. Each element has a
+2-bit route: 0 or 3 adds it to neither bus, 1 to its row bus and 2 to its
+column bus. Each bus has a break bit at the tile's upstream edge, which drops
+the incoming partial sum.
+
+- Row bus y in tile column c, in cycle X + c: the stage takes (break ? 0 : in)
+  plus every element of that row in the tile routed to the row. In tile column
+  0, in is the partition's ``row_in[y]``. In tile columns 1 to 3, it is the
+  stage of tile column c - 1. ``row_out[y]`` is the stage of tile column 3,
+  valid in cycle X + 4.
+- Column bus x in tile row r, in cycle X + r: the stage takes (break ? 0 : in)
+  plus every element of that column in the tile routed to the column. In tile
+  row 0 the incoming sum is zero, so that break bit has no effect. In tile row
+  1, in is the stage of tile row 0. ``col_part_out[x]`` is the stage of tile
+  row 1, valid in cycle X + 2.
+
+One tile's column stage adds up to three samples in series in one cycle.
+
+The stage registers load in every cycle. Only the values named above are
+used.
+
+Column join
+-----------
+
+In cycle X + 2, ``col_end[x]`` takes ``col_part_out[x]`` plus
+``col_part_in[x]`` when the column's join bit is set. ``col_part_in`` comes
+from the mirrored neighbour (NW with SW, NE with SE), which shares the phase.
+``col_end`` is valid in cycle X + 3.
+
+Forward registers
+-----------------
+
+The crossbar sits at the die's east edge, so the west partitions' bus ends
+reach it through the east partitions. The east partition registers its
+``row_in`` into ``row_fwd_out`` at the end of its cycle X (valid from X + 1,
+which is X_west + 5), and its ``col_fwd_in`` into ``col_fwd_out`` at the end
+of its cycle X - 1 (valid from X, which is X_west + 4). These registers load
+once per period and hold for eight cycles. They load only while the partition's
+forward-enable bit is set, which the sequencer sets in the east partitions'
+control words. The west partitions' ``row_in`` and ``col_fwd_in`` are tied to
+zero, and their forward outputs are left open.
+
+Bus ends and crossbar
+=====================
+
+The die has 56 bus ends, 14 per partition. Bus end b = 14P + i is, for
+i = 0 to 5, the row sum of partition row y = i at the partition's east edge,
+and for i = 6 to 13, the column sum of partition column x = i - 6 after the
+join. The west partitions' ends arrive through the east partitions' forward
+registers. In the west partitions' frame, the ends are valid in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends
+     - source at the top
+     - valid in cycle
+   * - NW, SW columns
+     - NE, SE ``col_fwd_out``
+     - X + 4
+   * - NW, SW rows
+     - NE, SE ``row_fwd_out``
+     - X + 5
+   * - NE, SE columns
+     - NE, SE ``col_end``
+     - X + 7
+   * - NE, SE rows
+     - NE, SE ``row_out``
+     - X + 8
+
+The crossbar captures each end in its own valid cycle. In cycle X + 9 it
+selects one end (or none) for each of the 32 channels, in AND-OR form, into
+the channel registers. Channel k's 6-bit select code is 0 for a zero sum,
+1 to 56 for bus end code - 1, and 57 to 63 for a zero sum.
+
+Output stage
+============
+
+``ch_data`` carries four channels a cycle. In cycle X + 11 + j (j = 0 to 7, X
+of the west partitions), ``ch_data`` holds channels 4j to 4j + 3, channel 4j in
+bits 13:0 and channel 4j + 3 in bits 55:42. ``ch_frame`` is high with slot
+j = 0. Output n is the sums of sample period n. ``ch_frame`` is high in every
+cycle 8k + 1 from cycle 1 on, and the outputs before output 0 are zero.
+
+Latency
+=======
+
+A sample that arrives in cycle A and has coarse delay D and fine code 0 leaves
+on ``ch_data`` in cycle A + 8D + L. L depends on the element's partition, its
+capture slot s and the output slot j of its channel:
+
+    L = 14 + j - s - 4E
+
+where E is 1 for the east partitions and 0 for the west ones. The largest L is
+21 (a west tile in slot 0 on output slot 7). The requirement is 24 at most. The
+three spare cycles are a margin that no unit may spend without a change to
+this section.
+
+.. list-table:: L for each capture slot s (rows) and output slot j (columns), west partitions; subtract 4 for the east
+   :header-rows: 1
+
+   * - s \\ j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     - 21
+   * - 1
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - 2
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+   * - 3
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - 4
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - 5
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - 6
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - 7
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+
+Event record
+============
+
+The event map holds 32 events of 32 words of 64 bits. Word w of an event
+carries the fields of tile w (partition P = w / 8, tile t = w mod 8), the
+crossbar select of channel w, and for w < 16 the join bit of die column w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - coarse delay, D - 1
+   * - 10:7
+     - gain code
+   * - 13:11
+     - row break for the tile's element rows 0 to 2 (bit 11 is the row nearest the front end)
+   * - 15:14
+     - column break for the tile's element columns 0 and 1
+   * - 16 + 6e + 3 : 16 + 6e
+     - fine code of element e (e = 0 to 5)
+   * - 16 + 6e + 5 : 16 + 6e + 4
+     - route of element e
+   * - 57:52
+     - crossbar select of channel w
+   * - 58
+     - join bit of die column w (words 0 to 15; ignored in words 16 to 31)
+   * - 63:59
+     - reserved, ignored
+
+A record uses 32 x 52 tile bits, 32 x 6 select bits and 16 join bits, 1,872 of
+its 2,048 bits. The join bit of die column X serves both partitions of that
+column (NW and SW for X < 8, NE and SE for X >= 8).
+
+Memories
+========
+
+All 20 memories are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind the wrapper
+``mbf_sram_256x64``, with ``A_DLY`` tied to 1 and the BIST inputs tied off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - instances
+     - contents
+   * - delay banks
+     - four per partition, 16 in all
+     - bank c: tiles (c, 0) at 0 to 127 and (c, 1) at 128 to 255
+   * - event banks
+     - four at the top
+     - bank b: events 8b to 8b + 7, at address 32 * (event mod 8) + word
+
+The release withdrew the 512-word macro of the same width that the first
+plan used. Its replacements are listed in ``doc/memory_rebanking.rst``. The
+latency is unchanged, since the four banks of a partition see exactly the
+accesses that its two old macros saw, in the same cycles.
+
+Configuration and swap
+======================
+
+Shadow and active sets
+----------------------
+
+Every configuration field has a shadow register, written by the preload, and
+an active register, which the datapath uses. The partition's shadow takes
+``cfg_data`` when ``cfg_valid`` is high: ``cfg_addr`` 0 to 7 writes tile t =
+``cfg_addr`` (bits 51:0 of the record word), and ``cfg_addr`` 8 writes the
+control word (bits 7:0 join bits of partition columns 0 to 7, bit 8 the
+forward enable). The crossbar's shadow selects are at the top.
+
+A pulse on ``cfg_swap`` in cycle X_n - 15 makes output n the first that uses
+the shadow set. Each field group moves from shadow to active in the cycle its
+stage first serves sample n, so every output is made entirely with one set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - first serves sample n
+   * - gain code of the tile in slot s
+     - ``fe_gain`` in cycle X_n - 11 + s
+   * - coarse delay of tile t
+     - the read for period n
+   * - fine codes, routes and breaks of tile t
+     - the interpolation and the tile register of period n, which carries the routes and breaks to the buses
+   * - join bits and forward enable (control word)
+     - ``col_end`` of period n, in cycle X_n + 2
+   * - crossbar selects
+     - the select in cycle X_n + 9 of the west partitions
+
+The shadow set must not change from ``cfg_swap`` until the last group has
+moved, in cycle X_n + 9 of the west partitions. The sequencer starts the next
+preload after that.
+
+Transitional outputs
+--------------------
+
+Two effects of a swap are part of the design:
+
+- After a change of coarse delay, window entries w1 to w3 still hold samples
+  read under the old delay. Outputs n, n + 1 and n + 2 therefore blend the old
+  and the new delays wherever the fine code reaches into those entries.
+  From output n + 3 on, every output uses the new delay alone.
+- A new gain code goes out with sample n, so it reaches the sums D - 1 periods
+  after the swap.
+
+The model reproduces both.
+
+Sequencer and events
+====================
+
+The sequencer runs the period counter, drives ``sync`` and ``cfg_swap`` to the
+partitions, preloads events from the event map into the shadow set, and swaps.
+
+Preload
+-------
+
+A preload of event k reads the 32 words of event k, one a cycle while its bank
+is free, writes word w's tile fields to partition w / 8, tile w mod 8, and its
+select and join bit to the crossbar's and the sequencer's shadow registers.
+It then writes the four control words (the forward enable is set in NE and
+SE). The shadow set is then full. AHB-Lite has priority over the preload on a
+bank, so a preload takes longer while AHB-Lite uses the bank.
+
+Triggers
+--------
+
+The event interface takes a trigger at every rising edge of ``clk_evt`` at
+which ``evt_trigger`` is high and both ``rst_evt_n`` and ``rst_n`` are
+released (each as seen through its synchronizer in the ``clk_evt`` domain).
+It sends the trigger to the fabric with ``evt_index`` and with the value of
+``evt_ready`` at that edge (the ready flag). The fabric acts on it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready flag
+     - fabric state
+     - action
+   * - 1
+     - shadow set full
+     - swap, then preload event ``evt_index``
+   * - any
+     - shadow set empty, no preload running
+     - preload event ``evt_index``, no swap
+   * - any other case
+     -
+     - ignored; STATUS.TRIG_IGNORED is set
+
+The ready flag keeps a trigger sent while ``evt_ready`` was low from swapping
+a shadow set that the controller did not see complete.
+
+``evt_ready`` is high while the shadow set is full, no trigger is in flight
+and no trigger is held. It falls on the ``clk_evt`` edge that takes a trigger
+and stays low until the handshake is idle again and the preload is complete.
+After a fabric reset the shadow set is empty, so the first trigger starts a
+preload without a swap, and ``evt_ready`` rises when that preload is done.
+
+Handshake
+---------
+
+The trigger crosses to ``clk`` by a four-phase request and acknowledge
+handshake. The event side holds the index and the ready flag in registers
+without reset, which change only when a new request starts. A trigger taken
+while a handshake is in progress is held in one slot (a later one replaces
+it, and the ready flag of a held trigger is 0) and sent once the handshake is
+idle.
+
+Without metastability the fabric sees a request in the cycle that follows
+the second rising edge of ``clk`` after the ``clk_evt`` edge that raised it.
+A late resolution can add one cycle. When the request is a swap, ``cfg_swap``
+of the west partitions rises in the first cycle c at least two cycles later
+with c mod 8 = 7, so the first output with the new event is output
+(c + 1) / 8. The east partitions' ``cfg_swap`` follows four cycles later.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and released synchronously to ``clk`` by
+the chip's reset controller, like AHB-Lite's HRESETn. The fabric uses it
+without a synchronizer, and its recovery and removal are timed. An AHB-Lite
+transfer in the first cycle after its release is taken normally.
+``rst_evt_n`` is asserted asynchronously and released through a reset
+synchronizer in the ``clk_evt`` domain. In scan mode both resets come straight
+from their ports.
+
+A fabric reset (``rst_n`` alone) clears the partitions, the sequencer, the
+crossbar, the output stage and the AHB-Lite slave. It drives ``ch_data``,
+``ch_frame``, ``fe_gain``, ``fe_frame`` and ``evt_ready`` to zero at once. The
+event map keeps its contents: the registers that drive a bank's write enable,
+address, data and mask have no reset, so an assertion of ``rst_n`` in any
+phase cannot turn a transfer into a write elsewhere. The only word that can
+change is the one whose AHB-Lite write data phase the assertion meets, which
+takes the master's ``ahb_hwdata`` at that edge. After the release, the fabric
+acknowledges and drops a request that it sees high before it has seen it low,
+so a request left over from before the reset is never replayed.
+
+An event-domain reset (``rst_evt_n`` alone) clears the handshake, the held
+trigger and ``evt_ready``, and leaves the active configuration running. A
+trigger within three ``clk`` cycles of the assertion of ``rst_evt_n`` may or
+may not take effect, and if it does, it takes effect with its own index.
+
+Scan
+====
+
+Every register is on a scan chain. The partition has one chain (``scan_in``
+to ``scan_out``). The top has six: chains 0 to 3 pass through the NW, NE, SW
+and SE partitions, chain 4 through the top's ``clk`` registers and chain 5
+through its ``clk_evt`` registers. Clock gates are ``sg13g2_slgcp_1`` with
+``scan_en`` on the test enable. In shift mode (``scan_en`` = 1, both clocks at
+40 ns) every register shifts. ``scan_mode`` = 1 takes the resets from the
+ports, bypassing the reset synchronizer. In the RTL the scan outputs are tied
+low, and the chains are stitched after placement.
