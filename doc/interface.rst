@@ -290,7 +290,11 @@ STATUS (0x2000)
      - read
      - 0
 
-A fabric reset clears STATUS.
+A fabric reset clears STATUS. SHADOW_EVENT and PRELOAD_BUSY change in the
+cycle after the fabric decides on a trigger, ACTIVE_EVENT and ACTIVE_VALID
+in the cycle of the west partitions' ``cfg_swap``, and SHADOW_FULL when the
+last control word has been written. A test should read STATUS only once it
+has settled.
 
 Timing
 ------

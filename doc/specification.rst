@@ -621,16 +621,21 @@ from their ports.
 A fabric reset (``rst_n`` alone) clears the partitions, the sequencer, the
 crossbar, the output stage and the AHB-Lite slave. It drives ``ch_data``,
 ``ch_frame``, ``fe_gain``, ``fe_frame`` and ``evt_ready`` to zero at once. The
-event map keeps its contents: the registers that drive a bank's write enable,
-address, data and mask have no reset, so an assertion of ``rst_n`` in any
-phase cannot turn a transfer into a write elsewhere. The only word that can
-change is the one whose AHB-Lite write data phase the assertion meets, which
-takes the master's ``ahb_hwdata`` at that edge. After the release, the fabric
+event map keeps its contents. A write's bank enable, address and mask come
+from registers without reset, and its data from ``ahb_hwdata``, so an
+assertion of ``rst_n`` in any phase cannot turn a transfer into a write
+elsewhere. Reads are driven from the address phase and never write. The only
+word that can change is the one whose AHB-Lite write data phase the assertion
+meets, which takes the master's ``ahb_hwdata`` at that edge. After the release, the fabric
 acknowledges and drops a request that it sees high before it has seen it low,
 so a request left over from before the reset is never replayed.
 
 An event-domain reset (``rst_evt_n`` alone) clears the handshake, the held
-trigger and ``evt_ready``, and leaves the active configuration running. A
+trigger and ``evt_ready``, and leaves the active configuration running.
+``evt_ready`` can rise again at the fifth ``clk_evt`` edge after the release
+of ``rst_evt_n``. A fabric reset leaves a held trigger in its slot. It is sent
+after the reset as a new request, once the left-over request has been
+dropped. A
 trigger within three ``clk`` cycles of the assertion of ``rst_evt_n`` may or
 may not take effect, and if it does, it takes effect with its own index.
 

@@ -1,0 +1,109 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. A second reading of the plan added cases
+R1 to R4. Every finding below changed the plan or the specification as stated,
+and each names the test run (``+test=NAME`` of the top-level testbench) or the
+layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One swap instant per tile cannot serve tile (0, 0), which reads for sample n at X - 9 and still adds sample n - 1 at X - 8; the crossbar uses its select 17 cycles after the first read.
+     - high
+     - Each field group swaps in the cycle its stage first serves sample n; routes and breaks travel in the tile register with the sample. The next preload waits for the last group.
+     - ``swap``
+   * - 2
+     - After a change of coarse delay, window entries w1 to w3 hold samples read under the old delay, so outputs n to n + 2 mix the two delays.
+     - high
+     - Stated in the specification as three transitional outputs, and reproduced by the model; a new gain code reaches the sums D - 1 periods after the swap.
+     - ``swap`` (fine codes 0, 5 and 12)
+   * - 3
+     - ``evt_ready`` stayed high for two ``clk_evt`` edges after a trigger, so a second trigger could swap a half-loaded shadow set, depending on clock phase.
+     - high
+     - ``evt_ready`` falls on the edge that takes a trigger and stays low until the handshake is idle and the preload is done.
+     - ``triggers``
+   * - 4
+     - A reset synchronizer on ``rst_n`` kept the AHB-Lite slave in reset one cycle after the bus left reset, losing a transfer in the first cycle.
+     - high
+     - ``rst_n`` is released synchronously to ``clk`` and used without a synchronizer; recovery and removal are timed.
+     - ``resets`` (access in cycle 0); sign-off slack (recovery, removal)
+   * - 5
+     - 62% utilization counted on the placed area needs partitions of 1.41 to 1.45 mm2 and a die over 7 mm2.
+     - high
+     - Utilization is counted on the floorplan, on the scan netlist, over the core less SRAMs and halos; the placed figure is reported beside it.
+     - floorplan check script; runs table
+   * - 6
+     - ``rst_evt_n`` during a handshake cleared the index (swap with event 0), and a fabric reset could replay a request.
+     - medium
+     - The held index has no reset; after its reset the fabric acts only on a request it has seen low first.
+     - ``resets`` (each handshake phase)
+   * - 7
+     - Fine codes 13 to 15 need a fifth window entry and wrapped to entry 0.
+     - medium
+     - Codes 13 to 15 are taken as 12.
+     - ``fine``
+   * - 8
+     - An AHB-Lite read right after a write to the same bank needs the bank in the write's data phase.
+     - medium
+     - The read waits one more cycle and returns the new data.
+     - ``ahb``
+   * - 9
+     - Bus ends are valid in different cycles (X + 4 to X + 8); a crossbar loading all at X + 8 misses the column ends.
+     - medium
+     - The crossbar captures each end in its own valid cycle.
+     - ``ends``
+   * - 10
+     - The west-to-east row path was budgeted at 7.7 ns of 8, leaving nothing for uncertainty, setup, OCV and skew.
+     - medium
+     - 1.0 ns to the pin, 0.4 ns for the channel and bank 0, 4.5 ns for two additions and the break; skew between exchanging partitions within 0.15 ns.
+     - flat timing across the hierarchy; top clock-tree skew report
+   * - 11
+     - The partition's insertion delay could eat the front-end ports' 2.56 ns.
+     - medium
+     - Port budgets count from the mean clock arrival; the top's tree reaches each partition's clock pin earlier by its insertion delay.
+     - top clock-tree run; flat timing of the ``fe_*`` paths
+   * - 12
+     - The east strip was too small for the crossbar while the west strip was mostly empty.
+     - medium
+     - Both strips about 0.30 mm; crossbar in AND-OR form.
+     - top placement (east strip utilization and congestion)
+   * - 13
+     - At ``COLS`` = 6, 448 bits would leave in six cycles, beyond the 56-bit serializer interface.
+     - medium
+     - ``ch_data`` stays 56 bits; the die carries 4 x ``COLS`` channels below 8.
+     - none while ``COLS`` is 8
+   * - 14
+     - Two flat banks do not fit the partition's width; upright banks need TopMetal1 VDD straps over their periphery zone, and via landings take Metal5 tracks over each bank.
+     - medium
+     - Upright banks only; TopMetal1 VDD straps at most 38 um apart over the periphery zone; the trial floorplan counts Metal5 tracks over each bank.
+     - partition floorplan report (grid reach, Metal5 tracks); global-route overflow
+   * - R1
+     - An asynchronous ``rst_n`` assertion during an AHB-Lite write could clear the bank address before the write enable, writing another word of the event map.
+     - medium
+     - A write's bank enable, address and mask come from registers without reset, and reads never write, so an assertion in any phase cannot turn a transfer into a write elsewhere. Only the word whose write data phase the assertion meets can change.
+     - ``resets`` (event map contents across a fabric reset during writes); the zero-delay simulation cannot show the race itself, which rests on the structure
+   * - R2
+     - A request left over from before a fabric reset occupied the handshake, so the start-up trigger was lost and ``evt_ready`` stayed low.
+     - medium
+     - The fabric acknowledges the request it drops; a trigger taken during a handshake is held and sent when the handshake is idle.
+     - ``resets`` (leftover request, then the start-up trigger)
+   * - R3
+     - The plan called ``rst_n`` asynchronous in its port table and synchronous in its reset section, so its release could go untimed.
+     - medium
+     - The specification states one rule: asserted asynchronously, released synchronously to ``clk``. The SDC gives ``rst_n`` input delays, so recovery and removal are timed at every fabric register.
+     - sign-off slack (recovery, removal) in ``func``; flat timing
+   * - R4
+     - A trigger sent while ``evt_ready`` was still low at the port, after the fabric had finished its preload, swapped the configuration.
+     - medium
+     - The trigger carries the value of ``evt_ready`` at its edge. A trigger with the flag low never swaps: it starts a preload only into an empty shadow set, and is otherwise ignored with the sticky status bit.
+     - ``triggers``
