@@ -24,3 +24,91 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# port budgets, as derived in the partition's SDC
+[[timing.port]]
+name = "fe_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "row_in*"
+input_ns = [0.0, 1.55]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "col_fwd_in*"
+input_ns = [0.0, 1.55]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "row_out*"
+output_ns = [0.0, 7.0]
+load_ff = 20
+
+[[timing.port]]
+name = "col_end*"
+output_ns = [0.0, 7.0]
+load_ff = 20
+
+[[timing.port]]
+name = "row_fwd_out*"
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = "col_fwd_out*"
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = "col_part_out*"
+output_ns = [0.0, 7.0]
+load_ff = 20
+
+[[timing.port]]
+name = "col_part_in*"
+input_ns = [0.0, 1.25]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "sync"
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 21.0]
+output_ns = [0.0, 21.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"

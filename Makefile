@@ -1,0 +1,115 @@
+# Tapaculo-MBF build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+
+LEVELS := mbf_partition mbf_top
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+PNR_DIR := $(BUILD)/pnr
+SIGNOFF_CONFIG_mbf_partition := signoff/mbf_partition.toml
+SIGNOFF_CONFIG_mbf_top := signoff/mbf_top.toml
+
+# build/ is a link to a cache on the development machines and a plain folder
+# on a fresh checkout.
+$(shell [ -e $(BUILD) ] || mkdir -p $(BUILD))
+
+# sources
+# Each level reads the files of its design description, or all the RTL where
+# that description is missing.
+RTL_ALL := rtl/mbf_pkg.sv $(filter-out rtl/mbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_mbf_partition := $(or $(call design_files,designs/mbf_partition.json),$(RTL_ALL))
+RTL_mbf_top := $(or $(call design_files,design.json),$(RTL_ALL))
+SDC_FILES_mbf_partition := $(sort $(wildcard constraints/mbf_partition.*.sdc))
+SDC_FILES_mbf_top := $(sort $(wildcard constraints/mbf_top.*.sdc))
+
+# The top reads the partition as a black box, or as this timing view if given.
+PARTITION_LIB ?=
+
+# content stamps
+# $(call stamp,NAME,FILES,WORDS) gives a file that is rewritten only when the
+# content of FILES or the WORDS change, so a stage that depends on it is redone
+# on a change of content and never for a date alone.
+stamp = $(shell mkdir -p $(STAMPS); \
+  new=$$( { printf '%s\n' '$(strip $(3))'; sha256sum $(2) 2>&1; } | sha256sum | cut -d' ' -f1); \
+  [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$new" ] || echo "$$new" > $(STAMPS)/$(1); \
+  echo $(STAMPS)/$(1))
+
+include tools/tools.mk
+-include flow/stages.mk
+
+.PHONY: all lint synth synth-partition synth-top equiv equiv-partition equiv-top sim \
+  check-design layout early check-floorplan test signoff clean
+
+all: synth
+
+lint: $(addprefix lint-,$(LEVELS))
+
+synth: synth-partition synth-top
+synth-partition: $(SYNTH_DIR)/mbf_partition/synth.v
+synth-top: $(SYNTH_DIR)/mbf_top/synth.v
+
+equiv: equiv-partition equiv-top
+equiv-partition: $(EQUIV_DIR)/mbf_partition/verdict
+equiv-top: $(EQUIV_DIR)/mbf_top/verdict
+
+sim:
+	@[ -f tb/run.sh ] || { echo "sim: tb/run.sh is missing"; exit 1; }
+	SIM="$(SIM)" bash tb/run.sh
+
+# sign-off checks of the sources, partition first
+check-design:
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench
+
+# the layout flow as far as it goes at present
+LAYOUT_GOAL ?= pnr-place
+layout: $(LAYOUT_GOAL)
+
+# Constraints and taps of each level, on its latest placed DEF or else on its
+# synthesized netlist.
+EARLY_STAGES := 5_place 4_place_global 3_pdn 2_scan 1_floorplan
+early: synth
+	@for level in $(LEVELS); do \
+	  input=$(SYNTH_DIR)/$$level/synth.v; \
+	  for stage in $(EARLY_STAGES); do \
+	    if [ -f $(PNR_DIR)/$$level/$$stage.def ]; then input=$(PNR_DIR)/$$level/$$stage.def; break; fi; \
+	  done; \
+	  echo "signoff run signoff/$$level.toml --early $$input"; \
+	  signoff run signoff/$$level.toml --early $$input || exit 1; \
+	done
+
+# utilization, keep-outs, pin sides, macro orientation, chains and layers
+FLOORPLAN_CHECK ?= flow/check_targets.tcl
+check-floorplan:
+	@[ -f $(FLOORPLAN_CHECK) ] || { echo "check-floorplan: $(FLOORPLAN_CHECK) is missing"; exit 1; }
+	@for level in $(LEVELS); do \
+	  DESIGN=$$level RESULTS=$(PNR_DIR)/$$level $(PNR) $(PNR_FLAGS) -exit $(FLOORPLAN_CHECK) || exit 1; \
+	done
+
+# CI: every step runs, and the run fails if any step failed
+TEST_STEPS := check-design synth layout early check-floorplan equiv
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the whole flow from a clean checkout, then the full sign-off of each level
+signoff: synth equiv
+	$(MAKE) layout LAYOUT_GOAL="mbf_partition-final mbf_top-final"
+	signoff run $(SIGNOFF_CONFIG_mbf_partition)
+	signoff run $(SIGNOFF_CONFIG_mbf_top)
+
+clean:
+	rm -rf $(BUILD)/stamps $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/signoff

@@ -1,0 +1,81 @@
+# Partition constraints shared by every mode
+
+# margins
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# loads of the top's wiring
+set_load 0.020 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# front end (north edge)
+# The partition lies within 20 um of the die's front-end pins, so it keeps
+# the full 5.2 ns of the top, and the capture and gain registers sit at the pins.
+set fe_inputs [get_ports fe_data*]
+set fe_outputs [get_ports {fe_gain* fe_frame}]
+set_input_delay {*}$outside -max 5.2 $fe_inputs
+set_input_delay {*}$outside -min 0.0 $fe_inputs
+set_output_delay {*}$outside -max 5.2 $fe_outputs
+set_output_delay {*}$outside -min 0.0 $fe_outputs
+
+# sums from the west neighbour (west edge)
+# Its register reaches its east pin in 1.0 ns, the channel and the crossing of
+# bank 0 take 0.4 ns, and 0.15 ns covers the skew between the two partitions.
+# That makes 1.55 ns and leaves 6.45 ns for two additions, the break and the
+# setup margins.
+set west_inputs [get_ports {row_in* col_fwd_in*}]
+set_input_delay {*}$outside -max 1.55 $west_inputs
+set_input_delay {*}$outside -min 0.0 $west_inputs
+
+# sums to the east neighbour (east edge)
+# In the west partitions row_out and col_end feed the east partition's adders
+# and forward registers, so they get 1.0 ns from register to pin, an output
+# delay of 8.0 - 1.0 = 7.0 ns.
+set east_outputs [get_ports {row_out* col_end*}]
+set_output_delay {*}$outside -max 7.0 $east_outputs
+set_output_delay {*}$outside -min 0.0 $east_outputs
+
+# bus ends to the crossbar (east edge)
+# Only the crossbar reads the forward registers. The top keeps 2.0 ns for the
+# east strip's wire and the capture register, which leaves 6.0 ns for up to
+# 1.3 mm of wire inside the partition.
+set crossbar_outputs [get_ports {row_fwd_out* col_fwd_out*}]
+set_output_delay {*}$outside -max 2.0 $crossbar_outputs
+set_output_delay {*}$outside -min 0.0 $crossbar_outputs
+
+# column partial sums to and from the mirrored neighbour (south edge)
+# The register reaches its pin in 1.0 ns, as on the east edge. With 0.1 ns
+# across the 30 um channel and 0.15 ns of skew, col_part_in arrives at 1.25 ns
+# and leaves 6.75 ns for the join addition.
+set_output_delay {*}$outside -max 7.0 [get_ports col_part_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports col_part_out*]
+set_input_delay {*}$outside -max 1.25 [get_ports col_part_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports col_part_in*]
+
+# configuration and sync from the sequencer (south edge)
+# Each input passes one register at the pin, which needs 2.0 ns. The top gets
+# the other 6.0 ns for the sequencer's register and the centre channel.
+set config_inputs [get_ports {sync cfg_*}]
+set_input_delay {*}$outside -max 6.0 $config_inputs
+set_input_delay {*}$outside -min 0.0 $config_inputs
+
+# reset and scan enable (south edge)
+# rst_n is released synchronously to clk, so recovery and removal are timed.
+# Both come with the top's 4.0 ns and 1.0 ns of its wiring, and keep 3.0 ns
+# for their trees inside the partition.
+set tree_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 5.0 $tree_inputs
+set_input_delay {*}$outside -min 0.0 $tree_inputs
+
+# scan chain (south edge)
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

@@ -1,0 +1,76 @@
+# Top-level constraints shared by every mode
+
+# margins
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_load 0.020 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+set event [at_mean_arrival clk_evt]
+
+# front end (north and south edges)
+set fe_inputs [get_ports fe_*_data*]
+set fe_outputs [get_ports {fe_*_gain* fe_*_frame}]
+set_input_delay {*}$fabric -max 5.2 $fe_inputs
+set_input_delay {*}$fabric -min 0.0 $fe_inputs
+set_output_delay {*}$fabric -max 5.2 $fe_outputs
+set_output_delay {*}$fabric -min 0.0 $fe_outputs
+
+# channels (east edge)
+set_output_delay {*}$fabric -max 3.6 [get_ports ch_*]
+set_output_delay {*}$fabric -min 0.0 [get_ports ch_*]
+
+# AHB-Lite (west edge)
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$fabric -max 4.0 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 4.0 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# event interface on clk_evt (west edge)
+set evt_inputs [get_ports {evt_trigger evt_index*}]
+set_input_delay {*}$event -max 25.0 $evt_inputs
+set_input_delay {*}$event -min 0.0 $evt_inputs
+set_output_delay {*}$event -max 25.0 [get_ports evt_ready]
+set_output_delay {*}$event -min 0.0 [get_ports evt_ready]
+
+# reset and scan enable (west edge)
+# rst_n is released synchronously to clk, like HRESETn, and gets the AHB-Lite
+# budget, so recovery and removal are timed.
+set tree_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$fabric -max 4.0 $tree_inputs
+set_input_delay {*}$fabric -min 0.0 $tree_inputs
+
+# scan chains (west edge)
+set_input_delay {*}$fabric -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$fabric -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$fabric -min 0.0 [get_ports scan_out*]
+
+# clk and clk_evt crossings
+# The handshake crosses through two-stage synchronizers, and the held index and
+# ready flag are read only after their request has been synchronized. One fabric
+# period without the clock trees bounds every crossing path, so the held data
+# settles before the request is seen.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_evt] 8.0
+# hold has no meaning between unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_evt]
+# the same bound from the event side
+set_max_delay -ignore_clock_latency -from [get_clocks clk_evt] -to [get_clocks clk] 8.0
+# hold has no meaning between unrelated clocks
+set_false_path -hold -from [get_clocks clk_evt] -to [get_clocks clk]
+
+# asynchronous event reset
+# rst_evt_n reaches the event domain's reset synchronizer, and in scan mode
+# every clk_evt register. One fabric period bounds its tree.
+set_max_delay -ignore_clock_latency -from [get_ports rst_evt_n] 8.0
+# its release is synchronized, so removal is not timed against the port
+set_false_path -hold -from [get_ports rst_evt_n]

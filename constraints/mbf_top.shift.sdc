@@ -1,0 +1,16 @@
+# Top level, scan shift
+
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name clk_evt -period 40.0 [get_ports clk_evt]
+
+# Every register shifts in this mode, which holds scan_en high.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_mode high, so both resets come straight from their ports.
+set_case_analysis 1 [get_ports scan_mode]
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+
+# half the shift period on each side of the chains
+set scan_budget 20.0
+
+source [file join [file dirname [info script]] mbf_top.common.sdc]
