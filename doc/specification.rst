@@ -266,7 +266,8 @@ the incoming partial sum.
 One tile's column stage adds up to three samples in series in one cycle.
 
 The stage registers load in every cycle. Only the values named above are
-used.
+used, and the partition's bus outputs (``row_out``, ``col_part_out``,
+``col_end``) are defined only in their valid cycles.
 
 Column join
 -----------
@@ -515,10 +516,12 @@ stage first serves sample n, so every output is made entirely with one set:
      - ``fe_gain`` in cycle X_n - 11 + s
    * - coarse delay of tile t
      - the read for period n
-   * - fine codes, routes and breaks of tile t
-     - the interpolation and the tile register of period n, which carries the routes and breaks to the buses
+   * - fine codes of tile t
+     - the interpolation into the tile register of period n
+   * - routes and breaks of tile t
+     - the first bus stage of the tile that adds sample n
    * - join bits and forward enable (control word)
-     - ``col_end`` of period n, in cycle X_n + 2
+     - the ``col_fwd_out`` load of period n, at the end of X_n - 1 (the joins first serve ``col_end`` in X_n + 2)
    * - crossbar selects
      - the select in cycle X_n + 9 of the west partitions
 
