@@ -30,6 +30,7 @@
     "files": [
       "rtl/mbf_sync.sv",
       "rtl/mbf_reset_sync.sv",
+      "rtl/mbf_reset_retime.sv",
       "rtl/mbf_ahb_slave.sv",
       "rtl/mbf_event_map.sv",
       "rtl/mbf_event_interface.sv",

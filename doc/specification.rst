@@ -616,7 +616,13 @@ Resets
 ``rst_n`` is asserted asynchronously and released synchronously to ``clk`` by
 the chip's reset controller, like AHB-Lite's HRESETn. The fabric uses it
 without a synchronizer, and its recovery and removal are timed. An AHB-Lite
-transfer in the first cycle after its release is taken normally.
+transfer in the first cycle after its release is taken normally. The AHB-Lite
+slave, the event map and the sequencer sit next to the reset pin and use
+``rst_n`` itself. The partitions, the crossbar and the output stage spread
+over the whole die, so they take ``rst_n`` through one retiming register at
+the top and leave reset one edge later, with a full cycle for the reset tree.
+Nothing that they drive at the ports changes in that cycle, so the port
+timing below counts from the release of ``rst_n`` alone.
 ``rst_evt_n`` is asserted asynchronously and released through a reset
 synchronizer in the ``clk_evt`` domain. In scan mode both resets come straight
 from their ports.

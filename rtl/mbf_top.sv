@@ -58,6 +58,20 @@ module mbf_top
   localparam int COL_BUS_W = COLS * SUM_W;
   localparam int PART_ENDS_W = ENDS_PER_PART * SUM_W;
 
+  // fabric reset of the partitions and the east strip
+  // These registers spread over the whole die, so rst_n passes one retiming
+  // register first and they leave reset one edge after cycle 0, with a full
+  // cycle for the reset tree. Nothing they drive at the ports changes in that
+  // cycle.
+  logic rst_fabric_n;
+
+  mbf_reset_retime u_reset_retime (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_fabric_n)
+  );
+
   // partition buses
   logic [ROW_BUS_W-1:0] nw_row_out;
   logic [COL_BUS_W-1:0] nw_col_end;
@@ -122,7 +136,7 @@ module mbf_top
   /* verilator lint_off PINCONNECTEMPTY */
   mbf_partition u_part_nw (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_fabric_n),
     .fe_data      (fe_nw_data),
     .fe_gain      (fe_nw_gain),
     .fe_frame     (fe_nw_frame),
@@ -146,7 +160,7 @@ module mbf_top
 
   mbf_partition u_part_ne (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_fabric_n),
     .fe_data      (fe_ne_data),
     .fe_gain      (fe_ne_gain),
     .fe_frame     (fe_ne_frame),
@@ -170,7 +184,7 @@ module mbf_top
 
   mbf_partition u_part_sw (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_fabric_n),
     .fe_data      (fe_sw_data),
     .fe_gain      (fe_sw_gain),
     .fe_frame     (fe_sw_frame),
@@ -194,7 +208,7 @@ module mbf_top
 
   mbf_partition u_part_se (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_fabric_n),
     .fe_data      (fe_se_data),
     .fe_gain      (fe_se_gain),
     .fe_frame     (fe_se_frame),
@@ -318,7 +332,7 @@ module mbf_top
   // crossbar and output
   mbf_crossbar u_crossbar (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_fabric_n),
     .scan_en      (scan_en),
     .phase        (phase),
     .bus_ends     (bus_ends),
@@ -330,7 +344,7 @@ module mbf_top
 
   mbf_output u_output (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (rst_fabric_n),
     .phase    (phase),
     .channels (channels),
     .ch_data  (ch_data),
