@@ -76,3 +76,13 @@ $(EQUIV_DIR)/$(1)/verdict: $$(EQUIV_NETLIST_$(1)) $(call stamp,equiv-$(1),$(RTL_
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# every tool of the flow is installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# scan shift and reset simulations
+include tools/checks.mk
