@@ -92,6 +92,18 @@ check-floorplan:
 	  DESIGN=$$level RESULTS=$(PNR_DIR)/$$level $(PNR) $(PNR_FLAGS) -exit $(FLOORPLAN_CHECK) || exit 1; \
 	done
 
+.PHONY: check-targets-selftest check-scan check-xprop
+
+# the floorplan check on bad copies of the partition's placed database
+check-targets-selftest:
+	@PNR="$(PNR) $(PNR_FLAGS)" bash tests/cases/check_targets/run.sh
+
+# a pattern through every chain of both levels, and through a broken chain
+check-scan: scan-shift-mbf_partition scan-shift-mbf_top scan-shift-broken
+
+# no control output unknown after reset, on the RTL and on a copy without a reset
+check-xprop: xprop-top xprop-broken
+
 # CI: every step runs, and the run fails if any step failed
 TEST_STEPS := check-design synth layout early check-floorplan equiv
 test:

@@ -1,0 +1,68 @@
+#!/bin/bash
+# Bad copies of the partition's placed database and settings for the floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+: "${PNR:?PNR must give the place-and-route command and its options}"
+LEVEL=mbf_partition
+GOOD=build/pnr/$LEVEL
+SCRATCH=${SCRATCH:-build/checks/check_targets}
+CASES=tests/cases/check_targets
+CHECK=flow/check_targets.tcl
+
+rm -rf "$SCRATCH"
+mkdir -p "$SCRATCH"
+for file in 5_place.odb 2_scan.def; do
+  [ -f $GOOD/$file ] || { echo "FAIL: $GOOD/$file is missing"; exit 1; }
+done
+
+failures=0
+
+# $1 case, $2 check that must fail, then the environment of the check
+expect_failure() {
+  local name=$1 check=$2
+  shift 2
+  env "$@" DESIGN=$LEVEL $PNR -exit $CHECK > "$SCRATCH/$name.log" 2>&1 </dev/null
+  local status=$?
+  local line
+  line=$(grep -m1 "^FAIL $check:" "$SCRATCH/$name.log")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "caught   $name: $line"
+  else
+    echo "MISSED   $name: exit $status, no FAIL of $check (see $SCRATCH/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# database cases
+for name in bank_r0 pin_edge flop_off_chain; do
+  mkdir -p "$SCRATCH/$name"
+  ln -s "$(realpath $GOOD/2_scan.def)" "$SCRATCH/$name/2_scan.def"
+  SOURCE_DB=$GOOD/5_place.odb TARGET_DB=$SCRATCH/$name/5_place.odb \
+    $PNR -exit $CASES/$name.tcl > "$SCRATCH/$name.make.log" 2>&1 </dev/null \
+    || { echo "FAIL: $name could not be made (see $SCRATCH/$name.make.log)"; exit 1; }
+done
+expect_failure bank_r0 "macro orientation" RESULTS=$SCRATCH/bank_r0
+expect_failure pin_edge "pin sides" RESULTS=$SCRATCH/pin_edge
+expect_failure flop_off_chain "scan membership" RESULTS=$SCRATCH/flop_off_chain
+
+# settings cases
+sed 's/^set routing_layers .*/set routing_layers Metal2-TopMetal2/' flow/settings/$LEVEL.tcl > "$SCRATCH/top_layer.tcl"
+expect_failure top_layer "routing layers" RESULTS=$GOOD SETTINGS=$SCRATCH/top_layer.tcl
+grep -v '^set macro_halo' flow/settings/$LEVEL.tcl > "$SCRATCH/no_halo.tcl"
+expect_failure no_halo "halo" RESULTS=$GOOD SETTINGS=$SCRATCH/no_halo.tcl
+
+# no database at all
+mkdir -p "$SCRATCH/empty"
+expect_failure empty "database" RESULTS=$SCRATCH/empty
+
+# the good database
+if DESIGN=$LEVEL RESULTS=$GOOD $PNR -exit $CHECK > "$SCRATCH/good.log" 2>&1 </dev/null; then
+  echo "passed   good: $(grep -c '^PASS' "$SCRATCH/good.log") checks"
+else
+  echo "FAILED   good: $(grep '^FAIL' "$SCRATCH/good.log" | head -3)"
+  failures=$((failures + 1))
+fi
+
+[ $failures -eq 0 ] && echo "check_targets self-test: PASS" || echo "check_targets self-test: FAIL ($failures)"
+[ $failures -eq 0 ]
