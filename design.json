@@ -58,7 +58,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap",
+      "+test=triggers",
+      "+test=resets",
+      "+test=ahb",
+      "+test=fine",
+      "+test=ends",
+      "+test=delays",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

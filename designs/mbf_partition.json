@@ -47,7 +47,15 @@
     "seconds": 40,
     "instance": "dut.u_part_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap",
+      "+test=triggers",
+      "+test=resets",
+      "+test=ahb",
+      "+test=fine",
+      "+test=ends",
+      "+test=delays",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -585,7 +585,9 @@ It sends the trigger to the fabric with ``evt_index`` and with the value of
      - ignored; STATUS.TRIG_IGNORED is set
 
 The ready flag keeps a trigger sent while ``evt_ready`` was low from swapping
-a shadow set that the controller did not see complete.
+a shadow set that the controller did not see complete. From a swap until the
+preload that follows it completes, the fabric counts as preloading, so a
+trigger in that time is ignored.
 
 ``evt_ready`` is high while the shadow set is full, no trigger is in flight
 and no trigger is held. It falls on the ``clk_evt`` edge that takes a trigger
