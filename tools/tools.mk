@@ -9,6 +9,8 @@ SYNTH_THREADS := 4
 PNR := laypnr
 PNR_THREADS := 8
 PNR_FLAGS := -no_init -no_splash -threads $(PNR_THREADS)
+# stage hooks that hold commands of this router alone
+PNR_HOOKS := tools/hooks
 
 # simulation
 SIM := poppy
