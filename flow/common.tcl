@@ -1,0 +1,357 @@
+# Shared set-up of every layout stage
+
+set design $::env(DESIGN)
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $results $reports
+
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform $::env(PLATFORM_DIR)
+} else {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lef $platform/lef/$sram_master.lef
+
+# The slow corner is the only one loaded up to placement.
+set corner slow
+set liberty(slow) [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set liberty(typ) [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/${sram_master}_typ_1p20V_25C.lib]
+set liberty(fast) [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set threads 8
+if {[info exists ::env(PNR_THREADS)]} {
+  set threads $::env(PNR_THREADS)
+}
+set_thread_count $threads
+
+source $flow_dir/settings/$design.tcl
+
+proc read_libraries {} {
+  global tech_lef cell_lef sram_lef liberty corner extra_lefs extra_liberty
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+  foreach lib [concat $liberty($corner) $extra_liberty($corner)] {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  global results
+  read_libraries
+  read_db $results/$stage.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  global platform
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+
+  # 5% on-chip variation on cells and nets
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
+
+proc save_stage {stage} {
+  global results
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db] getDbuPerMicron])}]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc sram_instances {} {
+  global sram_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Standard-cell area with every flop counted as its scan twin, as the
+# floorplan budget counts it.
+proc scan_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+      set master $twin
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# sg13g2_dfrbpq_1 has the twin sg13g2_sdfrbpq_1, and so on
+proc scan_twin {master} {
+  set name [$master getName]
+  if {![regexp {^sg13g2_df} $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [regsub {^sg13g2_} $name sg13g2_s]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Core area less the macros and their halos, clipped to the core
+proc free_core_area {halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set h [dbu $halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {max([$box xMin] - $h, [$core xMin])}]
+    set y1 [expr {max([$box yMin] - $h, [$core yMin])}]
+    set x2 [expr {min([$box xMax] + $h, [$core xMax])}]
+    set y2 [expr {min([$box yMax] + $h, [$core yMax])}]
+    set area [expr {$area - [microns [expr {$x2 - $x1}]] * [microns [expr {$y2 - $y1}]]}]
+  }
+  return $area
+}
+
+# The scan netlist's area is kept from the swap, before repairs add cells.
+proc report_utilization {stage halo} {
+  global reports
+  set free [free_core_area $halo]
+  set scan_area [scan_cell_area]
+  if {[file exists $reports/scan_area.txt]} {
+    set file [open $reports/scan_area.txt]
+    set scan_area [string trim [read $file]]
+    close $file
+  }
+  set planned [expr {100.0 * $scan_area / $free}]
+  set placed [expr {100.0 * [cell_area] / $free}]
+  set line [format "%s: utilization %.1f%% (scan netlist) and %.1f%% (as placed) of %.0f um2 free core" \
+    $stage $planned $placed $free]
+  puts $line
+  set out [open $reports/utilization.txt a]
+  puts $out $line
+  close $out
+}
+
+# The extracted parasitics reach the timer through a SPEF of their own.
+proc extract_for_timing {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc report_hold {stage} {
+  global reports
+  puts "$stage: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.2f [sta::total_negative_slack -min]] ns"
+  report_checks -path_delay min -group_path_count 10 -format end > $reports/$stage.hold.txt
+}
+
+proc report_setup {stage} {
+  global reports
+  set out $reports/$stage.timing.txt
+  puts "$stage: setup WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.2f [sta::total_negative_slack -max]] ns"
+  report_tns > $out
+  report_wns >> $out
+  report_worst_slack -max >> $out
+  report_checks -path_delay max -group_path_count 20 -format end >> $out
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 >> $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+}
+
+# Supply wires and vias that occupy a layer, as {x1 y1 x2 y2 net bottom} in
+# DBU, where bottom is a via's lower layer
+proc supply_shapes {layer_name} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {$layer_name ni $layers} {
+            continue
+          }
+          set bottom [[$via getBottomLayer] getName]
+        } else {
+          if {[[$box getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          set bottom ""
+        }
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName] $bottom]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Every supply stripe of every SRAM must carry a via from the grid.
+proc report_bank_supply {file} {
+  set vias {}
+  foreach shape [supply_shapes Metal4] {
+    if {[lindex $shape 5] eq "Metal4"} {
+      lappend vias $shape
+    }
+  }
+  set out [open $file w]
+  set missing 0
+  foreach bank [sram_instances] {
+    foreach iterm [$bank getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [[$iterm getNet] getName]
+      set stripes 0
+      set joined 0
+      set count 0
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        incr stripes
+        set hits 0
+        foreach via $vias {
+          lassign $via x1 y1 x2 y2 via_net
+          if {$via_net eq $net && $x1 < [$box xMax] && $x2 > [$box xMin] \
+              && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+            incr hits
+          }
+        }
+        if {$hits > 0} {
+          incr joined
+        }
+        incr count $hits
+      }
+      puts $out [format "%-40s %-10s %-4s stripes %3d joined %3d vias %4d" \
+        [$bank getName] [[$iterm getMTerm] getName] $net $stripes $joined $count]
+      if {$joined < $stripes} {
+        incr missing
+      }
+    }
+  }
+  close $out
+  if {$missing > 0} {
+    error "$missing SRAM supply pins have stripes without a via to the grid, see $file"
+  }
+}
+
+# Metal5 tracks left over each SRAM once the supply vias have landed, for the
+# buses that cross it
+proc report_bank_tracks {file} {
+  global tracks crossing_wires
+  set pitch [dbu [lindex [dict get $tracks Metal5] 1]]
+  set keep_out [dbu [expr {0.21 + 0.1}]]
+  set shapes [supply_shapes Metal5]
+  set out [open $file w]
+  puts $out "needed: $crossing_wires crossing wires"
+  set short 0
+  foreach bank [sram_instances] {
+    set box [$bank getBBox]
+    set blocked {}
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2
+      if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+        lappend blocked [list [expr {$y1 - $keep_out}] [expr {$y2 + $keep_out}]]
+      }
+    }
+    set blocked [lsort -integer -index 0 $blocked]
+    set total 0
+    set free 0
+    set first [expr {([$box yMin] + $pitch - 1) / $pitch * $pitch}]
+    set index 0
+    for {set y $first} {$y <= [$box yMax]} {incr y $pitch} {
+      incr total
+      while {$index < [llength $blocked] && [lindex $blocked $index 1] < $y} {
+        incr index
+      }
+      set clear 1
+      for {set i $index} {$i < [llength $blocked]} {incr i} {
+        lassign [lindex $blocked $i] low high
+        if {$low > $y} {
+          break
+        }
+        if {$high >= $y} {
+          set clear 0
+          break
+        }
+      }
+      incr free $clear
+    }
+    puts $out [format "%-40s Metal5 tracks %4d, free of supply vias %4d" [$bank getName] $total $free]
+    if {$free < $crossing_wires} {
+      incr short
+    }
+  }
+  close $out
+  if {$short > 0} {
+    error "$short SRAMs have fewer free Metal5 tracks than $crossing_wires, see $file"
+  }
+}

@@ -1,0 +1,42 @@
+# Clock tree, then setup and hold repair against the propagated clock
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_place
+
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Options of the tool's own, such as a bound on the tree's skew, come from a
+# hook when the build names one.
+set tree_options {}
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/cts.tcl]} {
+  source $::env(PNR_HOOKS)/cts.tcl
+}
+
+# The Liberty's fanout limit of 8 binds the tree too, so leaves cluster by 8.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -distance_between_buffers $clock_buffer_distance {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival at the registers once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $reports/6_cts.skew.txt
+report_setup 6_cts
+report_hold 6_cts
+report_utilization clock_tree $macro_halo
+
+save_stage 6_cts

@@ -1,0 +1,194 @@
+# Top floorplan: partitions, event banks and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+
+set block [ord::get_db_block]
+set site [find_site CoreSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# partitions by master, named u_part_nw and so on
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mbf_partition"} {
+    if {![regexp {u_part_(nw|ne|sw|se)$} [$inst getName] -> quadrant]} {
+      error "partition [$inst getName] has no quadrant in its name"
+    }
+    set partition($quadrant) $inst
+  }
+}
+if {[array size partition] != 4} {
+  error "expected the four partitions, found [array names partition]"
+}
+set master [$partition(nw) getMaster]
+set part_width [microns [$master getWidth]]
+set part_height [microns [$master getHeight]]
+
+# outline
+# Offsets snap down to the routing pitch across each edge (0.48 um in x,
+# 0.42 um in y), so that the partitions' pins, mirrored or not, stay on the
+# top's tracks and the channels stay within their limit.
+set x_pitch [lindex [dict get $tracks Metal4] 0]
+set y_pitch [lindex [dict get $tracks Metal5] 1]
+set gap_x [snap_down $channel $x_pitch]
+set gap_y [snap_down $channel $y_pitch]
+set margin [snap_down $edge_margin $y_pitch]
+set west [expr {ceil($west_strip / $site_width) * $site_width}]
+set east [expr {ceil($east_strip / $site_width) * $site_width}]
+set die_width [expr {$west + 2 * $part_width + $gap_x + $east}]
+set die_height [expr {2 * $margin + 2 * $part_height + $gap_y}]
+puts [format "outline %.2f x %.2f um (%.2f mm2), partitions %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $part_width $part_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+foreach {layer steps} $tracks {
+  lassign $steps x_step y_step
+  make_tracks $layer -x_offset 0 -x_pitch $x_step -y_offset 0 -y_pitch $y_step
+}
+
+# NW and NE along the north edge, SW and SE mirrored along the south edge
+set east_x [expr {$west + $part_width + $gap_x}]
+set north_y [expr {$margin + $part_height + $gap_y}]
+foreach {quadrant x y orient} [list \
+    nw $west $north_y R0 \
+    ne $east_x $north_y R0 \
+    sw $west $margin MX \
+    se $east_x $margin MX] {
+  $partition($quadrant) setOrient $orient
+  $partition($quadrant) setLocation [dbu $x] [dbu $y]
+  $partition($quadrant) setPlacementStatus FIRM
+}
+
+# Event banks upright in two columns of the west strip, pins facing the logic
+# between them: banks 0 and 1 in R90 at the west edge, banks 2 and 3 in R270
+# beside the partitions. The AHB-Lite slave, event interface and sequencer take
+# the gap between the north and south banks, by the centre channel.
+set sram [[ord::get_db] findMaster $sram_master]
+set bank_width [microns [$sram getHeight]]
+set bank_height [microns [$sram getWidth]]
+set column_x(0) [expr {ceil($core_margin_x / $site_width) * $site_width}]
+set column_x(1) [snap_down [expr {$west - $macro_halo - $bank_width}] $site_width]
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_height [microns [$core dy]]
+set bank_y(north) [expr {$core_bottom + [snap_down [expr {$core_height - $bank_height}] $row_height]}]
+set bank_y(south) $core_bottom
+set banks [sram_instances]
+if {[llength $banks] != 4} {
+  error "expected 4 event banks of $sram_master, found [llength $banks]"
+}
+foreach bank $banks {
+  if {![regexp {u_bank_?([0-9]+)} [$bank getName] -> number]} {
+    error "bank [$bank getName] has no bank number in its name"
+  }
+  set column [expr {$number / 2}]
+  set side [expr {$number % 2 == 0 ? "north" : "south"}]
+  $bank setOrient [expr {$column == 0 ? "R90" : "R270"}]
+  $bank setLocation [dbu $column_x($column)] [dbu $bank_y($side)]
+  $bank setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# The channels stay plain: soft blockages keep the global placer's logic out
+# of them, and leave them to repeaters.
+set north_box [$partition(nw) getBBox]
+set south_box [$partition(sw) getBBox]
+set east_box [$partition(ne) getBBox]
+foreach box [list \
+    [list [$north_box xMin] [$south_box yMax] [$east_box xMax] [$north_box yMin]] \
+    [list [$north_box xMax] [$south_box yMin] [$east_box xMin] [$north_box yMax]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
+proc put_pin {name edge position} {
+  global pin_layer die_width die_height
+  set layer $pin_layer($edge)
+  switch $edge {
+    north {set location [list $position [expr {$die_height - 0.4}]]; set size {0.2 0.8}}
+    south {set location [list $position 0.4]; set size {0.2 0.8}}
+    west {set location [list 0.4 $position]; set size {0.8 0.2}}
+    east {set location [list [expr {$die_width - 0.4}] $position]; set size {0.8 0.2}}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+# Front-end pins straight over their partition's pins, north for NW and NE,
+# south for the mirrored SW and SE
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^fe_(nw|ne|sw|se)_(.*)$} $name -> quadrant pin]} {
+    continue
+  }
+  set iterm [$partition($quadrant) findITerm "fe_$pin"]
+  if {$iterm eq "NULL"} {
+    error "partition $quadrant has no pin fe_$pin"
+  }
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  put_pin $name [expr {$quadrant in {nw ne} ? "north" : "south"}] $x
+}
+
+# AHB-Lite, event interface, clocks, resets and scan on the west edge, centred
+# on the gap between the event banks
+set west_pins {}
+foreach pattern {clk clk_evt rst_n rst_evt_n scan_* evt_* ahb_*} {
+  foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+    if {[string match $pattern $bterm] && $bterm ni $west_pins} {
+      lappend west_pins $bterm
+    }
+  }
+}
+set start [expr {$die_height / 2.0 + ([llength $west_pins] - 1) * $west_pitch / 2.0}]
+set index 0
+foreach name $west_pins {
+  put_pin $name west [snap [expr {$start - $index * $west_pitch}] 0.42]
+  incr index
+}
+
+# channels on the east edge, centred
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match ch_* [$bterm getName]]} {
+    lappend east_pins [$bterm getName]
+  }
+}
+set east_pins [lsort -dictionary $east_pins]
+set start [expr {$die_height / 2.0 + ([llength $east_pins] - 1) * $east_pitch / 2.0}]
+set index 0
+foreach name $east_pins {
+  put_pin $name east [snap [expr {$start - $index * $east_pitch}] 0.42]
+  incr index
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a place: $unplaced"
+}
+
+set out [open $reports/floorplan.txt w]
+puts $out [format "die %.2f x %.2f um (%.3f mm2), channels %.2f um and %.2f um, edge margin %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $gap_x $gap_y $margin]
+foreach inst [concat [lmap q {nw ne sw se} {set partition($q)}] [lsort $banks]] {
+  set box [$inst getBBox]
+  puts $out [format "%-32s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $out
+file delete $reports/utilization.txt $reports/scan_area.txt
+report_utilization floorplan $macro_halo
+
+save_stage 1_floorplan

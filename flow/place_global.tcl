@@ -1,0 +1,249 @@
+# Global placement, scan stitching by location, port buffers and design repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_pdn
+
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_placement -timing_driven -density $place_density
+
+# Registers that meet a port through buffers alone move next to its pin with
+# those buffers, so that the short port budgets are not spent on wire inside
+# the block. The detailed placement legalizes them where they land.
+proc port_path {net direction} {
+  set cells {}
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        set next $iterm
+      } elseif {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        if {$next ne ""} {
+          return {}
+        }
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      return {}
+    }
+    set inst [$next getInst]
+    set master [$inst getMaster]
+    lappend cells $inst
+    if {[$master isSequential] && ![$master isBlock]} {
+      if {$direction eq "INPUT" && [[$next getMTerm] getName] ne "D"} {
+        return {}
+      }
+      return $cells
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      return {}
+    }
+    if {$direction eq "OUTPUT"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      set net [$output getNet]
+    }
+  }
+  return {}
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  foreach inst [port_path [$bterm getNet] [$bterm getIoType]] {
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "placement: $moved port registers and their buffers moved to their pins"
+
+# Chains by location: each chain takes the flops of its clock port, in rows
+# of flops taken alternately west to east and east to west.
+
+# clock port of a flop, traced back through buffers and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[regsub -all {[][]} $name _]net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan outputs are tied low until here.
+proc free_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set tied [$bterm getNet]
+  if {$tied eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  foreach iterm [$tied getITerms] {
+    if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbNet_destroy $tied
+  }
+}
+
+# A flop whose data comes from another clock or from a tie cell may be a
+# synchronizer's first stage, and no chain may end on one.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [$driver getMaster]
+    if {[regexp {^sg13g2_tie} [$master getName]]} {
+      return 1
+    }
+    if {[$driver findITerm CLK] ne "NULL" && [$master isSequential]} {
+      return [expr {[clock_port $driver] ne [clock_port $inst]}]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set row_height [microns [[find_site CoreSite] getHeight]]
+foreach chain $scan_chains {
+  set members([dict get $chain clock]) {}
+}
+set default_clock [dict get [lindex $scan_chains 0] clock]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock [clock_port $inst]
+  if {![info exists members($clock)]} {
+    set clock $default_clock
+  }
+  lassign [$inst getLocation] x y
+  lappend members($clock) [list $inst [expr {int([microns $y] / $row_height)}] [microns $x]]
+}
+
+set report [open $reports/scan.txt a]
+foreach chain $scan_chains {
+  set flops $members([dict get $chain clock])
+  set order {}
+  set west_to_east 1
+  foreach row [lsort -unique -integer [lmap flop $flops {lindex $flop 1}]] {
+    set in_row [lsearch -all -inline -integer -index 1 $flops $row]
+    if {$west_to_east} {
+      set in_row [lsort -real -index 2 $in_row]
+    } else {
+      set in_row [lsort -real -decreasing -index 2 $in_row]
+    }
+    set west_to_east [expr {!$west_to_east}]
+    foreach flop $in_row {
+      lappend order [lindex $flop 0]
+    }
+  }
+
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![first_stage [lindex $order $last]]} {
+      break
+    }
+  }
+  if {$last >= 0} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  }
+
+  set previous [port_net [dict get $chain in]]
+  foreach inst $order {
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} {
+      $scan_data disconnect
+    }
+    $scan_data connect $previous
+    set previous [output_net $inst]
+  }
+  free_port [dict get $chain out]
+  [$block findBTerm [dict get $chain out]] connect $previous
+
+  set line "chain [dict get $chain in] -> [dict get $chain out] on [dict get $chain clock]: [llength $order] flops"
+  puts "scan: $line"
+  puts $report $line
+}
+close $report
+
+# Ports get a buffer each, and repair gives scan_en and the other wide nets
+# their buffer trees.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+report_utilization global_placement $macro_halo
+save_stage 4_place_global

@@ -1,0 +1,117 @@
+# Layout stages of the partition and the top
+#
+# The place-and-route tool and its options come from tools/tools.mk (PNR,
+# PNR_FLAGS). Pictures are drawn by OpenROAD from each stage's DEF.
+
+PNR_FLAGS ?=
+OPENROAD ?= openroad
+PNR_THREADS ?= 8
+PNR_HOOKS ?=
+PNR_DIR ?= build/pnr
+SYNTH_DIR ?= build/synth
+
+NETLIST_mbf_partition ?= $(SYNTH_DIR)/mbf_partition/synth.v
+NETLIST_mbf_top ?= $(SYNTH_DIR)/mbf_top/synth.v
+SDC_mbf_partition ?= constraints/mbf_partition.func.sdc
+SDC_mbf_top ?= constraints/mbf_top.func.sdc
+VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
+
+FLOW_COMMON := flow/common.tcl
+VIEW_CORNERS := slow typ fast
+PARTITION_VIEWS := $(PNR_DIR)/mbf_partition/views/mbf_partition.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/mbf_partition/views/mbf_partition_$(corner).lib)
+
+# DESIGN, NETLIST, SDC and RESULTS reach the scripts through the environment.
+pnr_env = DESIGN=$(1) RESULTS=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
+  SDC=$(SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
+  PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS)
+
+define pnr_step
+	@mkdir -p $(PNR_DIR)/$(1)/logs
+	@echo "$(1): $(3)"
+	@$(call pnr_env,$(1)) $(PNR) $(PNR_FLAGS) -exit flow/$(2).tcl \
+	  > $(PNR_DIR)/$(1)/logs/$(3).log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# one session for each corner's view
+define pnr_view
+	@mkdir -p $(PNR_DIR)/mbf_partition/logs
+	@echo "mbf_partition: views at the $(1) corner"
+	@$(call pnr_env,mbf_partition) VIEW_CORNER=$(1) $(PNR) $(PNR_FLAGS) -exit flow/views.tcl \
+	  > $(PNR_DIR)/mbf_partition/logs/views_$(1).log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/mbf_partition/logs/views_$(1).log; exit 1; }
+endef
+
+# Pictures hide the Metal1 rails, which would cover the cells.
+define pnr_picture
+	@$(call pnr_env,$(1)) DEF=$(PNR_DIR)/$(1)/$(2).def IMAGE=$$@ \
+	  PICTURE_HIDE="$(3)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/$(1)/logs/$(2)_picture.log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(2)_picture.log; exit 1; }
+endef
+
+# $(1) design, $(2) level, $(3) extra inputs of the floorplan
+define pnr_level
+$(1)_SCRIPTS := $(FLOW_COMMON) flow/settings/$(1).tcl
+
+$(PNR_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) flow/floorplan_$(2).tcl $$($(1)_SCRIPTS) $(3)
+	$(call pnr_step,$(1),floorplan_$(2),1_floorplan)
+
+$(PNR_DIR)/$(1)/2_scan.odb: $(PNR_DIR)/$(1)/1_floorplan.odb flow/scan_swap.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),scan_swap,2_scan)
+
+$(PNR_DIR)/$(1)/3_pdn.odb: $(PNR_DIR)/$(1)/2_scan.odb flow/pdn_$(2).tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),pdn_$(2),3_pdn)
+
+$(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb flow/place_global.tcl $$($(1)_SCRIPTS) $(or $(SDC_FILES_$(1)),$(SDC_$(1)))
+	$(call pnr_step,$(1),place_global,4_place_global)
+
+$(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb flow/place_detail.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),place_detail,5_place)
+
+$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb flow/cts.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),cts,6_cts)
+
+$(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb flow/route.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),route,7_route)
+
+$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/7_route.odb flow/finish.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),finish,8_final)
+
+$(PNR_DIR)/$(1)/reports/5_place.congestion.rpt: $(PNR_DIR)/$(1)/5_place.odb flow/route_trial.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),route_trial,route_trial)
+
+$(PNR_DIR)/$(1)/reports/3_pdn.png: $(PNR_DIR)/$(1)/3_pdn.odb flow/picture.tcl
+	$(call pnr_picture,$(1),3_pdn,Layers/Metal1)
+
+$(PNR_DIR)/$(1)/reports/5_place.png: $(PNR_DIR)/$(1)/5_place.odb flow/picture.tcl
+	$(call pnr_picture,$(1),5_place,Layers/Metal1 Layers/$(STRAP_PICTURE_$(1)))
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-route $(1)-final
+$(1)-floorplan: $(PNR_DIR)/$(1)/3_pdn.odb $(PNR_DIR)/$(1)/reports/3_pdn.png
+$(1)-place: $(PNR_DIR)/$(1)/5_place.odb $(PNR_DIR)/$(1)/reports/5_place.congestion.rpt \
+  $(PNR_DIR)/$(1)/reports/3_pdn.png $(PNR_DIR)/$(1)/reports/5_place.png
+$(1)-route: $(PNR_DIR)/$(1)/7_route.odb
+$(1)-final: $(PNR_DIR)/$(1)/8_final.odb
+endef
+
+STRAP_PICTURE_mbf_partition := TopMetal1
+STRAP_PICTURE_mbf_top := TopMetal2
+
+$(eval $(call pnr_level,mbf_partition,partition,))
+$(eval $(call pnr_level,mbf_top,top,$(PARTITION_VIEWS)))
+
+# The partition's abstract and slow timing view serve the top. They come from
+# its placed database for now. The top's clock tree needs them from the
+# partition's own tree onwards (PARTITION_VIEW_STAGE = 8_final), so that the
+# clock pin shows one buffer's load and the insertion delay.
+PARTITION_VIEW_STAGE ?= 5_place
+
+$(PARTITION_VIEWS) &: $(PNR_DIR)/mbf_partition/$(PARTITION_VIEW_STAGE).odb flow/views.tcl $(VIEW_SDC_mbf_partition)
+	$(call pnr_view,slow)
+	$(call pnr_view,typ)
+	$(call pnr_view,fast)
+
+.PHONY: pnr-place
+pnr-place: mbf_partition-place mbf_top-place
