@@ -63,9 +63,11 @@ sim:
 	SIM="$(SIM)" bash tb/run.sh
 
 # sign-off checks of the sources, partition first
+# The mutants repeat the bench many times; each level takes about ten minutes.
+SIGNOFF_JOBS ?= 6
 check-design:
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench
-	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 # the layout flow as far as it goes at present
 LAYOUT_GOAL ?= pnr-place
@@ -105,7 +107,7 @@ check-scan: scan-shift-mbf_partition scan-shift-mbf_top scan-shift-broken
 check-xprop: xprop-top xprop-broken
 
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design synth layout early check-floorplan equiv
+TEST_STEPS := check-design synth layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \

@@ -23,7 +23,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "mbf_partition"
 lef = "build/pnr/mbf_partition/views/mbf_partition.lef"
 gds = "build/pnr/mbf_partition/8_final.gds"
-lib = { slow = "build/pnr/mbf_partition/views/mbf_partition_slow.lib" }
+lib = { slow = "build/pnr/mbf_partition/views/mbf_partition_slow.lib", typical = "build/pnr/mbf_partition/views/mbf_partition_typ.lib", fast = "build/pnr/mbf_partition/views/mbf_partition_fast.lib" }
 report = "build/signoff/mbf_partition/report.json"
 
 [[inserted]]

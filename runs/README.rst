@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and the specification's uncertainty; placement rows
+use estimated parasitics, routed rows extracted ones. Area is the standard-cell
+area without macros. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router DRC
+     - area (um2)
+     - record
+   * - S1
+     - both
+     - synthesis
+     - -0.84 / -0.01
+     - -46.3 / -0.03
+     - -
+     - -
+     - -
+     - 329,099 / 384,584
+     - ``S1_trial_synthesis.rst``
+   * - P1
+     - mbf_partition
+     - detailed placement
+     - +0.175
+     - 0
+     - -
+     - 0 (trial global route)
+     - -
+     - 387,859 (scan)
+     - ``P1_partition_placement.rst``
+   * - T1
+     - mbf_top
+     - detailed placement
+     - -0.59
+     - -2.90
+     - -
+     - -
+     - -
+     - -
+     - ``T1_top_reset_recovery.rst``
+   * - T2
+     - mbf_top
+     - detailed placement
+     - +0.178
+     - 0
+     - -
+     - 9.6% of gcells over capacity (trial global route)
+     - -
+     - 413,000 (scan)
+     - ``T2_top_placement.rst``
+   * - P2
+     - mbf_partition
+     - fill (trial tree and route)
+     - -0.09
+     - -1.63
+     - +0.112
+     - 0
+     - 0
+     - -
+     - ``P2_partition_trial_route.rst``
