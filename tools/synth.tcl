@@ -10,7 +10,9 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # libraries, the SRAM last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Cells from the flow platform's Liberty, which layout and sign-off time with;
+# the kit's own copy differs in 11 cells by up to 28%.
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # A hardened partition with its own timing view is read as a cell.
