@@ -16,17 +16,25 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
 
-# The slow corner is the only one loaded up to placement.
+# The slow corner is the only one loaded up to placement. The stages from
+# the clock tree on load timing_corners, which the settings may widen.
 set corner slow
+set timing_corners slow
+
+# Cells are timed by the platform's Liberty, as sign-off times them. The
+# platform's SRAM views give the read data's capacitance limit in farads where
+# the unit is pF, so the SRAMs are read from the kit, whose views differ in
+# that limit alone.
+set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set liberty(slow) [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+  $kit_sram/${sram_master}_slow_1p08V_125C.lib]
 set liberty(typ) [list \
   $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $platform/lib/${sram_master}_typ_1p20V_25C.lib]
+  $kit_sram/${sram_master}_typ_1p20V_25C.lib]
 set liberty(fast) [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+  $kit_sram/${sram_master}_fast_1p32V_m55C.lib]
 
 set threads 8
 if {[info exists ::env(PNR_THREADS)]} {
@@ -34,24 +42,45 @@ if {[info exists ::env(PNR_THREADS)]} {
 }
 set_thread_count $threads
 
+# repair margins a level may leave out
+set setup_margin 0.0
+set hold_uncertainty 0.05
+
 source $flow_dir/settings/$design.tcl
 
-proc read_libraries {} {
-  global tech_lef cell_lef sram_lef liberty corner extra_lefs extra_liberty
+if {![info exists sram_hold_margin] && [info exists hold_margin]} {
+  set sram_hold_margin $hold_margin
+}
+
+proc read_libraries {{corners {}}} {
+  global tech_lef cell_lef sram_lef liberty corner extra_lefs extra_liberty loaded_corners
+  if {[llength $corners] == 0} {
+    set corners [list $corner]
+  }
+  set loaded_corners $corners
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_lef
   foreach lef $extra_lefs {
     read_lef $lef
   }
-  foreach lib [concat $liberty($corner) $extra_liberty($corner)] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [concat $liberty($corners) $extra_liberty($corners)] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [concat $liberty($name) $extra_liberty($name)] {
+      read_liberty -corner $name $lib
+    }
   }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
   global results
-  read_libraries
+  read_libraries $corners
   read_db $results/$stage.odb
   read_constraints
 }
@@ -109,6 +138,32 @@ proc sram_instances {} {
     }
   }
   return $found
+}
+
+# Hold into the SRAMs is repaired with a wider margin than elsewhere. The
+# difference stands as hold uncertainty on their clock pins during repairs
+# alone, so that the port paths are not padded for it.
+proc sram_hold_uncertainty {widen} {
+  global hold_margin sram_hold_margin hold_uncertainty
+  set clock_pins {}
+  foreach bank [sram_instances] {
+    lappend clock_pins [get_pins [$bank getName]/A_CLK]
+  }
+  if {[llength $clock_pins] == 0} {
+    return
+  }
+  set uncertainty $hold_uncertainty
+  if {$widen} {
+    set uncertainty [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}]
+  }
+  set_clock_uncertainty -hold $uncertainty $clock_pins
+}
+
+proc repair_hold {} {
+  global hold_margin
+  sram_hold_uncertainty 1
+  repair_timing -hold -hold_margin $hold_margin
+  sram_hold_uncertainty 0
 }
 
 # Standard-cell area with every flop counted as its scan twin, as the
@@ -194,19 +249,61 @@ proc report_utilization {stage halo} {
   close $out
 }
 
-# The extracted parasitics reach the timer through a SPEF of their own.
+# The kit's extraction rules are nominal. Sign-off scales their capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one, so each corner reads a
+# copy of the SPEF with its capacitance unit scaled alike.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc extract_for_timing {spef} {
-  global platform
+  global platform loaded_corners capacitance_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set stem [file rootname $spef]
+  foreach name $loaded_corners {
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($name) PF"]
+    set file [open $stem.$name.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    if {[llength $loaded_corners] == 1} {
+      read_spef $stem.$name.spef
+    } else {
+      read_spef -corner $name $stem.$name.spef
+    }
+  }
 }
 
 proc report_hold {stage} {
-  global reports
+  global reports loaded_corners
   puts "$stage: hold WNS [format %.3f [sta::worst_slack -min]] ns, TNS [format %.2f [sta::total_negative_slack -min]] ns"
-  report_checks -path_delay min -group_path_count 10 -format end > $reports/$stage.hold.txt
+  set out $reports/$stage.hold.txt
+  report_checks -path_delay min -group_path_count 10 -format end > $out
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 >> $out
+  if {[llength $loaded_corners] > 1} {
+    report_corners $stage
+  }
+}
+
+# worst slack of each group at each loaded corner
+proc report_corners {stage} {
+  global loaded_corners reports
+  set path $reports/$stage.corners.txt
+  close [open $path w]
+  foreach name $loaded_corners {
+    foreach side {max min} {
+      set file [open $path a]
+      puts $file "== $stage, $name corner, [expr {$side eq "max" ? "setup" : "hold"}]"
+      close $file
+      report_checks -path_delay $side -corner $name -format slack_only >> $path
+    }
+  }
+  set file [open $path]
+  puts [read $file]
+  close $file
 }
 
 proc report_setup {stage} {

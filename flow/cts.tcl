@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_place
+load_stage 5_place $timing_corners
 
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -14,10 +14,13 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/cts.tcl]} {
   source $::env(PNR_HOOKS)/cts.tcl
 }
 
+if {$clock_buffer_distance ne ""} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+
 # The Liberty's fanout limit of 8 binds the tree too, so leaves cluster by 8.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance {*}$tree_options
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival at the registers once the tree is
@@ -28,8 +31,8 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -148,7 +148,8 @@ proc free_port {name} {
 }
 
 # A flop whose data comes from another clock or from a tie cell may be a
-# synchronizer's first stage, and no chain may end on one.
+# synchronizer's first stage, and no chain may end on one. Its data is traced
+# back through buffers, inverters and delay cells.
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -168,10 +169,16 @@ proc first_stage {inst} {
     if {[$driver findITerm CLK] ne "NULL" && [$master isSequential]} {
       return [expr {[clock_port $driver] ne [clock_port $inst]}]
     }
-    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[$master isSequential] || [$master isBlock] || [llength $inputs] != 1} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[lindex $inputs 0] getNet]
   }
   return 0
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 6_cts
+load_stage 6_cts $timing_corners
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
@@ -17,8 +17,8 @@ estimate_parasitics -global_routing
 
 # repair on the global routes, rerouting only what it touched
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 repair_antennas -ratio_margin 30

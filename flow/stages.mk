@@ -17,6 +17,9 @@ SDC_mbf_top ?= constraints/mbf_top.func.sdc
 VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
 
 FLOW_COMMON := flow/common.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_CORNERS := slow typ fast
 PARTITION_VIEWS := $(PNR_DIR)/mbf_partition/views/mbf_partition.lef \
   $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/mbf_partition/views/mbf_partition_$(corner).lib)
@@ -51,6 +54,22 @@ define pnr_picture
 	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(2)_picture.log; exit 1; }
 endef
 
+# The GDS takes the kit's own cell and SRAM layouts, by reference to the kit.
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+GDS_LEFS_mbf_top := $(PNR_DIR)/mbf_partition/views/mbf_partition.lef
+GDS_CELLS_mbf_top := $(PNR_DIR)/mbf_partition/8_final.gds
+
+define pnr_gds
+	@echo "$(1): GDS"
+	@klayout -zz -r flow/gds.py -rd routed=$(PNR_DIR)/$(1)/8_final.def -rd output=$$@ -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(1))" -rd cells="$(GDS_CELLS) $(GDS_CELLS_$(1))" \
+	  > $(PNR_DIR)/$(1)/logs/8_final_gds.log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/8_final_gds.log; exit 1; }
+endef
+
 # $(1) design, $(2) level, $(3) extra inputs of the floorplan
 define pnr_level
 $(1)_SCRIPTS := $(FLOW_COMMON) flow/settings/$(1).tcl
@@ -70,7 +89,8 @@ $(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb flow/place_global.
 $(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb flow/place_detail.tcl $$($(1)_SCRIPTS)
 	$(call pnr_step,$(1),place_detail,5_place)
 
-$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb flow/cts.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb flow/cts.tcl $$($(1)_SCRIPTS) $(or $(SDC_FILES_$(1)),$(SDC_$(1))) \
+  $(wildcard $(PNR_HOOKS)/cts.tcl)
 	$(call pnr_step,$(1),cts,6_cts)
 
 $(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb flow/route.tcl $$($(1)_SCRIPTS)
@@ -78,6 +98,9 @@ $(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb flow/route.tcl $$($(1)_SC
 
 $(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/7_route.odb flow/finish.tcl $$($(1)_SCRIPTS)
 	$(call pnr_step,$(1),finish,8_final)
+
+$(PNR_DIR)/$(1)/8_final.gds: $(PNR_DIR)/$(1)/8_final.odb flow/gds.py $(GDS_CELLS_$(1))
+	$(call pnr_gds,$(1))
 
 $(PNR_DIR)/$(1)/reports/5_place.congestion.rpt: $(PNR_DIR)/$(1)/5_place.odb flow/route_trial.tcl $$($(1)_SCRIPTS)
 	$(call pnr_step,$(1),route_trial,route_trial)
@@ -93,8 +116,10 @@ $(1)-floorplan: $(PNR_DIR)/$(1)/3_pdn.odb $(PNR_DIR)/$(1)/reports/3_pdn.png
 $(1)-place: $(PNR_DIR)/$(1)/5_place.odb $(PNR_DIR)/$(1)/reports/5_place.congestion.rpt \
   $(PNR_DIR)/$(1)/reports/3_pdn.png $(PNR_DIR)/$(1)/reports/5_place.png
 $(1)-route: $(PNR_DIR)/$(1)/7_route.odb
-$(1)-final: $(PNR_DIR)/$(1)/8_final.odb
+$(1)-final: $(PNR_DIR)/$(1)/8_final.odb $(PNR_DIR)/$(1)/8_final.gds $(FINAL_VIEWS_$(1))
 endef
+
+FINAL_VIEWS_mbf_partition = $(PARTITION_VIEWS)
 
 STRAP_PICTURE_mbf_partition := TopMetal1
 STRAP_PICTURE_mbf_top := TopMetal2
@@ -102,11 +127,11 @@ STRAP_PICTURE_mbf_top := TopMetal2
 $(eval $(call pnr_level,mbf_partition,partition,))
 $(eval $(call pnr_level,mbf_top,top,$(PARTITION_VIEWS)))
 
-# The partition's abstract and slow timing view serve the top. They come from
-# its placed database for now. The top's clock tree needs them from the
-# partition's own tree onwards (PARTITION_VIEW_STAGE = 8_final), so that the
-# clock pin shows one buffer's load and the insertion delay.
-PARTITION_VIEW_STAGE ?= 5_place
+# The partition's abstract and timing views serve the top. They come from its
+# final database, so that the clock pin shows one buffer's load and the
+# insertion delay that the top's tree allows for. PARTITION_VIEW_STAGE =
+# 5_place lets the top start from the placed partition.
+PARTITION_VIEW_STAGE ?= 8_final
 
 $(PARTITION_VIEWS) &: $(PNR_DIR)/mbf_partition/$(PARTITION_VIEW_STAGE).odb flow/views.tcl $(VIEW_SDC_mbf_partition)
 	$(call pnr_view,slow)

@@ -59,10 +59,22 @@ set scan_chains {
 set clock_layers Metal3-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
-set clock_buffer_distance 100
+# The distance between tree buffers is left to the tree builder. Bounded at
+# 100 um, the tree took 16 levels and 2.8 ns to the column-end registers, and
+# its on-chip variation cost their port paths about 0.2 ns. Unbounded, it
+# takes 11 levels and 1.9 ns.
+set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
-set hold_margin 0.1
+
+# timing repair
+# Hold is repaired at the fast corner too. The SRAMs' inputs get the wider
+# margin, which the port paths cannot afford. hold_uncertainty is the SDC's.
+set timing_corners {slow fast}
+set setup_margin 0.1
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

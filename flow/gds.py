@@ -1,0 +1,52 @@
+# Stream a routed DEF to GDS with the layouts of the kit's cells and SRAMs.
+# KLayout runs it: klayout -zz -r flow/gds.py -rd routed=DEF -rd output=GDS -rd tech=LYT
+#   -rd lefs="TECH.lef CELLS.lef ..." -rd cells="CELLS.gds SRAM.gds ..."
+
+import os
+import sys
+
+import pya
+
+
+# KLayout ends with 0 on sys.exit with a message, so faults exit with 1.
+def fail(message):
+    sys.stderr.write(f"gds: {message}\n")
+    sys.exit(1)
+
+
+# The LEF files are named in full, since the technology file would look for
+# them beside the DEF and the GDS would then lose its vias.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.read_lef_with_def = False
+config.lef_files = lefs.split()
+config.map_file = os.path.join(os.path.dirname(os.path.abspath(tech)), config.map_file)
+config.macro_layout_files = cells.split()
+
+layout = pya.Layout()
+layout.read(routed, options)
+top = layout.top_cells()
+if len(top) != 1:
+    fail(f"expected one top cell, found {[cell.name for cell in top]}")
+top = top[0]
+
+# Every placed cell needs a layout of its own, and the wiring needs its vias.
+placed = {layout.cell(index) for index in top.each_child_cell()}
+empty = [cell.name for cell in placed if cell.is_empty()]
+if empty:
+    fail(f"{len(empty)} placed cells have no layout: {', '.join(sorted(empty)[:10])}")
+# The router's vias stand in the top cell or in cells of their own (VIA_*).
+via_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")}
+for name, (number, datatype) in {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0)}.items():
+    index = layout.find_layer(number, datatype)
+    count = 0 if index is None else top.shapes(index).size()
+    for cell_index in via_cells:
+        if index is not None and not layout.cell(cell_index).shapes(index).is_empty():
+            count += 1
+    if count == 0:
+        fail(f"no {name} shapes in the routing, which lost its vias")
+
+layout.write(output)
+print(f"gds: wrote {output}, top cell {top.name}, {layout.cells()} cells")
