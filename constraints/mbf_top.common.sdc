@@ -49,11 +49,17 @@ set tree_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$fabric -max 4.0 $tree_inputs
 set_input_delay {*}$fabric -min 0.0 $tree_inputs
 
-# scan chains (west edge)
-set_input_delay {*}$fabric -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$fabric -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$fabric -min 0.0 [get_ports scan_out*]
+# scan chains (west edge); chain 5 shifts the clk_evt registers
+set fabric_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set fabric_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$fabric -max $scan_budget $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0.0 $fabric_scan_inputs
+set_output_delay {*}$fabric -max $scan_budget $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0.0 $fabric_scan_outputs
+set_input_delay {*}$event -max $scan_budget [get_ports {scan_in[5]}]
+set_input_delay {*}$event -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$event -max $scan_budget [get_ports {scan_out[5]}]
+set_output_delay {*}$event -min 0.0 [get_ports {scan_out[5]}]
 
 # clk and clk_evt crossings
 # The handshake crosses through two-stage synchronizers, and the held index and
@@ -67,6 +73,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_evt]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_evt] -to [get_clocks clk] 8.0
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks clk_evt] -to [get_clocks clk]
+
+# fabric reset into the event domain
+# rst_n also clears the ready reset synchronizer (and in scan mode the clk_evt
+# registers behind it) at once. Its release is resynchronized by two clk_evt
+# stages, so the path needs a bound rather than recovery against clk_evt. Two
+# fabric periods leave room for the rst_n tree.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_evt] 16.0
+# removal against clk_evt is meaningless behind the synchronizer
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_evt]
 
 # asynchronous event reset
 # rst_evt_n reaches the event domain's reset synchronizer, and in scan mode

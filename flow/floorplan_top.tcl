@@ -66,6 +66,21 @@ foreach {quadrant x y orient} [list \
   $partition($quadrant) setPlacementStatus FIRM
 }
 
+# The partitions' scan_en pins get a branch of their own from the port. On the
+# shared tree of the top's 1,925 scan flops the far partition (SE) missed its
+# pin budget, which counts from a clock pin driven early by the partition's
+# insertion delay.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set partition_enable [odb::dbNet_create $block scan_en_partitions]
+foreach quadrant {nw ne sw se} {
+  set iterm [$partition($quadrant) findITerm scan_en]
+  $iterm disconnect
+  $iterm connect $partition_enable
+}
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_en_partitions_buffer]
+[$enable_buffer findITerm A] connect $scan_enable
+[$enable_buffer findITerm X] connect $partition_enable
+
 # Event banks upright in two columns of the west strip, pins facing the logic
 # between them: banks 0 and 1 in R90 at the west edge, banks 2 and 3 in R270
 # beside the partitions. The AHB-Lite slave, event interface and sequencer take
@@ -97,6 +112,34 @@ foreach bank $banks {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
+# The halo cut leaves no rows between the partitions and the north and south
+# edges, so the front-end port buffers had to sit in the channel mouths and
+# wire back along the edge. Each band gets rows from the west strip's banks to
+# the east edge of the core, replacing the short rows in the channel mouth and
+# the east strip, so that their rails join the east strip's grid.
+set core_top [microns [$core yMax]]
+set band_west [[$partition(nw) getBBox] xMin]
+set band_sites [expr {([$core xMax] - $band_west) / [$site getWidth]}]
+set north_low [expr {[microns [[$partition(nw) getBBox] yMax]] + $macro_halo}]
+set south_high [expr {[microns [[$partition(sw) getBBox] yMin]] - $macro_halo}]
+set band_rows 0
+for {set y $core_bottom} {$y + $row_height <= $core_top + 1e-6} {set y [expr {$y + $row_height}]} {
+  if {!($y >= $north_low - 1e-6 || $y + $row_height <= $south_high + 1e-6)} {
+    continue
+  }
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y == [dbu $y] && $row_x >= $band_west} {
+      odb::dbRow_destroy $row
+    }
+  }
+  set parity [expr {round(($y - $core_bottom) / $row_height) % 2}]
+  odb::dbRow_create $block band_row_$band_rows $site $band_west [dbu $y] \
+    [expr {$parity == 0 ? "R0" : "MX"}] HORIZONTAL $band_sites [$site getWidth]
+  incr band_rows
+}
+puts "floorplan: $band_rows rows in the front-end bands"
+
 # The channels stay plain: soft blockages keep the global placer's logic out
 # of them, and leave them to repeaters.
 set north_box [$partition(nw) getBBox]
@@ -108,6 +151,13 @@ foreach box [list \
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setSoft
 }
+
+# Keep a band along the east partitions' pin edge free of cells. The 784
+# bus-end pins sit about 2 um apart there, and their wires need room to fan
+# out before they reach the crossbar's capture registers.
+set escape_west [expr {[[$partition(ne) getBBox] xMax] + [dbu $macro_halo]}]
+odb::dbBlockage_create $block $escape_west [[$partition(se) getBBox] yMin] \
+  [expr {$escape_west + [dbu $pin_escape_band]}] [[$partition(ne) getBBox] yMax]
 
 proc put_pin {name edge position} {
   global pin_layer die_width die_height
@@ -154,7 +204,9 @@ foreach name $west_pins {
   incr index
 }
 
-# channels on the east edge, centred
+# Channels spread evenly along the east edge, over the span of the east
+# partitions' bus-end pins, so that the output registers beside them spread
+# along the strip with the crossbar.
 set east_pins {}
 foreach bterm [$block getBTerms] {
   if {[string match ch_* [$bterm getName]]} {
@@ -162,10 +214,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 set east_pins [lsort -dictionary $east_pins]
-set start [expr {$die_height / 2.0 + ([llength $east_pins] - 1) * $east_pitch / 2.0}]
+set low [expr {$margin + $east_pin_inset}]
+set high [expr {$die_height - $margin - $east_pin_inset}]
+set east_pitch [expr {($high - $low) / ([llength $east_pins] - 1)}]
 set index 0
 foreach name $east_pins {
-  put_pin $name east [snap [expr {$start - $index * $east_pitch}] 0.42]
+  put_pin $name east [snap [expr {$low + $index * $east_pitch}] 0.42]
   incr index
 }
 

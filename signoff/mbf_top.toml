@@ -32,6 +32,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
+# clk and clk_evt crossings of the event interface
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_interface.request_q"]
+to = ["u_event_interface.u_request_sync.stage"]
+reason = "trigger request into clk, two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_interface.acknowledge_q"]
+to = ["u_event_interface.u_acknowledge_sync.stage"]
+reason = "acknowledge back into clk_evt, two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.shadow_full_q"]
+to = ["u_event_interface.u_full_sync.stage"]
+reason = "shadow set full, read as the ready flag on clk_evt"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_interface.request_index_q", "u_event_interface.request_ready_q"]
+reason = "held with the request and loaded only when a request starts; the fabric reads them only while the synchronized request is high"
+
+# Both resets release through clk_evt reset synchronizers in mission mode.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_evt_n", "rst_n"]
+to = ["u_event_interface.u_event_reset.*", "u_event_interface.u_ready_reset.*"]
+reason = "rst_evt_n, and rst_n through the ready reset, are asserted at once and released by two clk_evt stages"
+
+# In scan mode the reset synchronizers are bypassed, so both resets reach the
+# clk_evt registers straight from their ports. The tester holds them steady
+# while it shifts.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_evt_n", "rst_n"]
+reason = "scan mode takes both resets from their ports, held static by the tester during shift"
+
 # ports outside the locked budgets, as in the top's SDC
 [[timing.port]]
 name = "rst_n"

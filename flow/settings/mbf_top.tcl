@@ -3,22 +3,27 @@
 set partition_views $::env(PNR_DIR)/mbf_partition/views
 set extra_lefs [list $partition_views/mbf_partition.lef]
 set extra_liberty(slow) [list $partition_views/mbf_partition_slow.lib]
-set extra_liberty(typ) {}
-set extra_liberty(fast) {}
+set extra_liberty(typ) [list $partition_views/mbf_partition_typ.lib]
+set extra_liberty(fast) [list $partition_views/mbf_partition_fast.lib]
 
 # floorplan
+# The west strip holds two upright columns of event banks (118.78 um each
+# with 6 um halos), which face each other across the 52.6 um between them.
 set west_strip 300.0
-# The east strip is wider than the planned 0.30 mm. At 0.30 mm the crossbar
-# spilled into the west strip and the channels, and at 0.372 mm a fifth of the
-# die still overflowed at the trial global route (Metal2 at 100%), because the
-# crossbar is bound by its wiring rather than by its 390,000 um2 of cells.
-set east_strip 450.0
+# The crossbar (400,000 um2 placed, 25,088 select terms) is bound by its
+# wiring, mostly vertical. At the trial global route the east strip overflowed
+# by about 33,000 tracks at 0.40 mm and 16,500 at 0.45 mm, and by 6,000 to
+# 14,000 from 0.50 to 0.55 mm, where a wider strip no longer helps.
+set east_strip 500.0
 set channel 30.0
-set edge_margin 15.0
+# within 20 um, and deep enough for two rows of front-end port buffers
+set edge_margin 19.9
 set core_margin_x 3.84
 set core_margin_y 3.78
 set min_row_width 10.0
 set macro_halo 6.0
+# cell-free band beside the east partitions' 784 bus-end pins
+set pin_escape_band 60.0
 
 set tracks {
   Metal1    {0.48 0.42}
@@ -36,7 +41,8 @@ set pin_layer(south) Metal4
 set pin_layer(west) Metal3
 set pin_layer(east) Metal3
 set west_pitch 0.84
-set east_pitch 2.52
+# ch_* pins start this far inside the partitions' outer edges
+set east_pin_inset 60.0
 
 # power grid
 set rail_width 0.44
