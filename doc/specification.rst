@@ -643,8 +643,8 @@ so a request left over from before the reset is never replayed.
 
 An event-domain reset (``rst_evt_n`` alone) clears the handshake, the held
 trigger and ``evt_ready``, and leaves the active configuration running.
-``evt_ready`` can rise again at the fifth ``clk_evt`` edge after the release
-of ``rst_evt_n``. A fabric reset leaves a held trigger in its slot. It is sent
+``evt_ready`` rises at the fifth ``clk_evt`` edge after the release of
+``rst_evt_n`` if the shadow set is full and no trigger is in flight or held. A fabric reset leaves a held trigger in its slot. It is sent
 after the reset as a new request, once the left-over request has been
 dropped. A
 trigger within three ``clk`` cycles of the assertion of ``rst_evt_n`` may or
