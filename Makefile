@@ -67,8 +67,8 @@ sim:
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
 check-design:
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
-	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # the layout flow as far as it goes at present
 LAYOUT_GOAL ?= pnr-place
