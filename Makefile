@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+# Every built file is kept, also those that a pattern rule reaches through.
+.SECONDARY:
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -43,6 +45,7 @@ stamp = $(shell mkdir -p $(STAMPS); \
 
 include tools/tools.mk
 -include flow/stages.mk
+include flow/checks_timing.mk
 
 .PHONY: all lint synth synth-partition synth-top equiv equiv-partition equiv-top sim \
   check-design layout early check-floorplan test signoff clean
@@ -128,3 +131,16 @@ signoff: synth equiv
 
 clean:
 	rm -rf $(BUILD)/stamps $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/signoff
+
+# Pictures of the final layouts for the documents (committed, made by this rule)
+OPENROAD ?= openroad
+DOC_IMAGE_WIDTH := 800
+doc/images/%.png: $(PNR_DIR)/%/8_final.def flow/picture.tcl
+	@mkdir -p doc/images $(PNR_DIR)/$*/reports
+	DESIGN=$* RESULTS=$(PNR_DIR)/$* PNR_DIR=$(PNR_DIR) DEF=$< IMAGE=$(PNR_DIR)/$*/reports/8_final.png \
+	  PICTURE_HIDE="Layers/Metal1" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/$*/reports/8_final_picture.log 2>&1
+	convert $(PNR_DIR)/$*/reports/8_final.png -resize $(DOC_IMAGE_WIDTH)x $@
+
+.PHONY: doc-images
+doc-images: doc/images/mbf_partition.png doc/images/mbf_top.png

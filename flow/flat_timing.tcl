@@ -1,0 +1,127 @@
+# Flat timing of the top with the four partitions read as their netlists
+
+set mode $::env(MODE)
+set run $mode.$::env(CORNER)
+set check "flat timing"
+source [file join [file dirname [info script]] flat_common.tcl]
+
+# constraints
+# The top's SDC measures its port budgets from the mean arrival at every
+# register once the tree is built, here across all five blocks. A top from
+# before its tree can be timed with ideal clocks (CLOCKS=ideal) to see the
+# paths between partitions, without the top's unbuffered clock nets.
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set sdc constraints/mbf_top.$mode.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+need $sdc "SDC of mode $mode"
+if {[catch {read_sdc $sdc} message]} {
+  fail "$sdc: $message"
+}
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+puts "mode $mode, corner $corner, clocks $clocks, constraints $sdc"
+
+# path groups that no single level sees
+foreach {west east} {u_part_nw u_part_ne u_part_sw u_part_se} {
+  dict set groups "$west to $east row and column ends" \
+    [list -through [get_pins "$east/row_in* $east/col_fwd_in*"]]
+}
+foreach {from to} {u_part_nw u_part_sw u_part_sw u_part_nw u_part_ne u_part_se u_part_se u_part_ne} {
+  dict set groups "$from to $to column join" [list -through [get_pins $to/col_part_in*]]
+}
+foreach east {u_part_ne u_part_se} {
+  dict set groups "$east bus ends to crossbar" \
+    [list -through [get_pins "$east/row_out* $east/col_end* $east/row_fwd_out* $east/col_fwd_out*"]]
+}
+foreach quadrant {nw ne sw se} {
+  dict set groups "fe_${quadrant}_data to capture" [list -from [get_ports fe_${quadrant}_data*]]
+  dict set groups "fe_${quadrant} gain and frame outputs" [list -to [get_ports "fe_${quadrant}_gain* fe_${quadrant}_frame"]]
+}
+dict set groups "rst_n to registers" [list -from [get_ports rst_n]]
+
+# {slack startpoint endpoint} of the worst path, or {} where there is none
+proc worst_path {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set pins [[$end path] pins]
+  if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+    set pins [lreverse $pins]
+  }
+  # The path begins on the clock network; name the first pin past it.
+  set first [lindex $pins 0]
+  foreach pin $pins {
+    if {![sta::is_clock $pin]} {
+      set first $pin
+      break
+    }
+  }
+  return [list [expr {[$end slack] * 1e9}] [get_full_name $first] [get_full_name [$end pin]]]
+}
+
+set report $out/paths.rpt
+close [open $report w]
+set rows {}
+set negative 0
+
+proc row {name side found} {
+  global rows negative
+  # A group without a path is left untimed, so it fails too.
+  if {[llength $found] == 0} {
+    lappend rows [format "%-42s %-5s %9s" $name $side "no path"]
+    incr negative
+    return
+  }
+  lassign $found slack from to
+  if {$slack < 0} {
+    incr negative
+  }
+  lappend rows [format "%-42s %-5s %9.3f  %s -> %s" $name $side $slack $from $to]
+}
+
+# whole design
+lappend rows [format "%-42s %-5s %9.3f  TNS %.3f" "all endpoints" setup [sta::worst_slack -max] [sta::total_negative_slack -max]]
+lappend rows [format "%-42s %-5s %9.3f  TNS %.3f" "all endpoints" hold [sta::worst_slack -min] [sta::total_negative_slack -min]]
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  incr negative
+}
+set async_pins [all_registers -async_pins]
+row "asynchronous pins" recov [worst_path max -to $async_pins]
+row "asynchronous pins" remov [worst_path min -to $async_pins]
+report_checks -path_delay min_max -to $async_pins -format full_clock_expanded -digits 3 >> $report
+
+dict for {name selection} $groups {
+  if {[llength [lindex $selection 1]] == 0} {
+    fail "group '$name' matches no pin or port"
+  }
+  row $name setup [worst_path max {*}$selection]
+  row $name hold [worst_path min {*}$selection]
+  set file [open $report a]
+  puts $file "\n==== $name"
+  close $file
+  report_checks -path_delay min_max {*}$selection -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $report
+}
+
+set summary [open $out/summary.txt w]
+puts $summary "flat timing, mode $mode, corner $corner, clocks $clocks (slack in ns)"
+foreach line $rows {
+  puts $summary $line
+}
+close $summary
+set file [open $out/summary.txt]
+puts [read $file]
+close $file
+puts "paths: $report"
+
+if {$negative > 0} {
+  puts "FAIL flat timing: negative slack or no path in $negative rows, mode $mode, corner $corner"
+  exit 1
+}
+puts "PASS flat timing: mode $mode, corner $corner"
