@@ -70,3 +70,23 @@ area without macros. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``P2_partition_trial_route.rst``
+   * - T3
+     - mbf_top
+     - trial global route
+     - +0.084 (placed)
+     - 0
+     - -
+     - 18.5k tracks
+     - -
+     - 399,600 (east strip)
+     - ``T3_top_outline.rst``
+   * - P3
+     - mbf_partition
+     - sign-off, SIGNOFF PASS
+     - +0.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 444,621 (placed)
+     - ``P3_partition_signoff.rst``
