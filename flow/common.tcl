@@ -46,6 +46,18 @@ set_thread_count $threads
 set setup_margin 0.0
 set hold_uncertainty 0.05
 
+# steps that only a level with hardened partitions takes; off by default
+set scan_order_by_side 0
+set partition_buffer_cell {}
+set partition_buffer_distance 0
+set partition_antenna_cell {}
+set bare_clock_buffer {}
+set net_layers {}
+set route_layer_adjustment {}
+set antenna_rounds 0
+set routed_stage 7_route
+set eco_setup_margin 0.0
+
 source $flow_dir/settings/$design.tcl
 
 if {![info exists sram_hold_margin] && [info exists hold_margin]} {
@@ -75,6 +87,24 @@ proc read_libraries {{corners {}}} {
     foreach lib [concat $liberty($name) $extra_liberty($name)] {
       read_liberty -corner $name $lib
     }
+  }
+}
+
+# Global-route capacity cuts: a level may give the router other cuts than
+# the placer, which spreads cells by them.
+proc route_adjustments {} {
+  global layer_adjustment route_layer_adjustment
+  if {[llength $route_layer_adjustment] > 0} {
+    return $route_layer_adjustment
+  }
+  return $layer_adjustment
+}
+
+# A stage hook holds options or commands of the router's own, when the build
+# names a folder of hooks.
+proc source_hook {name} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
   }
 }
 
@@ -182,6 +212,35 @@ proc scan_cell_area {} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Lower left corner for a cell of the given master just outside the edge of
+# a block that holds the pin, step DBU away from it
+proc beside_pin {iterm master step} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 {set x [expr {[$box xMin] - $step - [$master getWidth]}]}
+    1 {set x [expr {[$box xMax] + $step}]}
+    2 {set y [expr {[$box yMin] - $step - [$master getHeight]}]}
+    3 {set y [expr {[$box yMax] + $step}]}
+  }
+  return [list $x $y]
+}
+
+# hardened partitions, the SRAMs left out
+proc partition_instances {} {
+  global sram_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $sram_master} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 proc cell_area {} {

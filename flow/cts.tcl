@@ -23,6 +23,27 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# The tree builder may leave a clock of a few registers without a tree. Such a
+# clock gets one buffer at its port, which sign-off counts as a tree.
+if {$bare_clock_buffer ne ""} {
+  foreach clock [all_clocks] {
+    foreach port [get_ports -quiet [get_property $clock sources]] {
+      set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+      set bare 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
+          continue
+        }
+        set bare 1
+      }
+      if {$bare} {
+        insert_buffer -net [$net getName] -buffer_cell $bare_clock_buffer -buffer_name [get_full_name $port]_root
+        puts "clock tree: [get_full_name $port] had no tree and gets a buffer"
+      }
+    }
+  }
+}
+
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 7_route $timing_corners
+load_stage $routed_stage $timing_corners
 set_propagated_clock [all_clocks]
 
 # Fill cells alone, since the kit's decap cells break rule M1.b.

@@ -14,16 +14,16 @@ def fail(message):
     sys.exit(1)
 
 
-# The LEF files are named in full, since the technology file would look for
-# them beside the DEF and the GDS would then lose its vias.
+# The LEF and layout files are named in full, since the reader would look for
+# them beside the DEF, and the GDS would then lose its vias and blocks.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
 config.read_lef_with_def = False
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.map_file = os.path.join(os.path.dirname(os.path.abspath(tech)), config.map_file)
-config.macro_layout_files = cells.split()
+config.macro_layout_files = [os.path.abspath(path) for path in cells.split()]
 
 layout = pya.Layout()
 layout.read(routed, options)

@@ -185,6 +185,7 @@ proc first_stage {inst} {
 
 set block [ord::get_db_block]
 set row_height [microns [[find_site CoreSite] getHeight]]
+set half_width [expr {[microns [[$block getDieArea] dx]] / 2.0}]
 foreach chain $scan_chains {
   set members([dict get $chain clock]) {}
 }
@@ -198,7 +199,15 @@ foreach inst [$block getInsts] {
     set clock $default_clock
   }
   lassign [$inst getLocation] x y
-  lappend members($clock) [list $inst [expr {int([microns $y] / $row_height)}] [microns $x]]
+  set row [expr {int([microns $y] / $row_height)}]
+  # Where partitions fill the middle of the die, a chain that snakes by rows
+  # across it crosses the centre channel at every row. It takes the west half
+  # from south to north and then the east half from north to south instead.
+  set key $row
+  if {$scan_order_by_side && [microns $x] >= $half_width} {
+    set key [expr {100000 - $row}]
+  }
+  lappend members($clock) [list $inst $key [microns $x]]
 }
 
 set report [open $reports/scan.txt a]
@@ -250,6 +259,63 @@ close $report
 # their buffer trees.
 estimate_parasitics -placement
 buffer_ports
+
+# A partition's output pin has the drive of the cell inside it. Where its net
+# runs far across the top, a buffer next to the pin drives the wire, so that
+# the pin does not see the whole load of a detour.
+proc far_reach {net from_x from_y {depth 0}} {
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$depth < 8 && $output ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] \
+        && [$output getNet] ne "NULL"} {
+      set distance [expr {max($distance, [far_reach [$output getNet] $from_x $from_y [expr {$depth + 1}]])}]
+    }
+    set reach [expr {max($reach, $distance)}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set reach [expr {max($reach, abs([$box xCenter] - $from_x) + abs([$box yCenter] - $from_y))}]
+  }
+  return $reach
+}
+
+if {$partition_buffer_cell ne ""} {
+  set buffer_master [[ord::get_db] findMaster $partition_buffer_cell]
+  set limit [dbu $partition_buffer_distance]
+  set added 0
+  foreach inst [partition_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[far_reach $net $x $y] < $limit} {
+        continue
+      }
+      set name "[$inst getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]buffer"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set pin_net [odb::dbNet_create $block "${name}_in"]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[beside_pin $iterm $buffer_master [dbu [expr {$macro_halo + 1.0}]]]
+      $buffer setPlacementStatus PLACED
+      set_dont_touch [get_cells $name]
+      incr added
+    }
+  }
+  puts "placement: $added partition outputs buffered at their pins"
+}
+
 repair_design
 
 report_utilization global_placement $macro_halo

@@ -8,8 +8,51 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} [route_adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[llength $net_layers] > 0} {
+  source_hook global_route
+}
+
+# A partition's abstract leaves out the antenna area of some pins, and the
+# kit's deck misses a net that only a higher metal joins to its driver. Every
+# partition input and every gate that a partition drives gets a diode beside
+# it before the nets are routed.
+if {$partition_antenna_cell ne ""} {
+  set diode_master [[ord::get_db] findMaster $partition_antenna_cell]
+  set block [ord::get_db_block]
+  set step [dbu [expr {$macro_halo + 1.0}]]
+  set diodes 0
+  foreach inst [partition_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lappend places [beside_pin $iterm $diode_master $step]
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [[$load getInst] getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}$place
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+  puts "route: $diodes diodes at the partitions' pins"
+  global_connect
+  detailed_placement
+  check_placement -verbose
 }
 
 global_route -congestion_report_file $reports/7_route.congestion.rpt
@@ -25,6 +68,12 @@ repair_antennas -ratio_margin 30
 check_antennas
 
 detailed_route -output_drc $reports/7_route.drc.rpt -verbose 1
+# The margin is lower here: at 30 the repair gave up on a tie net into a
+# partition, which at 15 it moved to other layers.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 15
+  detailed_route -output_drc $reports/7_route.drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/7_route.antenna.rpt
 save_stage 7_route
 

@@ -5,8 +5,11 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_place
 
 set_routing_layers -signal $routing_layers
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} [route_adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[llength $net_layers] > 0} {
+  source_hook global_route
 }
 global_route -allow_congestion -congestion_report_file $reports/5_place.congestion.rpt \
   -verbose

@@ -15,18 +15,21 @@ NETLIST_mbf_top ?= $(SYNTH_DIR)/mbf_top/synth.v
 SDC_mbf_partition ?= constraints/mbf_partition.func.sdc
 SDC_mbf_top ?= constraints/mbf_top.func.sdc
 VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
+VIEW_SDC_mbf_top ?= constraints/mbf_top.views.sdc
 
 FLOW_COMMON := flow/common.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_CORNERS := slow typ fast
-PARTITION_VIEWS := $(PNR_DIR)/mbf_partition/views/mbf_partition.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/mbf_partition/views/mbf_partition_$(corner).lib)
+level_views = $(PNR_DIR)/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(1)/views/$(1)_$(corner).lib)
+PARTITION_VIEWS := $(call level_views,mbf_partition)
+TOP_VIEWS := $(call level_views,mbf_top)
 
 # DESIGN, NETLIST, SDC and RESULTS reach the scripts through the environment.
 pnr_env = DESIGN=$(1) RESULTS=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
-  SDC=$(SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
+  SDC=$(SDC_$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_STAGE=$(VIEW_STAGE_$(1)) \
   PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 define pnr_step
@@ -37,13 +40,13 @@ define pnr_step
 	  || { tail -20 $(PNR_DIR)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-# one session for each corner's view
+# one session for each corner's view; $(1) design, $(2) corner
 define pnr_view
-	@mkdir -p $(PNR_DIR)/mbf_partition/logs
-	@echo "mbf_partition: views at the $(1) corner"
-	@$(call pnr_env,mbf_partition) VIEW_CORNER=$(1) $(PNR) $(PNR_FLAGS) -exit flow/views.tcl \
-	  > $(PNR_DIR)/mbf_partition/logs/views_$(1).log 2>&1 </dev/null \
-	  || { tail -20 $(PNR_DIR)/mbf_partition/logs/views_$(1).log; exit 1; }
+	@mkdir -p $(PNR_DIR)/$(1)/logs
+	@echo "$(1): views at the $(2) corner"
+	@$(call pnr_env,$(1)) VIEW_CORNER=$(2) $(PNR) $(PNR_FLAGS) -exit flow/views.tcl \
+	  > $(PNR_DIR)/$(1)/logs/views_$(2).log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
 # Pictures hide the Metal1 rails, which would cover the cells.
@@ -96,7 +99,10 @@ $(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb flow/cts.tcl $$($(1)_SCRI
 $(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb flow/route.tcl $$($(1)_SCRIPTS)
 	$(call pnr_step,$(1),route,7_route)
 
-$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/7_route.odb flow/finish.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb flow/eco.tcl $$($(1)_SCRIPTS)
+	$(call pnr_step,$(1),eco,7_eco)
+
+$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb flow/finish.tcl $$($(1)_SCRIPTS)
 	$(call pnr_step,$(1),finish,8_final)
 
 $(PNR_DIR)/$(1)/8_final.gds: $(PNR_DIR)/$(1)/8_final.odb flow/gds.py $(GDS_CELLS_$(1))
@@ -119,7 +125,12 @@ $(1)-route: $(PNR_DIR)/$(1)/7_route.odb
 $(1)-final: $(PNR_DIR)/$(1)/8_final.odb $(PNR_DIR)/$(1)/8_final.gds $(FINAL_VIEWS_$(1))
 endef
 
+# The top's last violations are repaired by an ECO on the routed design.
+ROUTED_mbf_partition := 7_route
+ROUTED_mbf_top := 7_eco
+
 FINAL_VIEWS_mbf_partition = $(PARTITION_VIEWS)
+FINAL_VIEWS_mbf_top = $(PNR_DIR)/mbf_top/reports/8_final.clock.txt
 
 STRAP_PICTURE_mbf_partition := TopMetal1
 STRAP_PICTURE_mbf_top := TopMetal2
@@ -132,11 +143,48 @@ $(eval $(call pnr_level,mbf_top,top,$(PARTITION_VIEWS)))
 # insertion delay that the top's tree allows for. PARTITION_VIEW_STAGE =
 # 5_place lets the top start from the placed partition.
 PARTITION_VIEW_STAGE ?= 8_final
+VIEW_STAGE_mbf_partition = $(PARTITION_VIEW_STAGE)
+VIEW_STAGE_mbf_top = 8_final
 
 $(PARTITION_VIEWS) &: $(PNR_DIR)/mbf_partition/$(PARTITION_VIEW_STAGE).odb flow/views.tcl $(VIEW_SDC_mbf_partition)
-	$(call pnr_view,slow)
-	$(call pnr_view,typ)
-	$(call pnr_view,fast)
+	$(call pnr_view,mbf_partition,slow)
+	$(call pnr_view,mbf_partition,typ)
+	$(call pnr_view,mbf_partition,fast)
+
+# The top's own views, written alike for the chip above it
+$(TOP_VIEWS) &: $(PNR_DIR)/mbf_top/8_final.odb flow/views.tcl $(VIEW_SDC_mbf_top)
+	$(call pnr_view,mbf_top,slow)
+	$(call pnr_view,mbf_top,typ)
+	$(call pnr_view,mbf_top,fast)
+
+# Arrival at the partitions' registers against the top's, at every corner
+$(PNR_DIR)/mbf_top/reports/%.clock.txt: $(PNR_DIR)/mbf_top/%.odb flow/clock_arrival.tcl
+	@echo "mbf_top: clock arrival at $*"
+	@$(call pnr_env,mbf_top) STAGE=$* $(PNR) $(PNR_FLAGS) -exit flow/clock_arrival.tcl \
+	  > $(PNR_DIR)/mbf_top/logs/$*_clock.log 2>&1 </dev/null \
+	  || { tail -20 $(PNR_DIR)/mbf_top/logs/$*_clock.log; exit 1; }
+
+# hand-off of each level: GDS, abstract, timing views, netlist, parasitics and
+# constraints
+HANDOFF_DIR ?= build/handoff
+
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(PNR_DIR)/$(1)/8_final.odb $(PNR_DIR)/$(1)/8_final.gds $(call level_views,$(1))
+	@rm -rf $(HANDOFF_DIR)/$(1)
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	@cp $(PNR_DIR)/$(1)/8_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	@cp $(PNR_DIR)/$(1)/8_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	@cp $(PNR_DIR)/$(1)/8_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	@cp $(call level_views,$(1)) $(wildcard constraints/$(1).*.sdc) $(HANDOFF_DIR)/$(1)/
+	@echo "$(1): hand-off in $(HANDOFF_DIR)/$(1)"
+endef
+
+$(eval $(call handoff_level,mbf_partition))
+$(eval $(call handoff_level,mbf_top))
+
+.PHONY: handoff
+handoff: handoff-mbf_partition handoff-mbf_top
 
 .PHONY: pnr-place
 pnr-place: mbf_partition-place mbf_top-place

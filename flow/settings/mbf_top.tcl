@@ -53,31 +53,91 @@ set strap_offset 9.12
 set top_strap_layer TopMetal2
 set top_strap_width 4.0
 set top_strap_pitch 40.0
-set top_strap_offset 10.0
+# The grid starts at the core's corner (3.78 um up). This offset puts each
+# strap's edges on the 4 um TopMetal2 tracks and keeps the straps out of the
+# centre channel, where the nets to the partitions' scan and control pins come
+# down from TopMetal2. A strap there left the router two violations it could
+# not clear.
+set top_strap_offset 38.22
 set supply_voltage 1.08
 
 # placement
 set routing_layers Metal2-TopMetal2
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# The crossbar's wires run mostly upright in the east strip, and about 90
+# wires pass along the centre channel to the partitions' configuration pins.
+# With the cuts above both overflowed at the trial global route. The top has
+# few cells for its area, so the router gets fuller layers. The placer keeps
+# the cuts above, because with these it spread the crossbar into the channels.
+set route_layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
+# Nets at these partition pins, and their buffers, go up to TopMetal1 and
+# TopMetal2, which cross the partitions. The centre channel keeps its Metal3
+# and Metal5 for the configuration data. The west partitions' tied inputs
+# face the event banks, and their tie nets, run on Metal5 over a bank, broke
+# the antenna rule where no diode could be placed near the pin.
+set net_layers {
+  scan_en TopMetal1-TopMetal2
+  scan_in TopMetal1-TopMetal2
+  scan_out TopMetal1-TopMetal2
+  sync TopMetal1-TopMetal2
+  cfg_swap TopMetal1-TopMetal2
+  cfg_valid TopMetal1-TopMetal2
+  u_part_?w/row_in* TopMetal1-TopMetal2
+  u_part_?w/col_fwd_in* TopMetal1-TopMetal2
+}
 # A lower density spread the crossbar across the partitions into the west
 # strip, where only TopMetal2 could reach it.
 set place_density 0.75
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+# The diode stays free for the antenna repairs.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Scan chains 0 to 3 run inside the partitions; the top stitches its own two.
+# Ordered by rows alone, chain 4 crossed the centre channel 35 times between
+# the strips.
 set scan_chains {
   {in scan_in[4] out scan_out[4] clock clk}
   {in scan_in[5] out scan_out[5] clock clk_evt}
 }
+set scan_order_by_side 1
+
+# At the trial global route the SW partition's scan_out drove 0.43 pF
+# through the centre channel, unbuffered.
+set partition_buffer_cell sg13g2_buf_4
+set partition_buffer_distance 500.0
 
 # clock tree
+# The tree reaches each partition's clock pin early by the insertion delay
+# that the partition's timing view gives.
 set clock_layers Metal3-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
-set clock_buffer_distance 100
+# Bounded at 100 um, the tree took 43 levels and 5.8 ns to its last register,
+# so the port budgets that count from the mean arrival lost about 2 ns. Left
+# to the tree builder, it takes 16 levels and 2.8 ns.
+set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
+set bare_clock_buffer sg13g2_buf_4
+
+# timing repair at both corners
+# The repairs on the global routes keep 0.1 ns in hand, which extraction of
+# the long port paths across the die took back.
+set timing_corners {slow fast}
+set setup_margin 0.1
 set hold_margin 0.1
+
+# Each partition input, and each gate that a partition drives, gets a diode.
+# Long nets that still break the antenna rules after detailed routing get
+# diodes and are routed again, up to this many times.
+set partition_antenna_cell sg13g2_antennanp
+set antenna_rounds 3
+
+# ECO on the routed design: repair against extracted parasitics
+# The extraction here scales capacitance alone, and read the port paths that
+# cross the die (rst_n and scan_en into the east strip) up to 0.15 ns better
+# than sign-off did.
+set routed_stage 7_eco
+set eco_setup_margin 0.2
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,13 @@
+# Top level, functional mode, for the hand-off timing views
+# No driving cell is set, because the views would count it again in every arc.
+
+create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk_evt -period 50.0 [get_ports clk_evt]
+
+# Mission mode never raises scan_mode, so the reset synchronizer drives the
+# event domain's resets.
+set_case_analysis 0 [get_ports scan_mode]
+
+set scan_budget 4.0
+
+source [file join [file dirname [info script]] mbf_top.common.sdc]
