@@ -10,7 +10,7 @@ gds = "build/pnr/mbf_top/8_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mbf_top.func.sdc"]
+sdc = ["constraints/mbf_top.func.sdc", "constraints/mbf_top.mission.sdc"]
 
 [[mode]]
 name = "shift"
@@ -140,3 +140,8 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# The top is over 10,000 cells, so its DRC runs the rule set of a release:
+# the kit's main rules without the extra ones.
+[decks]
+extra_rules = false
