@@ -145,3 +145,13 @@ load_ff = 20
 # the kit's main rules without the extra ones.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer OKAY, as the interface description states, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike, and IDLE and BUSY alike, so only htrans[1] is read"
