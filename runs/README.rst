@@ -90,3 +90,23 @@ area without macros. A dash means the stage did not produce the figure.
      - 0
      - 444,621 (placed)
      - ``P3_partition_signoff.rst``
+   * - T4
+     - mbf_top
+     - GDS (route, ECO, fill)
+     - -0.064 (flow, ``scan_en`` paths)
+     - -
+     - +0.096
+     - 64 tracks (trial); 0 left by the router
+     - 0
+     - 496,734 (placed)
+     - ``T4_top_route.rst``
+   * - T5
+     - mbf_top
+     - sign-off, SIGNOFF FAIL (gatesim, structure)
+     - +0.043
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 496,734
+     - ``T5_top_signoff.rst``
