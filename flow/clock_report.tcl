@@ -1,85 +1,128 @@
-# Clock arrival at each partition's registers against the top's own
-# registers, at every corner
+# Clock arrival across the top and its four partitions, read flat
 
-source [file join [file dirname [info script]] common.tcl]
+set run clock.$::env(CORNER)
+set check "clock report"
+source [file join [file dirname [info script]] flat_common.tcl]
 
-set stage $::env(STAGE)
-set corners {slow typ fast}
+# constraints
+# The functional SDC defines both clocks. Its port budgets are not used here,
+# only the clock network, which is propagated through the built tree.
 set ::clock_tree_built 1
-load_stage $stage $corners
+set sdc [need constraints/mbf_top.func.sdc "functional SDC"]
+if {[catch {read_sdc $sdc} message]} {
+  fail "$sdc: $message"
+}
 set_propagated_clock [all_clocks]
-if {$stage in {7_route 8_final}} {
-  extract_for_timing $reports/$stage.clock.spef
-} else {
-  estimate_parasitics -placement
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} {
+  fail "$sdc defines no clock clk"
 }
 
-# Insertion delay inside a partition, midway between its min and max clock
-# tree paths, at the slew that reaches its clock pin. The tables are read from
-# the partition's timing view of each corner.
-proc view_insertion {lib_file slew} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set pin_start [string first {pin("clk")} $text]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $pin_start]
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template row
-    set head [string first "lu_table_template($template)" $text]
-    regexp -start $head {index_1\s*\("([^"]*)"\)} $text -> index
-    set index [split [string map {" " ""} $index] ,]
-    set row [split [string map {" " ""} $row] ,]
-    set value [lindex $row end]
-    for {set i 0} {$i < [llength $index] - 1} {incr i} {
-      set low [lindex $index $i]
-      set high [lindex $index [expr {$i + 1}]]
-      if {$slew <= $high || $i == [llength $index] - 2} {
-        set share [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
-        set value [expr {[lindex $row $i] + $share * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
-        break
-      }
+# flops on clk, the SRAMs left out
+set levels [concat mbf_top $partitions]
+foreach level $levels {
+  dict set arrivals $level {}
+}
+set list_file [open $out/arrivals.txt w]
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    fail "no arrival of clk at $name"
+  }
+  set level [lindex [split $name /] 0]
+  if {$level ni $partitions} {
+    set level mbf_top
+  }
+  dict lappend arrivals $level $arrival
+  puts $list_file [format "%-10s %9.4f  %s" $level $arrival $name]
+}
+close $list_file
+
+# clock pins
+# A partition's clock pin is hierarchical and has no arrival of its own, so
+# its arrival is taken at the pins that its clk net drives inside it, the
+# root of its tree.
+with_output_to_variable text [list report_arrival -digits 6 [get_ports clk]]
+if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock_pin(mbf_top)]} {
+  fail "no arrival of clk at its port"
+}
+foreach partition $partitions {
+  set net [get_nets -quiet $partition/clk]
+  if {[llength $net] != 1} {
+    fail "$partition has no clk net"
+  }
+  set roots {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin is_hierarchical]} {
+      continue
     }
-    lappend values $value
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      fail "no arrival of clk at [get_full_name $pin]"
+    }
+    lappend roots $arrival
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-# midway between the early and late rising arrival at a pin
-proc pin_arrival {pin corner} {
-  set text [with_output_to_variable [list report_arrival -scene $corner -digits 4 $pin]]
-  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2.0}]
-}
-
-set out [open $reports/$stage.clock.txt w]
-puts $out [format "%-10s %-5s %8s %9s %9s %9s %9s" partition corner "pin (ns)" "inside" registers "top mean" offset]
-foreach corner $corners {
-  set mean [mean_clock_arrival clk $corner]
-  foreach inst [partition_instances] {
-    set name [$inst getName]
-    set pin [get_pins $name/clk]
-    set slew [get_property $pin slew_max]
-    set arrival [pin_arrival $pin $corner]
-    set inside [view_insertion [lindex $extra_liberty($corner) 0] $slew]
-    set registers($corner,$name) [expr {$arrival + $inside}]
-    puts $out [format "%-10s %-5s %8.3f %9.3f %9.3f %9.3f %+9.3f" $name $corner $arrival $inside \
-      $registers($corner,$name) $mean [expr {$registers($corner,$name) - $mean}]]
+  if {[llength $roots] == 0} {
+    fail "$partition/clk drives no cell"
   }
+  set clock_pin($partition) [tcl::mathfunc::max {*}$roots]
 }
 
-# Skew between the partitions that exchange sums
-puts $out ""
-puts $out [format "%-22s %8s %8s %8s" pair slow typ fast]
+# arrival at each level
+set rows {}
+lappend rows [format "clock clk, corner %s (late arrival of the rising edge, ns)" $corner]
+lappend rows [format "%-10s %6s %9s %9s %9s %9s %9s %7s" level flops "clock pin" min mean max insertion skew]
+set everything {}
+foreach level $levels {
+  set times [dict get $arrivals $level]
+  if {[llength $times] == 0} {
+    fail "$level has no flop on clk"
+  }
+  set min [tcl::mathfunc::min {*}$times]
+  set max [tcl::mathfunc::max {*}$times]
+  set mean($level) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend everything {*}$times
+  lappend rows [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f" $level [llength $times] \
+    $clock_pin($level) $min $mean($level) $max [expr {$mean($level) - $clock_pin($level)}] [expr {$max - $min}]]
+}
+lappend rows [format "%-10s %6d %9s %9.3f %9.3f %9.3f" "all" [llength $everything] "" \
+  [tcl::mathfunc::min {*}$everything] [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}] \
+  [tcl::mathfunc::max {*}$everything]]
+
+# offset from the top's own flops
+lappend rows ""
+foreach partition $partitions {
+  lappend rows [format "%-10s mean arrival %+7.3f ns from the top's own flops" $partition \
+    [expr {$mean($partition) - $mean(mbf_top)}]]
+}
+
+# partitions that exchange sums
+set skew_limit 0.15
+set over 0
+lappend rows ""
 foreach {first second} {u_part_nw u_part_ne u_part_sw u_part_se u_part_nw u_part_sw u_part_ne u_part_se} {
-  set line [format "%-22s" "$first $second"]
-  foreach corner $corners {
-    append line [format " %+8.3f" [expr {$registers($corner,$first) - $registers($corner,$second)}]]
+  set skew [expr {abs($mean($first) - $mean($second))}]
+  set verdict ok
+  if {$skew > $skew_limit} {
+    set verdict "over $skew_limit"
+    incr over
   }
-  puts $out $line
+  lappend rows [format "%-10s %-10s skew of mean arrivals %6.3f ns  %s" $first $second $skew $verdict]
 }
-close $out
 
-set file [open $reports/$stage.clock.txt]
-puts [read $file]
-close $file
+set summary [open $out/summary.txt w]
+puts $summary [join $rows \n]
+close $summary
+puts [join $rows \n]
+puts "arrivals: $out/arrivals.txt"
+
+if {$over > 0} {
+  puts "FAIL clock report: $over partition pairs over $skew_limit ns of skew at the $corner corner"
+  exit 1
+}
+puts "PASS clock report: corner $corner"
