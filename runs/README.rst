@@ -110,3 +110,13 @@ area without macros. A dash means the stage did not produce the figure.
      - 0
      - 496,734
      - ``T5_top_signoff.rst``
+   * - F1
+     - both, flat
+     - flat timing of the routed layouts
+     - +0.195
+     - 0
+     - +0.049
+     - -
+     - -
+     - -
+     - ``F1_flat_timing.rst``
