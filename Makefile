@@ -110,8 +110,13 @@ check-scan: scan-shift-mbf_partition scan-shift-mbf_top scan-shift-broken
 # no control output unknown after reset, on the RTL and on a copy without a reset
 check-xprop: xprop-top xprop-broken
 
+# the resets run at every power-up length from 0 to 200 ns
+.PHONY: check-power-up
+check-power-up:
+	bash tests/cases/power_up/run.sh
+
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design synth layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
+TEST_STEPS := check-design check-power-up synth layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
