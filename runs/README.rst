@@ -7,6 +7,11 @@ One row per run that decided something. Slack is at the slow corner (1.08 V,
 use estimated parasitics, routed rows extracted ones. Area is the standard-cell
 area without macros. A dash means the stage did not produce the figure.
 
+RTL freeze is at commit ``8a18cc5``, after runs S1 to T2, once the bench,
+coverage and mutants passed at both levels. Every later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test in its
+commit message.
+
 .. list-table::
    :header-rows: 1
 
