@@ -73,9 +73,17 @@ check-design:
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-# the layout flow as far as it goes at present
-LAYOUT_GOAL ?= pnr-place
+# The layout flow as far as it closes reproducibly: the partition to its
+# final GDS, the top to placement.
+LAYOUT_GOAL ?= mbf_partition-final pnr-place
 layout: $(LAYOUT_GOAL)
+
+# Slack, routing, antennas and electrical rules of the partition's final
+# layout, by the sign-off command's own checks
+.PHONY: check-layout
+check-layout:
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/mbf_partition.layout
 
 # Constraints and taps of each level, on its latest placed DEF or else on its
 # synthesized netlist.
@@ -116,7 +124,7 @@ check-power-up:
 	bash tests/cases/power_up/run.sh
 
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design check-power-up synth layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
+TEST_STEPS := check-design check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
