@@ -57,6 +57,12 @@ set route_layer_adjustment {}
 set antenna_rounds 0
 set routed_stage 7_route
 set eco_setup_margin 0.0
+set eco_hold_margin {}
+set tree_registers {}
+set tree_fanout 8
+set tree_leaf_buffer sg13g2_buf_4
+set tree_trunk_buffer sg13g2_buf_8
+set route_calls 1
 
 source $flow_dir/settings/$design.tcl
 
@@ -189,11 +195,39 @@ proc sram_hold_uncertainty {widen} {
   set_clock_uncertainty -hold $uncertainty $clock_pins
 }
 
-proc repair_hold {} {
+proc repair_hold {{margin {}}} {
   global hold_margin
+  if {$margin eq ""} {
+    set margin $hold_margin
+  }
   sram_hold_uncertainty 1
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $margin
   sram_hold_uncertainty 0
+}
+
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Detailed routing, called again from its own wires while violations are left,
+# up to route_calls times. A level that allows more than one call must end
+# clean.
+proc route_in_detail {report} {
+  global route_calls
+  detailed_route -output_drc $report -verbose 1
+  for {set call 1} {$call < $route_calls && [drc_count $report] > 0} {incr call} {
+    puts "detailed route: [drc_count $report] violations left, routing again"
+    detailed_route -output_drc $report -verbose 1
+  }
+  if {$route_calls > 1 && [drc_count $report] > 0} {
+    error "detailed route: [drc_count $report] violations left after $route_calls calls, see $report"
+  }
 }
 
 # Standard-cell area with every flop counted as its scan twin, as the

@@ -28,32 +28,61 @@ if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0
   exit
 }
 
-# Cells that the repair leaves alone stay where they are.
-set unchanged {}
+# Cells as they stand before the repair, by name, since the repair may remove
+# some
+set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
+repair_hold $eco_hold_margin
+
+# Only new and resized cells move in the legalization. Cells that keep their
+# master are locked, and a resized cell, locked where it stood, would overlap
+# its neighbours.
+set block [ord::get_db_block]
+set unchanged {}
+foreach {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $state 0]} {
+    lappend unchanged $inst
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
 global_route -end_incremental
 
-detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 15
-  detailed_route -output_drc $reports/7_eco.drc.rpt -verbose 1
+# Every signal wire is routed again from the global routes. The long control
+# nets share the few top-metal tracks of the centre channel, and a reroute of
+# the touched nets alone left up to 240 shorts there, which later calls did
+# not clear.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
 }
-check_antennas -report_file $reports/7_eco.antenna.rpt
+puts "7_eco: wires of $rerouted nets destroyed for the reroute"
+
+route_in_detail $reports/7_eco.drc.rpt
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
+  route_in_detail $reports/7_eco.drc.rpt
+}
+set antenna_nets [check_antennas -report_file $reports/7_eco.antenna.rpt]
+if {$antenna_nets > 0} {
+  error "7_eco: $antenna_nets antenna violations left after $antenna_rounds repairs"
+}
 save_stage 7_eco
 
 extract_for_timing $results/7_eco.spef

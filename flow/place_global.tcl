@@ -74,6 +74,191 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "placement: $moved port registers and their buffers moved to their pins"
 
+# Wide data nets from one register: the register and the cells between it and
+# the wide net move to the centre of the net's loads, and the net gets a
+# balanced buffer tree. The timing-driven placement buffers such a net as a
+# chain from wherever its driver lies, up to 28 buffers deep across the die,
+# so those buffers are taken out first.
+proc pin_box {iterms} {
+  set x1 {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {$x1 eq ""} {
+      lassign [list $x $y $x $y] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, $x)}]
+    set y1 [expr {min($y1, $y)}]
+    set x2 [expr {max($x2, $x)}]
+    set y2 [expr {max($y2, $y)}]
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# loads split in halves across the longer side until a group fits the fanout
+proc load_groups {iterms fanout} {
+  if {[llength $iterms] <= $fanout} {
+    return [list $iterms]
+  }
+  lassign [pin_box $iterms] x1 y1 x2 y2
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend keyed [list $iterm [expr {$x2 - $x1 >= $y2 - $y1 ? $x : $y}]]
+  }
+  set sorted [lmap pair [lsort -integer -index 1 $keyed] {lindex $pair 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [load_groups [lrange $sorted $half end] $fanout]]
+}
+
+proc unbuffer {net} {
+  set buffers {}
+  set leaves {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lassign [unbuffer [[$inst findITerm X] getNet]] more_buffers more_leaves
+      lappend buffers {*}$more_buffers
+      lappend leaves {*}$more_leaves
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return [list $buffers $leaves]
+}
+
+proc buffer_tree {net fanout leaf_buffer trunk_buffer prefix} {
+  set level 0
+  set cell $leaf_buffer
+  set inserted 0
+  while {[llength [net_loads $net]] > $fanout} {
+    foreach group [load_groups [net_loads $net] $fanout] {
+      lassign [pin_box $group] x1 y1 x2 y2
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]] \
+        -buffer_name ${prefix}_${level}_$inserted -net_name ${prefix}_${level}_$inserted]
+      incr inserted
+    }
+    incr level
+    set cell $trunk_buffer
+  }
+  return [list $level $inserted]
+}
+
+# the output pins that drive a net, through any buffers
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend drivers {*}[net_drivers [$input getNet]]
+    } else {
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
+}
+
+# A moved cell whose input is tied gets a tie cell of its own beside it, so
+# that the shared tie net is not stretched across the die.
+proc retie {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [net_drivers [$iterm getNet]] {
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^sg13g2_tie} [$master getName]]} {
+        continue
+      }
+      set name [regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName]_tie _]
+      set tie [odb::dbInst_create $block $master $name]
+      lassign [$inst getLocation] x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      puts "placement: [$inst getName] [[$iterm getMTerm] getName] tied by $name"
+      break
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set tree_roots {}
+foreach inst [$block getInsts] {
+  foreach pattern $tree_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend tree_roots $inst
+    }
+  }
+}
+foreach inst $tree_roots {
+  set net [[$inst findITerm Q] getNet]
+  set cells [list $inst]
+  while {[llength [lindex [unbuffer $net] 1]] <= $tree_fanout} {
+    set next ""
+    foreach iterm [lindex [unbuffer $net] 1] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next $load
+          set next_net [$output getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "register [$inst getName] drives no net wider than $tree_fanout"
+    }
+    lappend cells $next
+    set net $next_net
+  }
+  lassign [unbuffer $net] buffers leaves
+  foreach iterm $leaves {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach buffer $buffers {
+    set inner [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+  }
+  puts "placement: [llength $buffers] buffers taken off [$net getName]"
+  lassign [pin_box [net_loads $net]] x1 y1 x2 y2
+  foreach cell $cells {
+    $cell setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    retie $cell
+  }
+  set loads [llength [net_loads $net]]
+  lassign [buffer_tree $net $tree_fanout $tree_leaf_buffer $tree_trunk_buffer [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_tree] levels buffers
+  puts [format "placement: %s moved to (%.0f, %.0f) um, its net of %d loads buffered in %d levels by %d buffers" \
+    [$inst getName] [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]] $loads $levels $buffers]
+}
+
 # Chains by location: each chain takes the flops of its clock port, in rows
 # of flops taken alternately west to east and east to west.
 

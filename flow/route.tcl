@@ -67,14 +67,17 @@ global_route -end_incremental
 repair_antennas -ratio_margin 30
 check_antennas
 
-detailed_route -output_drc $reports/7_route.drc.rpt -verbose 1
+route_in_detail $reports/7_route.drc.rpt
 # The margin is lower here: at 30 the repair gave up on a tie net into a
 # partition, which at 15 it moved to other layers.
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 15
-  detailed_route -output_drc $reports/7_route.drc.rpt -verbose 1
+  route_in_detail $reports/7_route.drc.rpt
 }
-check_antennas -report_file $reports/7_route.antenna.rpt
+set antenna_nets [check_antennas -report_file $reports/7_route.antenna.rpt]
+if {$antenna_rounds > 0 && $antenna_nets > 0} {
+  error "route: $antenna_nets antenna violations left after $antenna_rounds repairs"
+}
 save_stage 7_route
 
 extract_for_timing $results/7_route.spef

@@ -85,6 +85,13 @@ set net_layers {
   u_part_?w/row_in* TopMetal1-TopMetal2
   u_part_?w/col_fwd_in* TopMetal1-TopMetal2
 }
+# The retimed fabric reset drives the partitions' rst_n pins and about 1,700
+# registers of the crossbar and output stage. Placed by its port at the west
+# edge, it reached the east strip through a chain of up to 28 buffers, over
+# 6 ns after the clock. It is placed at the centre of its loads with a
+# buffer tree of its own instead.
+set tree_registers {u_reset_retime.released*}
+
 # A lower density spread the crossbar across the partitions into the west
 # strip, where only TopMetal2 could reach it.
 set place_density 0.75
@@ -132,12 +139,19 @@ set hold_margin 0.1
 set partition_antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 
+# The router is called again from its own wires while violations are left, and
+# the stage fails if any remain after the last call.
+set route_calls 3
+
 # ECO on the routed design: repair against extracted parasitics
 # The extraction here scales capacitance alone, and read the port paths that
 # cross the die (rst_n and scan_en into the east strip) up to 0.15 ns better
 # than sign-off did.
 set routed_stage 7_eco
 set eco_setup_margin 0.2
+# Hold is repaired only where it is within 0.05 ns. At the full margin of the
+# global routes the ECO added 370 hold buffers to a design that met hold.
+set eco_hold_margin 0.05
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
