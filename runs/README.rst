@@ -125,3 +125,13 @@ commit message.
      - -
      - -
      - ``F1_flat_timing.rst``
+   * - T6
+     - mbf_top
+     - detailed route (ECO stops)
+     - -0.04 (recovery, flow)
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``T6_top_rebuild.rst``
