@@ -135,3 +135,13 @@ commit message.
      - 0
      - -
      - ``T6_top_rebuild.rst``
+   * - P4
+     - mbf_partition
+     - sign-off, 28 passed, record failed (bench window moved, re-recorded)
+     - +0.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 444,621 (placed)
+     - ``P4_partition_signoff_repeat.rst``

@@ -1,8 +1,8 @@
 name,figure,value
 mbf_partition,bench_cycles_per_sum,8
 mbf_partition,bench_latency_cycles,21
-mbf_partition,bench_workload_end_ns,31216
-mbf_partition,bench_workload_start_ns,4040
+mbf_partition,bench_workload_end_ns,31416
+mbf_partition,bench_workload_start_ns,4240
 mbf_partition,cell_area_um2,444621
 mbf_partition,core_area_um2,1.0705e+06
 mbf_partition,die_area_um2,1.08646e+06
@@ -17,8 +17,8 @@ mbf_partition,timed_endpoints,29765
 mbf_partition,wire_length_um,1.69183e+06
 mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
-mbf_top,bench_workload_end_ns,31216
-mbf_top,bench_workload_start_ns,4040
+mbf_top,bench_workload_end_ns,31416
+mbf_top,bench_workload_start_ns,4240
 mbf_top,cell_area_um2,496734
 mbf_top,core_area_um2,6.03231e+06
 mbf_top,die_area_um2,6.07516e+06
