@@ -145,3 +145,23 @@ commit message.
      - 0
      - 444,621 (placed)
      - ``P4_partition_signoff_repeat.rst``
+   * - M1
+     - both
+     - mutant draws, control draw failed then passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M1_mutants.rst``
+   * - P3a
+     - mbf_partition
+     - sign-off, SIGNOFF FAIL (structure, gatesim, record)
+     - +0.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 444,621 (placed)
+     - ``P3a_partition_first_signoff.rst``
