@@ -1,7 +1,8 @@
 # Layer ranges of chosen nets, kept by the global router and the repairs.
 # net_layers pairs a partition pin pattern, matched against PIN or
-# INSTANCE/PIN, with a range. The net at each such pin takes it, with the nets
-# of the buffers that drive it or that it drives.
+# INSTANCE/PIN, or a net name pattern written net:PATTERN, with a range. The
+# net at each such pin takes it, with the nets of the buffers that drive it or
+# that it drives.
 proc buffer_nets {net forward {depth 0}} {
   set nets [list $net]
   if {$depth >= 16} {
@@ -28,6 +29,12 @@ proc buffer_nets {net forward {depth 0}} {
 
 foreach {pattern range} $::net_layers {
   set nets {}
+  # net:PATTERN names nets of the flow's own by their names
+  if {[string match net:* $pattern]} {
+    foreach net [get_nets -quiet [string range $pattern 4 end]] {
+      lappend nets [get_full_name $net]
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq $::sram_master} {
