@@ -52,12 +52,22 @@ set partition_buffer_cell {}
 set partition_buffer_distance 0
 set partition_antenna_cell {}
 set bare_clock_buffer {}
+set partition_clock_buffer {}
+set partition_clock_buffers_max 0
+set partition_clock_tolerance 0.05
+set express_ports {}
+set express_distance 1500.0
+set express_group 400.0
+set express_driver sg13g2_buf_16
+set express_leaf_buffer sg13g2_buf_8
 set net_layers {}
 set route_layer_adjustment {}
 set antenna_rounds 0
 set routed_stage 7_route
 set eco_setup_margin 0.0
 set eco_hold_margin {}
+# slew and load margin of the ECO's repair, in percent
+set eco_design_margin 10
 set tree_registers {}
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
@@ -77,6 +87,15 @@ proc read_libraries {{corners {}}} {
   }
   set loaded_corners $corners
   read_lef $tech_lef
+  # The kit's resistance of each cut, before the platform's RC settings
+  # (setRC.tcl) lower it for the estimates
+  global cut_resistance
+  set cut_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set cut_resistance [$layer getName] [$layer getResistance]
+    }
+  }
   read_lef $cell_lef
   read_lef $sram_lef
   foreach lef $extra_lefs {
@@ -277,6 +296,85 @@ proc partition_instances {} {
   return $found
 }
 
+# Insertion delay inside a partition, midway between its min and max clock
+# tree paths, at the slew that reaches its clock pin. The tables are read from
+# the partition's timing view of each corner.
+proc view_insertion {lib_file slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set pin_start [string first {pin("clk")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $pin_start]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template row
+    set head [string first "lu_table_template($template)" $text]
+    regexp -start $head {index_1\s*\("([^"]*)"\)} $text -> index
+    set index [split [string map {" " ""} $index] ,]
+    set row [split [string map {" " ""} $row] ,]
+    set value [lindex $row end]
+    for {set i 0} {$i < [llength $index] - 1} {incr i} {
+      set low [lindex $index $i]
+      set high [lindex $index [expr {$i + 1}]]
+      if {$slew <= $high || $i == [llength $index] - 2} {
+        set share [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
+        set value [expr {[lindex $row $i] + $share * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
+        break
+      }
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# midway between the early and late rising arrival at a pin
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Offset of a partition's registers from the mean arrival at the top's own
+# registers, at one corner: the arrival at its clock pin plus the insertion
+# delay that its timing view gives
+proc partition_clock_offset {inst corner} {
+  global extra_liberty
+  set pin [get_pins [$inst getName]/clk]
+  set inside [view_insertion [lindex $extra_liberty($corner) 0] [get_property $pin slew_max]]
+  return [expr {[pin_arrival $pin $corner] + $inside - [mean_clock_arrival clk $corner]}]
+}
+
+# Buffers go in front of every partition's clock pin, the same number for
+# each, while one more brings its registers nearer to the top's mean arrival
+# at the first timing corner. The arguments update the parasitics after each
+# insertion. Returns the number of buffers added at each pin.
+proc balance_partition_clocks {args} {
+  global timing_corners partition_clock_buffer partition_clock_buffers_max partition_clock_tolerance
+  set corner [lindex $timing_corners 0]
+  set last {}
+  for {set added 0} {1} {incr added} {
+    set offsets {}
+    foreach inst [partition_instances] {
+      lappend offsets [partition_clock_offset $inst $corner]
+    }
+    set offset [tcl::mathfunc::min {*}$offsets]
+    puts [format "clock balance: %d buffers added at the partitions' clock pins, registers %+.3f to %+.3f ns from the top's mean (%s)" \
+      $added $offset [tcl::mathfunc::max {*}$offsets] $corner]
+    if {$offset >= -$partition_clock_tolerance || $added == $partition_clock_buffers_max
+        || ($last ne "" && $offset > -($offset - $last) / 2.0)} {
+      return $added
+    }
+    set last $offset
+    foreach inst [partition_instances] {
+      set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+      insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+      [[$inst findITerm clk] getNet] setSigType CLOCK
+    }
+    {*}$args
+  }
+}
+
 proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -348,9 +446,21 @@ proc report_utilization {stage halo} {
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc extract_for_timing {spef} {
-  global platform loaded_corners capacitance_scale
+  global platform loaded_corners capacitance_scale cut_resistance
+  # Extraction takes the kit's cut resistances, as sign-off does. With the
+  # platform's tenfold lower ones, the flow read long buffered paths of the
+  # top 0.2 ns better than sign-off.
+  set estimated {}
+  dict for {name ohms} $cut_resistance {
+    set layer [[ord::get_db_tech] findLayer $name]
+    dict set estimated $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  dict for {name ohms} $estimated {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
   write_spef $spef
   set file [open $spef]
   set text [read $file]

@@ -50,6 +50,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# The tree should reach each partition's clock pin early by the partition's
+# insertion delay, so that the partitions' registers and the top's share one
+# mean arrival. The tree builder brings the pins in earlier than that.
+if {$partition_clock_buffer ne ""} {
+  estimate_parasitics -placement
+  balance_partition_clocks estimate_parasitics -placement
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -setup_margin $setup_margin

@@ -20,9 +20,20 @@ extract_for_timing $results/7_eco.before.spef
 report_setup 7_eco.before
 report_hold 7_eco.before
 
-# A design that meets timing at every corner, with the margin, is kept as
-# routed.
-if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0.0} {
+# The routed tree's wires delay the top's registers more than the estimates
+# before routing showed, so the partitions' clocks are balanced again.
+set clock_offset 0.0
+if {$partition_clock_buffer ne ""} {
+  foreach inst [partition_instances] {
+    set clock_offset [expr {min($clock_offset, [partition_clock_offset $inst [lindex $timing_corners 0]])}]
+  }
+}
+
+# A design that meets timing at every corner, with the margin, and whose
+# partitions are clocked with the top's registers, is kept as routed.
+if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0.0
+    && $clock_offset >= -$partition_clock_tolerance
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "7_eco: timing met, nothing to repair"
   save_stage 7_eco
   exit
@@ -38,6 +49,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+if {$clock_offset < -$partition_clock_tolerance} {
+  balance_partition_clocks
+}
+# Slew and load limits on the extracted wires: an SRAM output pin drove
+# 68 fF against its 64 fF limit after the routes were extracted.
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 

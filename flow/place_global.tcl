@@ -503,5 +503,104 @@ if {$partition_buffer_cell ne ""} {
 
 repair_design
 
+# Express nets: a port's loads far from its pin, which repair reaches through
+# a chain of buffers along the wire (24 buffers and 3.2 ns from rst_n at the
+# west edge to the sequencer's phase registers at the east edge), are cut
+# from that chain. A strong buffer at the pin drives one wire on the top
+# layers (net_layers) to a buffer at each group of them, and the repairs
+# leave these cells and the wire as they are.
+proc drop_unloaded_buffers {} {
+  set dropped 0
+  while {1} {
+    set unloaded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        lappend unloaded $inst
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      return $dropped
+    }
+    foreach inst $unloaded {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr dropped
+    }
+  }
+}
+
+foreach port $express_ports {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set px [$box xCenter]
+  set py [$box yCenter]
+  set far {}
+  foreach iterm [lindex [unbuffer $port_net] 1] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $px) + abs($y - $py) > [dbu $express_distance]} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} $port _]_express
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $express_driver] $name]
+  set express [odb::dbNet_create $block $name]
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm X] connect $express
+  $driver setLocation $px $py
+  $driver setPlacementStatus PLACED
+  # groups of far loads within express_group of the first load of each
+  set groups {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= [dbu $express_group]} {
+        lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    set iterms [lindex $group 1]
+    lassign [pin_box $iterms] x1 y1 x2 y2
+    set leaf_name ${name}_$index
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $express_leaf_buffer] $leaf_name]
+    set leaf_net [odb::dbNet_create $block $leaf_name]
+    [$leaf findITerm A] connect $express
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    $leaf setPlacementStatus PLACED
+    set_dont_touch [get_cells $leaf_name]
+    set_dont_touch [get_nets $leaf_name]
+    puts [format "placement: %s express to %d loads at (%.0f, %.0f) um" $port [llength $iterms] \
+      [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
+    incr index
+  }
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets $name]
+  puts "placement: $port express net with $index groups, [drop_unloaded_buffers] buffers left without loads taken out"
+}
+
 report_utilization global_placement $macro_halo
 save_stage 4_place_global

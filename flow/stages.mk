@@ -74,41 +74,45 @@ define pnr_gds
 endef
 
 # $(1) design, $(2) level, $(3) extra inputs of the floorplan
-define pnr_level
-$(1)_SCRIPTS := $(FLOW_COMMON) flow/settings/$(1).tcl
+# A stage is redone when the content of its script, the shared scripts, the
+# level's settings, the hooks or the constraints changes (content stamps), or
+# when the stage before it was redone.
+PNR_HOOK_FILES = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+pnr_inputs = $(call stamp,pnr-$(subst /,_,$(PNR_DIR))-$(1)-$(2),flow/$(3).tcl $(FLOW_COMMON) \
+  flow/settings/$(1).tcl $(PNR_HOOK_FILES) $(or $(SDC_FILES_$(1)),$(SDC_$(1))) $(4),$(PNR) $(PNR_THREADS))
 
-$(PNR_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) flow/floorplan_$(2).tcl $$($(1)_SCRIPTS) $(3)
+define pnr_level
+$(PNR_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(call pnr_inputs,$(1),1_floorplan,floorplan_$(2)) $(3)
 	$(call pnr_step,$(1),floorplan_$(2),1_floorplan)
 
-$(PNR_DIR)/$(1)/2_scan.odb: $(PNR_DIR)/$(1)/1_floorplan.odb flow/scan_swap.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/2_scan.odb: $(PNR_DIR)/$(1)/1_floorplan.odb $(call pnr_inputs,$(1),2_scan,scan_swap)
 	$(call pnr_step,$(1),scan_swap,2_scan)
 
-$(PNR_DIR)/$(1)/3_pdn.odb: $(PNR_DIR)/$(1)/2_scan.odb flow/pdn_$(2).tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/3_pdn.odb: $(PNR_DIR)/$(1)/2_scan.odb $(call pnr_inputs,$(1),3_pdn,pdn_$(2))
 	$(call pnr_step,$(1),pdn_$(2),3_pdn)
 
-$(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb flow/place_global.tcl $$($(1)_SCRIPTS) $(or $(SDC_FILES_$(1)),$(SDC_$(1)))
+$(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb $(call pnr_inputs,$(1),4_place_global,place_global)
 	$(call pnr_step,$(1),place_global,4_place_global)
 
-$(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb flow/place_detail.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb $(call pnr_inputs,$(1),5_place,place_detail)
 	$(call pnr_step,$(1),place_detail,5_place)
 
-$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb flow/cts.tcl $$($(1)_SCRIPTS) $(or $(SDC_FILES_$(1)),$(SDC_$(1))) \
-  $(wildcard $(PNR_HOOKS)/cts.tcl)
+$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb $(call pnr_inputs,$(1),6_cts,cts)
 	$(call pnr_step,$(1),cts,6_cts)
 
-$(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb flow/route.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb $(call pnr_inputs,$(1),7_route,route)
 	$(call pnr_step,$(1),route,7_route)
 
-$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb flow/eco.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb $(call pnr_inputs,$(1),7_eco,eco)
 	$(call pnr_step,$(1),eco,7_eco)
 
-$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb flow/finish.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(call pnr_inputs,$(1),8_final,finish)
 	$(call pnr_step,$(1),finish,8_final)
 
 $(PNR_DIR)/$(1)/8_final.gds: $(PNR_DIR)/$(1)/8_final.odb flow/gds.py $(GDS_CELLS_$(1))
 	$(call pnr_gds,$(1))
 
-$(PNR_DIR)/$(1)/reports/5_place.congestion.rpt: $(PNR_DIR)/$(1)/5_place.odb flow/route_trial.tcl $$($(1)_SCRIPTS)
+$(PNR_DIR)/$(1)/reports/5_place.congestion.rpt: $(PNR_DIR)/$(1)/5_place.odb $(call pnr_inputs,$(1),route_trial,route_trial)
 	$(call pnr_step,$(1),route_trial,route_trial)
 
 $(PNR_DIR)/$(1)/reports/3_pdn.png: $(PNR_DIR)/$(1)/3_pdn.odb flow/picture.tcl
@@ -146,13 +150,14 @@ PARTITION_VIEW_STAGE ?= 8_final
 VIEW_STAGE_mbf_partition = $(PARTITION_VIEW_STAGE)
 VIEW_STAGE_mbf_top = 8_final
 
-$(PARTITION_VIEWS) &: $(PNR_DIR)/mbf_partition/$(PARTITION_VIEW_STAGE).odb flow/views.tcl $(VIEW_SDC_mbf_partition)
+$(PARTITION_VIEWS) &: $(PNR_DIR)/mbf_partition/$(PARTITION_VIEW_STAGE).odb \
+  $(call pnr_inputs,mbf_partition,views,views,$(VIEW_SDC_mbf_partition))
 	$(call pnr_view,mbf_partition,slow)
 	$(call pnr_view,mbf_partition,typ)
 	$(call pnr_view,mbf_partition,fast)
 
 # The top's own views, written alike for the chip above it
-$(TOP_VIEWS) &: $(PNR_DIR)/mbf_top/8_final.odb flow/views.tcl $(VIEW_SDC_mbf_top)
+$(TOP_VIEWS) &: $(PNR_DIR)/mbf_top/8_final.odb $(call pnr_inputs,mbf_top,views,views,$(VIEW_SDC_mbf_top))
 	$(call pnr_view,mbf_top,slow)
 	$(call pnr_view,mbf_top,typ)
 	$(call pnr_view,mbf_top,fast)

@@ -72,9 +72,13 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set route_layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 # Nets at these partition pins, and their buffers, go up to TopMetal1 and
 # TopMetal2, which cross the partitions. The centre channel keeps its Metal3
-# and Metal5 for the configuration data. The west partitions' tied inputs
-# face the event banks, and their tie nets, run on Metal5 over a bank, broke
-# the antenna rule where no diode could be placed near the pin.
+# and Metal5 for the configuration data.
+# The west partitions' tied inputs face the event banks, and their drivers
+# stand west of the banks, where the rows are. Up on the top layers, the
+# Metal5 at a pin met its driver only on TopMetal1, and no diode fits beside
+# the pin: one such net broke the antenna rule after every repair (ratio 203.3
+# against 200). Kept to Metal5 and below, each wire reaches its driver on the
+# layer that crosses the bank.
 set net_layers {
   scan_en TopMetal1-TopMetal2
   scan_in TopMetal1-TopMetal2
@@ -82,8 +86,9 @@ set net_layers {
   sync TopMetal1-TopMetal2
   cfg_swap TopMetal1-TopMetal2
   cfg_valid TopMetal1-TopMetal2
-  u_part_?w/row_in* TopMetal1-TopMetal2
-  u_part_?w/col_fwd_in* TopMetal1-TopMetal2
+  u_part_?w/row_in* Metal2-Metal5
+  u_part_?w/col_fwd_in* Metal2-Metal5
+  net:*_express TopMetal1-TopMetal2
 }
 # The retimed fabric reset drives the partitions' rst_n pins and about 1,700
 # registers of the crossbar and output stage. Placed by its port at the west
@@ -91,6 +96,11 @@ set net_layers {
 # 6 ns after the clock. It is placed at the centre of its loads with a
 # buffer tree of its own instead.
 set tree_registers {u_reset_retime.released*}
+# rst_n also resets the sequencer's phase registers, which the placer puts at
+# the east edge by their loads, 3.4 mm from the pin. Repair reached them
+# through 24 buffers (3.2 ns), and their recovery missed by 0.03 ns at
+# sign-off. Loads over 1.5 mm from the pin take an express net instead.
+set express_ports {rst_n}
 
 # A lower density spread the crossbar across the partitions into the west
 # strip, where only TopMetal2 could reach it.
@@ -125,6 +135,10 @@ set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
 set bare_clock_buffer sg13g2_buf_4
+# Left to the tree builder, the partitions' registers were clocked 0.34 ns
+# ahead of the top's mean at the slow corner (0.19 typical, 0.10 fast).
+set partition_clock_buffer sg13g2_buf_2
+set partition_clock_buffers_max 8
 
 # timing repair at both corners
 # The repairs on the global routes keep 0.1 ns in hand, which extraction of
@@ -144,9 +158,10 @@ set antenna_rounds 3
 set route_calls 3
 
 # ECO on the routed design: repair against extracted parasitics
-# The extraction here scales capacitance alone, and read the port paths that
-# cross the die (rst_n and scan_en into the east strip) up to 0.15 ns better
-# than sign-off did.
+# The margin covers the detailed reroute after the repair. With the
+# platform's cut resistances the extraction had read the paths across the
+# die up to 0.25 ns better than sign-off; with the kit's it read the worst
+# path 0.02 ns worse.
 set routed_stage 7_eco
 set eco_setup_margin 0.2
 # Hold is repaired only where it is within 0.05 ns. At the full margin of the
