@@ -73,17 +73,19 @@ check-design:
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-# The layout flow as far as it closes reproducibly: the partition to its
-# final GDS, the top to placement.
-LAYOUT_GOAL ?= mbf_partition-final pnr-place
+# The layout flow of both levels to their final GDS, with the placement
+# pictures and the trial congestion reports on the way
+LAYOUT_GOAL ?= pnr-place mbf_partition-final mbf_top-final
 layout: $(LAYOUT_GOAL)
 
-# Slack, routing, antennas and electrical rules of the partition's final
-# layout, by the sign-off command's own checks
+# Slack, routing, antennas and electrical rules of each level's final layout,
+# by the sign-off command's own checks
 .PHONY: check-layout
 check-layout:
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/mbf_partition.layout
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/mbf_top.layout
 
 # Constraints and taps of each level, on its latest placed DEF or else on its
 # synthesized netlist.
