@@ -552,8 +552,10 @@ foreach port $express_ports {
   if {[llength $far] == 0} {
     continue
   }
+  # Cells and nets get names of their own: a netlist may not give a wire and
+  # an instance one name.
   set name [regsub -all {[^A-Za-z0-9_]} $port _]_express
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $express_driver] $name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $express_driver] ${name}_driver]
   set express [odb::dbNet_create $block $name]
   [$driver findITerm A] connect $port_net
   [$driver findITerm X] connect $express
@@ -580,9 +582,9 @@ foreach port $express_ports {
   foreach group $groups {
     set iterms [lindex $group 1]
     lassign [pin_box $iterms] x1 y1 x2 y2
-    set leaf_name ${name}_$index
+    set leaf_name ${name}_leaf_$index
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $express_leaf_buffer] $leaf_name]
-    set leaf_net [odb::dbNet_create $block $leaf_name]
+    set leaf_net [odb::dbNet_create $block ${name}_$index]
     [$leaf findITerm A] connect $express
     [$leaf findITerm X] connect $leaf_net
     foreach iterm $iterms {
@@ -592,12 +594,12 @@ foreach port $express_ports {
     $leaf setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
     $leaf setPlacementStatus PLACED
     set_dont_touch [get_cells $leaf_name]
-    set_dont_touch [get_nets $leaf_name]
+    set_dont_touch [get_nets ${name}_$index]
     puts [format "placement: %s express to %d loads at (%.0f, %.0f) um" $port [llength $iterms] \
       [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
     incr index
   }
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells ${name}_driver]
   set_dont_touch [get_nets $name]
   puts "placement: $port express net with $index groups, [drop_unloaded_buffers] buffers left without loads taken out"
 }
