@@ -48,5 +48,10 @@ for name, (number, datatype) in {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 
     if count == 0:
         fail(f"no {name} shapes in the routing, which lost its vias")
 
-layout.write(output)
+# Without timestamps the same layout always streams to the same bytes, so a
+# rebuilt GDS matches the one that sign-off judged.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"gds: wrote {output}, top cell {top.name}, {layout.cells()} cells")
