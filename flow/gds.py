@@ -27,6 +27,34 @@ config.macro_layout_files = [os.path.abspath(path) for path in cells.split()]
 
 layout = pya.Layout()
 layout.read(routed, options)
+
+# A partition's GDS brings its own copies of the kit's SRAM cells, which the
+# reader renames (NAME$1) beside the kit's. The copies go back to the kit's
+# cells, so that the sign-off decks know the SRAM by its name at every level.
+copies = {}
+for cell in layout.each_cell():
+    name, _, suffix = cell.name.rpartition("$")
+    if not name or not suffix.isdigit() or not layout.has_cell(name):
+        continue
+    original = layout.cell(name)
+    if original.bbox() != cell.bbox():
+        fail(f"{cell.name} and {name} differ in extent, so they are not one cell")
+    copies[cell.cell_index()] = original.cell_index()
+merged = len(copies)
+for parent in layout.each_cell():
+    for inst in list(parent.each_inst()):
+        if inst.cell_index in copies:
+            inst.cell_index = copies[inst.cell_index]
+while True:
+    orphans = [cell.cell_index() for cell in layout.each_cell()
+               if cell.parent_cells() == 0 and cell.name.rpartition("$")[2].isdigit()
+               and layout.has_cell(cell.name.rpartition("$")[0])]
+    if not orphans:
+        break
+    for index in orphans:
+        if layout.is_valid_cell_index(index):
+            layout.cell(index).prune_cell()
+
 top = layout.top_cells()
 if len(top) != 1:
     fail(f"expected one top cell, found {[cell.name for cell in top]}")
@@ -54,4 +82,4 @@ save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.gds2_write_timestamps = False
 layout.write(output, save)
-print(f"gds: wrote {output}, top cell {top.name}, {layout.cells()} cells")
+print(f"gds: wrote {output}, top cell {top.name}, {layout.cells()} cells, {merged} copied cells merged")
