@@ -165,3 +165,43 @@ commit message.
      - 0
      - 444,621 (placed)
      - ``P3a_partition_first_signoff.rst``
+   * - T7
+     - mbf_top
+     - sign-off's layout checks on each try (last: all pass)
+     - +0.174
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - -
+     - ``T7_top_closure.rst``
+   * - P5
+     - mbf_partition
+     - sign-off, SIGNOFF PASS (reproducible GDS)
+     - +0.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 444,620 (placed)
+     - ``P5_partition_signoff_gds.rst``
+   * - T8
+     - mbf_top
+     - sign-off from a clean build, SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 480,444 (placed)
+     - ``T8_top_signoff.rst``
+   * - F2
+     - both, flat
+     - flat timing of the signed-off layouts
+     - +0.029
+     - 0
+     - +0.075
+     - -
+     - -
+     - -
+     - ``F2_flat_timing.rst``
