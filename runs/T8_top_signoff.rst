@@ -10,6 +10,12 @@ passed (frozen, rebuilt, faults and record not applicable). The record
 check compares nothing on a ``--record`` run; ``runs/signoff.csv`` holds
 the figures of this run and of P5.
 
+A clean clone at commit ``26a6c9b``, built by CI's own command (``make test``,
+11 of 11 steps passed), gave the same top ``8_final.def`` and ``8_final.gds``
+byte for byte (sha256 ``bc42fe82...`` and ``25f2a613...``) and the same
+partition ``8_final.def``, so the signed-off layouts rebuild from committed
+files.
+
 Two earlier whole runs on the way to this one failed, and both faults are
 mended in the flow:
 
@@ -100,3 +106,12 @@ in run T7's fourth try, now has +0.78 ns and more.
      - 3225.12 x 1883.70 um, 6.075 mm2
    * - router violations, antennas
      - 0, 0
+
+Tried after this run, not adopted: further ECO rounds on this run's routed
+database, each repairing on the rerouted wires and routing every signal wire
+again (scripts not kept). Two rounds at a 0.2 ns margin took sign-off's
+setup to +0.263 ns but broke hold at the fast corner (-0.057 ns on 16 scan
+paths in the crossbar) and the slew limit at two pins. Three rounds, the
+later ones at a 0.1 ns margin, did not settle: after the third the flow read
+recovery at -0.19 ns. Each full reroute moves the crossbar's wires by about
+0.1 ns, so the flow keeps one round.
