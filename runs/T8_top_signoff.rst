@@ -13,8 +13,8 @@ the figures of this run and of P5.
 A clean clone at commit ``26a6c9b``, built by CI's own command (``make test``,
 11 of 11 steps passed), gave the same top ``8_final.def`` and ``8_final.gds``
 byte for byte (sha256 ``bc42fe82...`` and ``25f2a613...``) and the same
-partition ``8_final.def``, so the signed-off layouts rebuild from committed
-files.
+partition ``8_final.def`` and ``8_final.gds`` (``475ce8d3...`` and
+``d7e0b38c...``), so the signed-off layouts rebuild from committed files.
 
 Two earlier whole runs on the way to this one failed, and both faults are
 mended in the flow:
