@@ -158,12 +158,14 @@ set antenna_rounds 3
 set route_calls 3
 
 # ECO on the routed design: repair against extracted parasitics
-# The margin covers the detailed reroute after the repair. With the
-# platform's cut resistances the extraction had read the paths across the
-# die up to 0.25 ns better than sign-off; with the kit's it read the worst
-# path 0.02 ns worse.
+# The margin covers the detailed reroute after the repair, which moves the
+# crossbar's wires by about 0.1 ns. At 0.2 ns the crossbar's worst path came
+# out at +0.029 ns at sign-off (run T8); at 0.3 ns, +0.287 ns with hold
+# +0.074 ns. With the platform's cut resistances the extraction had read
+# the paths across the die up to 0.25 ns better than sign-off; with the
+# kit's it reads the worst path 0.02 ns worse.
 set routed_stage 7_eco
-set eco_setup_margin 0.2
+set eco_setup_margin 0.3
 # Hold is repaired only where it is within 0.05 ns. At the full margin of the
 # global routes the ECO added 370 hold buffers to a design that met hold.
 set eco_hold_margin 0.05
