@@ -16,14 +16,22 @@ set sdc constraints/mbf_top.$mode.sdc
 if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)
 }
-need $sdc "SDC of mode $mode"
-if {[catch {read_sdc $sdc} message]} {
-  fail "$sdc: $message"
+# The functional mode is timed as sign-off times it, in mission operation
+# with scan_en held low.
+set sdcs [list $sdc]
+if {$mode eq "func"} {
+  lappend sdcs constraints/mbf_top.mission.sdc
+}
+foreach file $sdcs {
+  need $file "SDC of mode $mode"
+  if {[catch {read_sdc $file} message]} {
+    fail "$file: $message"
+  }
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-puts "mode $mode, corner $corner, clocks $clocks, constraints $sdc"
+puts "mode $mode, corner $corner, clocks $clocks, constraints $sdcs"
 
 # path groups that no single level sees
 foreach {west east} {u_part_nw u_part_ne u_part_sw u_part_se} {
