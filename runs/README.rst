@@ -205,3 +205,33 @@ commit message.
      - -
      - -
      - ``F2_flat_timing.rst``
+   * - T9
+     - mbf_top
+     - sign-off with the 0.3 ns ECO margin, SIGNOFF PASS
+     - +0.287
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 486,562 (placed)
+     - ``T9_top_signoff.rst``
+   * - F3
+     - both, flat
+     - flat timing of the layouts of T9 and P5
+     - +0.287
+     - 0
+     - +0.074
+     - -
+     - -
+     - -
+     - ``F3_flat_timing.rst``
+   * - A1
+     - mbf_top
+     - strict antenna deck on the GDS of T8 and T9, by hand
+     - -
+     - -
+     - -
+     - -
+     - 0 (T8), 2 markers (T9)
+     - -
+     - ``A1_strict_antenna.rst``
