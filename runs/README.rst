@@ -195,6 +195,29 @@ commit message.
      - 0
      - 480,444 (placed)
      - ``T8_top_signoff.rst``
+   * - T8a
+     - mbf_top
+     - sign-off, clean build at ``05dea96``, stopped (rtl and structure
+       could not read the netlist: a wire and a cell both named
+       ``rst_n_express``)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``T8_top_signoff.rst``
+   * - T8b
+     - mbf_top
+     - sign-off at ``ec9e40d``, SIGNOFF FAIL (DRC: 16,384 off-grid pin
+       shapes in renamed SRAM cells; LVS and levels: partition GDS rebuilt)
+     - +0.029
+     - 0
+     - +0.104
+     - 0
+     - 16,384 (DRC)
+     - 480,444 (placed)
+     - ``T8_top_signoff.rst``
    * - F2
      - both, flat
      - flat timing of the signed-off layouts
@@ -205,6 +228,18 @@ commit message.
      - -
      - -
      - ``F2_flat_timing.rst``
+   * - T8c
+     - mbf_top
+     - further ECO rounds on T8's routed database, not adopted (hold
+       -0.057 ns and two slew misses after two rounds; recovery -0.19 ns in
+       the flow after three)
+     - +0.263
+     - -
+     - -0.057
+     - 0
+     - 0
+     - -
+     - ``T8_top_signoff.rst``
    * - T9
      - mbf_top
      - sign-off with the 0.3 ns ECO margin, SIGNOFF PASS
