@@ -66,13 +66,16 @@ set config_inputs [get_ports {sync cfg_*}]
 set_input_delay {*}$outside -max 6.0 $config_inputs
 set_input_delay {*}$outside -min 0.0 $config_inputs
 
-# reset and scan enable (south edge)
+# reset (south edge)
 # rst_n is released synchronously to clk, so recovery and removal are timed.
-# Both come with the top's 4.0 ns and 1.0 ns of its wiring, and keep 3.0 ns
-# for their trees inside the partition.
-set tree_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 5.0 $tree_inputs
-set_input_delay {*}$outside -min 0.0 $tree_inputs
+# It comes with the top's 4.0 ns and 1.0 ns of its wiring, and keeps 3.0 ns
+# for its tree inside the partition.
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan enable (south edge), on the scan budget
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # scan chain (south edge)
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]

@@ -2,8 +2,8 @@
 
 create_clock -name clk -period 40.0 [get_ports clk]
 
-# Every register shifts in this mode, which holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change between the last shift edge and
+# the capture edge is timed at every scan-enable pin.
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 

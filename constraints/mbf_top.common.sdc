@@ -42,12 +42,16 @@ set_input_delay {*}$event -min 0.0 $evt_inputs
 set_output_delay {*}$event -max 25.0 [get_ports evt_ready]
 set_output_delay {*}$event -min 0.0 [get_ports evt_ready]
 
-# reset and scan enable (west edge)
+# reset (west edge)
 # rst_n is released synchronously to clk, like HRESETn, and gets the AHB-Lite
 # budget, so recovery and removal are timed.
-set tree_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$fabric -max 4.0 $tree_inputs
-set_input_delay {*}$fabric -min 0.0 $tree_inputs
+set_input_delay {*}$fabric -max 4.0 [get_ports rst_n]
+set_input_delay {*}$fabric -min 0.0 [get_ports rst_n]
+
+# scan enable (west edge)
+# The tester changes scan_en on the shift clock, so it takes the scan budget.
+set_input_delay {*}$fabric -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$fabric -min 0.0 [get_ports scan_en]
 
 # scan chains (west edge); chain 5 shifts the clk_evt registers
 set fabric_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]

@@ -3,8 +3,8 @@
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name clk_evt -period 40.0 [get_ports clk_evt]
 
-# Every register shifts in this mode, which holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change between the last shift edge and
+# the capture edge is timed at every scan-enable pin.
 # The tester holds scan_mode high, so both resets come straight from their ports.
 set_case_analysis 1 [get_ports scan_mode]
 

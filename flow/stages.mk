@@ -13,7 +13,7 @@ SYNTH_DIR ?= build/synth
 NETLIST_mbf_partition ?= $(SYNTH_DIR)/mbf_partition/synth.v
 NETLIST_mbf_top ?= $(SYNTH_DIR)/mbf_top/synth.v
 SDC_mbf_partition ?= constraints/mbf_partition.func.sdc
-SDC_mbf_top ?= constraints/mbf_top.func.sdc
+SDC_mbf_top ?= constraints/mbf_top.layout.sdc
 VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
 VIEW_SDC_mbf_top ?= constraints/mbf_top.views.sdc
 

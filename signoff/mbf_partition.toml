@@ -90,6 +90,7 @@ driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_2"
 
