@@ -195,6 +195,25 @@ check utilization {
   }
 }
 
+# outline
+# 4:3 for the partition and 3:2 at the top, each within 5%, and the die area
+# of the locked limits
+check outline {
+  lassign $die x1 y1 x2 y2
+  set width [um [expr {$x2 - $x1}]]
+  set height [um [expr {$y2 - $y1}]]
+  set area [expr {$width * $height / 1e6}]
+  set aspect [expr {$width / $height}]
+  if {$design eq "mbf_partition"} {
+    lassign {1.267 1.400 1.1} low high most
+  } else {
+    lassign {1.425 1.575 7.0} low high most
+  }
+  set passed [expr {$aspect >= $low && $aspect <= $high && $area <= $most}]
+  result outline $passed [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.1f mm2" \
+    $width $height $area $aspect $low $high $most]
+}
+
 # keep-outs
 check halo {
   set halo [setting macro_halo]
@@ -440,7 +459,8 @@ check "macro orientation" {
       continue
     }
     lassign [pin_side $macro] side facing counts
-    if {$orient ni {R90 R270}} {
+    # The top's flat banks in the north band lie in R0.
+    if {$design eq "mbf_partition" && $orient ni {R90 R270}} {
       lappend wrong "$name $orient, expected R90 or R270"
     } elseif {!$facing} {
       lappend wrong "$name $orient with pins $side, away from its logic ($counts)"

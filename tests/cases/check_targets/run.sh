@@ -35,7 +35,7 @@ expect_failure() {
 }
 
 # database cases
-for name in bank_r0 pin_edge flop_off_chain; do
+for name in bank_r0 pin_edge flop_off_chain wide_die; do
   mkdir -p "$SCRATCH/$name"
   ln -s "$(realpath $GOOD/2_scan.def)" "$SCRATCH/$name/2_scan.def"
   SOURCE_DB=$GOOD/5_place.odb TARGET_DB=$SCRATCH/$name/5_place.odb \
@@ -45,6 +45,7 @@ done
 expect_failure bank_r0 "macro orientation" RESULTS=$SCRATCH/bank_r0
 expect_failure pin_edge "pin sides" RESULTS=$SCRATCH/pin_edge
 expect_failure flop_off_chain "scan membership" RESULTS=$SCRATCH/flop_off_chain
+expect_failure wide_die "outline" RESULTS=$SCRATCH/wide_die
 
 # settings cases
 sed 's/^set routing_layers .*/set routing_layers Metal2-TopMetal2/' flow/settings/$LEVEL.tcl > "$SCRATCH/top_layer.tcl"
