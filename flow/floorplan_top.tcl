@@ -45,6 +45,8 @@ set die_width [expr {$west + 2 * $part_width + $gap_x + $east}]
 set sram [[ord::get_db] findMaster $sram_master]
 set flat_width [microns [$sram getWidth]]
 set flat_height [microns [$sram getHeight]]
+set south_band [expr {ceil(($core_margin_y + $flat_height + $macro_halo + $band_rows + $macro_halo) / $y_pitch) * $y_pitch}]
+set margin $south_band
 set north_top [expr {$margin + 2 * $part_height + $gap_y}]
 set band_y [expr {$core_margin_y + ceil(($north_top + $band_rows + $macro_halo - $core_margin_y) / $row_height) * $row_height}]
 set die_height [expr {ceil(($band_y + $flat_height + $macro_halo + $core_margin_y) / $y_pitch) * $y_pitch}]
@@ -101,8 +103,8 @@ set core [$block getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_height [microns [$core dy]]
 set core_right [microns [$core xMax]]
-set bank_place(0) [list $column_x [expr {$core_bottom + [snap_down [expr {$core_height - $bank_height}] $row_height]}] R90]
-set bank_place(1) [list $column_x $core_bottom R90]
+set bank_place(0) [list [snap [expr {$west + $part_width + $gap_x / 2.0 - $flat_width / 2.0}] $site_width] $core_bottom MX]
+set bank_place(1) [list [snap_down [expr {$core_right - $flat_width}] $site_width] $core_bottom MX]
 set centre_x [expr {$west + $part_width + $gap_x / 2.0}]
 set bank_place(2) [list [snap [expr {$centre_x - $flat_width / 2.0}] $site_width] $band_y R0]
 set bank_place(3) [list [snap_down [expr {$core_right - $flat_width}] $site_width] $band_y R0]
@@ -122,13 +124,14 @@ foreach bank $banks {
 
 # The flat banks must leave the north front-end pins free, with room for their
 # wires to pass.
-foreach quadrant {nw ne} {
+foreach quadrant {nw ne sw se} {
   foreach iterm [$partition($quadrant) getITerms] {
+    if {$quadrant in {sw se}} { }
     if {![string match fe_* [[$iterm getMTerm] getName]]} {
       continue
     }
     set x [microns [[$iterm getBBox] xMin]]
-    foreach number {2 3} {
+    foreach number [expr {$quadrant in {nw ne} ? {2 3} : {0 1}}] {
       set bank_x [lindex $bank_place($number) 0]
       if {$x > $bank_x - $front_end_clearance && $x < $bank_x + $flat_width + $front_end_clearance} {
         error "bank $number lies within $front_end_clearance um of [$partition($quadrant) getName]/[[$iterm getMTerm] getName]"
