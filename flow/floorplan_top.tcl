@@ -39,17 +39,7 @@ set margin [snap_down $edge_margin $y_pitch]
 set west [expr {ceil($west_strip / $site_width) * $site_width}]
 set east [expr {ceil($east_strip / $site_width) * $site_width}]
 set die_width [expr {$west + 2 * $part_width + $gap_x + $east}]
-
-# The north band holds two event banks lying flat, pins south, over rows for
-# their pin registers and the front-end port buffers.
-set sram [[ord::get_db] findMaster $sram_master]
-set flat_width [microns [$sram getWidth]]
-set flat_height [microns [$sram getHeight]]
-set south_band [expr {ceil(($core_margin_y + $flat_height + $macro_halo + $band_rows + $macro_halo) / $y_pitch) * $y_pitch}]
-set margin $south_band
-set north_top [expr {$margin + 2 * $part_height + $gap_y}]
-set band_y [expr {$core_margin_y + ceil(($north_top + $band_rows + $macro_halo - $core_margin_y) / $row_height) * $row_height}]
-set die_height [expr {ceil(($band_y + $flat_height + $macro_halo + $core_margin_y) / $y_pitch) * $y_pitch}]
+set die_height [expr {2 * $margin + 2 * $part_height + $gap_y}]
 puts [format "outline %.2f x %.2f um (%.2f mm2), partitions %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] $part_width $part_height]
 
@@ -91,23 +81,20 @@ set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_bu
 [$enable_buffer findITerm A] connect $scan_enable
 [$enable_buffer findITerm X] connect $partition_enable
 
-# Banks 0 and 1 stand upright (R90) in one column at the west edge, pins
-# facing the AHB-Lite slave, event interface and sequencer, which take the gap
-# between them by the centre channel. Banks 2 and 3 lie flat in the north
-# band, clear of the north partitions' front-end pins: bank 2 over the centre
-# channel, bank 3 at the east end over the crossbar.
+# Event banks upright in two columns of the west strip, pins facing the logic
+# between them: banks 0 and 1 in R90 at the west edge, banks 2 and 3 in R270
+# beside the partitions. The AHB-Lite slave, event interface and sequencer take
+# the gap between the north and south banks, by the centre channel.
+set sram [[ord::get_db] findMaster $sram_master]
 set bank_width [microns [$sram getHeight]]
 set bank_height [microns [$sram getWidth]]
-set column_x [expr {ceil($core_margin_x / $site_width) * $site_width}]
+set column_x(0) [expr {ceil($core_margin_x / $site_width) * $site_width}]
+set column_x(1) [snap_down [expr {$west - $macro_halo - $bank_width}] $site_width]
 set core [$block getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_height [microns [$core dy]]
-set core_right [microns [$core xMax]]
-set bank_place(0) [list [snap [expr {$west + $part_width + $gap_x / 2.0 - $flat_width / 2.0}] $site_width] $core_bottom MX]
-set bank_place(1) [list [snap_down [expr {$core_right - $flat_width}] $site_width] $core_bottom MX]
-set centre_x [expr {$west + $part_width + $gap_x / 2.0}]
-set bank_place(2) [list [snap [expr {$centre_x - $flat_width / 2.0}] $site_width] $band_y R0]
-set bank_place(3) [list [snap_down [expr {$core_right - $flat_width}] $site_width] $band_y R0]
+set bank_y(north) [expr {$core_bottom + [snap_down [expr {$core_height - $bank_height}] $row_height]}]
+set bank_y(south) $core_bottom
 set banks [sram_instances]
 if {[llength $banks] != 4} {
   error "expected 4 event banks of $sram_master, found [llength $banks]"
@@ -116,28 +103,11 @@ foreach bank $banks {
   if {![regexp {u_bank_?([0-9]+)} [$bank getName] -> number]} {
     error "bank [$bank getName] has no bank number in its name"
   }
-  lassign $bank_place($number) x y orient
-  $bank setOrient $orient
-  $bank setLocation [dbu $x] [dbu $y]
+  set column [expr {$number / 2}]
+  set side [expr {$number % 2 == 0 ? "north" : "south"}]
+  $bank setOrient [expr {$column == 0 ? "R90" : "R270"}]
+  $bank setLocation [dbu $column_x($column)] [dbu $bank_y($side)]
   $bank setPlacementStatus FIRM
-}
-
-# The flat banks must leave the north front-end pins free, with room for their
-# wires to pass.
-foreach quadrant {nw ne sw se} {
-  foreach iterm [$partition($quadrant) getITerms] {
-    if {$quadrant in {sw se}} { }
-    if {![string match fe_* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set x [microns [[$iterm getBBox] xMin]]
-    foreach number [expr {$quadrant in {nw ne} ? {2 3} : {0 1}}] {
-      set bank_x [lindex $bank_place($number) 0]
-      if {$x > $bank_x - $front_end_clearance && $x < $bank_x + $flat_width + $front_end_clearance} {
-        error "bank $number lies within $front_end_clearance um of [$partition($quadrant) getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
@@ -169,9 +139,6 @@ for {set y $core_bottom} {$y + $row_height <= $core_top + 1e-6} {set y [expr {$y
   incr band_rows
 }
 puts "floorplan: $band_rows rows in the front-end bands"
-
-# the flat banks cut the north band again
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # The channels stay plain: soft blockages keep the global placer's logic out
 # of them, and leave them to repeaters.
@@ -248,7 +215,7 @@ foreach bterm [$block getBTerms] {
 }
 set east_pins [lsort -dictionary $east_pins]
 set low [expr {$margin + $east_pin_inset}]
-set high [expr {$north_top - $east_pin_inset}]
+set high [expr {$die_height - $margin - $east_pin_inset}]
 set east_pitch [expr {($high - $low) / ([llength $east_pins] - 1)}]
 set index 0
 foreach name $east_pins {
@@ -267,9 +234,8 @@ if {[llength $unplaced] > 0} {
 }
 
 set out [open $reports/floorplan.txt w]
-puts $out [format "die %.2f x %.2f um (%.3f mm2, %.3f:1), channels %.2f um and %.2f um, south margin %.2f um, north band %.2f um" \
-  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
-  $gap_x $gap_y $margin [expr {$die_height - $north_top}]]
+puts $out [format "die %.2f x %.2f um (%.3f mm2), channels %.2f um and %.2f um, edge margin %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $gap_x $gap_y $margin]
 foreach inst [concat [lmap q {nw ne sw se} {set partition($q)}] [lsort $banks]] {
   set box [$inst getBBox]
   puts $out [format "%-32s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \

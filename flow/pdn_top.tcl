@@ -33,15 +33,6 @@ define_pdn_grid -name banks -macro -cells $sram_master -orient {R90 R270 MXR90 M
   -grid_over_boundary
 add_pdn_connect -grid banks -layers [list Metal4 $strap_layer]
 
-# The flat banks' Metal4 pins run north to south, beside the TopMetal1 straps,
-# so Metal5 straps cross both.
-define_pdn_grid -name flat_banks -macro -cells $sram_master -orient {R0 MX MY R180} \
-  -grid_over_boundary
-add_pdn_stripe -grid flat_banks -layer Metal5 -width $flat_bank_strap_width \
-  -pitch $flat_bank_strap_pitch -offset $flat_bank_strap_offset
-add_pdn_connect -grid flat_banks -layers [list Metal4 Metal5]
-add_pdn_connect -grid flat_banks -layers [list Metal5 $strap_layer]
-
 pdngen
 
 foreach net {VDD VSS} {

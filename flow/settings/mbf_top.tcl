@@ -7,15 +7,13 @@ set extra_liberty(typ) [list $partition_views/mbf_partition_typ.lib]
 set extra_liberty(fast) [list $partition_views/mbf_partition_fast.lib]
 
 # floorplan
-# The west strip holds one upright column of event banks (118.78 um with a
-# 6 um halo) and, beside it, the AHB-Lite slave, event interface and sequencer.
-# With two such columns (run T3) the die was 1.71:1. The other two banks lie
-# flat in a north band, which adds the height that brings it near 3:2.
-set west_strip 200.0
-# rows between the north partitions and the flat banks
-set band_rows 20.0
-# free span either side of the north front-end pins
-set front_end_clearance 20.0
+# The west strip holds two upright columns of event banks (118.78 um each
+# with 6 um halos), which face each other across the 52.6 um between them.
+set west_strip 300.0
+# The crossbar (400,000 um2 placed, 25,088 select terms) is bound by its
+# wiring, mostly vertical. At the trial global route the east strip overflowed
+# by about 33,000 tracks at 0.40 mm and 16,500 at 0.45 mm, and by 6,000 to
+# 14,000 from 0.50 to 0.55 mm, where a wider strip no longer helps.
 set east_strip 500.0
 set channel 30.0
 # within 20 um, and deep enough for two rows of front-end port buffers
@@ -47,11 +45,6 @@ set west_pitch 0.84
 set east_pin_inset 60.0
 
 # power grid
-# Metal5 straps across the flat banks join their upright Metal4 supply pins to
-# the TopMetal1 straps.
-set flat_bank_strap_width 2.0
-set flat_bank_strap_pitch 24.0
-set flat_bank_strap_offset 6.0
 set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.2
