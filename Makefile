@@ -46,6 +46,7 @@ stamp = $(shell mkdir -p $(STAMPS); \
 include tools/tools.mk
 -include flow/stages.mk
 include flow/checks_timing.mk
+include flow/handoff.mk
 
 .PHONY: all lint synth synth-partition synth-top equiv equiv-partition equiv-top sim \
   check-design layout early check-floorplan test signoff clean

@@ -169,27 +169,5 @@ $(PNR_DIR)/mbf_top/reports/%.clock.txt: $(PNR_DIR)/mbf_top/%.odb flow/clock_arri
 	  > $(PNR_DIR)/mbf_top/logs/$*_clock.log 2>&1 </dev/null \
 	  || { tail -20 $(PNR_DIR)/mbf_top/logs/$*_clock.log; exit 1; }
 
-# hand-off of each level: GDS, abstract, timing views, netlist, parasitics and
-# constraints
-HANDOFF_DIR ?= build/handoff
-
-define handoff_level
-.PHONY: handoff-$(1)
-handoff-$(1): $(PNR_DIR)/$(1)/8_final.odb $(PNR_DIR)/$(1)/8_final.gds $(call level_views,$(1))
-	@rm -rf $(HANDOFF_DIR)/$(1)
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	@cp $(PNR_DIR)/$(1)/8_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $(PNR_DIR)/$(1)/8_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@cp $(PNR_DIR)/$(1)/8_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	@cp $(call level_views,$(1)) $(wildcard constraints/$(1).*.sdc) $(HANDOFF_DIR)/$(1)/
-	@echo "$(1): hand-off in $(HANDOFF_DIR)/$(1)"
-endef
-
-$(eval $(call handoff_level,mbf_partition))
-$(eval $(call handoff_level,mbf_top))
-
-.PHONY: handoff
-handoff: handoff-mbf_partition handoff-mbf_top
-
 .PHONY: pnr-place
 pnr-place: mbf_partition-place mbf_top-place
