@@ -57,3 +57,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 handoff: $(addprefix handoff-,$(LEVELS))
 	@python3 flow/handoff.py manifest $(LEVELS) --out $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --run $(HANDOFF_RUN)
 
+# the helper on bad copies of the partition's sign-off run and inputs
+.PHONY: handoff-selftest
+handoff-selftest:
+	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) bash tests/cases/handoff/run.sh
