@@ -2,64 +2,330 @@
 Integration notes
 =================
 
-``mbf_top`` is a hard block for the chip's top level. These notes say what
-the chip must give it and what it hands over. Port timing and behaviour are
-in ``interface.rst``.
+``mbf_top`` is a hard block for the chip's top level. It holds the four
+partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
+hardened ``mbf_partition`` placed four times), the four event banks and the
+top's own logic. These notes say what the chip must give the block and what
+it gets back. Port behaviour is in the interface description, and the
+figures come from the signed-off layouts: run P5 for the partition (commit
+``4f1333f``) and run T9 for the top (commit ``dc194e2``), unless another run
+is named.
 
-Clocks and resets
+Outline
+=======
+
+The top's floorplan (outline and bank placement) may still change. Every
+figure that follows from it is in this table, so a new floorplan changes
+this table alone.
+
+.. list-table:: Outline of run T9 (commit ``dc194e2``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3225.12 x 1883.70 um (6.075 mm2), origin at the south-west corner
+   * - core
+     - inset 3.84 um (west and east) and 3.78 um (north and south)
+   * - partitions (lower-left corner, orientation)
+     - NW (300.00, 956.76) R0, NE (1527.36, 956.76) R0, SW (300.00, 19.74)
+       MX, SE (1527.36, 19.74) MX; each 1197.6 x 907.2 um
+   * - strips and channels
+     - west strip 300 um (event banks, AHB-Lite slave, event interface,
+       sequencer), east strip 500 um (crossbar, output stage), channels
+       between the partitions 29.76 um and 29.82 um (run T3, commit
+       ``4086757``, floorplan unchanged since)
+   * - event banks
+     - ``u_event_map.u_bank_0`` to ``u_bank_3``, upright in two columns of the
+       west strip
+   * - VDD straps (TopMetal2)
+     - 46, centred at y = 62 + 40k um (k = 0 to 45), 4.0 um wide
+   * - VSS straps (TopMetal2)
+     - 46, centred at y = 42 + 40k um (k = 0 to 45), 4.0 um wide
+
+Placing the block
 =================
+
+The block is timed, checked and streamed in R0 only. Its LEF abstract
+obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
+the chip routes nothing across it, and no keep-out beyond the outline is
+needed by the block itself.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - north
+     - Metal4
+     - ``fe_nw_*``, ``fe_ne_*``, straight over the partitions' own pins
+   * - south
+     - Metal4
+     - ``fe_sw_*``, ``fe_se_*``, straight over the partitions' own pins
+   * - west
+     - Metal3
+     - ``clk``, ``clk_evt``, ``rst_n``, ``rst_evt_n``, ``ahb_*``, ``evt_*``,
+       ``scan_*``, on a 0.84 um pitch centred on the die's half height
+   * - east
+     - Metal3
+     - ``ch_data``, ``ch_frame``, spread evenly from 60 um inside the
+       partitions' outer edges
+
+The supply pins are the TopMetal2 straps of the outline table. Each runs the
+full width of the die, from the west edge to the east edge. The chip's grid
+must join every strap, at both edges or along its length, so that each
+strap is fed as the drop analysis assumed it.
+
+Power and drop
+==============
+
+The block's limits take the whole drop budget of 3% on each rail: 2% inside
+a partition, from its TopMetal1 pins, and 1% at the top, from the TopMetal2
+straps. Both are measured with ideal supplies at those pins.
+
+.. list-table:: Static drop at the workload's power
+   :header-rows: 1
+
+   * - rail
+     - partition (P5)
+     - top (T9)
+     - sum
+   * - VDD
+     - 0.040%
+     - 0.042%
+     - 0.082%
+   * - VSS
+     - 0.042%
+     - 0.045%
+     - 0.087%
+
+None of the 3% is set aside for the chip's grid and bumps by the block's
+limits. The block uses 0.087% at worst, so up to 2.9% of the budget can be
+given to the chip without a change to the layout; the limits would then be
+tightened to match. The power on the workload is 129.6 mW at the typical
+corner, 120.7 mW of it in the 20 SRAMs (T9).
+
+Clocks
+======
 
 ``clk`` is the 125 MHz fabric clock and ``clk_evt`` the 20 MHz clock of the
 cable controller. The two are asynchronous, and every crossing between them
-is inside the block. Port budgets count from the mean arrival of the block's
-clock tree at its registers, so the chip's tree should balance to the
-``clk`` pin as to a register with the block's insertion delay.
+is inside the block. The port budgets count from the mean arrival of the
+block's tree at its registers, so the chip's tree must treat each clock pin
+as a sink with that insertion delay and arrive there earlier by it.
 
-``rst_n`` must be asserted and released synchronously to ``clk``, like
-HRESETn, and meet the input budget of 4.0 ns. The block times its release at
-every register. ``rst_evt_n`` may be asserted and released at any time; it
-has a synchronizer inside.
+.. list-table:: Insertion delay, mean arrival at the registers (ns)
+   :header-rows: 1
 
-Front end
-=========
+   * - clock pin
+     - slow
+     - typical
+     - fast
+     - run
+   * - ``mbf_top/clk``
+     - 3.122
+     - 1.947
+     - 1.286
+     - T9
+   * - ``mbf_top/clk_evt``
+     - 0.271
+     - 0.171
+     - 0.116
+     - T9
+   * - ``mbf_partition/clk`` (inside the top)
+     - 1.939
+     - 1.203
+     - 0.795
+     - P5
 
-Each quadrant's front end (``fe_nw_*`` and so on) presents one tile of six
-samples a cycle in the slot order of the specification, starting in the cycle
-after ``fe_<q>_frame``. ``fe_<q>_gain`` carries the gain code of the tile in
-the current slot. The front-end pins lie on the north edge (NW, NE) and the
-south edge (SW, SE), straight over the partitions' own pins, and their budget
-is 5.2 ns each way, so the front-end latches must be placed for that.
+The Liberty views carry the same delay as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, as a function of the input
+slew. The top's tree already reaches each partition's clock pin early by the
+partition's delay. Across the hierarchy, the partitions' registers are
+clocked 0.039 to 0.059 ns ahead of the top's mean at the slow corner and
+within 0.009 ns at the fast corner (run F3, commit ``a373d2b``). The
+registers on port paths lie within 0.082 ns of the mean at the slow corner
+(T9).
 
-Channels, AHB-Lite and events
-=============================
+Resets
+======
 
-``ch_data`` carries four channel sums a cycle and ``ch_frame`` marks
-channels 0 to 3. The budget is 3.6 ns of output delay.
+``rst_n`` is the fabric reset. It may be asserted at any time and must be
+released synchronously to ``clk`` within the input budget of 4.0 ns, like
+AHB-Lite's HRESETn. Its recovery and removal are timed at every register
+(recovery +0.952 ns, removal +0.470 ns at the slow corner, T9).
+``rst_evt_n`` is the event-domain reset. It may be asserted and released at
+any time, since two ``clk_evt`` stages inside release it.
 
-The AHB-Lite slave decodes 14 address bits (16 KB). Its ``ahb_hsel`` comes
-from the chip's decoder. Reads take one wait state, writes none. The event
-interface runs on ``clk_evt`` with 25 ns each way.
+The two resets can be used apart:
+
+- A fabric reset alone clears the partitions, sequencer, crossbar, output
+  stage and AHB-Lite slave, drives ``ch_data``, ``ch_frame``, ``fe_*_gain``,
+  ``fe_*_frame`` and ``evt_ready`` to zero at once, and keeps the event
+  map's contents. A trigger held in the event domain is sent after the
+  release as a new request.
+- An event-domain reset alone clears the handshake, the held trigger and
+  ``evt_ready``, and leaves the active configuration running. ``evt_ready``
+  rises at the fifth ``clk_evt`` edge after the release if the shadow set is
+  full and no trigger is in flight or held.
+
+In scan mode both resets come straight from their ports.
+
+Port budgets
+============
+
+Each budget is the external delay the chip may take, counted from the mean
+clock arrival at the block's registers. Every minimum is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode (ns)
+     - shift mode (ns)
+   * - ``fe_*_data`` in, ``fe_*_gain`` and ``fe_*_frame`` out
+     - ``clk``
+     - 5.2
+     - 5.2
+   * - ``ch_data``, ``ch_frame`` out
+     - ``clk``
+     - 3.6
+     - 3.6
+   * - ``ahb_*`` in and out
+     - ``clk``
+     - 4.0
+     - 4.0
+   * - ``evt_trigger``, ``evt_index`` in, ``evt_ready`` out
+     - ``clk_evt``
+     - 25.0
+     - 25.0
+   * - ``rst_n`` in
+     - ``clk``
+     - 4.0
+     - 4.0
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - 4.0
+     - 20.0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_evt``
+     - 4.0
+     - 20.0
+
+The functional mode runs ``clk`` at 8.0 ns and ``clk_evt`` at 50.0 ns, the
+shift mode both at 40.0 ns. ``rst_evt_n`` has no budget; a maximum delay of
+8.0 ns bounds its tree inside the block.
 
 Scan
 ====
 
-Six chains: 0 to 3 pass through the four partitions, 4 through the top's
-``clk`` registers and 5 through its ``clk_evt`` registers. Shift runs at
-25 MHz on both clocks with ``scan_en`` = 1 and ``scan_mode`` = 1, which takes
-the resets straight from the ports. Chain lengths are given in the runs
-records.
+Every register is on one of six chains, and every chain is on the west edge.
 
-Power
-=====
+.. list-table:: Chains of the layouts of P5 and T9
+   :header-rows: 1
 
-The block's supply pins are its TopMetal2 straps (VDD and VSS). The chip's
-grid must join them along their length. The static-drop budget of 3% per
-rail is shared: 2% inside a partition and 1% at the top, measured from the
-TopMetal2 straps.
+   * - chain
+     - ports
+     - clock
+     - flops
+     - order
+   * - 0 to 3
+     - ``scan_in[0..3]`` to ``scan_out[0..3]``
+     - ``clk``
+     - 4,044 each
+     - chain 0 through NW, 1 through NE, 2 through SW and 3 through SE,
+       each by rows of flops, alternately west to east and east to west
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - ``clk``
+     - 1,903
+     - the top's ``clk`` registers, the west half from south to north and
+       then the east half from north to south
+   * - 5
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - ``clk_evt``
+     - 22
+     - the top's ``clk_evt`` registers, in the same way
 
-Hand-off views
-==============
+The tester drives ``scan_mode`` and ``scan_en`` from the chip's pins, or the
+chip's test controller drives them:
 
-``make handoff`` writes, for each level, the GDS, the LEF abstract, the
-Liberty timing views at the slow, typical and fast corners, the netlist, the
-SPEF of each corner and the SDC of each mode, under ``build/handoff/``.
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - ``scan_mode``
+     - ``scan_en``
+   * - mission
+     - 0
+     - 0
+   * - shift, both clocks at 40 ns
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+``scan_mode`` = 1 takes both resets from their ports, bypassing the reset
+synchronizer, and the tester holds them steady while it shifts. Sign-off
+counts ``scan_en`` among the scan ports, whose shift budget is 20 ns against
+the 40 ns shift clock at the top, but both signed-off modes hold it
+constant (0 in mission, 1 in shift), so no path from it is timed. The chip
+must settle ``scan_en`` before the first capture edge. Inside the block it
+is buffered from the port to every flop and to the partitions' pins.
+
+Spares
+======
+
+Spare cells, named ``spare_*``, are placed at each level after global
+placement, about 1% of the level's cells. The signed-off layouts of runs P5
+and T9 hold none yet. The counts of each level will be given here from the
+first signed-off layout that holds them.
+
+Hand-off
+========
+
+``make handoff`` writes, for each level, from its final database and its
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the GDS that sign-off judged (the helper compares its hash)
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views at the three corners
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the final netlist, without and with supply pins
+   * - ``LEVEL.CORNER.spef``
+     - sign-off's parasitics at each corner
+   * - ``sdc/``
+     - the constraints of each mode as sign-off reads them, and
+       ``modes.txt`` with the order of the files
+   * - ``reports/timing.rpt``, ``ir.rpt``, ``summary.rpt``
+     - slack of each mode and corner with the worst paths, drop on each
+       rail, and cells, area and power
+
+``MANIFEST.txt`` beside the levels lists every file with its sha256, the
+hand-off run (``HANDOFF_RUN``), the commit, and each level's sign-off
+report. The constraints source the sign-off command's SDC procedures for
+the mean clock arrival, so the chip's timing needs them or the arrival of
+the table above in their place.
+
+Not checked at block level
+==========================
+
+- The chip's grid and bumps: every drop figure assumes ideal supplies at
+  the block's straps.
+- The kit's density rules, at both levels, and the kit's extra DRC rules at
+  the top.
+- Orientations other than R0.
+- The kit's antenna deck without the credit for connected diffusion marks
+  two TopVia2 shapes at one hold buffer's input in the west strip (run A1);
+  sign-off's antenna check passes.
