@@ -15,32 +15,90 @@ the read-data register on an 8 ns period.
 Mapping
 =======
 
+Each withdrawn macro is split by depth into two banks. The instance paths
+are those of the final netlists of runs P5 and T9: the partition's netlist
+holds ``u_delay_line.u_bank_0.u_macro`` to ``u_bank_3.u_macro``, and the
+top's holds the four partitions and the event banks.
+
 .. list-table::
    :header-rows: 1
 
-   * - withdrawn macro
+   * - withdrawn 512 x 64 macro
      - replacement banks
-     - split
-     - instances
-   * - each partition, delay line 0 (tile columns 0 and 1)
-     - banks 0 and 1
-     - by depth: tile column
-     - ``u_part_*/u_delay_line/u_bank_0``, ``u_bank_1``
-   * - each partition, delay line 1 (tile columns 2 and 3)
-     - banks 2 and 3
-     - by depth: tile column
-     - ``u_part_*/u_delay_line/u_bank_2``, ``u_bank_3``
+     - instances of ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - ``u_part_nw``, delay line 0 (tile columns 0 and 1)
+     - banks 0 and 1, one tile column each
+     - ``u_part_nw/u_delay_line.u_bank_0.u_macro``,
+       ``u_part_nw/u_delay_line.u_bank_1.u_macro``
+   * - ``u_part_nw``, delay line 1 (tile columns 2 and 3)
+     - banks 2 and 3, one tile column each
+     - ``u_part_nw/u_delay_line.u_bank_2.u_macro``,
+       ``u_part_nw/u_delay_line.u_bank_3.u_macro``
+   * - ``u_part_ne``, delay line 0 (tile columns 0 and 1)
+     - banks 0 and 1, one tile column each
+     - ``u_part_ne/u_delay_line.u_bank_0.u_macro``,
+       ``u_part_ne/u_delay_line.u_bank_1.u_macro``
+   * - ``u_part_ne``, delay line 1 (tile columns 2 and 3)
+     - banks 2 and 3, one tile column each
+     - ``u_part_ne/u_delay_line.u_bank_2.u_macro``,
+       ``u_part_ne/u_delay_line.u_bank_3.u_macro``
+   * - ``u_part_sw``, delay line 0 (tile columns 0 and 1)
+     - banks 0 and 1, one tile column each
+     - ``u_part_sw/u_delay_line.u_bank_0.u_macro``,
+       ``u_part_sw/u_delay_line.u_bank_1.u_macro``
+   * - ``u_part_sw``, delay line 1 (tile columns 2 and 3)
+     - banks 2 and 3, one tile column each
+     - ``u_part_sw/u_delay_line.u_bank_2.u_macro``,
+       ``u_part_sw/u_delay_line.u_bank_3.u_macro``
+   * - ``u_part_se``, delay line 0 (tile columns 0 and 1)
+     - banks 0 and 1, one tile column each
+     - ``u_part_se/u_delay_line.u_bank_0.u_macro``,
+       ``u_part_se/u_delay_line.u_bank_1.u_macro``
+   * - ``u_part_se``, delay line 1 (tile columns 2 and 3)
+     - banks 2 and 3, one tile column each
+     - ``u_part_se/u_delay_line.u_bank_2.u_macro``,
+       ``u_part_se/u_delay_line.u_bank_3.u_macro``
    * - event map 0 (events 0 to 15)
-     - event banks 0 and 1
-     - by depth: events 0 to 7 and 8 to 15
-     - ``u_event_map/u_bank_0``, ``u_bank_1``
+     - event banks 0 and 1, events 0 to 7 and 8 to 15
+     - ``u_event_map.u_bank_0.u_macro``, ``u_event_map.u_bank_1.u_macro``
    * - event map 1 (events 16 to 31)
-     - event banks 2 and 3
-     - by depth: events 16 to 23 and 24 to 31
-     - ``u_event_map/u_bank_2``, ``u_bank_3``
+     - event banks 2 and 3, events 16 to 23 and 24 to 31
+     - ``u_event_map.u_bank_2.u_macro``, ``u_event_map.u_bank_3.u_macro``
 
 Eight withdrawn macros in the partitions become 16 banks, and two at the top
-become four, 20 in all.
+become four, 20 in all. No final netlist or GDS names the withdrawn macro
+(runs P5 and T9).
+
+Latency
+=======
+
+The latency is the number of cycles beyond the programmed delay from a
+sample at the front end to its sum on ``ch_data``, at its worst over the
+capture and output slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - withdrawn macro, first plan
+     - 256 x 64 banks, measured
+   * - latency (cycles)
+     - 21, by the specification's schedule; never built, so not measured
+     - 21 (``bench_latency_cycles``, runs P5 and T9)
+   * - cycles per sum
+     - 8, by the schedule
+     - 8 (``bench_cycles_per_sum``, runs P5 and T9)
+   * - read path
+     - bank read, read-data register, interpolation
+     - the same three stages
+   * - clock-to-output, slow corner
+     - 6.42 ns
+     - 5.16 ns
+
+The bench measures the latency with impulses from every partition and
+capture slot to every output slot. Every run of it in sign-off gave 21
+(``bench_min_latency_cycles`` and ``bench_max_latency_cycles``). The
+requirement is 24 cycles at most.
 
 Why the latency is unchanged
 ============================
