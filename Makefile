@@ -47,6 +47,7 @@ include tools/tools.mk
 -include flow/stages.mk
 include flow/checks_timing.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: all lint synth synth-partition synth-top equiv equiv-partition equiv-top sim \
   check-design layout early check-floorplan test signoff clean

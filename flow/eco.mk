@@ -1,0 +1,61 @@
+# ECOs on the signed-off layouts
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PNR := $(ECO_DIR)/pnr
+
+.PHONY: eco-rtl eco-synth
+
+# A copy of the frozen RTL with every patch applied in order. A patch must
+# apply exactly (no fuzz, no offset into another file) and touch rtl/ alone.
+eco-rtl:
+	@rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	@cp -r rtl $(ECO_DIR)/rtl
+	@for patch in $(ECO_PATCHES); do \
+	  outside=$$(grep '^+++ ' $$patch | grep -v '^+++ b/rtl/'); \
+	  [ -z "$$outside" ] || { echo "eco-rtl: $$patch changes files outside rtl/: $$outside"; exit 1; }; \
+	  echo "eco-rtl: $$patch"; \
+	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch \
+	    || { echo "eco-rtl: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches applied in $(ECO_DIR)/rtl"
+
+# Synthesis of both levels from the patched copy, with stamps of its own so
+# that the main build is left as it is.
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth STAMPS=$(ECO_DIR)/stamps \
+	  RTL_mbf_partition="$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_mbf_partition))" \
+	  RTL_mbf_top="$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_mbf_top))"
+
+# The change stage on a level's routed database, then fill and GDS, in the
+# ECO folder. The edits stand in eco/LEVEL.tcl, which sets eco_kind to metal
+# (spares reconnected, no cell added, moved or resized) or functional.
+define eco_level
+.PHONY: eco-$(1)
+eco-$(1): $(ECO_PNR)/$(1)/8_final.gds
+
+$(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl
+	@mkdir -p $(ECO_PNR)/$(1)/logs
+	@cp $(PNR_DIR)/$(1)/8_final.def $(ECO_PNR)/$(1)/start.def
+	@cp $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb
+	@echo "$(1): ECO change stage"
+	@$(call pnr_env,$(1)) RESULTS=$(ECO_PNR)/$(1) ECO_CHANGE=eco/$(1).tcl \
+	  $(PNR) $(PNR_FLAGS) -exit flow/eco_change.tcl > $(ECO_PNR)/$(1)/logs/eco.log 2>&1 </dev/null \
+	  || { rm -f $$@; tail -20 $(ECO_PNR)/$(1)/logs/eco.log; exit 1; }
+
+$(ECO_PNR)/$(1)/8_final.odb: $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb flow/finish.tcl
+	@echo "$(1): ECO fill"
+	@$(call pnr_env,$(1)) RESULTS=$(ECO_PNR)/$(1) \
+	  $(PNR) $(PNR_FLAGS) -exit flow/finish.tcl > $(ECO_PNR)/$(1)/logs/8_final.log 2>&1 </dev/null \
+	  || { tail -20 $(ECO_PNR)/$(1)/logs/8_final.log; exit 1; }
+
+$(ECO_PNR)/$(1)/8_final.gds: $(ECO_PNR)/$(1)/8_final.odb flow/gds.py
+	@echo "$(1): ECO GDS"
+	@klayout -zz -r flow/gds.py -rd routed=$(ECO_PNR)/$(1)/8_final.def -rd output=$$@ -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(1))" -rd cells="$(GDS_CELLS) $(GDS_CELLS_$(1))" \
+	  > $(ECO_PNR)/$(1)/logs/8_final_gds.log 2>&1 </dev/null \
+	  || { tail -20 $(ECO_PNR)/$(1)/logs/8_final_gds.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
