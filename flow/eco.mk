@@ -6,8 +6,9 @@ ECO_PNR := $(ECO_DIR)/pnr
 
 .PHONY: eco-rtl eco-synth
 
-# A copy of the frozen RTL with every patch applied in order. A patch must
-# apply exactly (no fuzz, no offset into another file) and touch rtl/ alone.
+# A copy of the frozen RTL with every patch applied in order, and design
+# descriptions that name the copy, for the ECO's sign-off. A patch must apply
+# exactly (no fuzz) and touch rtl/ alone.
 eco-rtl:
 	@rm -rf $(ECO_DIR)/rtl
 	@mkdir -p $(ECO_DIR)
@@ -20,6 +21,11 @@ eco-rtl:
 	    || { echo "eco-rtl: $$patch does not apply"; exit 1; }; \
 	done
 	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches applied in $(ECO_DIR)/rtl"
+	@mkdir -p $(ECO_DIR)/designs
+	@for level in $(LEVELS); do \
+	  description=designs/$$level.json; [ -f $$description ] || description=design.json; \
+	  sed 's#"rtl/#"$(ECO_DIR)/rtl/#g' $$description > $(ECO_DIR)/designs/$$level.json; \
+	done
 
 # Synthesis of both levels from the patched copy, with stamps of its own so
 # that the main build is left as it is.
