@@ -1,0 +1,38 @@
+==========
+ECO folder
+==========
+
+This folder holds the changes of an ECO on the signed-off layouts. It is
+empty apart from this file until an ECO is made. How an ECO is run and
+signed off is described in the ECO document (``doc/eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NNN_name.patch``
+     - a change to the frozen RTL, as a unified diff from the project's root
+       (``--- a/rtl/...``, ``+++ b/rtl/...``)
+   * - ``mbf_partition.tcl``, ``mbf_top.tcl``
+     - the edits of that level's routed database, and ``eco_kind``
+       (``metal`` or ``functional``)
+
+``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies every
+patch in the order of its name, so the number in front gives the order.
+A patch must apply exactly, without fuzz, to the copy as the patches before
+it left it, and may touch files under ``rtl/`` only; otherwise the target
+stops. A patch is made with git from an edit of ``rtl/`` that is then reverted:
+
+.. code-block:: sh
+
+   git diff rtl/ > eco/001_name.patch
+   git checkout rtl/
+   make eco-rtl
+
+Each patch begins with a few lines that give the reason for the change
+(``patch`` ignores the text before the first ``---`` line).
+
+A patch is never applied to ``rtl/`` itself while the layouts built from
+it are in use. Once a release takes the change into the RTL, its patch
+leaves this folder in the same commit.
