@@ -48,8 +48,9 @@ Placing the block
 
 The block is timed, checked and streamed in R0 only. Its LEF abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
-the chip routes nothing across it, and no keep-out beyond the outline is
-needed by the block itself.
+the chip routes nothing across it. The block sets no halo of its own beyond
+the outline; the chip's wires reach the pins at the edges on the pins'
+layers.
 
 .. list-table:: Pins
    :header-rows: 1
