@@ -1,29 +1,31 @@
-// Crossbar: 56 bus ends into 32 channel registers
+// Crossbar: 56 bus ends into four channels a cycle
 //
 // Each bus end is captured in the one cycle in which it is valid (west column
 // ends at X + 4, west rows at X + 5, east columns at X + 7, east rows at X + 8,
-// X of the west partitions). In X + 9 every channel takes the end named by its
-// active select in AND-OR form, or zero for codes 0 and 57 to 63. The shadow
-// selects shift in as the preload passes words 0 to 31, and all move into the
-// active selects together.
+// X of the west partitions). At the end of X + 9 the captured ends and the
+// active selects are copied into a held set, and in X + 10 + j the four
+// channels of output slot j take the held end named by their held select in
+// AND-OR form, or zero for codes 0 and 57 to 63. The shadow selects shift in as
+// the preload passes words 0 to 31, and all move into the active selects
+// together.
 module mbf_crossbar
   import mbf_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      scan_en,
-  input  logic [2:0]                phase,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic [2:0]                   phase,
 
   // bus end b = 14P + i in bits 14b + 13 to 14b
-  input  logic [BUS_ENDS*SUM_W-1:0] bus_ends,
+  input  logic [BUS_ENDS*SUM_W-1:0]    bus_ends,
 
   // selects
-  input  logic                      select_shift,
-  input  logic [SELECT_W-1:0]       select_data,
-  input  logic                      select_load,
+  input  logic                         select_shift,
+  input  logic [SELECT_W-1:0]          select_data,
+  input  logic                         select_load,
 
-  // channel k in bits 14k + 13 to 14k
-  output logic [CHANNELS*SUM_W-1:0] channels
+  // channel 4j + i of slot j = phase in bits 14i + 13 to 14i
+  output logic [CH_PER_SLOT*SUM_W-1:0] slot_channels
 );
 
   localparam int PAIRS = PARTS / 2;
@@ -58,8 +60,9 @@ module mbf_crossbar
 
   logic [SELECT_W-1:0] shadow_select_q [CHANNELS];
   logic [SELECT_W-1:0] active_select_q [CHANNELS];
-  logic [SUM_W-1:0]    channel_next [CHANNELS];
-  logic [SUM_W-1:0]    channel_q [CHANNELS];
+  logic [SUM_W-1:0]    held_end_q [BUS_ENDS];
+  logic [SELECT_W-1:0] held_select_q [CHANNELS];
+  logic [SELECT_W-1:0] slot_select [CH_PER_SLOT];
 
   // strobes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,31 +236,34 @@ module mbf_crossbar
     end
   end
 
-  // AND-OR select; code b + 1 picks bus end b
-  always_comb begin
-    for (int k = 0; k < CHANNELS; k++) begin
-      channel_next[k] = '0;
-      for (int b = 0; b < BUS_ENDS; b++) begin
-        channel_next[k] = channel_next[k] | (end_value[b] & {SUM_W{active_select_q[k] == SELECT_W'(b + 1)}});
-      end
-    end
-  end
-
+  // held set for the output frame
   always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int b = 0; b < BUS_ENDS; b++) begin
+        held_end_q[b] <= '0;
+      end
       for (int k = 0; k < CHANNELS; k++) begin
-        channel_q[k] <= '0;
+        held_select_q[k] <= '0;
       end
     end else begin
+      for (int b = 0; b < BUS_ENDS; b++) begin
+        held_end_q[b] <= end_value[b];
+      end
       for (int k = 0; k < CHANNELS; k++) begin
-        channel_q[k] <= channel_next[k];
+        held_select_q[k] <= active_select_q[k];
       end
     end
   end
 
+  // AND-OR select of the slot's channels; code b + 1 picks bus end b
   always_comb begin
-    for (int k = 0; k < CHANNELS; k++) begin
-      channels[SUM_W*k +: SUM_W] = channel_q[k];
+    for (int i = 0; i < CH_PER_SLOT; i++) begin
+      slot_select[i] = held_select_q[CH_PER_SLOT * phase + i];
+      slot_channels[SUM_W*i +: SUM_W] = '0;
+      for (int b = 0; b < BUS_ENDS; b++) begin
+        slot_channels[SUM_W*i +: SUM_W] = slot_channels[SUM_W*i +: SUM_W]
+          | (held_end_q[b] & {SUM_W{slot_select[i] == SELECT_W'(b + 1)}});
+      end
     end
   end
 

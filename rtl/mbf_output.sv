@@ -5,7 +5,7 @@ module mbf_output
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic [2:0]                      phase,
-  input  logic [CHANNELS*SUM_W-1:0]       channels,
+  input  logic [CH_PER_SLOT*SUM_W-1:0]    slot_channels,
   output logic [CH_PER_SLOT*SUM_W-1:0]    ch_data,
   output logic                            ch_frame
 );
@@ -21,7 +21,7 @@ module mbf_output
       data_q <= '0;
       frame_q <= 1'b0;
     end else begin
-      data_q <= channels[SLOT_W*phase +: SLOT_W];
+      data_q <= slot_channels;
       frame_q <= phase == 3'd0;
     end
   end

@@ -130,7 +130,7 @@ module mbf_top
   logic                      select_shift;
   logic [SELECT_W-1:0]       select_data;
   logic                      select_load;
-  logic [CHANNELS*SUM_W-1:0] channels;
+  logic [CH_PER_SLOT*SUM_W-1:0] slot_channels;
 
   // partitions; the west forward outputs are left open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -331,24 +331,24 @@ module mbf_top
 
   // crossbar and output
   mbf_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (rst_fabric_n),
-    .scan_en      (scan_en),
-    .phase        (phase),
-    .bus_ends     (bus_ends),
-    .select_shift (select_shift),
-    .select_data  (select_data),
-    .select_load  (select_load),
-    .channels     (channels)
+    .clk           (clk),
+    .rst_n         (rst_fabric_n),
+    .scan_en       (scan_en),
+    .phase         (phase),
+    .bus_ends      (bus_ends),
+    .select_shift  (select_shift),
+    .select_data   (select_data),
+    .select_load   (select_load),
+    .slot_channels (slot_channels)
   );
 
   mbf_output u_output (
-    .clk      (clk),
-    .rst_n    (rst_fabric_n),
-    .phase    (phase),
-    .channels (channels),
-    .ch_data  (ch_data),
-    .ch_frame (ch_frame)
+    .clk           (clk),
+    .rst_n         (rst_fabric_n),
+    .phase         (phase),
+    .slot_channels (slot_channels),
+    .ch_data       (ch_data),
+    .ch_frame      (ch_frame)
   );
 
 endmodule
