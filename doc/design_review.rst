@@ -107,3 +107,62 @@ layout run that covers it.
      - medium
      - The trigger carries the value of ``evt_ready`` at its edge. A trigger with the flag low never swaps: it starts a preload only into an empty shadow set, and is otherwise ignored with the sticky status bit.
      - ``triggers``
+
+Crossbar change after RTL freeze
+================================
+
+The crossbar was changed after RTL freeze to select each output slot's four
+channels from a held set (runs T3, T10 and T11 gave the reason). The changed
+specification was reviewed against the requirements alone, by a reviewer who
+had no other document, working the cycle arithmetic through the frame, the
+swap and reset. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - #
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - C1
+     - The text did not say when the active selects load, so the table could be read as loading them on the edge that takes the held copy, which would mix old selects with the new tile set.
+     - minor
+     - The crossbar section and the swap table state that the active selects move at the end of X_n + 8 and are copied at the end of X_n + 9.
+     - ``swap``; a held set that took the moved selects fails 7 of the 9 runs
+   * - C2
+     - Which held select each output lane uses, and the held set's valid cycles, were not stated outright.
+     - minor
+     - Stated: lane i of slot j takes the held select of channel 4j + i; the held set is valid from X + 10 to X + 17 and reloads at the end of X + 17.
+     - ``workload``, ``ends``
+   * - C3
+     - Reset values of the held set were missing, and the zero outputs before output 0 depend on them.
+     - minor
+     - Stated: capture registers, held set and selects reset to zero, and code 0 gives a zero sum.
+     - ``resets``; four-state reset simulation (``make check-xprop``)
+   * - C4
+     - "Each captured bit feeds 4 terms" named the wrong register, and the register cost was overstated.
+     - minor
+     - Each held bit feeds 4 terms; the net change is 528 registers (976 held, 448 channel registers removed) and 3 for the slot number.
+     - synthesis cell and flop counts
+   * - C5
+     - Loading the active selects at the end of X_n + 9 would make the held selects unnecessary (192 registers).
+     - note
+     - Not taken: the sequencer's select move and the swap table stay as they were, so the change stays inside the crossbar.
+     - listed as a possible saving
+   * - C6
+     - The west ends stay valid in the forward registers up to X + 11 and X + 12, so the held set could take them directly and the 392 west capture registers would go.
+     - note
+     - Not taken in this release, to keep the change to the held set; listed as a possible saving.
+     - listed as a possible saving
+   * - C7
+     - Whether the held set uses a clock gate or a load enable, and its scan chain, were not stated.
+     - note
+     - Stated: the channel clock gate (``sg13g2_slgcp_1``, ``scan_en`` on the test enable), on the top's ``clk`` chain.
+     - scan shift simulation (``make check-scan``)
+   * - C8
+     - The history of the change sat in the specification, which gave no resulting strip width or aspect.
+     - note
+     - The history is in the run records and this table; the floorplan section gives the east strip and the outline.
+     - floorplan target check (outline)

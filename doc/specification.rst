@@ -318,24 +318,30 @@ registers. In the west partitions' frame, the ends are valid in these cycles:
      - NE, SE ``row_out``
      - X + 8
 
-The crossbar captures each end in its own valid cycle. At the end of cycle
-X + 9 it copies all 56 captured ends, and the 32 active selects, into a held
-set, which stays for the eight cycles of the output frame while the capture
-registers take the next period's ends. In cycle X + 10 + j it selects, in
-AND-OR form, one held end (or none) for each of the four channels 4j to
-4j + 3 of output slot j, which the output stage registers. Channel k's 6-bit
-select code is 0 for a zero sum, 1 to 56 for bus end code - 1, and 57 to 63
-for a zero sum.
+The crossbar captures each end in its own valid cycle. The active selects
+move from the shadow selects at the end of cycle X_n + 8 of a period that
+follows a swap. At the end of cycle X + 9 the crossbar copies all 56 captured
+ends and the 32 active selects into a held set, which is valid from X + 10 to
+X + 17 and reloads at the end of X + 17. In cycle X + 10 + j, lane i of the
+output slot (bits 14i + 13 to 14i) takes the held end named by the held select
+of channel 4j + i, in AND-OR form, and the output stage registers it. Channel
+k's 6-bit select code is 0 for a zero sum, 1 to 56 for bus end code - 1, and
+57 to 63 for a zero sum.
 
-Each captured bit therefore feeds 4 select terms (3,136 in all) rather than
-one for each of the 32 channels (25,088), at the cost of the 976 held
-registers. We made this change after RTL freeze, since with 32 selects a
-cycle the crossbar needed a 500 um east strip for its wiring (run T3), which
-kept the die at 1.71:1, and moving the event banks out of the west strip
-missed timing (runs T10 and T11). What is seen at the ports is the same as
-with 32 channel registers loaded in cycle X + 9: the held set is taken in
-that cycle, and the held selects keep slot 7 on the period's selects although
-the active selects move at the end of X + 16.
+The capture registers, the held set and the active and shadow selects reset
+to zero, so the outputs before the first complete period are zero sums. The
+held set loads through a clock gate (``sg13g2_slgcp_1``, with ``scan_en`` on
+its test enable) and lies on the top's ``clk`` chain. The crossbar keeps its
+own 3-bit slot number, registered from the period counter, so that the
+selection does not wait for the phase to cross the die. While the slot number
+is in reset the held set is zero as well, so the slot does not matter then.
+
+Each held bit feeds 4 select terms, 3,136 in all, against 25,088 for 32
+channel registers loaded in cycle X + 9. The held set adds 976 registers and
+the 448 channel registers go, a net 528 (and 3 for the slot number). The held
+selects keep slot 7 (cycle X_n + 17) on period n's selects, since the active
+selects of period n + 1 move at the end of X_(n+1) + 8, which is X_n + 16. What
+is seen at the ports is therefore the same as with the 32 channel registers.
 
 Output stage
 ============
@@ -537,7 +543,7 @@ stage first serves sample n, so every output is made entirely with one set:
    * - join bits and forward enable (control word)
      - the ``col_fwd_out`` load of period n, at the end of X_n - 1 (the joins first serve ``col_end`` in X_n + 2)
    * - crossbar selects
-     - the held set taken at the end of cycle X_n + 9 of the west partitions
+     - the active selects at the end of cycle X_n + 8 of the west partitions, copied into the held set at the end of X_n + 9
 
 The shadow set must not change from ``cfg_swap`` until the last group has
 moved, in cycle X_n + 9 of the west partitions. The sequencer starts the next
