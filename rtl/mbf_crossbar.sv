@@ -62,6 +62,7 @@ module mbf_crossbar
   logic [SELECT_W-1:0] active_select_q [CHANNELS];
   logic [SUM_W-1:0]    held_end_q [BUS_ENDS];
   logic [SELECT_W-1:0] held_select_q [CHANNELS];
+  logic [2:0]          slot_q;
   logic [SELECT_W-1:0] slot_select [CH_PER_SLOT];
 
   // strobes
@@ -255,10 +256,21 @@ module mbf_crossbar
     end
   end
 
+  // Slot number, equal to phase in every cycle out of reset. It is kept here
+  // so that the selection does not wait for the phase to cross the die; in
+  // reset the held set is zero, so the slot does not matter.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= '0;
+    end else begin
+      slot_q <= phase + 3'd1;
+    end
+  end
+
   // AND-OR select of the slot's channels; code b + 1 picks bus end b
   always_comb begin
     for (int i = 0; i < CH_PER_SLOT; i++) begin
-      slot_select[i] = held_select_q[CH_PER_SLOT * phase + i];
+      slot_select[i] = held_select_q[CH_PER_SLOT * slot_q + i];
       slot_channels[SUM_W*i +: SUM_W] = '0;
       for (int b = 0; b < BUS_ENDS; b++) begin
         slot_channels[SUM_W*i +: SUM_W] = slot_channels[SUM_W*i +: SUM_W]
