@@ -31,7 +31,7 @@ lint-%:
 	@echo "lint of $*"
 	@$(LINT) --top $* $(RTL_$*)
 
-# synthesis of one level
+# synthesis of one level, with the constraints of the layout flow
 # The netlist keeps its date when a run gives the same text, so later stages
 # are not redone for nothing.
 define synth_rules
@@ -43,7 +43,7 @@ $(SYNTH_DIR)/$(1)/synth.done: $(call stamp,synth-$(1),$(RTL_$(1)) $(SDC_FILES_$(
 	@[ ! -f $(SYNTH_DIR)/$(1)/synth.v ] || cp -p $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/synth.previous.v
 	@rm -rf $(SYNTH_DIR)/$(1)/stages
 	@PARTITION_LIB=$(PARTITION_LIB) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(SYNTH_DIR)/$(1) \
-	  $(SYNTH_DIR)/$(1)/constraints/$(1).func.sdc $(SYNTH_THREADS) $(RTL_$(1)) \
+	  $(SYNTH_DIR)/$(1)/constraints/$$(notdir $$(SDC_$(1))) $(SYNTH_THREADS) $(RTL_$(1)) \
 	  > $(SYNTH_DIR)/$(1)/synth.log 2>&1 </dev/null \
 	  || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; rm -f $(SYNTH_DIR)/$(1)/synth.previous.v; exit 1; }
 	@if cmp -s $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/synth.previous.v; then \
