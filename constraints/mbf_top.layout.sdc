@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] mbf_top.func.sdc]
 
 # scan enable at the shift clock
 # The flow has one mode, so scan_en stays free in it and the shift paths get
-# hold repair. Its change comes on the 40 ns shift clock, so its paths get
-# five fabric periods, with the shift mode's 20 ns budget at the port. That
-# is the requirement that the shift mode of sign-off checks on the same paths.
-set_input_delay {*}$fabric -max 20.0 [get_ports scan_en]
-set_multicycle_path -setup 5 -from [get_ports scan_en]
-set_multicycle_path -hold 4 -from [get_ports scan_en]
+# hold repair. Its change comes on the 40 ns shift clock, so its paths to the
+# clk registers get five fabric periods after the port's 20 ns. That is the
+# requirement that the shift mode of sign-off checks on the same paths.
+set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_clocks clk]
