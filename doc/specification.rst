@@ -328,17 +328,18 @@ of channel 4j + i, in AND-OR form, and the output stage registers it. Channel
 k's 6-bit select code is 0 for a zero sum, 1 to 56 for bus end code - 1, and
 57 to 63 for a zero sum.
 
-The capture registers, the held set and the active and shadow selects reset
-to zero, so the outputs before the first complete period are zero sums. The
-held set loads through a clock gate (``sg13g2_slgcp_1``, with ``scan_en`` on
-its test enable) and lies on the top's ``clk`` chain. The crossbar keeps its
-own 3-bit slot number, registered from the period counter, so that the
-selection does not wait for the phase to cross the die. While the slot number
-is in reset the held set is zero as well, so the slot does not matter then.
+The held selects load with the ends and then move on by four channels a
+cycle, so that lane i always reads held select i and no slot multiplexer
+stands in the select path. The capture registers, the held set and the active
+and shadow selects reset to zero, so the outputs before the first complete
+period are zero sums. The held ends load through a clock gate
+(``sg13g2_slgcp_1``, with ``scan_en`` on its test enable), the held selects
+every cycle with the load strobe as their enable, and both lie on the top's
+``clk`` chain.
 
 Each held bit feeds 4 select terms, 3,136 in all, against 25,088 for 32
 channel registers loaded in cycle X + 9. The held set adds 976 registers and
-the 448 channel registers go, a net 528 (and 3 for the slot number). The held
+the 448 channel registers go, a net 528. The held
 selects keep slot 7 (cycle X_n + 17) on period n's selects, since the active
 selects of period n + 1 move at the end of X_(n+1) + 8, which is X_n + 16. What
 is seen at the ports is therefore the same as with the 32 channel registers.

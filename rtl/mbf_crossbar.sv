@@ -62,8 +62,6 @@ module mbf_crossbar
   logic [SELECT_W-1:0] active_select_q [CHANNELS];
   logic [SUM_W-1:0]    held_end_q [BUS_ENDS];
   logic [SELECT_W-1:0] held_select_q [CHANNELS];
-  logic [2:0]          slot_q;
-  logic [SELECT_W-1:0] slot_select [CH_PER_SLOT];
 
   // strobes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,44 +235,48 @@ module mbf_crossbar
     end
   end
 
-  // held set for the output frame
+  // held ends for the output frame
   always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BUS_ENDS; b++) begin
         held_end_q[b] <= '0;
       end
-      for (int k = 0; k < CHANNELS; k++) begin
-        held_select_q[k] <= '0;
-      end
     end else begin
       for (int b = 0; b < BUS_ENDS; b++) begin
         held_end_q[b] <= end_value[b];
       end
-      for (int k = 0; k < CHANNELS; k++) begin
-        held_select_q[k] <= active_select_q[k];
-      end
     end
   end
 
-  // Slot number, equal to phase in every cycle out of reset. It is kept here
-  // so that the selection does not wait for the phase to cross the die; in
-  // reset the held set is zero, so the slot does not matter.
+  // Held selects, loaded with the ends and then moved on by one slot a cycle,
+  // so that lane i always reads held select i and no slot multiplexer stands
+  // in the select path. The load strobe is high in X + 9.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q <= '0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        held_select_q[k] <= '0;
+      end
+    end else if (channel_strobe_q) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        held_select_q[k] <= active_select_q[k];
+      end
     end else begin
-      slot_q <= phase + 3'd1;
+      for (int k = 0; k < CHANNELS - CH_PER_SLOT; k++) begin
+        held_select_q[k] <= held_select_q[k+CH_PER_SLOT];
+      end
+      for (int k = CHANNELS - CH_PER_SLOT; k < CHANNELS; k++) begin
+        held_select_q[k] <= '0;
+      end
     end
   end
 
   // AND-OR select of the slot's channels; code b + 1 picks bus end b
   always_comb begin
     for (int i = 0; i < CH_PER_SLOT; i++) begin
-      slot_select[i] = held_select_q[CH_PER_SLOT * slot_q + i];
       slot_channels[SUM_W*i +: SUM_W] = '0;
       for (int b = 0; b < BUS_ENDS; b++) begin
         slot_channels[SUM_W*i +: SUM_W] = slot_channels[SUM_W*i +: SUM_W]
-          | (held_end_q[b] & {SUM_W{slot_select[i] == SELECT_W'(b + 1)}});
+          | (held_end_q[b] & {SUM_W{held_select_q[i] == SELECT_W'(b + 1)}});
       end
     end
   end
