@@ -10,7 +10,66 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Anchored registers stand in rows at the centre of the east strip, one cell
+# width in every anchored_spacing, while the global placement runs around
+# them, and are free again for the detailed placement.
+set anchored {}
+if {[info exists anchored_registers]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach pattern $anchored_registers {
+      if {[string match $pattern [$inst getName]]} {
+        lappend anchored $inst
+        break
+      }
+    }
+  }
+  set north_east [[$block findInst u_part_ne] getBBox]
+  set south_east [[$block findInst u_part_se] getBBox]
+  set x_low [expr {[$north_east xMax] + [dbu [expr {$macro_halo + $pin_escape_band}]]}]
+  set x_high [[$block getCoreArea] xMax]
+  set centre_y [expr {([$north_east yMin] + [$south_east yMax]) / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set next 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set x [expr {$origin_x + (($x_low - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    while {$next < [llength $anchored]} {
+      set inst [lindex $anchored $next]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $x_high} {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $origin_y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $anchored_spacing * (($width + $site_width - 1) / $site_width) * $site_width}]
+      incr next
+    }
+    if {$next == [llength $anchored]} {
+      break
+    }
+  }
+  if {$next < [llength $anchored]} {
+    error "only $next of [llength $anchored] anchored registers found a place"
+  }
+  puts "placement: [llength $anchored] registers anchored in the east strip"
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Registers that meet a port through buffers alone move next to its pin with
 # those buffers, so that the short port budgets are not spent on wire inside

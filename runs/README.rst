@@ -270,3 +270,23 @@ commit message.
      - 0 (T8), 2 markers (T9)
      - -
      - ``A1_strict_antenna.rst``
+   * - T10
+     - mbf_top
+     - detailed route, banks 2 and 3 flat in a north band (1.548:1), rejected
+     - -1.415
+     - -63.82
+     - +0.084
+     - 85 (trial route)
+     - 0
+     - -
+     - ``T10_outline_bands.rst``
+   * - T11
+     - mbf_top
+     - trial global route, all banks flat in north and south bands (1.450:1), rejected
+     - -1.465
+     - -
+     - -
+     - 14,719 (trial route)
+     - -
+     - -
+     - ``T10_outline_bands.rst``

@@ -10,11 +10,11 @@ set extra_liberty(fast) [list $partition_views/mbf_partition_fast.lib]
 # The west strip holds two upright columns of event banks (118.78 um each
 # with 6 um halos), which face each other across the 52.6 um between them.
 set west_strip 300.0
-# The crossbar (400,000 um2 placed, 25,088 select terms) is bound by its
-# wiring, mostly vertical. At the trial global route the east strip overflowed
-# by about 33,000 tracks at 0.40 mm and 16,500 at 0.45 mm, and by 6,000 to
-# 14,000 from 0.50 to 0.55 mm, where a wider strip no longer helps.
-set east_strip 500.0
+# The crossbar selects four channels a cycle from its held set (3,136 select
+# terms). With 32 channel registers and 25,088 terms it needed 500 um for its
+# wiring (run T3). At 240 um the trial route overflowed by 19 tracks; at 220
+# and 200 um by 65 and 1,120 (run X1).
+set east_strip 240.0
 set channel 30.0
 # within 20 um, and deep enough for two rows of front-end port buffers
 set edge_margin 19.9
@@ -105,6 +105,15 @@ set express_ports {rst_n}
 # A lower density spread the crossbar across the partitions into the west
 # strip, where only TopMetal2 could reach it.
 set place_density 0.75
+# The crossbar's select registers meet its select decoders by 24 wires and
+# the sequencer by its 6-bit select data, so the placer put them by the
+# sequencer. Their wires and clock then crossed the centre channel, which
+# overflowed by 2,126 tracks at its west mouth (trial route of run X1). The
+# 192 held selects are held in the east strip for the global placement, which
+# draws the shadow and active selects after them. Packed at half density, all
+# 576 closed the strip's middle to vertical wires.
+set anchored_registers {u_crossbar.held_select_q*}
+set anchored_spacing 4
 # The diode stays free for the antenna repairs.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
