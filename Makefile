@@ -66,6 +66,11 @@ sim:
 	@[ -f tb/run.sh ] || { echo "sim: tb/run.sh is missing"; exit 1; }
 	SIM="$(SIM)" bash tb/run.sh
 
+# the handshake runs at the limit of the clock ratio alone
+.PHONY: sim-boundary
+sim-boundary:
+	SIM="$(SIM)" bash tb/run.sh boundary
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="workload swap triggers resets ahb fine ends delays fullscale"
+tests="workload swap triggers resets ahb fine ends delays fullscale handshake"
 extra=${MBF_TB_PLUSARGS:-}
 build=${MBF_TB_BUILD:-build/tb/verilator}
 mkdir -p "$build"
@@ -18,16 +18,30 @@ if [ ! -x "$build/Vmbf_tb" ]; then
 fi
 
 failed=0
-total_start=$(date +%s.%N)
-for test in $tests; do
+run() {
+  local name=$1
+  shift
+  local start end result
   start=$(date +%s.%N)
-  "$build/Vmbf_tb" +test=$test +verilator+error+limit+100 $extra +period_ns=8 > "$build/$test.log" 2>&1
+  "$build/Vmbf_tb" +verilator+error+limit+100 $extra "$@" > "$build/$name.log" 2>&1
   end=$(date +%s.%N)
-  result=$(grep -v "^- " "$build/$test.log" | grep -v "^$" | tail -n 1)
+  result=$(grep -v "^- " "$build/$name.log" | grep -v "^$" | tail -n 1)
   [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; failed=1; }
-  printf "%-10s %-10s %6.2f s\n" "$test" "$result" "$(echo "$end - $start" | bc)"
-  grep "^FIGURE" "$build/$test.log" | sed 's/^/           /'
-done
+  printf "%-20s %-10s %6.2f s\n" "$name" "$result" "$(echo "$end - $start" | bc)"
+  grep "^FIGURE" "$build/$name.log" | sed 's/^/           /'
+}
+
+total_start=$(date +%s.%N)
+if [ "${1:-}" != "boundary" ]; then
+  for test in $tests; do
+    run "$test" +test=$test +period_ns=8
+  done
+fi
+
+# The event interface needs a clk_evt period of at least two clk periods, so
+# the handshake also runs at that ratio from either side.
+run handshake-slow-clk +test=handshake +period_ns=25
+run handshake-fast-evt +test=handshake +period_ns=8 +evt_period_ns=16
 total_end=$(date +%s.%N)
 printf "total run time %.2f s\n" "$(echo "$total_end - $total_start" | bc)"
 exit $failed
