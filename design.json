@@ -66,7 +66,10 @@
       "+test=fine",
       "+test=ends",
       "+test=delays",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=handshake",
+      "+test=handshake +period_ns=25",
+      "+test=handshake +period_ns=8 +evt_period_ns=16"
     ]
   },
   "spec": "doc/specification.rst",
