@@ -31,7 +31,7 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - in
      - 1
      - west
-     - 50.0 ns
+     - 50.0 ns, at least two ``clk`` periods
      - event clock
    * - ``rst_n``
      - in
@@ -341,6 +341,10 @@ See the specification for the handshake. As seen at the ports:
 - ``evt_ready`` rises again only after the fabric has acted on the trigger,
   the handshake has returned to idle, no held trigger remains and the shadow
   set is full.
+- With the ``clk_evt`` period at two ``clk`` periods or more (derived in the
+  Tapaculo-MBF specification, section Clock ratio), a trigger taken at the
+  first edge after an event-domain reset is sent at once, and a trigger held
+  behind it waits until that handshake has returned.
 
 Reset behaviour at the ports
 ============================

@@ -38,7 +38,7 @@ Levels, clocks and names
      - partitions, AHB-Lite, sequencer, crossbar, output stage
    * - event clock
      - ``clk_evt``, 50.0 ns
-     - event interface only, asynchronous to ``clk``
+     - event interface only, asynchronous to ``clk``, with a period of at least two ``clk`` periods (see Clock ratio)
    * - resets
      - ``rst_n``, ``rst_evt_n``
      - active low, asserted asynchronously; ``rst_n`` released synchronously to ``clk``, ``rst_evt_n`` through a reset synchronizer
@@ -611,6 +611,36 @@ A late resolution can add one cycle. When the request is a swap, ``cfg_swap``
 of the west partitions rises in the first cycle c at least two cycles later
 with c mod 8 = 7, so the first output with the new event is output
 (c + 1) / 8. The east partitions' ``cfg_swap`` follows four cycles later.
+
+Clock ratio
+-----------
+
+The exchange of request and acknowledge works at any ratio of the two clocks,
+because each side waits for the other. An event-domain reset breaks that
+interlock. It clears the request and the event side's acknowledge synchronizer
+at once, while the fabric may still hold the acknowledge of the request that
+the reset dropped. We rely on the fabric dropping that acknowledge before the
+event side looks at it again:
+
+- The fabric drops its acknowledge at most three ``clk`` periods after the
+  request falls (two synchronizer stages and the acknowledge register).
+- The event side takes its first sample of the acknowledge at the third
+  ``clk_evt`` edge after the release of ``rst_evt_n``, since the reset
+  synchronizer has two stages. That edge is never sooner than two ``clk_evt``
+  periods after the assertion, whatever the length of the reset.
+
+Three ``clk`` periods must therefore be shorter than two ``clk_evt`` periods.
+If they are not, the event side takes the old acknowledge as the answer to
+the first trigger after the reset and sends a held trigger before the fabric
+has finished with the one before it.
+
+The system must give ``clk_evt`` a period of at least two ``clk`` periods in
+mission mode. This keeps one ``clk`` period of the two ``clk_evt`` periods for
+clock-to-output delay, setup and a synchronizer that resolves late. The
+nominal clocks (8.0 ns and 50.0 ns) have a ratio of 6.25. At the limit,
+``clk`` at 8.0 ns allows ``clk_evt`` down to 16.0 ns, and ``clk_evt`` at
+50.0 ns allows ``clk`` up to 25.0 ns. In shift mode both clocks run at 40.0 ns,
+but then every register shifts and no handshake takes place.
 
 Resets
 ======
