@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second reading of the plan added cases
-R1 to R4. Every finding below changed the plan or the specification as stated,
+R1 to R4, and case 15 came from the mutant draws of run M1. Every finding below changed the plan or the specification as stated,
 and each names the test run (``+test=NAME`` of the top-level testbench) or the
 layout run that covers it.
 
@@ -107,3 +107,8 @@ layout run that covers it.
      - medium
      - The trigger carries the value of ``evt_ready`` at its edge. A trigger with the flag low never swaps: it starts a preload only into an empty shadow set, and is otherwise ignored with the sticky status bit.
      - ``triggers``
+   * - 15
+     - Two handshake mutants survived the mutant draw of the top (run M1): the acknowledge synchronizer's output register without its reset, and the first stage of the ``clk_evt`` reset synchronizer stuck at 1. The bench ran at one clock ratio (6.25), and the specification set no limit on it.
+     - medium
+     - The specification requires a ``clk_evt`` period of at least two ``clk`` periods, derived from an event-domain reset that meets a raised acknowledge. A new test pulses ``rst_evt_n`` in that state and checks that a held trigger waits for its handshake, and it runs at the limit from both sides. It catches the stuck stage there (run M2). The missing reset changes nothing while ``scan_mode`` is 0 and stays a listed survivor.
+     - ``handshake``, ``handshake-slow-clk`` (``clk`` 25.0 ns), ``handshake-fast-evt`` (``clk_evt`` 16.0 ns)

@@ -270,3 +270,15 @@ commit message.
      - 0 (T8), 2 markers (T9)
      - -
      - ``A1_strict_antenna.rst``
+   * - M2
+     - mbf_top
+     - handshake test at the clock-ratio limit, control draw 18 of 20 (reset
+       synchronizer mutant caught, acknowledge reset mutant equivalent in
+       mission mode)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M2_handshake_boundary.rst``
