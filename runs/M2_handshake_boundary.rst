@@ -65,8 +65,10 @@ The mutants were applied by hand to copies of the RTL in the build folder.
   110, handshake-fast-evt: step 0: the held trigger was ignored 92.4 ns after the
        first was taken, before its handshake could return (104.0 ns)
 
-The other nine tests pass on the RTL at both limit points, and miss both
-mutants there. A sweep of ``clk`` at ``clk_evt`` 50.0 ns (``+period_ns``,
+The simulator of the flow gives the same verdicts on the three runs: the RTL
+passes, and mutant 110 ends with 7 and 6 errors at the two limit runs. The
+other nine tests pass on the RTL at both limit points, and miss both mutants
+there. A sweep of ``clk`` at ``clk_evt`` 50.0 ns (``+period_ns``,
 same commit) places the limits where the reasoning puts them. The bench's
 pulse ends 2.5 ns before the edge, which moves the RTL's limit to 34.2 ns
 and mutant 110's to 17.5 ns:
