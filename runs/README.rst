@@ -290,3 +290,15 @@ commit message.
      - -
      - -
      - ``T10_outline_bands.rst``
+   * - M2
+     - mbf_top
+     - handshake test at the clock-ratio limit, control draw 18 of 20 (reset
+       synchronizer mutant caught, acknowledge reset mutant equivalent in
+       mission mode)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M2_handshake_boundary.rst``
