@@ -51,7 +51,21 @@ if {$partition_antenna_cell ne ""} {
   }
   puts "route: $diodes diodes at the partitions' pins"
   global_connect
+
+  # Only the diodes move when they are legalized. In the crowded east strip
+  # the legalizer moved the cells around them by 12% of the wire length, and
+  # the crossbar's gated clocks arrived 0.3 ns later at the fast corner.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match partition_diode_* [$inst getName]]} {
+      lappend held $inst
+      $inst setPlacementStatus FIRM
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 }
 
