@@ -514,7 +514,7 @@ proc drop_unloaded_buffers {} {
   while {1} {
     set unloaded {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set output [[$inst findITerm X] getNet]
@@ -603,6 +603,9 @@ foreach port $express_ports {
   set_dont_touch [get_nets $name]
   puts "placement: $port express net with $index groups, [drop_unloaded_buffers] buffers left without loads taken out"
 }
+
+source $flow_dir/spares.tcl
+place_spares $spare_share $spare_group $spare_ties $spare_high_pins $spare_min_density $spare_port_clearance $macro_halo
 
 report_utilization global_placement $macro_halo
 save_stage 4_place_global

@@ -18,6 +18,7 @@ VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
 VIEW_SDC_mbf_top ?= constraints/mbf_top.views.sdc
 
 FLOW_COMMON := flow/common.tcl
+SPARES_SCRIPT := flow/spares.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -91,22 +92,22 @@ $(PNR_DIR)/$(1)/2_scan.odb: $(PNR_DIR)/$(1)/1_floorplan.odb $(call pnr_inputs,$(
 $(PNR_DIR)/$(1)/3_pdn.odb: $(PNR_DIR)/$(1)/2_scan.odb $(call pnr_inputs,$(1),3_pdn,pdn_$(2))
 	$(call pnr_step,$(1),pdn_$(2),3_pdn)
 
-$(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb $(call pnr_inputs,$(1),4_place_global,place_global)
+$(PNR_DIR)/$(1)/4_place_global.odb: $(PNR_DIR)/$(1)/3_pdn.odb $(call pnr_inputs,$(1),4_place_global,place_global,$(SPARES_SCRIPT))
 	$(call pnr_step,$(1),place_global,4_place_global)
 
-$(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb $(call pnr_inputs,$(1),5_place,place_detail)
+$(PNR_DIR)/$(1)/5_place.odb: $(PNR_DIR)/$(1)/4_place_global.odb $(call pnr_inputs,$(1),5_place,place_detail,$(SPARES_SCRIPT))
 	$(call pnr_step,$(1),place_detail,5_place)
 
-$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb $(call pnr_inputs,$(1),6_cts,cts)
+$(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb $(call pnr_inputs,$(1),6_cts,cts,$(SPARES_SCRIPT))
 	$(call pnr_step,$(1),cts,6_cts)
 
 $(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb $(call pnr_inputs,$(1),7_route,route)
 	$(call pnr_step,$(1),route,7_route)
 
-$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb $(call pnr_inputs,$(1),7_eco,eco)
+$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb $(call pnr_inputs,$(1),7_eco,eco,$(SPARES_SCRIPT))
 	$(call pnr_step,$(1),eco,7_eco)
 
-$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(call pnr_inputs,$(1),8_final,finish)
+$(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(call pnr_inputs,$(1),8_final,finish,$(SPARES_SCRIPT))
 	$(call pnr_step,$(1),finish,8_final)
 
 $(PNR_DIR)/$(1)/8_final.gds: $(PNR_DIR)/$(1)/8_final.odb flow/gds.py $(GDS_CELLS_$(1))

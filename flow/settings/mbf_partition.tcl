@@ -55,6 +55,26 @@ set scan_chains {
   {in scan_in out scan_out clock clk}
 }
 
+# spares
+# Groups of eight gates with their tie cells, 1% of the netlist's standard
+# cells: 22 groups (176 gates) for its 17,881 cells. The flop is the scan
+# flop that every register of the layout is, its test enable tied low.
+set spare_share 0.01
+set spare_group {
+  flop  sg13g2_sdfrbpq_1 1
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    1
+  a21oi sg13g2_a21oi_1   1
+  inv   sg13g2_inv_1     2
+  buf   sg13g2_buf_1     1
+}
+set spare_ties {sg13g2_tielo sg13g2_tiehi}
+set spare_high_pins {RESET_B}
+# share of the ground around a group that placed cells must cover
+set spare_min_density 0.3
+# Groups stay off the port buffers at the pins, whose paths have short budgets.
+set spare_port_clearance 50.0
+
 # clock tree
 set clock_layers Metal3-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -122,6 +122,28 @@ set scan_order_by_side 1
 set partition_buffer_cell sg13g2_buf_4
 set partition_buffer_distance 500.0
 
+# spares
+# Groups of eight gates with their tie cells, 1% of the netlist's standard
+# cells: 39 groups (312 gates) for its 31,064 cells. The flop is the scan
+# flop that every register of the layout is, its test enable tied low.
+set spare_share 0.01
+set spare_group {
+  flop  sg13g2_sdfrbpq_1 1
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    1
+  a21oi sg13g2_a21oi_1   1
+  inv   sg13g2_inv_1     2
+  buf   sg13g2_buf_1     1
+}
+set spare_ties {sg13g2_tielo sg13g2_tiehi}
+set spare_high_pins {RESET_B}
+# share of the ground around a group that placed cells must cover
+set spare_min_density 0.3
+# Port paths have short budgets. A group 67 um from the west pins pushed the
+# first buffer of scan_en off its pin, and the path to the east partitions
+# missed by 0.26 ns after placement.
+set spare_port_clearance 150.0
+
 # clock tree
 # The tree reaches each partition's clock pin early by the insertion delay
 # that the partition's timing view gives.
