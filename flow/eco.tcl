@@ -100,6 +100,10 @@ set antenna_nets [check_antennas -report_file $reports/7_eco.antenna.rpt]
 if {$antenna_nets > 0} {
   error "7_eco: $antenna_nets antenna violations left after $antenna_rounds repairs"
 }
+
+source $flow_dir/spares.tcl
+check_spares $spare_share $spare_group
+
 save_stage 7_eco
 
 extract_for_timing $results/7_eco.spef

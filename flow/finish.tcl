@@ -11,6 +11,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+source $flow_dir/spares.tcl
+check_spares $spare_share $spare_group
+
 # Constant nets are driven by tie cells from synthesis and repair.
 set undriven {}
 foreach net [[ord::get_db_block] getNets] {
