@@ -72,6 +72,6 @@ report_hold 6_cts
 report_utilization clock_tree $macro_halo
 
 source $flow_dir/spares.tcl
-check_spares $spare_share $spare_group
+check_spares $spare_group
 
 save_stage 6_cts

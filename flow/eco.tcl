@@ -102,7 +102,7 @@ if {$antenna_nets > 0} {
 }
 
 source $flow_dir/spares.tcl
-check_spares $spare_share $spare_group
+check_spares $spare_group
 
 save_stage 7_eco
 

@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 source $flow_dir/spares.tcl
-check_spares $spare_share $spare_group
+check_spares $spare_group
 
 # Constant nets are driven by tie cells from synthesis and repair.
 set undriven {}

@@ -23,7 +23,7 @@ report_setup 5_place
 report_utilization detailed_placement $macro_halo
 
 source $flow_dir/spares.tcl
-check_spares $spare_share $spare_group
+check_spares $spare_group
 
 # static drop with the tool's default activity, fed from the supply pins
 foreach {net voltage} [list VDD $supply_voltage VSS 0.0] {

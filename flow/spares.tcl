@@ -194,6 +194,9 @@ proc place_spares {share group ties high_pins min_density clearance halo} {
   lassign $ties low_name high_name
   set low_master [$db findMaster $low_name]
   set high_master [$db findMaster $high_name]
+  if {$low_master eq "NULL" || $high_master eq "NULL"} {
+    error "spares: no tie cells $ties"
+  }
   set gates {}
   set width 0
   set low_count 0
@@ -223,7 +226,6 @@ proc place_spares {share group ties high_pins min_density clearance halo} {
 
   lassign [spare_sites $count $width $halo $min_density $clearance] sites pitch
 
-  set untouched {}
   set protected {}
   set nets {}
   for {set g 0} {$g < $count} {incr g} {
@@ -235,9 +237,7 @@ proc place_spares {share group ties high_pins min_density clearance halo} {
       set name spare_${g}_${kind}_$n
       set inst [odb::dbInst_create $block $master $name]
       lappend cells $inst
-      if {[$master isSequential]} {
-        lappend untouched $name
-      } else {
+      if {![$master isSequential]} {
         lappend protected $name
       }
       foreach iterm [$inst getITerms] {
@@ -277,7 +277,9 @@ proc place_spares {share group ties high_pins min_density clearance halo} {
   set_dont_touch [get_nets $nets]
   global_connect
 
-  check_spares $share $group
+  # The later stages check against the count kept in the database.
+  odb::dbIntProperty_create $block spare_groups $count
+  check_spares $group
   report_spares $share $group $pitch
 }
 
@@ -301,8 +303,12 @@ proc kind_instances {found kind} {
 
 # Every group's gates and tie cells must be there, on their masters, with the
 # gates and tie cells dont_touch and the flops free.
-proc check_spares {share group} {
-  set count [spare_groups $share $group]
+proc check_spares {group} {
+  set record [odb::dbIntProperty_find [ord::get_db_block] spare_groups]
+  if {$record eq "NULL"} {
+    error "spares: the database holds no count of spare groups"
+  }
+  set count [$record getValue]
   set found [spare_instances]
   set faults {}
   foreach {kind name number} $group {
@@ -347,7 +353,7 @@ proc check_spares {share group} {
 
 proc report_spares {share group pitch} {
   global reports
-  set count [spare_groups $share $group]
+  set count [[odb::dbIntProperty_find [ord::get_db_block] spare_groups] getValue]
   set found [spare_instances]
   set out [open $reports/spares.txt w]
   puts $out [format "%d groups for %d netlist cells at a share of %.1f%%, grid pitch %.1f um" \
