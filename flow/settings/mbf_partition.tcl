@@ -56,9 +56,10 @@ set scan_chains {
 }
 
 # spares
-# Groups of eight gates with their tie cells, 1% of the netlist's standard
-# cells: 22 groups (176 gates) for its 17,881 cells. The flop is the scan
-# flop that every register of the layout is, its test enable tied low.
+# Spares make up spare_share of the netlist's standard cells, counted when
+# they are placed, in groups of eight gates with their tie cells. A netlist of
+# 17,881 cells gets 22 groups (176 gates). The flop is the scan flop that
+# every register of the layout is, with its test enable tied low.
 set spare_share 0.01
 set spare_group {
   flop  sg13g2_sdfrbpq_1 1

@@ -123,9 +123,10 @@ set partition_buffer_cell sg13g2_buf_4
 set partition_buffer_distance 500.0
 
 # spares
-# Groups of eight gates with their tie cells, 1% of the netlist's standard
-# cells: 39 groups (312 gates) for its 31,064 cells. The flop is the scan
-# flop that every register of the layout is, its test enable tied low.
+# Spares make up spare_share of the netlist's standard cells, counted when
+# they are placed, in groups of eight gates with their tie cells. A netlist of
+# 31,064 cells gets 39 groups (312 gates). The flop is the scan flop that
+# every register of the layout is, with its test enable tied low.
 set spare_share 0.01
 set spare_group {
   flop  sg13g2_sdfrbpq_1 1
