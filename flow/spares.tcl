@@ -187,6 +187,7 @@ proc spare_sites {count width halo min_density clearance} {
 # dont_touch register (ODB-0370). Their clock pins are tied low, so that no
 # tree reaches them.
 proc place_spares {share group ties high_pins min_density clearance halo} {
+  global dont_use
   set block [ord::get_db_block]
   set db [ord::get_db]
   set count [spare_groups $share $group]
@@ -205,6 +206,11 @@ proc place_spares {share group ties high_pins min_density clearance halo} {
     set master [$db findMaster $name]
     if {$master eq "NULL"} {
       error "spares: no master $name"
+    }
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        error "spares: $name is on the level's dont_use list"
+      }
     }
     for {set n 0} {$n < $number} {incr n} {
       lappend gates $kind $master $n
