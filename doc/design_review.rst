@@ -149,7 +149,7 @@ swap and reset. The findings and what became of them:
    * - C4
      - "Each captured bit feeds 4 terms" named the wrong register, and the register cost was overstated.
      - minor
-     - Each held bit feeds 4 terms; the net change is 528 registers (976 held, 448 channel registers removed).
+     - Each held bit feeds 4 terms; the register count is stated (1,176 held, 448 channel registers removed, a net 728, after the decoded lane selects were added for timing).
      - synthesis cell and flop counts
    * - C5
      - Loading the active selects at the end of X_n + 9 would make the held selects unnecessary (192 registers).
@@ -164,7 +164,7 @@ swap and reset. The findings and what became of them:
    * - C7
      - Whether the held set uses a clock gate or a load enable, and its scan chain, were not stated.
      - note
-     - Stated: the held ends load through the channel clock gate (``sg13g2_slgcp_1``, ``scan_en`` on the test enable), the held selects every cycle with the load strobe as enable; both on the top's ``clk`` chain.
+     - Stated: the held ends load through the channel clock gate (``sg13g2_slgcp_1``, ``scan_en`` on the test enable), the held and decoded selects every cycle with the load strobe as enable; all on the top's ``clk`` chain.
      - scan shift simulation (``make check-scan``)
    * - C8
      - The history of the change sat in the specification, which gave no resulting strip width or aspect.

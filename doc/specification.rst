@@ -328,18 +328,20 @@ of channel 4j + i, in AND-OR form, and the output stage registers it. Channel
 k's 6-bit select code is 0 for a zero sum, 1 to 56 for bus end code - 1, and
 57 to 63 for a zero sum.
 
-The held selects load with the ends and then move on by four channels a
-cycle, so that lane i always reads held select i and no slot multiplexer
-stands in the select path. The capture registers, the held set and the active
+The held selects of the later slots load with the ends and then move on by
+four channels a cycle. Each lane keeps the select of the current slot decoded
+in a register of 56 bits, one for each bus end, loaded one cycle ahead, so
+that neither a slot multiplexer nor a decoder stands in the select path. The capture registers, the held set and the active
 and shadow selects reset to zero, so the outputs before the first complete
 period are zero sums. The held ends load through a clock gate
-(``sg13g2_slgcp_1``, with ``scan_en`` on its test enable), the held selects
-every cycle with the load strobe as their enable, and both lie on the top's
-``clk`` chain.
+(``sg13g2_slgcp_1``, with ``scan_en`` on its test enable), the held and
+decoded selects every cycle with the load strobe as their enable, and all lie
+on the top's ``clk`` chain.
 
 Each held bit feeds 4 select terms, 3,136 in all, against 25,088 for 32
-channel registers loaded in cycle X + 9. The held set adds 976 registers and
-the 448 channel registers go, a net 528. The held
+channel registers loaded in cycle X + 9. The held set adds 1,176 registers
+(784 ends, 168 selects of the later slots and 224 decoded lane selects) and
+the 448 channel registers go, a net 728. The held
 selects keep slot 7 (cycle X_n + 17) on period n's selects, since the active
 selects of period n + 1 move at the end of X_(n+1) + 8, which is X_n + 16. What
 is seen at the ports is therefore the same as with the 32 channel registers.

@@ -61,7 +61,8 @@ module mbf_crossbar
   logic [SELECT_W-1:0] shadow_select_q [CHANNELS];
   logic [SELECT_W-1:0] active_select_q [CHANNELS];
   logic [SUM_W-1:0]    held_end_q [BUS_ENDS];
-  logic [SELECT_W-1:0] held_select_q [CHANNELS];
+  logic [SELECT_W-1:0] held_select_q [CHANNELS-CH_PER_SLOT];
+  logic [BUS_ENDS-1:0] lane_select_q [CH_PER_SLOT];
 
   // strobes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,35 +249,49 @@ module mbf_crossbar
     end
   end
 
-  // Held selects, loaded with the ends and then moved on by one slot a cycle,
-  // so that lane i always reads held select i and no slot multiplexer stands
-  // in the select path. The load strobe is high in X + 9.
+  // Held selects of the slots still to come, loaded with the ends and then
+  // moved on by one slot a cycle. Each lane's select for the current slot is
+  // kept decoded, one bit for each bus end, so that no decoder stands in the
+  // select path. The load strobe is high in X + 9.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < CHANNELS; k++) begin
+      for (int k = 0; k < CHANNELS - CH_PER_SLOT; k++) begin
         held_select_q[k] <= '0;
+      end
+      for (int i = 0; i < CH_PER_SLOT; i++) begin
+        lane_select_q[i] <= '0;
       end
     end else if (channel_strobe_q) begin
-      for (int k = 0; k < CHANNELS; k++) begin
-        held_select_q[k] <= active_select_q[k];
+      for (int k = 0; k < CHANNELS - CH_PER_SLOT; k++) begin
+        held_select_q[k] <= active_select_q[k+CH_PER_SLOT];
+      end
+      for (int i = 0; i < CH_PER_SLOT; i++) begin
+        for (int b = 0; b < BUS_ENDS; b++) begin
+          lane_select_q[i][b] <= active_select_q[i] == SELECT_W'(b + 1);
+        end
       end
     end else begin
-      for (int k = 0; k < CHANNELS - CH_PER_SLOT; k++) begin
+      for (int k = 0; k < CHANNELS - 2 * CH_PER_SLOT; k++) begin
         held_select_q[k] <= held_select_q[k+CH_PER_SLOT];
       end
-      for (int k = CHANNELS - CH_PER_SLOT; k < CHANNELS; k++) begin
+      for (int k = CHANNELS - 2 * CH_PER_SLOT; k < CHANNELS - CH_PER_SLOT; k++) begin
         held_select_q[k] <= '0;
+      end
+      for (int i = 0; i < CH_PER_SLOT; i++) begin
+        for (int b = 0; b < BUS_ENDS; b++) begin
+          lane_select_q[i][b] <= held_select_q[i] == SELECT_W'(b + 1);
+        end
       end
     end
   end
 
-  // AND-OR select of the slot's channels; code b + 1 picks bus end b
+  // AND-OR select of the slot's channels
   always_comb begin
     for (int i = 0; i < CH_PER_SLOT; i++) begin
       slot_channels[SUM_W*i +: SUM_W] = '0;
       for (int b = 0; b < BUS_ENDS; b++) begin
         slot_channels[SUM_W*i +: SUM_W] = slot_channels[SUM_W*i +: SUM_W]
-          | (held_end_q[b] & {SUM_W{held_select_q[i] == SELECT_W'(b + 1)}});
+          | (held_end_q[b] & {SUM_W{lane_select_q[i][b]}});
       end
     end
   end
