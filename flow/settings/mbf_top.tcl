@@ -133,9 +133,9 @@ set partition_buffer_distance 500.0
 
 # spares
 # Spares make up spare_share of the netlist's standard cells, counted when
-# they are placed, in groups of eight gates with their tie cells. A netlist of
-# 31,064 cells gets 39 groups (312 gates). The flop is the scan flop that
-# every register of the layout is, with its test enable tied low.
+# they are placed, in groups of eight gates with their tie cells. The flop is
+# the scan flop that every register of the layout is, with its test enable
+# tied low.
 set spare_share 0.01
 set spare_group {
   flop  sg13g2_sdfrbpq_1 1
@@ -150,9 +150,10 @@ set spare_high_pins {RESET_B}
 # share of the ground around a group that placed cells must cover
 set spare_min_density 0.3
 # Port paths have short budgets. A group 67 um from the west pins pushed the
-# first buffer of scan_en off its pin, and the path to the east partitions
-# missed by 0.26 ns after placement.
-set spare_port_clearance 150.0
+# first buffer of scan_en off its pin, when scan_en was still timed at speed.
+# The ch_* pins line the whole east edge, so more than 50 um would leave no
+# site in the 240 um east strip.
+set spare_port_clearance 50.0
 
 # clock tree
 # The tree reaches each partition's clock pin early by the insertion delay
