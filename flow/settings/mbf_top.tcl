@@ -79,10 +79,14 @@ set route_layer_adjustment {Metal2 0.35 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMeta
 # the pin: one such net broke the antenna rule after every repair (ratio 203.3
 # against 200). Kept to Metal5 and below, each wire reaches its driver on the
 # layer that crosses the bank.
+# The scan pins of NW and SW face each other across the centre channel. Held
+# to TopMetal1 and TopMetal2, their via stacks met in the channel and left a
+# short that three router calls could not clear (run X1); Metal5 lets them
+# step along the channel.
 set net_layers {
-  scan_en TopMetal1-TopMetal2
-  scan_in TopMetal1-TopMetal2
-  scan_out TopMetal1-TopMetal2
+  scan_en Metal5-TopMetal2
+  scan_in Metal5-TopMetal2
+  scan_out Metal5-TopMetal2
   sync TopMetal1-TopMetal2
   cfg_swap TopMetal1-TopMetal2
   cfg_valid TopMetal1-TopMetal2
