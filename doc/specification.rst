@@ -714,3 +714,153 @@ through its ``clk_evt`` registers. Clock gates are ``sg13g2_slgcp_1`` with
 40 ns) every register shifts. ``scan_mode`` = 1 takes the resets from the
 ports, bypassing the reset synchronizer. In the RTL the scan outputs are tied
 low, and the chains are stitched after placement.
+
+``scan_en`` is timed in the shift mode as a port with the shift budget, 20 ns
+against the 40 ns shift clock at the top and 21 ns at the partition (the
+top's 20 ns and 1 ns of its wiring), without case analysis, so that its change
+between the last shift edge and the capture edge is timed at every
+scan-enable pin. Mission operation holds it low. The layout flow has a single
+mode, so it gives the top's paths from ``scan_en`` to ``clk`` registers five
+fabric periods after the port's 20 ns, which is the shift mode's requirement
+on the same paths.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is 1197.60 x 907.20 um (1.086 mm2, 4:3) with a core inset of
+3.84 um and 3.78 um. Its size follows from utilization: the scan netlist of
+the synthesized partition, over the core less the four banks and their 10 um
+halos, comes to 62%. The four delay banks stand upright (R90) at the west side
+of their tile columns, pins facing the tile logic, from 60.48 um to 844.96 um.
+The front-end pins (64 data and gain bits and ``fe_frame``, 4.8 um apart) sit
+in the middle of the north edge, the row and column lanes on the west and east
+edges at the heights of their buses, and the column partial sums,
+configuration, clock, reset and scan pins on the south edge. The partition
+routes on Metal2 to TopMetal1, and its supply pins are TopMetal1 straps 2.2 um
+wide on a 36.48 um pitch.
+
+Top
+---
+
+.. image:: images/mbf_top.png
+   :width: 600
+
+The die is 2964.96 x 1883.70 um (5.585 mm2, 1.574:1), within the 7 mm2 of the
+limits. Its width is the sum of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width (um)
+     - what sets it
+   * - west strip
+     - 300.00
+     - two upright event-bank columns (118.78 um and a 6 um halo each side) facing each other across the AHB-Lite slave, event interface and sequencer
+   * - partitions and channel
+     - 2424.96
+     - two partitions and a 29.76 um channel
+   * - east strip
+     - 240.00
+     - the crossbar and output stage; a 60 um cell-free band beside the 784 bus-end pins, and the select registers at its centre
+
+Its height is two partitions, a 29.82 um channel and a 19.74 um margin at the
+north and south edges, within 20 um of the front-end pins and deep enough for
+two rows of port buffers. Channels and margins are snapped to the routing
+pitch (0.48 um across, 0.42 um along), so that mirrored partitions keep their
+pins on the top's tracks.
+
+NW and NE stand in R0 along the north edge, SW and SE mirrored (MX) along the
+south edge, so each partition's front-end pins face its edge of the die and
+its configuration pins face the centre channel. The front-end ports sit
+straight over the partitions' pins. AHB-Lite, the event interface, clocks,
+resets and scan enter on the west edge, centred between the event banks, and
+the 57 channel ports are spread along the east edge over the span of the east
+partitions' bus ends.
+
+The crossbar's width was the outline's limit. With 32 channel registers it
+needed a 500 um east strip (run T3), which made the die 1.71:1, and moving
+event banks into bands along the north and south edges missed timing by
+1.4 ns (runs T10 and T11), because the banks' read data and address phase are
+not registered at the banks and must stay within about 1 mm of the AHB-Lite
+slave. The held-set crossbar needs 240 um (run X1); at 220 and 200 um its
+trial routes overflowed.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps (2.2 um on a 36.48 um pitch)
+run north to south in the strips and channels, and TopMetal2 straps (4 um on a
+40 um pitch) run east to west across the whole die as the top's supply pins.
+The top joins each partition's TopMetal1 straps from TopMetal2, and each
+upright bank's Metal4 supply pins from the TopMetal1 straps that cross them.
+The 3% static drop is shared as 2% inside a partition and 1% at the top.
+
+Clocking
+--------
+
+``clk`` enters at the west edge and its tree runs along the centre channel to
+both strips and to each partition's clock pin. A partition's registers lie
+behind its own tree, so the top reaches its clock pin early by the insertion
+delay that the partition's timing view gives, with buffers at the pin where
+the tree builder brings it in earlier still. The partitions' registers and the
+top's then share one mean arrival, from which every port budget counts, and
+the skew between partitions that exchange sums stays within 0.15 ns. The
+crossbar's capture and held registers sit behind clock gates at the far end of
+the tree, which makes the partition-to-crossbar paths the tightest for hold.
+``clk_evt`` has a small tree of its own in the west strip.
+
+Spare cells
+===========
+
+Each level carries spare cells for a metal-only change, 1% of its synthesized
+standard cells, in groups of eight gates with their own tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+
+The partition has 22 groups (176 gates), so the four copies hold 704; the top
+has 9 groups (72 gates). The groups are placed after global placement on a
+regular grid among the placed logic, never in a halo, a channel or a
+blockage, nor within 50 um of a port. Every input is tied low, except the
+flip-flop's ``RESET_B``, which is tied high, and the flip-flop's clock is tied
+low, so it belongs to no clock tree and no scan chain. Outputs are open. The
+cells are named ``spare_<group>_<kind>_<n>``, their tie cells
+``spare_<group>_tielo_<n>`` and ``spare_<group>_tiehi_<n>``, and
+``reports/spares.txt`` of each level lists every group's site. The gates and
+tie cells are ``dont_touch``; the flip-flops are not, because the clock tree
+builder refuses a ``dont_touch`` register.
+
+An ECO takes the nearest free group. On the routed database the spare and its
+tie net lose ``dont_touch``, the global route is opened incrementally, the
+spare's inputs leave the tie net for the nets of the change, the wires of
+every net whose pins changed are removed, and the incremental route is closed
+and detailed routing run. The cells stay where they are, so only metal and
+via masks change. A spare flip-flop brought into use needs its clock pin on a
+leaf of the clock tree, and its timing is checked again. The ECO document
+describes the stage and its make targets.
