@@ -151,6 +151,9 @@ set spare_group {
 }
 set spare_ties {sg13g2_tielo sg13g2_tiehi}
 set spare_high_pins {RESET_B}
+# The spare flip-flops belong to no clock tree and no scan chain until an ECO
+# takes one.
+set scan_exempt {spare_*}
 # share of the ground around a group that placed cells must cover
 set spare_min_density 0.3
 # Port paths have short budgets. A group 67 um from the west pins pushed the

@@ -8,6 +8,10 @@ set settings [interp create]
 $settings eval [list array set ::env [array get ::env]]
 $settings eval [list source $::env(SETTINGS)]
 set chains [$settings eval {set scan_chains}]
+set exempt {}
+if {[$settings eval {info exists scan_exempt}]} {
+  set exempt [$settings eval {set scan_exempt}]
+}
 
 # clock port of a flop, back through buffers and clock gates
 proc clock_port {inst} {
@@ -34,12 +38,23 @@ proc clock_port {inst} {
   return ""
 }
 
-# A chain holds every scan flop of its clock.
+# A chain holds every scan flop of its clock, spares aside.
 foreach chain $chains {
   set length([dict get $chain clock]) 0
 }
+set spared 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set skip 0
+  foreach pattern $exempt {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr spared
     continue
   }
   set clock [clock_port $inst]
@@ -56,3 +71,4 @@ foreach chain $chains {
   puts "[dict get $chain in]: $length([dict get $chain clock]) scan flops on [dict get $chain clock]"
 }
 close $out
+puts "$spared scan flops exempt from the chains"
