@@ -145,11 +145,15 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the whole flow from a clean checkout, then the full sign-off of each level
+# the whole flow from a clean checkout, the full sign-off of each level, then
+# the project's own checks of the signed-off layouts (SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: synth equiv
 	$(MAKE) layout LAYOUT_GOAL="mbf_partition-final mbf_top-final"
-	signoff run $(SIGNOFF_CONFIG_mbf_partition)
-	signoff run $(SIGNOFF_CONFIG_mbf_top)
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_mbf_top) $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan check-scan check-xprop flat-timing clock-report
 
 clean:
 	rm -rf $(BUILD)/stamps $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/signoff

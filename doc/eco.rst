@@ -40,24 +40,27 @@ Functional ECO
 Metal-only ECO on the spares
 ============================
 
-Spare cells named ``spare_*`` are placed at each level after global
-placement, with their inputs tied (the layouts of runs P5 and T9 predate
-them). A metal-only ECO connects some of them
-into the logic in place of, or beside, the cells that are there. The edits
-go in ``eco/LEVEL.tcl``:
+Spare cells named ``spare_<group>_<kind>_<n>`` are placed at each level
+after global placement, with their inputs tied, as the specification's
+section on spare cells gives (22 groups in the partition, 9 at the top). A
+metal-only ECO connects some of them into the logic in place of, or beside,
+the cells that are there. The edits go in ``eco/LEVEL.tcl``:
 
 .. code-block:: tcl
 
    set eco_kind metal
    # a spare NAND between two existing nets and a register's input
-   reconnect spare_nand2_N A NET_A
-   reconnect spare_nand2_N B NET_B
-   reconnect spare_nand2_N Y eco_net_1
+   reconnect spare_G_nand2_N A NET_A
+   reconnect spare_G_nand2_N B NET_B
+   reconnect spare_G_nand2_N Y eco_net_1
    reconnect REGISTER D eco_net_1
 
 ``reconnect INSTANCE PIN NET`` takes the pin off its net and puts it on
-``NET``, which is created if it does not exist. The names in capitals
-stand for those of the change. ``make eco-LEVEL`` then runs the change stage, fill and GDS as
+``NET``, which is created if it does not exist. It clears ``dont_touch`` on
+the instance, its old net and the new one, since the spares and their tie
+nets carry it until a change takes them. The names in capitals stand for
+those of the change; ``reports/spares.txt`` of the level lists the groups and
+their sites. ``make eco-LEVEL`` then runs the change stage, fill and GDS as
 for a functional ECO.
 
 The change stage

@@ -23,6 +23,12 @@ proc reconnect {inst_name pin net_name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
   }
+  # Spares and their tie nets are dont_touch until a change takes them.
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
+  $net setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
 }
