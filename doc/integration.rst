@@ -7,24 +7,21 @@ partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
 top's own logic. These notes say what the chip must give the block and what
 it gets back. Port behaviour is in the interface description, and the
-figures come from the signed-off layouts: run P5 for the partition (commit
-``4f1333f``) and run T9 for the top (commit ``dc194e2``), unless another run
-is named.
+figures come from the signed-off layouts: run P6 for the partition and run
+T12 for the top (commit @@T12@@), unless another run is named.
 
 Outline
 =======
 
-The top's floorplan (outline and bank placement) may still change. Every
-figure that follows from it is in this table, so a new floorplan changes
-this table alone.
+Every figure that follows from the floorplan is in this table.
 
-.. list-table:: Outline of run T9 (commit ``dc194e2``)
+.. list-table:: Outline of run T12
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 3225.12 x 1883.70 um (6.075 mm2), origin at the south-west corner
+     - 2964.96 x 1883.70 um (5.585 mm2, 1.574:1), origin at the south-west corner
    * - core
      - inset 3.84 um (west and east) and 3.78 um (north and south)
    * - partitions (lower-left corner, orientation)
@@ -32,9 +29,8 @@ this table alone.
        MX, SE (1527.36, 19.74) MX; each 1197.6 x 907.2 um
    * - strips and channels
      - west strip 300 um (event banks, AHB-Lite slave, event interface,
-       sequencer), east strip 500 um (crossbar, output stage), channels
-       between the partitions 29.76 um and 29.82 um (run T3, commit
-       ``4086757``, floorplan unchanged since)
+       sequencer), east strip 240 um (crossbar, output stage, run X1),
+       channels between the partitions 29.76 um and 29.82 um
    * - event banks
      - ``u_event_map.u_bank_0`` to ``u_bank_3``, upright in two columns of the
        west strip
@@ -223,8 +219,9 @@ Scan
 ====
 
 Every register is on one of six chains, and every chain is on the west edge.
+The spare flip-flops are on none (see Spares).
 
-.. list-table:: Chains of the layouts of P5 and T9
+.. list-table:: Chains of the layouts of P6 and T12
    :header-rows: 1
 
    * - chain
@@ -241,7 +238,7 @@ Every register is on one of six chains, and every chain is on the west edge.
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - 1,903
+     - 2,631
      - the top's ``clk`` registers, the west half from south to north and
        then the east half from north to south
    * - 5
@@ -270,20 +267,24 @@ chip's test controller drives them:
      - 0
 
 ``scan_mode`` = 1 takes both resets from their ports, bypassing the reset
-synchronizer, and the tester holds them steady while it shifts. Sign-off
-counts ``scan_en`` among the scan ports, whose shift budget is 20 ns against
-the 40 ns shift clock at the top, but both signed-off modes hold it
-constant (0 in mission, 1 in shift), so no path from it is timed. The chip
-must settle ``scan_en`` before the first capture edge. Inside the block it
-is buffered from the port to every flop and to the partitions' pins.
+synchronizer, and the tester holds them steady while it shifts. ``scan_en``
+is timed in the shift mode as a port with a budget of 20 ns against the
+40 ns shift clock, at every scan-enable pin of the top and the partitions,
+so the chip may change it up to 20 ns after a shift edge and it settles
+before the next. Mission operation holds it low. Inside the block it is
+buffered from the port to every flop and to the partitions' pins.
 
 Spares
 ======
 
-Spare cells, named ``spare_*``, are placed at each level after global
-placement, about 1% of the level's cells. The signed-off layouts of runs P5
-and T9 hold none yet. The counts of each level will be given here from the
-first signed-off layout that holds them.
+Each level holds spare cells for a metal-only change, 1% of its
+synthesized cells in groups of one flip-flop, two NAND2, one NOR2, one
+AOI21, two inverters and a buffer: 22 groups in the partition (176 gates,
+704 in the four copies) and 9 at the top (72 gates). Their inputs are tied,
+their outputs open, and the flip-flops are on no clock tree and no chain.
+The cells are named ``spare_<group>_<kind>_<n>``; each level's
+``reports/spares.txt`` lists the groups and their sites, and the ECO
+document describes how a change takes one.
 
 Hand-off
 ========
