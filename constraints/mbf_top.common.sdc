@@ -50,12 +50,9 @@ set_input_delay {*}$fabric -min 0.0 [get_ports rst_n]
 
 # scan enable (west edge)
 # The tester changes scan_en on the shift clock, so it gets the shift mode's
-# 20 ns in every mode. It also reaches the clk_evt registers of chain 5, where
-# it is timed against clk_evt.
+# 20 ns in every mode.
 set_input_delay {*}$fabric -max 20.0 [get_ports scan_en]
 set_input_delay {*}$fabric -min 0.0 [get_ports scan_en]
-set_input_delay {*}$event -max 20.0 [get_ports scan_en] -add_delay
-set_input_delay {*}$event -min 0.0 [get_ports scan_en] -add_delay
 
 # scan chains (west edge); chain 5 shifts the clk_evt registers
 set fabric_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
@@ -81,10 +78,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_evt]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_evt] -to [get_clocks clk] 8.0
 # hold has no meaning between unrelated clocks
 set_false_path -hold -from [get_clocks clk_evt] -to [get_clocks clk]
-# scan_en is timed against the clock of each register it reaches, so its
-# delays against the other clock are no crossing
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_evt]
-set_false_path -from [get_clocks clk_evt] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en also reaches the clk_evt registers of chain 5. The shift period
+# bounds it there in place of the fabric period, which its 20 ns at the port
+# alone would exceed: 20 ns are left for its tree.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_evt] 40.0
 
 # fabric reset into the event domain
 # rst_n also clears the ready reset synchronizer (and in scan mode the clk_evt

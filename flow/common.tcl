@@ -68,6 +68,7 @@ set eco_setup_margin 0.0
 set eco_hold_margin {}
 # slew and load margin of the ECO's repair, in percent
 set eco_design_margin 10
+set eco_cap_margin 10
 set tree_registers {}
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4

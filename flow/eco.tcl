@@ -54,7 +54,7 @@ if {$clock_offset < -$partition_clock_tolerance} {
 }
 # Slew and load limits on the extracted wires: an SRAM output pin drove
 # 68 fF against its 64 fF limit after the routes were extracted.
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 

@@ -206,6 +206,9 @@ set route_calls 3
 # kit's it reads the worst path 0.02 ns worse.
 set routed_stage 7_eco
 set eco_setup_margin 0.3
+# Every signal wire is routed again after the repair. With 10% in hand for the
+# load, a bank's data output came back at 64.08 fF against its 64 fF limit.
+set eco_cap_margin 20
 # Hold is repaired only where it is within 0.05 ns. At the full margin of the
 # global routes the ECO added 370 hold buffers to a design that met hold.
 set eco_hold_margin 0.05
