@@ -730,6 +730,9 @@ Floorplan
 Partition
 ---------
 
+.. image:: images/mbf_partition.png
+   :width: 400
+
 The partition is 1197.60 x 907.20 um (1.086 mm2, 4:3) with a core inset of
 3.84 um and 3.78 um. Its size follows from utilization: the scan netlist of
 the synthesized partition, over the core less the four banks and their 10 um
