@@ -7,15 +7,15 @@ partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
 top's own logic. These notes say what the chip must give the block and what
 it gets back. Port behaviour is in the interface description, and the
-figures come from the signed-off layouts: run P6 for the partition and run
-T12 for the top (commit @@T12@@), unless another run is named.
+figures come from release 1.0 (run R1, commit ``e87ac9e``), unless another
+run is named.
 
 Outline
 =======
 
 Every figure that follows from the floorplan is in this table.
 
-.. list-table:: Outline of run T12
+.. list-table:: Outline of release 1.0
    :header-rows: 1
 
    * - item
@@ -81,27 +81,27 @@ The block's limits take the whole drop budget of 3% on each rail: 2% inside
 a partition, from its TopMetal1 pins, and 1% at the top, from the TopMetal2
 straps. Both are measured with ideal supplies at those pins.
 
-.. list-table:: Static drop at the workload's power
+.. list-table:: Static drop at the workload's power (R1)
    :header-rows: 1
 
    * - rail
-     - partition (P5)
-     - top (T9)
+     - partition
+     - top
      - sum
    * - VDD
-     - 0.040%
-     - 0.042%
-     - 0.082%
+     - 0.044%
+     - 0.057%
+     - 0.101%
    * - VSS
-     - 0.042%
-     - 0.045%
-     - 0.087%
+     - 0.036%
+     - 0.064%
+     - 0.100%
 
 None of the 3% is set aside for the chip's grid and bumps by the block's
-limits. The block uses 0.087% at worst, so up to 2.9% of the budget can be
+limits. The block uses 0.101% at worst, so up to 2.8% of the budget can be
 given to the chip without a change to the layout; the limits would then be
-tightened to match. The power on the workload is 129.6 mW at the typical
-corner, 120.7 mW of it in the 20 SRAMs (T9).
+tightened to match. The power on the workload is 131.9 mW at the typical
+corner, 121.1 mW of it in the 20 SRAMs.
 
 Clocks
 ======
@@ -121,29 +121,28 @@ as a sink with that insertion delay and arrive there earlier by it.
      - fast
      - run
    * - ``mbf_top/clk``
-     - 3.122
-     - 1.947
-     - 1.286
-     - T9
+     - 3.017
+     - 1.889
+     - 1.253
+     - R1
    * - ``mbf_top/clk_evt``
-     - 0.271
+     - 0.270
      - 0.171
      - 0.116
-     - T9
-   * - ``mbf_partition/clk`` (inside the top)
-     - 1.939
-     - 1.203
-     - 0.795
-     - P5
+     - R1
+   * - ``mbf_partition/clk`` (from its own pin, inside the top)
+     - 1.741
+     - not reported
+     - 0.722
+     - R1 (clock report)
 
 The Liberty views carry the same delay as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, as a function of the input
 slew. The top's tree already reaches each partition's clock pin early by the
 partition's delay. Across the hierarchy, the partitions' registers are
-clocked 0.039 to 0.059 ns ahead of the top's mean at the slow corner and
-within 0.009 ns at the fast corner (run F3, commit ``a373d2b``). The
-registers on port paths lie within 0.082 ns of the mean at the slow corner
-(T9).
+clocked 0.012 to 0.043 ns ahead of the top's mean at the slow corner and
+0.003 to 0.016 ns behind it at the fast corner (R1, clock report). The
+registers on port paths lie within 0.095 ns of the mean at the slow corner.
 
 Resets
 ======
@@ -151,7 +150,8 @@ Resets
 ``rst_n`` is the fabric reset. It may be asserted at any time and must be
 released synchronously to ``clk`` within the input budget of 4.0 ns, like
 AHB-Lite's HRESETn. Its recovery and removal are timed at every register
-(recovery +0.952 ns, removal +0.470 ns at the slow corner, T9).
+(recovery +0.393 ns and removal +0.501 ns at the slow corner, removal
++0.170 ns at the fast corner, R1).
 ``rst_evt_n`` is the event-domain reset. It may be asserted and released at
 any time, since two ``clk_evt`` stages inside release it.
 
@@ -328,6 +328,5 @@ Not checked at block level
 - The kit's density rules, at both levels, and the kit's extra DRC rules at
   the top.
 - Orientations other than R0.
-- The kit's antenna deck without the credit for connected diffusion marks
-  two TopVia2 shapes at one hold buffer's input in the west strip (run A1);
-  sign-off's antenna check passes.
+- The kit's antenna deck without the credit for connected diffusion was run
+  by hand on the top's GDS (run A2, no markers), not as part of sign-off.

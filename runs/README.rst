@@ -302,3 +302,53 @@ commit message.
      - -
      - -
      - ``M2_handshake_boundary.rst``
+   * - X1
+     - mbf_top
+     - held-set crossbar, east strip 200 to 240 um, trial routes, a route and an ECO (1.574:1 adopted)
+     - +0.587 (trial route at 240 um)
+     - 0
+     - -
+     - 19 (trial route)
+     - -
+     - -
+     - ``X1_crossbar_outline.rst``
+   * - P6
+     - mbf_partition
+     - sign-off with spares and ``scan_en`` timed in shift, SIGNOFF PASS (after a record miss)
+     - +0.094
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 447,150 (placed)
+     - ``P6_partition_spares_signoff.rst``
+   * - T12
+     - mbf_top
+     - first sign-off at 1.574:1, SIGNOFF FAIL (constrained, exceptions)
+     - +0.187
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - -
+     - ``T12_top_signoff.rst``
+   * - A2
+     - mbf_top
+     - strict antenna deck on the GDS of T12 and of release 1.0, by hand
+     - -
+     - -
+     - -
+     - -
+     - 0 and 0 markers
+     - -
+     - ``A2_strict_antenna.rst``
+   * - R1
+     - both
+     - release 1.0 from a clean clone: ``make signoff`` and ``--release`` at each level
+     - +0.094 / +0.113
+     - 0
+     - +0.050 / +0.082
+     - 0
+     - 0
+     - 447,150 / 282,644 (placed)
+     - ``R1_release.rst``

@@ -1,6 +1,6 @@
-==============================================
+====================================================
 T10 and T11: event banks in bands for a 3:2 outline
-==============================================
+====================================================
 
 The top is 3225.12 x 1883.70 um (1.71:1) with two upright columns of event
 banks in a 300 um west strip and the crossbar in a 500 um east strip (run T3).

@@ -70,9 +70,10 @@ routed with setup +0.154 ns and hold +0.076 ns, but the ECO left the lanes'
 select decoders at -0.158 ns. Each lane now keeps its current select decoded
 in 56 one-hot bits, loaded a cycle ahead (commit ``0632abc``).
 
+Two more misses came to light only in the whole sign-off (run T12) and were
+fixed in the constraints and the ECO's load margin; the final layout is that
+of release 1.0 (run R1).
+
 The die is 2964.96 x 1883.70 um, 5.585 mm2 and 1.574:1, against 3225.12 x
 1883.70 um, 6.075 mm2 and 1.712:1 before. The outline target is met, and the
-row ``outline_aspect`` leaves ``signoff/pending``.
-
-Not yet judged in this record: the final layout's sign-off, which its own run
-record gives.
+row ``outline_aspect`` left ``signoff/pending``.

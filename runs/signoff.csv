@@ -19,16 +19,16 @@ mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_workload_end_ns,31416
 mbf_top,bench_workload_start_ns,4240
-mbf_top,cell_area_um2,486562
-mbf_top,core_area_um2,6.03231e+06
-mbf_top,die_area_um2,6.07516e+06
-mbf_top,excepted_endpoints,216
+mbf_top,cell_area_um2,282644
+mbf_top,core_area_um2,5.54455e+06
+mbf_top,die_area_um2,5.5851e+06
+mbf_top,excepted_endpoints,282
 mbf_top,exceptions,12
-mbf_top,hold_slack_ns,0.074437
-mbf_top,max_delays_ns,24
+mbf_top,hold_slack_ns,0.081858
+mbf_top,max_delays_ns,64
 mbf_top,period_ns,8
-mbf_top,power_mw,129.618
-mbf_top,setup_slack_ns,0.287293
-mbf_top,synth_cells,31064
-mbf_top,timed_endpoints,15467
-mbf_top,wire_length_um,3.7323e+06
+mbf_top,power_mw,131.94
+mbf_top,setup_slack_ns,0.112858
+mbf_top,synth_cells,7252
+mbf_top,timed_endpoints,22499
+mbf_top,wire_length_um,1.6735e+06
