@@ -16,7 +16,7 @@ Mapping
 =======
 
 Each withdrawn macro is split by depth into two banks. The instance paths
-are those of the final netlists of runs P5 and T9: the partition's netlist
+are those of the final netlists of release 1.0 (run R1): the partition's netlist
 holds ``u_delay_line.u_bank_0.u_macro`` to ``u_bank_3.u_macro``, and the
 top's holds the four partitions and the event banks.
 
@@ -67,7 +67,7 @@ top's holds the four partitions and the event banks.
 
 Eight withdrawn macros in the partitions become 16 banks, and two at the top
 become four, 20 in all. No final netlist or GDS names the withdrawn macro
-(runs P5 and T9).
+(run R1).
 
 Latency
 =======
@@ -84,10 +84,10 @@ capture and output slots.
      - 256 x 64 banks, measured
    * - latency (cycles)
      - 21, by the specification's schedule; never built, so not measured
-     - 21 (``bench_latency_cycles``, runs P5 and T9)
+     - 21 (``bench_latency_cycles``, run R1)
    * - cycles per sum
      - 8, by the schedule
-     - 8 (``bench_cycles_per_sum``, runs P5 and T9)
+     - 8 (``bench_cycles_per_sum``, run R1)
    * - read path
      - bank read, read-data register, interpolation
      - the same three stages
