@@ -103,7 +103,7 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - in
      - 1
      - west
-     - shift at 40.0 ns
+     - ``clk``, 20.0 ns in shift at 40.0 ns (``scan_en``); ``scan_mode`` static
      - shift enable; resets straight from the ports
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out

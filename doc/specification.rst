@@ -44,7 +44,7 @@ Levels, clocks and names
      - active low, asserted asynchronously; ``rst_n`` released synchronously to ``clk``, ``rst_evt_n`` through a reset synchronizer
    * - modes
      - ``func``, ``shift``
-     - shift: both clocks at 40.0 ns, ``scan_en`` = 1
+     - shift: both clocks at 40.0 ns, ``scan_en`` = 1 while shifting, its change timed as a port
    * - sizing parameter
      - ``COLS`` in ``mbf_pkg``
      - element columns per partition, 8
