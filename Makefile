@@ -73,6 +73,13 @@ sim:
 sim-boundary:
 	SIM="$(SIM)" bash tb/run.sh boundary
 
+# resets against triggers from the nominal clk to the clock-ratio limit
+# (sweep-full steps clk by 0.25 ns)
+SWEEP ?= sweep
+.PHONY: sim-sweep
+sim-sweep:
+	SIM="$(SIM)" MBF_TB_BUILD=$(BUILD)/tb/sweep bash tb/run.sh $(SWEEP)
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
@@ -133,7 +140,7 @@ check-power-up:
 	bash tests/cases/power_up/run.sh
 
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
+TEST_STEPS := check-design sim-sweep check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \

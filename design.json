@@ -69,7 +69,10 @@
       "+test=fullscale",
       "+test=handshake",
       "+test=handshake +period_ns=25",
-      "+test=handshake +period_ns=8 +evt_period_ns=16"
+      "+test=handshake +period_ns=8 +evt_period_ns=16",
+      "+test=reset_sweep",
+      "+test=reset_sweep +period_ns=25",
+      "+test=resets +period_ns=24"
     ]
   },
   "spec": "doc/specification.rst",

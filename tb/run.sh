@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="workload swap triggers resets ahb fine ends delays fullscale handshake"
+tests="workload swap triggers resets ahb fine ends delays fullscale handshake reset_sweep"
 extra=${MBF_TB_PLUSARGS:-}
 build=${MBF_TB_BUILD:-build/tb/verilator}
 mkdir -p "$build"
@@ -32,16 +32,43 @@ run() {
 }
 
 total_start=$(date +%s.%N)
-if [ "${1:-}" != "boundary" ]; then
-  for test in $tests; do
-    run "$test" +test=$test +period_ns=8
-  done
-fi
+mode=${1:-all}
+case $mode in
+  all)
+    for test in $tests; do
+      run "$test" +test=$test +period_ns=8
+    done
+    ;;
+  boundary)
+    ;;
+  sweep)
+    # resets against triggers from the nominal clk to the ratio limit
+    for period in 8 10 12 14 16 18 20 22 24 25; do
+      run "resets-$period" +test=resets +period_ns=$period
+      run "reset_sweep-$period" +test=reset_sweep +period_ns=$period
+    done
+    ;;
+  sweep-full)
+    period=8.00
+    while [ "$(echo "$period <= 25" | bc)" = 1 ]; do
+      run "resets-$period" +test=resets +period_ns=$period
+      run "reset_sweep-$period" +test=reset_sweep +period_ns=$period +sweep_phases=8
+      run "handshake-$period" +test=handshake +period_ns=$period
+      period=$(printf "%.2f" "$(echo "$period + 0.25" | bc)")
+    done
+    ;;
+  *)
+    echo "unknown mode $mode"
+    exit 1
+    ;;
+esac
 
 # The event interface needs a clk_evt period of at least two clk periods, so
 # the handshake also runs at that ratio from either side.
-run handshake-slow-clk +test=handshake +period_ns=25
-run handshake-fast-evt +test=handshake +period_ns=8 +evt_period_ns=16
+if [ "$mode" = all ] || [ "$mode" = boundary ]; then
+  run handshake-slow-clk +test=handshake +period_ns=25
+  run handshake-fast-evt +test=handshake +period_ns=8 +evt_period_ns=16
+fi
 total_end=$(date +%s.%N)
 printf "total run time %.2f s\n" "$(echo "$total_end - $total_start" | bc)"
 exit $failed
