@@ -162,6 +162,11 @@ signoff: synth equiv
 	signoff run $(SIGNOFF_CONFIG_mbf_top) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-scan check-xprop flat-timing clock-report
 
+# standard cells of each level, synthesized and placed, by origin
+.PHONY: cell-counts
+cell-counts:
+	@python3 flow/cell_counts.py --synth $(SYNTH_DIR) --pnr $(PNR_DIR)
+
 clean:
 	rm -rf $(BUILD)/stamps $(SYNTH_DIR) $(EQUIV_DIR) $(PNR_DIR) $(BUILD)/signoff
 

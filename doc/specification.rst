@@ -38,7 +38,7 @@ Levels, clocks and names
      - partitions, AHB-Lite, sequencer, crossbar, output stage
    * - event clock
      - ``clk_evt``, 50.0 ns
-     - event interface only, asynchronous to ``clk``, with a period of at least two ``clk`` periods (see Clock ratio)
+     - event interface only, asynchronous to ``clk``; 50.0 ns or longer, and at least two ``clk`` periods (see Clock ratio)
    * - resets
      - ``rst_n``, ``rst_evt_n``
      - active low, asserted asynchronously; ``rst_n`` released synchronously to ``clk``, ``rst_evt_n`` through a reset synchronizer
@@ -660,10 +660,17 @@ has finished with the one before it.
 The system must give ``clk_evt`` a period of at least two ``clk`` periods in
 mission mode. This keeps one ``clk`` period of the two ``clk_evt`` periods for
 clock-to-output delay, setup and a synchronizer that resolves late. The
-nominal clocks (8.0 ns and 50.0 ns) have a ratio of 6.25. At the limit,
-``clk`` at 8.0 ns allows ``clk_evt`` down to 16.0 ns, and ``clk_evt`` at
-50.0 ns allows ``clk`` up to 25.0 ns. In shift mode both clocks run at 40.0 ns,
-but then every register shifts and no handshake takes place.
+nominal clocks (8.0 ns and 50.0 ns) have a ratio of 6.25.
+
+The layout is timed at the nominal clocks, so ``clk_evt`` must not run faster
+than 50.0 ns (20 MHz), whatever the ratio allows. Slower clocks keep their
+timing, because every budget and crossing bound is a fixed time that a longer
+period only widens. The ratio bound therefore matters where ``clk`` runs
+slower than 8.0 ns, as it can in test or on a slower fabric clock: at
+``clk_evt`` 50.0 ns, ``clk`` may be as slow as 25.0 ns. The function is also
+simulated at ``clk`` 8.0 ns with ``clk_evt`` 16.0 ns, the ratio limit from the
+other side, which is outside the timed range. In shift mode both clocks run
+at 40.0 ns, but then every register shifts and no handshake takes place.
 
 Resets
 ======
@@ -701,7 +708,13 @@ trigger and ``evt_ready``, and leaves the active configuration running.
 after the reset as a new request, once the left-over request has been
 dropped. A
 trigger within three ``clk`` cycles of the assertion of ``rst_evt_n`` may or
-may not take effect, and if it does, it takes effect with its own index.
+may not take effect, and if it does, it takes effect with its own index. It
+takes effect exactly when the first stage of the fabric's request
+synchronizer has sampled the request before the assertion, unless that stage
+resolves late, and the fabric then sees it at the time given under Handshake.
+For example, with ``clk`` at 24.0 ns a trigger taken 40 ns before the
+assertion has always passed at least one ``clk`` edge, so it swaps as if no
+reset had come.
 
 Scan
 ====
@@ -719,10 +732,78 @@ low, and the chains are stitched after placement.
 against the 40 ns shift clock at the top and 21 ns at the partition (the
 top's 20 ns and 1 ns of its wiring), without case analysis, so that its change
 between the last shift edge and the capture edge is timed at every
-scan-enable pin. Mission operation holds it low. The layout flow has a single
-mode, so it gives the top's paths from ``scan_en`` to ``clk`` registers five
+scan-enable pin. Mission operation holds it low, so the functional mode of
+both levels sets it to 0 by case analysis. The layout flow has a single mode.
+At the top it gives the paths from ``scan_en`` to ``clk`` registers five
 fabric periods after the port's 20 ns, which is the shift mode's requirement
-on the same paths.
+on the same paths. The partition's layout was built and released with
+``scan_en`` timed in one fabric period at 5.0 ns, a stricter requirement that
+it meets, and keeps that constraint so that its layout stays as released.
+
+Size
+====
+
+At ``COLS`` = 8 the design has 78,776 synthesized standard cells over the die
+and 107,535 placed ones, antenna diodes apart. The layout adds tie cells for
+the registers without reset, the clock trees, port and repair buffers, hold
+buffers and spares, and timing repair removes or replaces a few hundred of the
+synthesized cells. The counts below are taken from the release netlists and
+DEFs (run R1, ``make cell-counts``) and leave out fillers, decaps and the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - partition
+     - top
+     - die
+   * - synthesized (scan netlist)
+     - 17,881
+     - 7,252
+     - 78,776
+   * - placed, antenna diodes apart
+     - 23,694
+     - 12,759
+     - 107,535
+   * - of these, from synthesis
+     - 17,425
+     - 6,648
+     - 76,348
+   * - tie cells
+     - 840
+     - 616
+     - 3,976
+   * - clock tree
+     - 878
+     - 855
+     - 4,367
+   * - port and timing repair buffers
+     - 3,745
+     - 3,162
+     - 18,142
+   * - hold buffers
+     - 564
+     - 1,379
+     - 3,635
+   * - spares and their tie cells
+     - 242
+     - 99
+     - 1,067
+   * - antenna diodes
+     - 0
+     - 3,232
+     - 3,232
+
+The first plan counted 26,000 cells for a partition, 27,000 for the top and
+131,000 over the die. The partition has been near 17,900 cells since its
+first synthesis (17,828 with 4,044 flip-flops in run S1, against 4,600 planned
+flip-flops). The top's synthesized count fell from 31,064 to 7,260 cells,
+macros and partition instances included, when the crossbar changed to select
+each output slot's four channels from a held set (3,136 select terms in place
+of 25,088, run X1). The top's 3,232 diodes sit on the nets into the
+partitions, whose abstracts carry no antenna data. Nothing was added or taken
+out to meet the plan's counts.
 
 Floorplan
 =========

@@ -10,7 +10,7 @@ gds = "build/pnr/mbf_partition/8_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mbf_partition.func.sdc"]
+sdc = ["constraints/mbf_partition.func.sdc", "constraints/mbf_partition.mission.sdc"]
 
 [[mode]]
 name = "shift"
