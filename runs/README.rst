@@ -302,6 +302,17 @@ commit message.
      - -
      - -
      - ``M2_handshake_boundary.rst``
+   * - M4
+     - mbf_top
+     - reset after a trigger: model fixed, resets and the new reset_sweep
+       pass from clk 8 to 25 ns (release 1.0 model fails)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M4_reset_after_trigger.rst``
    * - X1
      - mbf_top
      - held-set crossbar, east strip 200 to 240 um, trial routes, a route and an ECO (1.574:1 adopted)
