@@ -212,7 +212,10 @@ clock arrival at the block's registers. Every minimum is 0.0 ns.
      - 20.0
 
 The functional mode runs ``clk`` at 8.0 ns and ``clk_evt`` at 50.0 ns, the
-shift mode both at 40.0 ns. ``rst_evt_n`` has no budget; a maximum delay of
+shift mode both at 40.0 ns. The layout is timed at those periods, so
+``clk_evt`` must not run faster than 50.0 ns. Either clock may run slower,
+with ``clk_evt`` at two ``clk`` periods or more (``clk`` up to 25.0 ns at
+``clk_evt`` 50.0 ns). ``rst_evt_n`` has no budget; a maximum delay of
 8.0 ns bounds its tree inside the block.
 
 Scan

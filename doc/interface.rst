@@ -31,7 +31,7 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - in
      - 1
      - west
-     - 50.0 ns, at least two ``clk`` periods
+     - 50.0 ns or longer, and at least two ``clk`` periods
      - event clock
    * - ``rst_n``
      - in
