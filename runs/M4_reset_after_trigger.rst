@@ -89,6 +89,11 @@ bench and RTL, over the full sweep (69 clock periods):
      - 69 pass
      - 69 pass
 
+The flow's simulator (``tools/``) gives the same verdicts where we ran it:
+``reset_sweep`` at 8, 24 and 25 ns and ``resets`` at 24 ns pass with the
+fixed model, and with the release 1.0 model ``resets`` at 24 ns ends with 567
+errors and ``reset_sweep`` at 25 ns with 9,649.
+
 The runs of the full sweep took 55 s in all and those of the short one 5 s,
 after a build of about 30 s.
 
