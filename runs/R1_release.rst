@@ -96,7 +96,7 @@ path from ``scan_en`` in the shift mode has +11.84 ns at the slow corner.
      - 131.94 mW (121.10 mW in the SRAMs)
    * - synthesized cells
      - 17,881
-     - 7,252 (78,405 over all levels)
+     - 7,252 (78,776 over all levels; first written as 78,405, a sum error)
    * - placed cell area
      - 447,150 um2
      - 282,644 um2
