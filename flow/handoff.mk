@@ -7,6 +7,7 @@ HANDOFF_RUN ?= dev
 # beside other jobs without a change to the router's options.
 HANDOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_DIR ?= $(BUILD)/signoff
+HANDOFF_STA_THREADS ?= 4
 
 # The views come from the layout folder. Where the build may only be read,
 # HANDOFF_VIEW_RESULTS_mbf_top names another folder, and the top's views are
@@ -40,15 +41,55 @@ $(call handoff_views,mbf_top,$(HANDOFF_VIEW_RESULTS_mbf_top)) &: $(PNR_DIR)/mbf_
 	done
 endif
 
+# kit Liberty of each corner, as the layout flow and sign-off read it
+HANDOFF_LIBERTY_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+HANDOFF_LIBERTY_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+HANDOFF_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+HANDOFF_MACROS := $(SRAM_MASTER) mbf_partition
+handoff_macro_liberty = $(if $(filter mbf_top,$(1)),$(HANDOFF_VIEW_RESULTS_mbf_partition)/views/mbf_partition_$(2).lib)
+
+# clock arrival of each mode and corner
+# The head of each mode's constraints sets the clocks, drivers and derates
+# that the arrival depends on. It is timed on the final netlist with
+# sign-off's parasitics.
+define handoff_arrival
+$(HANDOFF_WORK)/$(1)/arrival/done: $(HANDOFF_WORK)/$(1)/$(1).v $(SDC_FILES_$(1)) $(SIGNOFF_CONFIG_$(1)) \
+  $(SIGNOFF_DIR)/$(1)/report.json flow/handoff.py flow/handoff_arrival.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(call handoff_macro_liberty,$(1),$(corner)))
+	@rm -rf $(HANDOFF_WORK)/$(1)/arrival
+	@python3 flow/handoff.py heads $(1) --config $(SIGNOFF_CONFIG_$(1)) --out $(HANDOFF_WORK)/$(1)/arrival
+	@for head in $(HANDOFF_WORK)/$(1)/arrival/*.head.sdc; do \
+	  mode=$$$$(basename $$$$head .head.sdc); \
+	  $(foreach corner,$(VIEW_CORNERS), \
+	    spef=$$$$(ls $(SIGNOFF_DIR)/$(1)/parasitics/$(corner)_*.spef 2>/dev/null); \
+	    [ $$$$(echo $$$$spef | wc -w) -eq 1 ] || { echo "$(1): no single $(corner) SPEF in $(SIGNOFF_DIR)/$(1)/parasitics"; exit 1; }; \
+	    echo "$(1): clock arrival, mode $$$$mode, $(corner) corner"; \
+	    log=$(HANDOFF_WORK)/$(1)/arrival/$$$$mode.$(corner).log; \
+	    LEVEL=$(1) NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v SPEF=$$$$spef SDC=$$$$head \
+	      LIBERTY="$(HANDOFF_LIBERTY_$(corner)) $(call handoff_macro_liberty,$(1),$(corner))" \
+	      CLOCKS="$$$$(cat $(HANDOFF_WORK)/$(1)/arrival/$$$$mode.clocks)" MACROS="$(HANDOFF_MACROS)" \
+	      OUT=$(HANDOFF_WORK)/$(1)/arrival/$$$$mode.$(corner).tsv \
+	      $(STA) -no_splash -threads $(HANDOFF_STA_THREADS) -exit flow/handoff_arrival.tcl > $$$$log 2>&1 </dev/null \
+	      || { tail -5 $$$$log; exit 1; }; \
+	    grep ': mean ' $$$$log || true; \
+	  ) \
+	done
+	@touch $$@
+endef
+
 define handoff_level
 $(call handoff_netlist,$(1))
+$(call handoff_arrival,$(1))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(PNR_DIR)/$(1)/8_final.gds $(call handoff_views,$(1),$(HANDOFF_VIEW_RESULTS_$(1))) \
-  $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v
+  $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v $(HANDOFF_WORK)/$(1)/arrival/done
 	@python3 flow/handoff.py level $(1) --out $(HANDOFF_DIR)/$(1) --layout $(PNR_DIR)/$(1) \
 	  --views $(HANDOFF_VIEW_RESULTS_$(1))/views --netlists $(HANDOFF_WORK)/$(1) \
-	  --signoff $(SIGNOFF_DIR)/$(1) --config $(SIGNOFF_CONFIG_$(1))
+	  --signoff $(SIGNOFF_DIR)/$(1) --config $(SIGNOFF_CONFIG_$(1)) --arrivals $(HANDOFF_WORK)/$(1)/arrival
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -60,4 +101,5 @@ handoff: $(addprefix handoff-,$(LEVELS))
 # the helper on bad copies of the partition's sign-off run and inputs
 .PHONY: handoff-selftest
 handoff-selftest:
-	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) bash tests/cases/handoff/run.sh
+	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  ARRIVALS=$(HANDOFF_WORK)/mbf_partition/arrival bash tests/cases/handoff/run.sh

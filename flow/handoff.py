@@ -38,6 +38,11 @@ SUMMARY_FIGURES = [
 ]
 SDC_SOURCE = re.compile(r"^\s*source\s+(.*)$")
 SDC_LOCAL = re.compile(r"^\[file join \[file dirname \[info script\]\] ([\w.]+)\]$")
+SIGNOFF_HELPER = "/opt/signoff/sdc.tcl"
+HELPER_MARK = "\0helper"
+ARRIVAL_CALL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+DELAY_LINE = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$")
+ARRIVAL_COLUMNS = ["clock", "mean", "late", "early", "registers", "reference"]
 
 
 class HandoffError(Exception):
@@ -98,6 +103,10 @@ def check_signed_input(report, report_path, built, signed_as):
 
 
 # constraints
+# The project's SDCs take the mean clock arrival from the sign-off command's
+# helper, which the chip team does not have. Each mode's files are read into
+# one text with the local files inlined, and the helper's reference pin is
+# replaced by the measured arrival of each corner.
 
 def mode_files(config_path):
     config = tomllib.loads(need(config_path).read_text())
@@ -107,45 +116,201 @@ def mode_files(config_path):
     return {section(mode, "name"): [Path(sdc) for sdc in section(mode, "sdc")] for mode in modes}
 
 
-def sdc_closure(first):
-    """The SDC and every file that it sources, in reading order, and the
-    sourced files that lie outside the project."""
-    local, outside = [], []
-    pending = [need(first)]
-    while pending:
-        sdc = pending.pop(0)
-        if sdc in local:
-            continue
-        local.append(sdc)
-        for number, line in enumerate(sdc.read_text().splitlines(), 1):
-            found = SDC_SOURCE.match(line)
-            if not found:
-                continue
-            argument = found.group(1).strip()
-            nested = SDC_LOCAL.match(argument)
-            if nested:
-                pending.append(need(sdc.parent / nested.group(1)))
-            elif argument.startswith("/"):
-                outside.append(argument)
-            else:
-                raise HandoffError(f"{sdc}:{number}: source line not understood: {line.strip()}")
-    return local, outside
-
-
-def write_constraints(config_path, out):
-    modes = mode_files(config_path)
+def inline(sdc, trail=()):
+    """The lines of an SDC with the local files that it sources put in place."""
+    sdc = need(sdc)
+    if sdc in trail:
+        raise HandoffError(f"{sdc} sources itself")
     lines = []
+    for number, line in enumerate(sdc.read_text().splitlines(), 1):
+        found = SDC_SOURCE.match(line)
+        if not found:
+            lines.append(line)
+            continue
+        argument = found.group(1).strip()
+        nested = SDC_LOCAL.match(argument)
+        if nested:
+            lines += inline(sdc.parent / nested.group(1), trail + (sdc,))
+        elif argument == SIGNOFF_HELPER:
+            lines.append(HELPER_MARK)
+        elif argument.startswith("/"):
+            raise HandoffError(f"{sdc}:{number}: sources {argument}, outside the project")
+        else:
+            raise HandoffError(f"{sdc}:{number}: source line not understood: {line.strip()}")
+    return lines
+
+
+def mode_text(files):
+    lines = []
+    for sdc in files:
+        if lines:
+            lines.append("")
+        lines += inline(sdc)
+    return lines
+
+
+def arrival_names(lines):
+    """{variable: clock} of the helper's calls, and the head: every line
+    before the first call, which sets what the arrival depends on."""
+    names = {}
+    head = None
+    for index, line in enumerate(lines):
+        found = ARRIVAL_CALL.match(line)
+        if found:
+            names[found.group(1)] = found.group(2)
+            if head is None:
+                head = [text for text in lines[:index] if text != HELPER_MARK]
+        elif "at_mean_arrival" in line or "mean_clock_arrival" in line:
+            raise HandoffError(f"use of the arrival helper not understood: {line.strip()}")
+    if names and HELPER_MARK not in lines:
+        raise HandoffError("the arrival helper is called but never sourced")
+    return names, head or []
+
+
+def write_heads(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for mode, files in mode_files(args.config).items():
+        names, head = arrival_names(mode_text(files))
+        (out / f"{mode}.head.sdc").write_text("\n".join(head) + "\n")
+        (out / f"{mode}.clocks").write_text(" ".join(sorted(set(names.values()))) + "\n")
+    print(f"{args.level}: constraint heads in {out}")
+
+
+def read_arrivals(path):
+    rows = need(path).read_text().splitlines()
+    if not rows or rows[0].split("\t") != ARRIVAL_COLUMNS:
+        raise HandoffError(f"{path}: not an arrival table")
+    found = {}
+    for row in rows[1:]:
+        words = row.split("\t")
+        if len(words) != len(ARRIVAL_COLUMNS):
+            raise HandoffError(f"{path}: line not understood: {row}")
+        clock, mean, late, early, registers, reference = words
+        try:
+            found[clock] = {"mean": float(mean), "late": float(late), "early": float(early),
+                            "registers": int(registers), "reference": reference}
+        except ValueError:
+            raise HandoffError(f"{path}: line not understood: {row}") from None
+    return found
+
+
+def budget_line(line, names):
+    """A port delay against the helper's reference, given by value instead."""
+    found = DELAY_LINE.match(line)
+    if not found:
+        for name in names:
+            if re.search(rf"\${name}\b", line):
+                raise HandoffError(f"use of the arrival not understood: {line.strip()}")
+        return line
+    indent, command, name, side, value, rest = found.groups()
+    if name not in names:
+        raise HandoffError(f"{name} is no arrival: {line.strip()}")
+    clock = names[name]
+    # The reference register's late arrival counts for -max and its early one
+    # for -min. An output delay counts back from the capture edge.
+    edge = "late" if side == "max" else "early"
+    sign = "+" if command == "set_input_delay" else "-"
+    return f"{indent}{command} -clock {clock} -{side} [expr {{{value} {sign} ${clock}_{edge}}}] {rest}"
+
+
+def arrival_block(level, corners, arrivals, names):
+    if len(corners) == 1:
+        where = f"{corners[0]} corner ({CORNERS[corners[0]]})"
+    else:
+        where = f"every corner (as measured at the {corners[0]} one)"
+    lines = [
+        f"# Clock arrival at the registers of the released {level}, {where},",
+        "# with sign-off's parasitics, in ns. The budgets count from the register",
+        "# nearest the mean arrival, at its late arrival for -max and its early",
+        "# arrival for -min, as sign-off timed them.",
+        "set_propagated_clock [all_clocks]",
+    ]
+    for clock in sorted(set(names.values())):
+        figure = arrivals[clock]
+        lines += [
+            f"# {clock}: mean {figure['mean']:.3f} over {figure['registers']} registers, "
+            f"nearest {figure['reference']}",
+            f"set {clock}_late {figure['late']:.3f}",
+            f"set {clock}_early {figure['early']:.3f}",
+        ]
+    return lines
+
+
+def standalone(level, mode, corners, lines, names, arrivals):
+    where = f"{corners[0]} corner" if len(corners) == 1 else "every corner"
+    text = [f"# {level}, {mode} mode, {where}: stand-alone constraints of the hand-off", ""]
+    for line in lines:
+        if line == HELPER_MARK:
+            if names:
+                text += arrival_block(level, corners, arrivals, names)
+        elif ARRIVAL_CALL.match(line):
+            continue
+        else:
+            text.append(budget_line(line, names))
+    for line in text:
+        if SDC_SOURCE.match(line):
+            raise HandoffError(f"{level} {mode}: a source line is left: {line.strip()}")
+    return "\n".join(text) + "\n"
+
+
+def write_constraints(level, config_path, arrival_dir, out):
+    config = tomllib.loads(need(config_path).read_text())
+    macros = [section(macro, "name") for macro in config.get("macro", []) if "lib" in macro]
+    folder = out / "sdc"
+    folder.mkdir(parents=True, exist_ok=True)
+    modes = mode_files(config_path)
+    rows = [["mode", "corner", "constraints", "parasitics", "views"]]
     for mode, files in modes.items():
-        outside = []
-        for sdc in files:
-            local, external = sdc_closure(sdc)
-            for path in local:
-                copy(path, out / "sdc" / path.name)
-            outside += external
-        lines.append(f"{mode}: read {' then '.join(path.name for path in files)}")
-        lines += [f"  sources {name}" for name in sorted(set(outside))]
-    (out / "sdc" / "modes.txt").write_text("\n".join(lines) + "\n")
+        lines = mode_text(files)
+        names, head = arrival_names(lines)
+        measured = need(arrival_dir / f"{mode}.head.sdc").read_text()
+        if measured != "\n".join(head) + "\n":
+            raise HandoffError(f"{arrival_dir}: the arrivals of mode {mode} were measured on other constraints")
+
+        # One file serves every corner where the arrivals round alike.
+        arrivals = {}
+        values = {}
+        for corner in CORNERS:
+            arrivals[corner] = read_arrivals(arrival_dir / f"{mode}.{corner}.tsv") if names else {}
+            for clock in set(names.values()) - set(arrivals[corner]):
+                raise HandoffError(f"no arrival of {clock} in mode {mode} at the {corner} corner")
+            values[corner] = tuple((clock, f"{figure['late']:.3f}", f"{figure['early']:.3f}")
+                                   for clock, figure in sorted(arrivals[corner].items()))
+        if len(set(values.values())) == 1:
+            groups = {f"{level}.{mode}.sdc": list(CORNERS)}
+        else:
+            groups = {f"{level}.{mode}.{corner}.sdc": [corner] for corner in CORNERS}
+
+        for name, corners in groups.items():
+            text = standalone(level, mode, corners, lines, names, arrivals[corners[0]])
+            (folder / name).write_text(text)
+            for corner in corners:
+                views = ",".join(f"../{macro}/{macro}_{corner}.lib" for macro in macros) or "-"
+                rows.append([mode, corner, f"sdc/{name}", f"{level}.{CORNERS[corner]}.spef", views])
+
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    table = ["  ".join(word.ljust(width) for word, width in zip(row, widths)).rstrip() for row in rows]
+    (folder / "modes.txt").write_text("\n".join(table) + "\n")
     return list(modes)
+
+
+def read_modes(folder):
+    path = need(folder / "sdc" / "modes.txt")
+    rows = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    if not rows or rows[0] != ["mode", "corner", "constraints", "parasitics", "views"]:
+        raise HandoffError(f"{path}: not a table of modes")
+    found = {}
+    for row in rows[1:]:
+        if len(row) != 5:
+            raise HandoffError(f"{path}: line not understood: {' '.join(row)}")
+        mode, corner, constraints, parasitics, views = row
+        found[mode, corner] = {
+            "sdc": folder / constraints,
+            "spef": folder / parasitics,
+            "views": [] if views == "-" else [folder / view for view in views.split(",")],
+        }
+    return found
 
 
 # reports
@@ -237,7 +402,7 @@ def level(args):
     else:
         print(f"{name}: the netlist with supply pins is the same as without, one copy handed off")
 
-    modes = write_constraints(Path(args.config), out)
+    modes = write_constraints(name, Path(args.config), Path(args.arrivals), out)
     write_reports(name, report, report_path, modes, out)
     print(f"{name}: hand-off in {out}")
 
@@ -265,6 +430,8 @@ def manifest(args):
         lines.append(f"{name} sign-off {report_path} verdict {report['verdict']} sha256 {sha256(report_path)}")
         if not (out / name).is_dir():
             raise HandoffError(f"missing level folder: {out / name}")
+        for (mode, corner), files in read_modes(out / name).items():
+            lines.append(f"{name} {mode} {corner}: {files['sdc'].relative_to(out)} with {files['spef'].relative_to(out)}")
     files = sorted(p for p in out.rglob("*") if p.is_file() and p.name != "MANIFEST.txt")
     lines += ["", "sha256  bytes  file"]
     for path in files:
@@ -278,8 +445,12 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("level")
     one.add_argument("level")
-    for option in ("out", "layout", "views", "netlists", "signoff", "config"):
+    for option in ("out", "layout", "views", "netlists", "signoff", "config", "arrivals"):
         one.add_argument(f"--{option}", required=True)
+    heads = commands.add_parser("heads")
+    heads.add_argument("level")
+    heads.add_argument("--config", required=True)
+    heads.add_argument("--out", required=True)
     whole = commands.add_parser("manifest")
     whole.add_argument("levels", nargs="+")
     whole.add_argument("--out", required=True)
@@ -287,7 +458,7 @@ def main():
     whole.add_argument("--run", required=True)
     args = parser.parse_args()
     try:
-        {"level": level, "manifest": manifest}[args.command](args)
+        {"level": level, "heads": write_heads, "manifest": manifest}[args.command](args)
     except (HandoffError, OSError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         # A half-written level folder must not pass for a hand-off.
         if args.command == "level":

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../../.."
 PNR_DIR=${PNR_DIR:-build/pnr}
 SIGNOFF_DIR=${SIGNOFF_DIR:-build/signoff}
 SCRATCH=${SCRATCH:-build/handoff-selftest}
+ARRIVALS=${ARRIVALS:-build/handoff-work/mbf_partition/arrival}
 LEVEL=mbf_partition
 signed=$(realpath "$SIGNOFF_DIR/$LEVEL")
 
@@ -32,7 +33,7 @@ run_case() {
   shift 3
   local -A option=(
     [layout]=$PNR_DIR/$LEVEL [views]=$PNR_DIR/$LEVEL/views [netlists]=$SCRATCH/netlists
-    [signoff]=$SCRATCH/$name/signoff/$LEVEL [config]=signoff/$LEVEL.toml)
+    [signoff]=$SCRATCH/$name/signoff/$LEVEL [config]=signoff/$LEVEL.toml [arrivals]=$ARRIVALS)
   for pair in "$@"; do option[${pair%%=*}]=${pair#*=}; done
   local words=()
   for key in "${!option[@]}"; do words+=("--$key" "${option[$key]}"); done
