@@ -98,6 +98,18 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 handoff: $(addprefix handoff-,$(LEVELS))
 	@python3 flow/handoff.py manifest $(LEVELS) --out $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --run $(HANDOFF_RUN)
 
+# Every mode and corner that sign-off reports, timed from the hand-off folder
+# alone: its netlist, parasitics, views and stand-alone SDCs with the kit's
+# Liberty. Each worst slack must lie within the tolerance of sign-off's.
+HANDOFF_TOLERANCE ?= 0.001
+HANDOFF_TIMING_FLAGS = --signoff $(SIGNOFF_DIR) \
+  --sta "$(STA) -no_splash -threads $(HANDOFF_STA_THREADS)" --tolerance $(HANDOFF_TOLERANCE) \
+  $(foreach corner,$(VIEW_CORNERS),--kit "$(corner)=$(HANDOFF_LIBERTY_$(corner))")
+
+.PHONY: handoff-timing
+handoff-timing:
+	@python3 flow/handoff.py timing $(LEVELS) --handoff $(HANDOFF_DIR) $(HANDOFF_TIMING_FLAGS) --work $(HANDOFF_WORK)/timing
+
 # the helper on bad copies of the partition's sign-off run and inputs
 .PHONY: handoff-selftest
 handoff-selftest:

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -440,6 +441,112 @@ def manifest(args):
     print(f"manifest: {out / 'MANIFEST.txt'}, {len(files)} files")
 
 
+# timing of the hand-off alone
+
+def inside(path, root):
+    path = Path(os.path.abspath(path))
+    if Path(os.path.abspath(root)) not in path.parents:
+        raise HandoffError(f"{path} lies outside the hand-off {root}")
+    return path
+
+
+def run_timer(args, level, mode, corner, files, work):
+    """{setup, hold} in ns from one session, or the reason there is none."""
+    kit = dict(entry.split("=", 1) for entry in args.kit)
+    if corner not in kit:
+        return f"no kit Liberty for the {corner} corner"
+    root = Path(args.handoff)
+    try:
+        netlist = inside(need(root / level / f"{level}.v"), root)
+        sdc = inside(need(files["sdc"]), root)
+        spef = inside(need(files["spef"]), root)
+        views = [inside(need(view), root) for view in files["views"]]
+    except HandoffError as error:
+        return str(error)
+    work.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ, LEVEL=level, NETLIST=str(netlist), SPEF=str(spef), SDC=str(sdc),
+                       LIBERTY=" ".join(kit[corner].split() + [str(view) for view in views]),
+                       REPORT=str(work / f"{mode}.{corner}.rpt"))
+    log = work / f"{mode}.{corner}.log"
+    with open(log, "w") as stream:
+        result = subprocess.run([*args.sta.split(), "-exit", str(Path(__file__).with_name("handoff_timing.tcl"))],
+                                stdout=stream, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                env=environment)
+    text = log.read_text()
+    failed = re.search(r"^FAIL hand-off timing: (.*)$", text, re.MULTILINE)
+    if failed:
+        return failed.group(1)
+    found = re.findall(r"^slack setup (\S+) hold (\S+)$", text, re.MULTILINE)
+    if result.returncode != 0 or len(found) != 1:
+        return f"timer stopped (exit {result.returncode}), see {log}"
+    try:
+        return {"setup": float(found[0][0]), "hold": float(found[0][1])}
+    except ValueError:
+        return f"slack not understood in {log}"
+
+
+def timing(args):
+    root = Path(args.handoff)
+    work = Path(args.work)
+    tolerance = args.tolerance
+    rows = [
+        f"hand-off timing of {root}, tolerance {tolerance:.4f} ns (slack in ns)",
+        "",
+        f"{'level':14} {'mode':6} {'corner':7} {'setup':>9} {'sign-off':>9} {'diff':>8} "
+        f"{'hold':>9} {'sign-off':>9} {'diff':>8}  verdict",
+    ]
+    print("\n".join(rows), flush=True)
+    failures = 0
+    count = 0
+    for level in args.levels:
+        report_path = Path(args.signoff) / level / "report.json"
+        figures = section(json.loads(need(report_path).read_text()), "figures")
+        modes = read_modes(root / level)
+
+        # every mode and corner that sign-off reports
+        pairs = []
+        for key in figures:
+            found = re.fullmatch(r"setup_slack_(\w+?)_(slow|typ|fast)_\w+_ns", key)
+            if found and key == f"setup_slack_{found.group(1)}_{CORNERS[found.group(2)]}_ns":
+                pairs.append((found.group(1), found.group(2)))
+        if args.only:
+            pairs = [pair for pair in pairs if f"{pair[0]}.{pair[1]}" in args.only]
+            if len(pairs) != len(args.only):
+                raise HandoffError(f"{report_path}: no figures of some of {' '.join(args.only)}")
+        if not pairs:
+            raise HandoffError(f"{report_path}: no slack figures")
+
+        for mode, corner in pairs:
+            signed = {side: section(figures, f"{side}_slack_{mode}_{CORNERS[corner]}_ns") for side in ("setup", "hold")}
+            if (mode, corner) in modes:
+                measured = run_timer(args, level, mode, corner, modes[mode, corner], work / level)
+            else:
+                measured = f"{root / level}/sdc/modes.txt has no {mode} {corner}"
+            line = f"{level:14} {mode:6} {corner:7} "
+            if isinstance(measured, str):
+                line += " ".join(f"{'-':>9} {signed[side]:9.4f} {'-':>8}" for side in ("setup", "hold"))
+                line += f"  FAIL: {measured}"
+                failures += 1
+            else:
+                differences = {side: measured[side] - signed[side] for side in ("setup", "hold")}
+                over = [side for side, difference in differences.items() if abs(difference) > tolerance]
+                line += " ".join(f"{measured[side]:9.4f} {signed[side]:9.4f} {differences[side]:+8.4f}"
+                                 for side in ("setup", "hold"))
+                line += f"  FAIL: {' and '.join(over)} over the tolerance" if over else "  ok"
+                failures += bool(over)
+            count += 1
+            rows.append(line)
+            print(line, flush=True)
+
+    verdict = f"{'FAIL' if failures else 'PASS'} hand-off timing: {count - failures} of {count} rows within the tolerance"
+    rows += ["", verdict]
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "table.txt").write_text("\n".join(rows) + "\n")
+    print(f"\n{verdict}\ntable: {work / 'table.txt'}")
+    if failures:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -451,6 +558,15 @@ def main():
     heads.add_argument("level")
     heads.add_argument("--config", required=True)
     heads.add_argument("--out", required=True)
+    compare = commands.add_parser("timing")
+    compare.add_argument("levels", nargs="+")
+    compare.add_argument("--handoff", required=True)
+    compare.add_argument("--signoff", required=True)
+    compare.add_argument("--work", required=True)
+    compare.add_argument("--sta", required=True)
+    compare.add_argument("--kit", action="append", default=[], help="CORNER=LIBERTY ...")
+    compare.add_argument("--tolerance", type=float, required=True)
+    compare.add_argument("--only", nargs="+", help="MODE.CORNER")
     whole = commands.add_parser("manifest")
     whole.add_argument("levels", nargs="+")
     whole.add_argument("--out", required=True)
@@ -458,7 +574,7 @@ def main():
     whole.add_argument("--run", required=True)
     args = parser.parse_args()
     try:
-        {"level": level, "heads": write_heads, "manifest": manifest}[args.command](args)
+        {"level": level, "heads": write_heads, "timing": timing, "manifest": manifest}[args.command](args)
     except (HandoffError, OSError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         # A half-written level folder must not pass for a hand-off.
         if args.command == "level":
