@@ -113,5 +113,6 @@ handoff-timing:
 # the helper on bad copies of the partition's sign-off run and inputs
 .PHONY: handoff-selftest
 handoff-selftest:
-	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	  ARRIVALS=$(HANDOFF_WORK)/mbf_partition/arrival bash tests/cases/handoff/run.sh
+	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  ARRIVALS=$(HANDOFF_WORK)/mbf_partition/arrival HANDOFF_TIMING_FLAGS='$(HANDOFF_TIMING_FLAGS)' \
+	  bash tests/cases/handoff/run.sh
