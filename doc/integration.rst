@@ -215,6 +215,99 @@ The functional mode runs ``clk`` at 8.0 ns and ``clk_evt`` at 50.0 ns, the
 shift mode both at 40.0 ns. ``rst_evt_n`` has no budget; a maximum delay of
 8.0 ns bounds its tree inside the block.
 
+Clock arrival in the handed-off constraints
+-------------------------------------------
+
+The project's own SDCs ask the sign-off command for the mean arrival while
+they are read (``at_mean_arrival``), so they need its SDC procedures. The
+handed-off SDCs carry the arrival as numbers instead, one SDC for each mode
+and corner, because the arrival differs between corners. Sign-off takes as
+reference the register whose clock arrival, midway between early and late,
+lies nearest the mean over all the level's registers (macros left out). A
+``-max`` budget then counts from that register's late arrival and a ``-min``
+budget from its early one. We measure the same figures on the final netlist
+with sign-off's parasitics and write them into each SDC as ``CLOCK_late``
+and ``CLOCK_early``. An input delay adds them to the budget and an output
+delay subtracts them, since it counts back from the capture edge. For
+example, the top's ``ahb_*`` inputs at the slow corner read:
+
+.. code-block:: tcl
+
+   set clk_late 3.168
+   set clk_early 2.866
+   set_input_delay -clock clk -max [expr {4.0 + $clk_late}] $ahb_inputs
+   set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $ahb_inputs
+
+The values are the same in both modes (run H1, commit ``6280f43``):
+
+.. list-table:: Clock arrival written into the handed-off SDCs (ns)
+   :header-rows: 1
+
+   * - level, clock
+     - corner
+     - mean
+     - reference register
+     - late
+     - early
+   * - ``mbf_partition``, ``clk``
+     - slow
+     - 1.680
+     - ``g_fine[1].u_fine_delay.g_tile[1].history[56]``
+     - 1.764
+     - 1.596
+   * - ``mbf_partition``, ``clk``
+     - typical
+     - 1.048
+     - ``g_fine[3].u_fine_delay.g_tile[1].interpolated[39]``
+     - 1.100
+     - 0.995
+   * - ``mbf_partition``, ``clk``
+     - fast
+     - 0.698
+     - ``g_fine[0].u_fine_delay.g_tile[1].history[136]``
+     - 0.733
+     - 0.663
+   * - ``mbf_top``, ``clk``
+     - slow
+     - 3.017
+     - ``u_crossbar.held_end_q[36][0]``
+     - 3.168
+     - 2.866
+   * - ``mbf_top``, ``clk``
+     - typical
+     - 1.889
+     - ``u_crossbar.held_end_q[18][5]``
+     - 1.984
+     - 1.795
+   * - ``mbf_top``, ``clk``
+     - fast
+     - 1.253
+     - ``u_crossbar.channel_strobe_q``
+     - 1.316
+     - 1.190
+   * - ``mbf_top``, ``clk_evt``
+     - slow
+     - 0.270
+     - ``u_event_interface.held_index_q[2]``
+     - 0.284
+     - 0.257
+   * - ``mbf_top``, ``clk_evt``
+     - typical
+     - 0.171
+     - ``u_event_interface.held_index_q[2]``
+     - 0.180
+     - 0.162
+   * - ``mbf_top``, ``clk_evt``
+     - fast
+     - 0.116
+     - ``u_event_interface.held_index_q[2]``
+     - 0.122
+     - 0.110
+
+The top's means are the insertion delays of the Clocks table. A change of the
+layout or of the parasitics changes these values, so they are measured again
+by every ``make handoff``.
+
 Scan
 ====
 
@@ -307,18 +400,43 @@ sign-off run:
      - the final netlist, without and with supply pins
    * - ``LEVEL.CORNER.spef``
      - sign-off's parasitics at each corner
-   * - ``sdc/``
-     - the constraints of each mode as sign-off reads them, and
-       ``modes.txt`` with the order of the files
+   * - ``sdc/LEVEL.MODE.CORNER.sdc``
+     - the constraints of each mode and corner, standing alone
+   * - ``sdc/modes.txt``
+     - each mode and corner with its SDC, its SPEF and, for the top, the
+       partition's views
    * - ``reports/timing.rpt``, ``ir.rpt``, ``summary.rpt``
      - slack of each mode and corner with the worst paths, drop on each
        rail, and cells, area and power
 
 ``MANIFEST.txt`` beside the levels lists every file with its sha256, the
-hand-off run (``HANDOFF_RUN``), the commit, and each level's sign-off
-report. The constraints source the sign-off command's SDC procedures for
-the mean clock arrival, so the chip's timing needs them or the arrival of
-the table above in their place.
+hand-off run (``HANDOFF_RUN``), the commit, each level's sign-off report,
+and which SDC and SPEF time each mode and corner.
+
+Each SDC is built from the files that sign-off reads for the mode
+(``[[mode]]`` in ``signoff/LEVEL.toml``, for the top's functional mode
+``mbf_top.func.sdc`` and then ``mbf_top.mission.sdc``). The files that they
+source from ``constraints/`` are copied in where they are sourced, and the
+arrival of the Port budgets section replaces the sign-off command's
+procedures (``/opt/signoff/sdc.tcl``), which the hand-off no longer needs.
+The SDC also propagates the clocks, because the arrival values count from
+the built tree. The lines that the arrival sets apart, up to the point where
+the project's SDC asks for it (clocks, case analysis, drivers, margins and
+derates), are timed first by ``flow/handoff_arrival.tcl`` in OpenSTA on the
+final netlist with sign-off's parasitics. The SDC sources nothing, so it can
+be read from any folder. The kit's Liberty of each corner comes from the
+kit: the standard cells' ``sg13g2_stdcell_CORNER`` view and the SRAM's
+``RM_IHPSG13_1P_256x64_c2_bm_bist_CORNER`` view (at the fast corner, its
+``fast_1p32V_m55C`` file).
+
+``make handoff-timing`` then times every mode and corner from the hand-off
+folder alone, with ``flow/handoff_timing.tcl`` in OpenSTA: the level's
+netlist, SPEF and SDC, the kit's Liberty and, for the top, the partition's
+handed-off views. Its worst setup and hold slack must lie within 1 ps of
+sign-off's, the rounding of the arrival values. A row with a larger
+difference, a missing file or a timer that stops fails the target. The
+table goes to ``build/handoff-work/timing/table.txt``, and run H1 records
+it.
 
 Not checked at block level
 ==========================

@@ -352,3 +352,15 @@ commit message.
      - 0
      - 447,150 / 282,644 (placed)
      - ``R1_release.rst``
+   * - H1
+     - both
+     - hand-off of release 1.0 with stand-alone SDCs, timed from the hand-off
+       folder alone (``6280f43``): every mode and corner within 1 ps of
+       sign-off
+     - +0.094 / +0.113
+     - -
+     - +0.050 / +0.082
+     - -
+     - -
+     - -
+     - ``H1_handoff_constraints.rst``
