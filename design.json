@@ -69,10 +69,7 @@
       "+test=fullscale",
       "+test=handshake",
       "+test=handshake +period_ns=25",
-      "+test=handshake +period_ns=8 +evt_period_ns=16",
-      "+test=reset_sweep",
-      "+test=reset_sweep +period_ns=25",
-      "+test=resets +period_ns=24"
+      "+test=handshake +period_ns=8 +evt_period_ns=16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,7 +67,9 @@ swap and some are dropped. ``make sim-sweep`` runs ``resets`` and
 ``clk_evt`` at 50.0 ns, the range that the specification allows, and is a
 step of the CI test. ``make sim-sweep SWEEP=sweep-full`` steps ``clk`` from
 8.00 to 25.00 ns by 0.25 ns and adds the handshake test. The sign-off bench
-runs ``reset_sweep`` at 8 and 25 ns and ``resets`` at 24 ns.
+holds twelve runs at most, so the sweep's points also end the ``resets`` and
+``handshake`` tests, and sign-off runs them at ``clk`` 8 ns and, for
+``handshake``, at 25 ns.
 
 The release 1.0 model (commit ``e87ac9e``) and the fixed one, with the same
 bench and RTL, over the full sweep (69 clock periods):
