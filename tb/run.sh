@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 tests="workload swap triggers resets ahb fine ends delays fullscale handshake"
+tests="$tests swap_event_reset"
 extra=${MBF_TB_PLUSARGS:-}
 build=${MBF_TB_BUILD:-build/tb/verilator}
 mkdir -p "$build"
