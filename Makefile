@@ -73,6 +73,18 @@ sim:
 sim-boundary:
 	SIM="$(SIM)" bash tb/run.sh boundary
 
+# the partition's own testbench, on its ports
+PARTITION_TB_BUILD := $(BUILD)/tb/partition
+.PHONY: sim-partition
+sim-partition:
+	@mkdir -p $(PARTITION_TB_BUILD)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mbf_partition_tb -j 4 \
+	  -Mdir $(PARTITION_TB_BUILD) -f tb/mbf_partition_tb.f > $(PARTITION_TB_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(PARTITION_TB_BUILD)/build.log; exit 1; }
+	@$(PARTITION_TB_BUILD)/Vmbf_partition_tb +test=forward +period_ns=8 > $(PARTITION_TB_BUILD)/forward.log 2>&1; \
+	  grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | tail -n 2; \
+	  [ "$$(grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | grep -v "^$$" | tail -n 1)" = "BENCH PASS" ]
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6

@@ -118,3 +118,10 @@ driver = "sg13g2_buf_2"
 what = "unread_input"
 names = ["cfg_data[52]", "cfg_data[53]", "cfg_data[54]", "cfg_data[55]", "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]", "cfg_data[63]"]
 reason = "the configuration bus carries whole record words; bits 63:52 hold the crossbar select and the join bit, which the top takes, and the control word uses bits 8:0"
+
+# The forward registers are seen at the partition's own ports alone, since the
+# crossbar takes them only in their valid cycles.
+[[extra_bench]]
+top = "mbf_partition_tb"
+files = ["tb/mbf_partition_tb.sv"]
+plusargs = ["+test=forward"]
