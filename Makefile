@@ -85,6 +85,14 @@ sim-partition:
 	  grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | tail -n 2; \
 	  [ "$$(grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | grep -v "^$$" | tail -n 1)" = "BENCH PASS" ]
 
+# one bench test on a mutant of the RTL, which must fail
+#   make sim-mutant MUTANT=mbf_top_93 BENCH=mbf_tb PLUSARGS="+test=swap_event_reset +period_ns=8"
+BENCH ?= mbf_tb
+.PHONY: sim-mutant
+sim-mutant:
+	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
+	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
