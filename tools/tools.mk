@@ -88,3 +88,6 @@ tool-check:
 
 # scan shift and reset simulations
 include tools/checks.mk
+
+# mutants proved equal to the RTL
+include tools/equiv_mutants/equiv_mutants.mk
