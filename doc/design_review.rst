@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second reading of the plan added cases
-R1 to R4, and case 15 came from the mutant draws of run M1. Every finding below changed the plan or the specification as stated,
-and each names the test run (``+test=NAME`` of the top-level testbench) or the
-layout run that covers it.
+R1 to R4, case 15 came from the mutant draws of run M1 and case 16 from
+those of release run R1. Every finding below changed the plan, the
+specification or the tests as stated, and each names the test run
+(``+test=NAME`` of a testbench) or the layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,63 @@ layout run that covers it.
      - medium
      - The specification requires a ``clk_evt`` period of at least two ``clk`` periods, derived from an event-domain reset that meets a raised acknowledge. A new test pulses ``rst_evt_n`` in that state and checks that a held trigger waits for its handshake, and it runs at the limit from both sides. It catches the stuck stage there (run M2). The missing reset changes nothing while ``scan_mode`` is 0 and stays a listed survivor.
      - ``handshake``, ``handshake-slow-clk`` (``clk`` 25.0 ns), ``handshake-fast-evt`` (``clk_evt`` 16.0 ns)
+   * - 16
+     - Eight mutants survived the release draws (run R1). No test took a swap trigger across an event-domain reset with the next trigger arriving before the swap boundary, which only a ``clk_evt`` period near two ``clk`` periods allows, and none looked at the partition's forward outputs between their loads, which the top's ports never show.
+     - medium
+     - Two tests from the specification, each run as an extra bench of the sign-off: ``swap_event_reset`` at the top, and the partition testbench's ``forward`` run. The other survivors change nothing that the specification defines at the ports in mission mode, and no equivalence proof of them finished (run M3, table below).
+     - ``swap_event_reset``; ``forward`` (``tb/mbf_partition_tb.sv``)
+
+Mutant survivors
+================
+
+The survivors of the release draws and what became of each (run M3). A
+survivor that no test can catch is equivalent at the ports only by the
+reasoning of the run record, since the equivalence checker gave no proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 34 20 30
+
+   * - level
+     - mutant
+     - change
+     - outcome
+     - evidence
+   * - ``mbf_top``
+     - 93
+     - ``u_sequencer.take_swap`` inverted at ``next_event_q``
+     - killed by ``swap_event_reset``
+     - STATUS reads SHADOW_EVENT 3 for 2, then the sums differ
+   * - ``mbf_top``
+     - 13
+     - the SE partition's row forward gate enable inverted
+     - reasoning only
+     - the crossbar reads the register when it holds the row sum of X + 3, equal to that of X + 4; the equivalence checker gave no answer
+   * - ``mbf_top``
+     - 30
+     - the crossbar's west-row strobe a cycle late
+     - reasoning only
+     - the forward registers hold the west rows from X + 5 to X + 12; no answer from the equivalence checker
+   * - ``mbf_top``
+     - 101
+     - the acknowledge synchronizer's output without reset
+     - reasoning only
+     - equivalent while ``scan_mode`` is 0 (run M2); no answer from the equivalence checker, with the partitions as black boxes
+   * - ``mbf_partition``
+     - 101
+     - the column forward register loads in every cycle while the forward enable is set
+     - killed by ``forward`` (partition testbench)
+     - ``col_fwd_out`` changes between loads
+   * - ``mbf_partition``
+     - 103
+     - the row forward gate enable stuck at 1
+     - killed by ``forward`` (partition testbench)
+     - ``row_fwd_out`` changes with the forward enable clear
+   * - ``mbf_partition``
+     - 18, 25
+     - the fine code of element 2 in tile 0 (18) and tile 4 (25) never reset
+     - reasoning only
+     - the old code reaches the bus outputs only in cycles where the specification leaves them undefined; at the partition's ports the equivalence checker found a difference under inputs that break the schedule
 
 Crossbar change after RTL freeze
 ================================

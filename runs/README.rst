@@ -352,3 +352,15 @@ commit message.
      - 0
      - 447,150 / 282,644 (placed)
      - ``R1_release.rst``
+   * - M3
+     - both
+     - survivors of the release draws: a top test and a partition testbench,
+       control draws 19 of 20 (top) and 20 of 20 (partition) with extra
+       benches, five survivors on reasoning alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M3_survivors.rst``
