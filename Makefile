@@ -80,6 +80,26 @@ SWEEP ?= sweep
 sim-sweep:
 	SIM="$(SIM)" MBF_TB_BUILD=$(BUILD)/tb/sweep bash tb/run.sh $(SWEEP)
 
+# the partition's own testbench, on its ports
+PARTITION_TB_BUILD := $(BUILD)/tb/partition
+.PHONY: sim-partition
+sim-partition:
+	@mkdir -p $(PARTITION_TB_BUILD)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mbf_partition_tb -j 4 \
+	  -Mdir $(PARTITION_TB_BUILD) -f tb/mbf_partition_tb.f > $(PARTITION_TB_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(PARTITION_TB_BUILD)/build.log; exit 1; }
+	@$(PARTITION_TB_BUILD)/Vmbf_partition_tb +test=forward +period_ns=8 > $(PARTITION_TB_BUILD)/forward.log 2>&1; \
+	  grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | tail -n 2; \
+	  [ "$$(grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | grep -v "^$$" | tail -n 1)" = "BENCH PASS" ]
+
+# one bench test on a mutant of the RTL, which must fail
+#   make sim-mutant MUTANT=mbf_top_93 BENCH=mbf_tb PLUSARGS="+test=swap_event_reset +period_ns=8"
+BENCH ?= mbf_tb
+.PHONY: sim-mutant
+sim-mutant:
+	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
+	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
