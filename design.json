@@ -69,7 +69,7 @@
       "+test=fullscale",
       "+test=handshake",
       "+test=handshake +period_ns=25",
-      "+test=handshake +period_ns=8 +evt_period_ns=16"
+      "+test=swap_event_reset +period_ns=25"
     ]
   },
   "spec": "doc/specification.rst",

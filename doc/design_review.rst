@@ -112,11 +112,11 @@ specification or the tests as stated, and each names the test run
      - Two handshake mutants survived the mutant draw of the top (run M1): the acknowledge synchronizer's output register without its reset, and the first stage of the ``clk_evt`` reset synchronizer stuck at 1. The bench ran at one clock ratio (6.25), and the specification set no limit on it.
      - medium
      - The specification requires a ``clk_evt`` period of at least two ``clk`` periods, derived from an event-domain reset that meets a raised acknowledge. A new test pulses ``rst_evt_n`` in that state and checks that a held trigger waits for its handshake, and it runs at the limit from both sides. It catches the stuck stage there (run M2). The missing reset changes nothing while ``scan_mode`` is 0 and stays a listed survivor.
-     - ``handshake``, ``handshake-slow-clk`` (``clk`` 25.0 ns), ``handshake-fast-evt`` (``clk_evt`` 16.0 ns)
+     - ``handshake``, ``handshake-slow-clk`` (``clk`` 25.0 ns), ``handshake-fast-evt`` (``clk_evt`` 16.0 ns, ``make sim-boundary`` only)
    * - 16
      - Eight mutants survived the release draws (run R1). No test took a swap trigger across an event-domain reset with the next trigger arriving before the swap boundary, which only a ``clk_evt`` period near two ``clk`` periods allows, and none looked at the partition's forward outputs between their loads, which the top's ports never show.
      - medium
-     - Two tests from the specification, each run as an extra bench of the sign-off: ``swap_event_reset`` at the top, and the partition testbench's ``forward`` run. The other survivors change nothing that the specification defines at the ports in mission mode, and no equivalence proof of them finished (run M3, table below).
+     - Two tests from the specification: ``swap_event_reset`` in the top's own bench (at the ratio limit, ``clk`` 25 ns), and the partition testbench's ``forward`` run as an extra bench of the partition's sign-off. The other survivors change nothing that the specification defines at the ports in mission mode, and no equivalence proof of them finished (run M3, table below).
      - ``swap_event_reset``; ``forward`` (``tb/mbf_partition_tb.sv``)
 
 Mutant survivors
@@ -158,12 +158,12 @@ reasoning of the run record, since the equivalence checker gave no proof.
    * - ``mbf_partition``
      - 101
      - the column forward register loads in every cycle while the forward enable is set
-     - killed by ``forward`` (partition testbench)
+     - killed by ``forward`` (partition testbench, an extra bench, which a release draw does not count)
      - ``col_fwd_out`` changes between loads
    * - ``mbf_partition``
      - 103
      - the row forward gate enable stuck at 1
-     - killed by ``forward`` (partition testbench)
+     - killed by ``forward`` (partition testbench, an extra bench, which a release draw does not count)
      - ``row_fwd_out`` changes with the forward enable clear
    * - ``mbf_partition``
      - 18, 25

@@ -69,9 +69,11 @@ boundary, so that it keeps meeting its case. On the mutant:
 
 At the nominal 50 ns three ``clk_evt`` periods (150 ns) are longer than any
 wait for a boundary, which is why no earlier run could see this. The top's
-bench already holds the twelve runs that the sign-off allows, so the test
-runs as an extra bench of ``signoff/mbf_top.toml``, and ``tb/run.sh`` runs
-it with the others.
+bench already held the twelve runs that the sign-off allows, so the test ran
+first as an extra bench of ``signoff/mbf_top.toml``. It then took the place
+of the handshake run with ``clk_evt`` at 16 ns in the design's own bench, at
+``clk`` 25 ns and ``clk_evt`` 50 ns, the ratio limit inside the timed range
+(see Bench after the record). ``tb/run.sh`` runs it with the others.
 
 Forward registers (top 13, partition 101 and 103)
 =================================================
@@ -280,16 +282,45 @@ Open
 ====
 
 - Extra benches count in the draws but not at a release, where only the
-  design's own bench binds. A release draw would still find 93 at the top
-  and 101 and 103 in the partition, 18 of 20 in control at both levels.
-  The top's bench is at the twelve runs that the sign-off allows, so any
-  further test of the top must replace a run or go to an extra bench, and
-  the partition's own bench is the top's testbench.
+  design's own bench binds. The partition's own bench is the top's
+  testbench, so a release draw still finds 101 and 103 in the partition,
+  18 of 20 in control there. The top's 93 is caught by its own bench since
+  the move below.
 - Five survivors rest on reasoning alone: top 13, 30 and 101, partition 18
   and 25. Partition 18 and 25 were compared at the top only for 18.
 - Neither new test has run on a netlist, since ``--only bench,mutants``
   runs no gate-level simulation.
 - The partition testbench has no model and checks only the forward
   registers. Their reset value is not specified, and it checks none.
-- ``swap_event_reset`` runs only at the clock-ratio limit, with
-  ``clk_evt`` at 16 ns and ``clk`` at 8 ns.
+- ``swap_event_reset`` runs only at the clock-ratio limit.
+
+Bench after the record
+======================
+
+The top's bench holds twelve runs. The handshake run with ``clk`` 8 ns and
+``clk_evt`` 16 ns left it, since the specification now times ``clk_evt`` at
+50 ns or slower only, and ``swap_event_reset`` took its place with
+``+period_ns=25``, which makes ``clk_evt`` 50 ns. Mutant 93 falls there too:
+
+::
+
+  make sim-mutant MUTANT=mbf_top_93 PLUSARGS="+test=swap_event_reset +period_ns=25"
+  [11900000] %Error: mbf_tb.sv:870: ... STATUS after a late trigger behind a swap across an
+             event-domain reset: expected 0002010d under mask ffffffff, got 0003010d
+  mbf_top_93 +test=swap_event_reset +period_ns=25: caught (BENCH FAIL)
+
+The top's source checks with this bench (``signoff run signoff/mbf_top.toml
+--only lock,design,bench,coverage,mutants -j 6``, commit ``a687dbd`` with
+the bench change) drew the same mutants and no longer name a gap between the
+draw and the design's own bench:
+
+::
+
+  PASS  bench        16 of 16 items passed, 22 s
+  PASS  mutants      2 of 2 items passed, 241 s
+    note: survivor 13 (all): rtl/mbf_partition.sv:182: u_part_se.u_row_forward_gate.enable inverted
+    note: survivor 30 (all): rtl/mbf_crossbar.sv:77: bit 0 of a constant inverted in 'phase == WEST_ROW_PHASE', ...
+    note: survivor 101 (control): rtl/mbf_sync.sv:13: u_event_interface.u_acknowledge_sync.q is never reset
+
+The handshake run at 16 ns stays in ``make sim-boundary``. Mutant 110 of run
+M2 is caught by the handshake run at ``clk`` 25 ns, which stays in the bench.

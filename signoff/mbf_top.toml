@@ -155,9 +155,3 @@ reason = "the slave answers every transfer OKAY, as the interface description st
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are taken alike, and IDLE and BUSY alike, so only htrans[1] is read"
-
-# The bench holds twelve runs, so a test beyond them runs as an extra bench.
-[[extra_bench]]
-top = "mbf_tb"
-files = ["model/mbf_model_pkg.sv", "model/mbf_model.sv", "tb/mbf_tb.sv"]
-plusargs = ["+test=swap_event_reset"]
