@@ -72,7 +72,8 @@ holds twelve runs at most, so the sweep's points also end the ``resets`` and
 ``handshake``, at 25 ns.
 
 The release 1.0 model (commit ``e87ac9e``) and the fixed one, with the same
-bench and RTL, over the full sweep (69 clock periods):
+bench and RTL, over the full sweep (69 clock periods). With the bench of
+commit ``8fa29df``, before the sweep's points ended the other tests:
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +92,32 @@ bench and RTL, over the full sweep (69 clock periods):
      - 69 pass
      - 69 pass
 
+With the bench of commit ``014be04``, where ``resets`` and ``handshake`` end
+with the sweep's points (four phases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.0 model
+     - fixed model
+   * - ``resets``
+     - 69 fail
+     - 69 pass, 28 swapped and 4 dropped at 68 periods, 29 and 3 at one
+   * - ``reset_sweep`` (eight phases)
+     - 69 fail
+     - 69 pass
+   * - ``handshake``
+     - 69 fail
+     - 69 pass
+
 The flow's simulator (``tools/``) gives the same verdicts where we ran it:
 ``reset_sweep`` at 8, 24 and 25 ns and ``resets`` at 24 ns pass with the
 fixed model, and with the release 1.0 model ``resets`` at 24 ns ends with 567
 errors and ``reset_sweep`` at 25 ns with 9,649.
 
-The runs of the full sweep took 55 s in all and those of the short one 5 s,
-after a build of about 30 s.
+The runs of the full sweep took 79 s in all and those of the short one 5 s,
+after a build of about 30 s (commit ``014be04``).
 
 Open
 ====
