@@ -387,3 +387,14 @@ commit message.
      - -
      - -
      - ``M3_survivors.rst``
+   * - R2
+     - both
+     - release 1.1 from a clean clone of ``f03e475``: ``make signoff``,
+       ``--release`` at each level, hand-off timed alone; layouts as R1
+     - +0.094 / +0.113
+     - 0
+     - +0.050 / +0.082
+     - 0
+     - 0
+     - 447,150 / 282,644 (placed)
+     - ``R2_release.rst``

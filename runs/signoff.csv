@@ -7,13 +7,13 @@ mbf_partition,cell_area_um2,447150
 mbf_partition,core_area_um2,1.0705e+06
 mbf_partition,die_area_um2,1.08646e+06
 mbf_partition,excepted_endpoints,0
-mbf_partition,exceptions,0
+mbf_partition,exceptions,1
 mbf_partition,hold_slack_ns,0.049927
 mbf_partition,period_ns,8
 mbf_partition,power_mw,30.0179
 mbf_partition,setup_slack_ns,0.093936
 mbf_partition,synth_cells,17881
-mbf_partition,timed_endpoints,33832
+mbf_partition,timed_endpoints,29765
 mbf_partition,wire_length_um,1.69865e+06
 mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
