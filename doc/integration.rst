@@ -8,7 +8,8 @@ hardened ``mbf_partition`` placed four times), the four event banks and the
 top's own logic. These notes say what the chip must give the block and what
 it gets back. Port behaviour is in the interface description, and the
 figures come from release 1.0 (run R1, commit ``e87ac9e``), unless another
-run is named.
+run is named. Release 1.1 (run R2, commit ``f03e475``) has the same layouts
+byte for byte and the same figures, and its hand-off SDCs stand alone.
 
 Outline
 =======
