@@ -112,7 +112,7 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - shift at 40.0 ns
      - chains 0 to 3 through NW, NE, SW, SE, 4 through the top's ``clk`` registers, 5 through its ``clk_evt`` registers
 
-Every output comes from a register.
+Every output comes from a register. The memory test adds no port at the top.
 
 Partition ports
 ===============
@@ -198,6 +198,31 @@ their north edge faces the die's south edge.
      - 1
      - south
      - high in cycle X_n - 15: output n uses the shadow set
+   * - ``bist_start``
+     - in
+     - 1
+     - south
+     - memory test: one-cycle pulse that starts the test of the four delay banks
+   * - ``bist_inject``, ``bist_inject_bank[1:0]``, ``bist_inject_bit[5:0]``
+     - in
+     - 1, 2, 6
+     - south
+     - fail-path check: ``bist_inject`` is high in the partition that holds the target bank, with the bank and bit to invert
+   * - ``bist_done``
+     - out
+     - 1
+     - south
+     - the partition's test is complete; high until the next ``bist_start`` or reset
+   * - ``bist_fail[3:0]``
+     - out
+     - 4
+     - south
+     - bank b has failed a compare (sticky, cleared by ``bist_start`` and ``rst_n``)
+   * - ``bist_record_bank[1:0]``, ``bist_record_element[3:0]``, ``bist_record_address[7:0]``, ``bist_record_bit[5:0]``
+     - out
+     - 2, 4, 8, 6
+     - south
+     - the partition's first failure, valid while any ``bist_fail`` bit is set
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1
@@ -205,11 +230,24 @@ their north edge faces the die's south edge.
      - scan
 
 ``row_in[i]`` lies exactly west of ``row_out[i]``, and ``col_fwd_in[j]``
-exactly west of ``col_end[j]``. Every output comes from a register.
+exactly west of ``col_end[j]``. Every output comes from a register. The
+``bist_`` pins sit on the south edge with the other control pins. The
+partition is hardened once and SW and SE are mirrored, so the south edge
+faces the centre channel in every placement. The partition has ``scan_en``
+but no ``scan_mode`` pin.
+
+The partition's first failure follows the rules of MBIST_FAILURE: the
+earliest failing compare, the lowest bank among banks that fail in the same
+cycle, and the lowest failing bit. The four partitions and the top's
+controller report with the same latency, so the top can order their first
+failures in time. The partition takes ``bist_inject``, ``bist_inject_bank``
+and ``bist_inject_bit`` in the cycle in which ``bist_start`` is high and uses
+them for the whole test.
 
 Partition inputs are registered at the pin where the schedule allows:
-``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data`` and ``cfg_swap`` each pass
-one register before use. ``fe_data`` goes straight into the capture register.
+``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_swap`` and
+``bist_start`` each pass one register before use. ``fe_data`` goes straight
+into the capture register.
 ``row_in``, ``col_fwd_in`` and ``col_part_in`` go into adders, since the
 one-cycle tile step and the join leave no cycle for an input register.
 
@@ -243,7 +281,15 @@ Address map
      - event map: event ``a[12:8]``, word ``a[7:3]``, bits 31:0 of the word when ``a[2]`` = 0 and bits 63:32 when ``a[2]`` = 1
    * - 0x2000
      - STATUS
-   * - 0x2004 to 0x3FFF
+   * - 0x2004
+     - MBIST_CONTROL
+   * - 0x2008
+     - MBIST_STATUS
+   * - 0x200C
+     - MBIST_RESULT
+   * - 0x2010
+     - MBIST_FAILURE
+   * - 0x2014 to 0x3FFF
      - unmapped: reads return 0, writes are ignored
 
 Every response is OKAY (``ahb_hresp`` = 0). Writes of 8 and 16 bits change
@@ -296,6 +342,148 @@ in the cycle of the west partitions' ``cfg_swap``, and SHADOW_FULL when the
 last control word has been written. A test should read STATUS only once it
 has settled.
 
+Memory test registers
+---------------------
+
+The four registers of the memory test take 32-bit accesses. Narrower writes
+to them are not supported. Memories are named by the index of the
+specification (section Memory test), and S is the cycle of the data phase of
+the write that sets START.
+
+.. list-table:: MBIST_CONTROL (0x2004)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+     - reset
+   * - 0
+     - START
+     - write 1
+     - starts a test unless BUSY = 1; reads 0
+     - 0
+   * - 8
+     - INJECT
+     - read, write
+     - the fail-path check is on in the test started by START
+     - 0
+   * - 20:16
+     - INJECT_MACRO
+     - read, write
+     - memory whose expected bit is inverted, 0 to 19; 20 to 31 name no memory
+     - 0
+   * - 29:24
+     - INJECT_BIT
+     - read, write
+     - bit whose expected value is inverted, 0 to 63
+     - 0
+   * - others
+     -
+     - read
+     - 0
+     - 0
+
+A test takes INJECT, INJECT_MACRO and INJECT_BIT as they stand after the
+write that sets START, so they can be written with START in one transfer. A
+write during a test changes the register but not the running test.
+
+.. list-table:: MBIST_STATUS (0x2008)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+     - reset
+   * - 0
+     - BUSY
+     - read
+     - a test is running; 1 from cycle S + 1 until DONE rises
+     - 0
+   * - 1
+     - DONE
+     - read
+     - the test started by the last START is complete, from the cycle given in the specification (Memory test, Schedule)
+     - 0
+   * - 2
+     - PASS
+     - read
+     - DONE = 1 and MBIST_RESULT = 0
+     - 0
+   * - 3
+     - MAP_LOST
+     - read, write 1 to clear
+     - the event map may not hold what software wrote; set by START and by ``rst_n``; a clear while BUSY = 1 is ignored
+     - 1
+   * - others
+     -
+     - read
+     - 0
+     - 0
+
+.. list-table:: MBIST_RESULT (0x200C)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+     - reset
+   * - 19:0
+     - FAIL
+     - read
+     - bit i: memory i has failed at least one compare in the last test (sticky, cleared by START)
+     - 0
+   * - 31:20
+     -
+     - read
+     - 0
+     - 0
+
+.. list-table:: MBIST_FAILURE (0x2010)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+     - reset
+   * - 4:0
+     - MACRO
+     - read
+     - index of the memory of the first failure
+     - 0
+   * - 11:8
+     - ELEMENT
+     - read
+     - element of the test, 0 to 12
+     - 0
+   * - 21:14
+     - ADDRESS
+     - read
+     - word address in the memory
+     - 0
+   * - 29:24
+     - BIT
+     - read
+     - lowest failing bit of the word
+     - 0
+   * - 31
+     - VALID
+     - read
+     - a failure has been recorded since the last START (cleared by START)
+     - 0
+   * - others
+     -
+     - read
+     - 0
+     - 0
+
+Writes to MBIST_RESULT and MBIST_FAILURE are ignored. Both may already show
+failures while a test runs, and they are final once DONE = 1. A read of a
+test register returns its value in the first cycle of the read's data phase.
+
 Timing
 ------
 
@@ -306,8 +494,8 @@ zero-wait OKAY.
 - A write completes with no wait state. The bank is written in the data phase
   with ``ahb_hwdata``.
 - A read takes one wait state: ``ahb_hreadyout`` is low in the first cycle of
-  the data phase and high in the second, with ``ahb_hrdata``. STATUS reads
-  take the same single wait state.
+  the data phase and high in the second, with ``ahb_hrdata``. Reads of STATUS
+  and of the memory test registers take the same single wait state.
 - ``ahb_hrdata`` is 0 outside the last cycle of a read's data phase.
 
 Collisions
@@ -346,6 +534,51 @@ See the specification for the handshake. As seen at the ports:
   first edge after an event-domain reset is sent at once, and a trigger held
   behind it waits until that handshake has returned.
 
+Memory test
+===========
+
+The specification (section Memory test) gives the algorithm and the schedule.
+A test owns the memories from cycle t0 = S + 2 to t0 + 7,687. These are the
+outcomes of everything else that can happen around a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - delay-line accesses while the memories are owned
+     - writes are dropped, and the read-data registers take whatever the macros drive
+   * - ``ch_data``, ``ch_frame``, ``fe_gain`` and ``fe_frame`` during and after a test
+     - the active configuration keeps running, and ``ch_frame``, ``fe_gain`` and ``fe_frame`` keep their timing. Output n is undefined if any of its reads (periods n - 3 to n of every tile) falls in t0 to t0 + 7,687. Outputs whose reads all come later match the model with every sample written before t0 + 7,688 taken as zero
+   * - AHB-Lite write to the event map during a test
+     - OKAY with no wait state. A write whose data phase is in t0 to t0 + 7,687 is dropped, and one in cycle S + 1 is made and then overwritten by the test
+   * - AHB-Lite read of the event map during a test
+     - OKAY with the wait states of a read outside a test. It returns 0 when its bank cycle falls in t0 to t0 + 7,687, and otherwise the word as it stands
+   * - AHB-Lite access to the test registers during a test
+     - reads and writes as at any other time. START is ignored, the other fields of MBIST_CONTROL are written but do not change the running test, a clear of MAP_LOST is ignored, and MBIST_RESULT and MBIST_FAILURE show the failures found so far
+   * - triggers and the event handshake during a test
+     - as in release 1.1, with ``evt_ready`` following its rules. A swap uses the shadow set loaded before. A preload waits while the memories are owned and then reads the words as the test left them, all zero after a passing test, so it loads an all-zero event
+   * - a preload running when a test starts
+     - the words read before t0 keep their values. From t0 the preload waits, then reads the remaining words as the test left them, and the shadow set is full once they are in
+   * - ``rst_n`` during a test
+     - the test is aborted. No memory operation follows the assertion, ``A_BIST_EN`` falls at the first ``clk`` edge and the mission's enables stay off for two more edges. BUSY, DONE, MBIST_RESULT and MBIST_FAILURE clear, MAP_LOST is set, and every memory's contents are undefined. An assertion from S to t0 - 1 cancels the test before t0
+   * - ``rst_evt_n`` during a test
+     - no effect on the test
+   * - START while BUSY = 1
+     - ignored; the running test and its results continue
+   * - START after DONE
+     - a new test: DONE, MBIST_RESULT and MBIST_FAILURE clear and BUSY and MAP_LOST are set at the end of cycle S
+   * - power-up
+     - after the first ``rst_n`` no test runs, ``A_BIST_EN`` is 0 at every macro and MAP_LOST = 1. The memories' contents are undefined
+   * - ``scan_en`` = 1
+     - ``A_MEN`` and ``A_BIST_MEN`` of every macro are held at 0. ``A_BIST_EN`` may change
+   * - ``scan_mode`` = 1, ``scan_en`` = 0 (capture)
+     - the macros run from the loaded registers. Patterns must keep ``A_BIST_EN`` at 0 as the specification requires (Memory test, Shift and capture)
+   * - a write that clears MAP_LOST while BUSY = 1
+     - ignored; MAP_LOST stays 1
+   * - a trigger while MAP_LOST = 1
+     - as in release 1.1. The preload reads the map as it stands, which after a passing test gives an all-zero event: every route and select is 0, and every channel sum is 0
+
 Reset behaviour at the ports
 ============================
 
@@ -364,3 +597,27 @@ Reset behaviour at the ports
 
 With the active set all zeros every route is 0 and every select is 0, so all
 sums are zero.
+
+.. list-table:: Memory test under reset
+   :header-rows: 1
+
+   * - register
+     - while ``rst_n`` is low
+     - after release
+   * - MBIST_CONTROL
+     - 0
+     - 0
+   * - MBIST_STATUS: BUSY, DONE, PASS
+     - 0
+     - 0 until a test is started
+   * - MBIST_STATUS: MAP_LOST
+     - 1
+     - 1 until software clears it
+   * - MBIST_RESULT, MBIST_FAILURE
+     - 0
+     - 0 until a test finds a failure
+   * - ``A_BIST_EN`` of every macro
+     - 0 from the first ``clk`` edge after the assertion
+     - 0
+
+``rst_evt_n`` changes none of these.

@@ -9,7 +9,8 @@ programmed amount, adds the delayed samples onto configurable row and column
 buses, and sends 32 channel sums of 14 bits to the cable serializers. The
 configuration of each acquisition event comes from an event map written over
 AHB-Lite. A sequencer, triggered by the cable controller, swaps it in at a
-period boundary.
+period boundary. A built-in self-test of the 20 SRAM macros is started and
+read over AHB-Lite.
 
 This document is the block's specification. The ports and registers, with every
 outcome that verification needs, are in the interface description
@@ -493,7 +494,12 @@ Memories
 ========
 
 All 20 memories are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind the wrapper
-``mbf_sram_256x64``, with ``A_DLY`` tied to 1 and the BIST inputs tied off.
+``mbf_sram_256x64``, with ``A_DLY`` tied to 1. Their BIST inputs are driven by
+the memory test (see Memory test). ``A_BIST_CLK`` is on the same ``clk`` net
+as ``A_CLK``, with no gate of its own, because the macro's timing view times
+``A_DOUT`` from ``A_CLK`` alone and has no check on ``A_BIST_EN``. With one
+net, the test's reads are timed by the ``A_CLK`` arcs, and a change of
+``A_BIST_EN`` cannot change the clock that the array sees.
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +518,523 @@ The release withdrew the 512-word macro of the same width that the first
 plan used. Its replacements are listed in ``doc/memory_rebanking.rst``. The
 latency is unchanged, since the four banks of a partition see exactly the
 accesses that its two old macros saw, in the same cycles.
+
+Memory test
+===========
+
+Release 1.2 tests all 20 memories through their BIST ports. Each partition
+has a test controller for its four delay banks, and the top has one for the
+four event banks. One register write starts the five controllers together.
+They run the same sequence of operations in the same cycles, and each
+compares what its memories return with what it expects. The results are
+collected in registers of the AHB-Lite slave.
+
+Before this release no SRAM bit was tested. Scan reaches no SRAM cell, and
+the 16 delay banks (262,144 bits) have no path to a port except through the
+datapath, where their contents only show up inside channel sums. The event
+banks (65,536 bits) can be reached over AHB-Lite, but only a test program
+written for that would test them. The die holds 327,680 SRAM bits in all.
+
+Memory index
+------------
+
+Registers, records and the testbench name a memory by its index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - memory
+     - instance
+   * - 0 to 3
+     - delay banks 0 to 3 of NW
+     - ``u_part_nw``
+   * - 4 to 7
+     - delay banks 0 to 3 of NE
+     - ``u_part_ne``
+   * - 8 to 11
+     - delay banks 0 to 3 of SW
+     - ``u_part_sw``
+   * - 12 to 15
+     - delay banks 0 to 3 of SE
+     - ``u_part_se``
+   * - 16 to 19
+     - event banks 0 to 3
+     - the top's event map
+
+Index 4P + c is delay bank c of the partition with index P, and index 16 + b
+is event bank b.
+
+Algorithm
+---------
+
+The test is a march test. Each element steps through all 256 addresses, up
+from 0 or down from 255, and makes its operations on one word before it moves
+to the next. An operation takes one cycle. An operation in cycle n has its
+pins set during cycle n and takes place at the clk edge that ends it.
+
+The data words use two values only, one for the even bits and one for the
+odd bits. There are two backgrounds. The checkerboard background C gives
+neighbouring bits of a word opposite values (0x5555_5555_5555_5555), and the
+solid background S is all zeros. In an element on background B, w0 writes B
+and w1 writes its complement, r0 expects B and r1 the complement. The march
+elements write with the full mask. A bit is written only where its mask bit
+is 1, and the mask element writes under K (the even bits,
+0x5555_5555_5555_5555) or under its complement ~K (the odd bits).
+
+.. list-table:: Elements of the test, with the cycles of their first and last operations counted from t0 (see Schedule)
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each word
+     - background
+     - operations
+     - cycles
+   * - 0
+     - up
+     - w0
+     - C
+     - 256
+     - 4 to 259
+   * - 1
+     - up
+     - r0, w1
+     - C
+     - 512
+     - 260 to 771
+   * - 2
+     - up
+     - r1, w0
+     - C
+     - 512
+     - 772 to 1,283
+   * - 3
+     - down
+     - r0, w1
+     - C
+     - 512
+     - 1,284 to 1,795
+   * - 4
+     - down
+     - r1, w0
+     - C
+     - 512
+     - 1,796 to 2,307
+   * - 5
+     - up
+     - r0
+     - C
+     - 256
+     - 2,308 to 2,563
+   * - 6
+     - up
+     - the ten operations of the mask element, below
+     - masks K and ~K
+     - 2,560
+     - 2,564 to 5,123
+   * - 7
+     - up
+     - w0
+     - S
+     - 256
+     - 5,124 to 5,379
+   * - 8
+     - up
+     - r0, w1
+     - S
+     - 512
+     - 5,380 to 5,891
+   * - 9
+     - up
+     - r1, w0
+     - S
+     - 512
+     - 5,892 to 6,403
+   * - 10
+     - down
+     - r0, w1
+     - S
+     - 512
+     - 6,404 to 6,915
+   * - 11
+     - down
+     - r1, w0
+     - S
+     - 512
+     - 6,916 to 7,427
+   * - 12
+     - up
+     - r0
+     - S
+     - 256
+     - 7,428 to 7,683
+
+Elements 0 to 5 are March C- on the checkerboard and elements 7 to 12 March
+C- on the solid background. March C- allows either order for its first and
+last elements, and here they run up. The operations follow each other with no
+gap. An element of two operations makes them on address a in its cycles 2a
+and 2a + 1 when it runs up, and on address 255 - a when it runs down. The
+mask element makes its ten on address a in its cycles 10a to 10a + 9.
+
+The mask element makes these ten operations on each word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operation
+     - mask
+     - word afterwards
+     - what it checks
+   * - 1
+     - write 0
+     - full
+     - 0
+     -
+   * - 2
+     - write all ones
+     - K
+     - 0x5555_5555_5555_5555
+     - odd bits hold 0 against data 1
+   * - 3
+     - read
+     -
+     - expects 0x5555_5555_5555_5555
+     -
+   * - 4
+     - write 0
+     - ~K
+     - 0x5555_5555_5555_5555
+     - even bits hold 1 against data 0
+   * - 5
+     - read
+     -
+     - expects 0x5555_5555_5555_5555
+     -
+   * - 6
+     - write 0
+     - K
+     - 0
+     -
+   * - 7
+     - write all ones
+     - ~K
+     - 0xAAAA_AAAA_AAAA_AAAA
+     - even bits hold 0 against data 1
+   * - 8
+     - read
+     -
+     - expects 0xAAAA_AAAA_AAAA_AAAA
+     -
+   * - 9
+     - write 0
+     - K
+     - 0xAAAA_AAAA_AAAA_AAAA
+     - odd bits hold 1 against data 0
+   * - 10
+     - read
+     -
+     - expects 0xAAAA_AAAA_AAAA_AAAA
+     -
+
+Every bit therefore sees two writes with its mask bit at 0 and data opposite
+to what it holds, once while it holds 0 and once while it holds 1, and is read
+after each.
+
+March C- is the usual production test for an SRAM. With ten operations per
+word it finds stuck-at, transition and address decoder faults and coupling
+between cells of different words. On a memory that is 64 bits wide, however, a
+solid background gives every bit of a word the same value in every cycle, so
+neighbouring bits and their data lines are never set against each other. The
+first pass therefore runs on the checkerboard. The march elements write with
+the full mask and would not notice a mask input that is ignored, which
+matters because the event map writes 8- and 16-bit lanes through the mask.
+The mask element checks every mask bit. The last pass runs March C- again on
+the solid background, which gives neighbouring bits equal values and leaves
+every word at zero. The checkerboard is taken over the bits of a word as they
+appear at the pins. Where these bits lie in the array does not enter into it.
+
+The test makes 30 operations per word, 7,680 on a memory of 256 words. All 20
+memories are tested at once, so the test of all 20 takes as long as that of
+one: 7,680 cycles of operations (61.44 us at 8.0 ns), inside 7,688 cycles in
+which the memories are taken from the mission (61.50 us). A test that passes
+leaves every word of all 20 memories at zero.
+
+Faults detected
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - detected
+     - reason
+   * - stuck-at 0 or 1
+     - yes
+     - every cell is written and read as 0 and as 1 on both backgrounds
+   * - transition fault, up or down
+     - yes
+     - every cell is read after a write that changes it from 0 to 1 and after one that changes it back
+   * - address decoder fault: two addresses reach one cell
+     - yes
+     - March C- writes one address and reads the other with the opposite value expected, in both address orders
+   * - address decoder fault: an address reaches no cell, or several
+     - yes
+     - as above
+   * - coupling between words (inversion, idempotent, state)
+     - yes
+     - March C- sets every pair of cells in different words to both values and makes both transitions in both address orders. The background only exchanges 0 and 1 for some bits, which keeps this property
+   * - state coupling between neighbouring bits of a word (bits i and i + 1)
+     - yes
+     - the checkerboard gives the two bits opposite values and the solid background equal ones, and both are read
+   * - coupling set off by a transition between bits of one word
+     - in part
+     - both bits are written by the same operation, so the victim's own write can hide the effect. The mask element changes one bit while its neighbour holds 0, which finds a neighbour pulled up
+   * - coupling between bits of equal parity (bits i and i + 2, and so on)
+     - no, in general
+     - these bits are always written alike. Only a coupling that forces the victim to the opposite of the aggressor shows
+   * - a mask bit that is ignored (the bit is written although masked)
+     - yes
+     - the mask element, steps 2, 4, 7 and 9
+   * - a mask bit stuck at 0
+     - yes
+     - the bit never writes and is found like a stuck-at cell
+   * - read and write circuits, sense amplifiers and ``A_DOUT``
+     - yes
+     - each data bit is written and read as 0 and as 1, next to bits of the same and of the opposite value. The mission and the test share these circuits and the output. The partitions compare from the delay line's own read-data registers, so that path is tested as well
+   * - data retention
+     - no
+     - the test has no pause
+   * - neighbourhood pattern-sensitive faults
+     - no
+     - these need patterns over the physical neighbours of a cell, which March C- does not make
+   * - linked faults in general
+     - no
+     - March C- is built for single faults. Two faults can mask each other
+   * - the mission input path of the macro
+     - no
+     - the BIST port bypasses ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN`` and the macro's own input logic behind them. Scan reaches the fabric's mission path only up to the last register before these pins, so gates between those registers and the pins are tested by neither. The read path from ``A_DOUT`` into the event map's AHB-Lite and preload registers is not used by the test either
+   * - ``A_DLY`` timing
+     - no
+     - ``A_DLY`` is tied to 1, and the test runs at that setting only
+   * - faults that need another clock or supply voltage
+     - no
+     - the test runs at the clock and supply that the chip is given and has no margin setting
+
+Bits 63:60 of the delay banks and the reserved bits 63:59 of the event words
+are not used by the mission, but the test checks them like the others. A failure there is
+reported as a failure of its memory, and the test program decides what it
+means for the die.
+
+Running a test
+--------------
+
+The test is started and read over AHB-Lite alone, and it runs on ``clk``
+(125 MHz in the mission). There is no pin that starts it. The registers
+MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT and MBIST_FAILURE are described in
+the interface description.
+
+Writing 1 to START in MBIST_CONTROL starts one test of all 20 memories. BUSY
+then reads 1 until the test is complete, when DONE rises. PASS is DONE with no
+failure. MBIST_RESULT has one FAIL bit per memory, by index, which is set if
+any read of that memory returned a word other than the expected one. The bits
+are sticky through the test and cleared by the next START and by ``rst_n``.
+MBIST_RESULT and MBIST_FAILURE are final once DONE reads 1.
+
+MBIST_FAILURE records the first failure: the memory, the element, the address
+and the bit. The first failure is the failing compare that is earliest in
+time. All controllers run in the same cycles, so this is well defined. Among
+memories that fail in the same cycle the lowest index is recorded, and BIT is
+the lowest failing bit of the word. For the mask element the record does not
+say which of its four reads failed.
+
+Fail-path check
+---------------
+
+A memory test that never fails would report every die as good. The fail-path
+check proves that a failure reaches the registers. With INJECT set in the
+write that sets START, the controller of memory INJECT_MACRO inverts the
+expected value of bit INJECT_BIT on every read of that memory. INJECT_MACRO
+from 20 to 31 names no memory, and the test then runs without injection. The
+first read of the test is element 1 at address 0, so a check on good memories
+must report exactly:
+
+- MBIST_RESULT with the single bit INJECT_MACRO set,
+- MBIST_FAILURE with VALID = 1, MACRO = INJECT_MACRO, ELEMENT = 1,
+  ADDRESS = 0 and BIT = INJECT_BIT,
+- MBIST_STATUS with DONE = 1 and PASS = 0.
+
+On memories that pass a plain test, any other outcome means that the test
+logic is faulty and that its PASS cannot be trusted. One check covers one bit
+of one memory's compare, and it overwrites the memories just as a test does.
+
+Example
+-------
+
+A test program after the power-up reset, before the first trigger:
+
+1. Write 0x0000_0001 to MBIST_CONTROL (0x2004). BUSY and MAP_LOST read 1 from
+   the next cycle.
+2. Poll MBIST_STATUS (0x2008) until DONE = 1, about 62 us later. A passing
+   test reads 0x0000_000E (DONE, PASS and MAP_LOST).
+3. If PASS = 0, read MBIST_RESULT (0x200C) and MBIST_FAILURE (0x2010). For
+   example, MBIST_RESULT = 0x0001_0000 and MBIST_FAILURE = 0x8C11_C910 mean
+   that only event bank 0 failed, first in element 9 at address 0x47, where
+   bit 12 read 0 instead of 1. Address 0x47 of event bank 0 holds word 7 of
+   event 2.
+4. Reload the event map over AHB-Lite.
+5. Write 0x0000_0008 to MBIST_STATUS to clear MAP_LOST.
+6. Let the cable controller trigger. The shadow set is empty after the reset,
+   so the first trigger preloads an event from the reloaded map.
+
+The fail-path check on bit 37 of delay bank 1 of NE (memory 5) writes
+0x2505_0101 to MBIST_CONTROL. When it is complete, MBIST_STATUS reads
+0x0000_000A, MBIST_RESULT 0x0000_0020 and MBIST_FAILURE 0xA500_0105, and
+MBIST_CONTROL reads back 0x2505_0100.
+
+A test can be run at any time, but the cable controller should send no
+trigger from the START write until the map has been reloaded (see Mission
+behaviour).
+
+Schedule
+--------
+
+S is the cycle of the AHB-Lite data phase of the write that sets START. The
+partitions register ``bist_start`` at their pins, and the top's controller
+takes the start through the same number of registers, so all five
+controllers start in the same cycle t0. The memories are owned by the test
+from t0 to t0 + 7,687. While they are owned the mission's ``A_MEN`` of every
+memory is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - S
+     - START is written. BUSY and MAP_LOST are set at the end of the cycle, and DONE, MBIST_RESULT and MBIST_FAILURE are cleared
+   * - t0 = S + 2
+     - the memories are owned, with mission ``A_MEN`` and ``A_BIST_MEN`` at 0
+   * - t0 + 2
+     - ``A_BIST_EN`` = 1
+   * - t0 + 4 to t0 + 7,683
+     - the 7,680 operations
+   * - t0 + 7,685
+     - ``A_BIST_EN`` = 0
+   * - t0 + 7,688
+     - mission access again
+   * - S + 7,693
+     - DONE reads 1 and BUSY 0
+
+DONE rises once the memories are back with the mission and the compare of the
+last read has reached the registers. The testbench measures the count from S
+to the first cycle in which DONE is 1 and prints it as FIGURE bist_cycles.
+
+The enable window
+-----------------
+
+The macro's datasheet (RM_IHPSG13_1P_256x64_c2_bm_bist, section Operation
+Tables) allows no read, write or write-through one cycle before and one cycle
+after ``A_BIST_EN`` changes, and asks for ``A_MEN`` and ``A_BIST_MEN`` at 0
+then. We keep the rule in this form: if ``A_BIST_EN`` in cycle n differs from
+cycle n - 1, then ``A_MEN`` and ``A_BIST_MEN`` are 0 in cycles n - 1, n and
+n + 1. The rule is asserted at every macro in the RTL, so every simulation
+checks it.
+
+At the start, ``A_BIST_EN`` rises in cycle t0 + 2 and the memories are owned,
+with neither port enabled, from t0 to t0 + 3. At the end the last operation
+is in t0 + 7,683, ``A_BIST_EN`` falls in t0 + 7,685 and the mission gets the
+memories back in t0 + 7,688. Both ends keep the rule with one cycle to spare.
+``A_BIST_EN`` has no timing check in the macro's timing view, so timing
+analysis does not check its path into the macro. The window leaves it more
+than two clock periods to settle before the next operation.
+
+A fabric reset can come at any time during a test, asynchronously. The
+registers that drive ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` reset
+at once, so no operation follows the assertion. ``A_BIST_EN`` must not fall
+at the same moment, because that would switch the ports right behind an
+operation. Its register and the two that delay it for the mission's enable
+gate therefore have no reset. They clear synchronously from the controller's
+state, which is reset at once. ``A_BIST_EN`` falls at the first clk edge
+after the assertion, and the mission's ``A_MEN`` stays at 0 for two more
+edges. These three registers take every clk edge and must not sit behind the
+controller's clock gate, which closes when the controller's state is reset.
+At power-up they start with any value and clear in the same three edges.
+
+The rule is met at every edge from the one that follows the assertion. If
+the assertion comes so close before an edge that the operation registers
+cannot settle, the operation at that edge is undefined, as for any memory
+access cut by a reset. The contents of the memories are undefined after a
+reset during a test in any case.
+
+Mission behaviour
+-----------------
+
+The active configuration keeps running during a test, and ``ch_frame``,
+``fe_gain`` and ``fe_frame`` keep their timing. While the memories are owned
+the delay line's writes are dropped and its read-data registers take
+whatever the macros drive. Output n uses the reads of periods n - 3 to n of
+every tile (the fine-delay window), so:
+
+- output n is as in release 1.1 if all these reads come before t0,
+- output n is undefined if any of them falls in t0 to t0 + 7,687,
+- output n matches the model if all these reads come at or after
+  t0 + 7,688, with every sample written before t0 + 7,688 taken as zero.
+
+The last case holds because the test leaves every delay-bank word at zero and
+the writes of the samples captured during the test were dropped. The
+outputs after a test therefore look as if the banks had been cleared at the
+end of the test.
+
+The event map answers AHB-Lite during a test as usual, but a write whose
+bank cycle is owned is dropped and a read whose bank cycle is owned returns
+0. A preload waits while the banks are owned and then reads the words as the
+test left them. The handshake, the triggers and ``evt_ready`` follow their
+release 1.1 rules. A swap during a test uses the shadow set loaded before it,
+and the preload that follows waits for the end of the test, so after a
+passing test it loads an all-zero event. A preload that is running when a
+test starts ends with a shadow set made of the words read before t0 and the
+words that the test left. The outcome of every case is listed in the
+interface description.
+
+After a complete test that passed, all 20 memories are zero. MBIST_RESULT and
+MBIST_FAILURE hold the outcome until the next START or fabric reset. STATUS,
+the shadow and active sets and the event interface are not changed by the test
+itself.
+
+Map lost
+--------
+
+MAP_LOST (bit 3 of MBIST_STATUS) tells software that the event map may no
+longer hold what it wrote. It is set by START, because the test overwrites
+the map, and by every fabric reset, because a reset can cut a test short and
+nothing tells afterwards whether one was running. Its value after the
+power-up reset is therefore 1. Software clears it by writing 1, after it has
+reloaded the map. A clear while BUSY = 1 is ignored, because the test is
+still overwriting the map.
+
+STATUS is cleared by a fabric reset and keeps its release 1.1 definition, so
+the flag has its own register. It blocks nothing. A trigger while MAP_LOST is
+set behaves exactly as in release 1.1, and the preload reads the map as it
+stands. After a passing test that is all zero, which gives an all-zero event
+in which every route and select is 0 and every channel sum is 0. After a
+failing or aborted test the words are undefined.
+
+Shift and capture
+-----------------
+
+Shifting makes no memory operation (see Scan), so ``A_BIST_EN`` can change
+while shifting without harm.
+
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) the macros run from the values
+that the pin registers were loaded with, and the window rule must still be
+kept. ATPG patterns must keep ``A_BIST_EN`` of every controller at 0 from the
+cycle before the last shift edge until unloading starts. For that the enable
+register must load 0, and so must the scan cell that follows it on its
+chain, because the enable register holds that cell's value before the last
+shift edge. The controller must load its idle state with no start on its
+way, so that the enable register also takes 0 at every capture edge.
 
 Configuration and swap
 ======================
@@ -690,9 +1213,10 @@ synchronizer in the ``clk_evt`` domain. In scan mode both resets come straight
 from their ports.
 
 A fabric reset (``rst_n`` alone) clears the partitions, the sequencer, the
-crossbar, the output stage and the AHB-Lite slave. It drives ``ch_data``,
-``ch_frame``, ``fe_gain``, ``fe_frame`` and ``evt_ready`` to zero at once. The
-event map keeps its contents. A write's bank enable, address and mask come
+crossbar, the output stage, the AHB-Lite slave and the memory test. It drives
+``ch_data``, ``ch_frame``, ``fe_gain``, ``fe_frame`` and ``evt_ready`` to zero
+at once. The event map keeps its contents, unless the reset interrupts a
+memory test. A write's bank enable, address and mask come
 from registers without reset, and its data from ``ahb_hwdata``, so an
 assertion of ``rst_n`` in any phase cannot turn a transfer into a write
 elsewhere. Reads are driven from the address phase and never write. The only
@@ -716,17 +1240,38 @@ For example, with ``clk`` at 24.0 ns a trigger taken 40 ns before the
 assertion has always passed at least one ``clk`` edge, so it swaps as if no
 reset had come.
 
+A fabric reset during a memory test aborts it. BUSY, DONE, MBIST_RESULT and
+MBIST_FAILURE clear, MAP_LOST is set, and the contents of all 20 memories are
+undefined. A reset from cycle S on, before t0, cancels the test before any
+memory is owned. The exit from a test takes three ``clk`` edges after the
+assertion (see Memory test, The enable window), and the reset controller must
+hold ``rst_n`` low for at least two of them, so that the memories are the
+mission's from cycle 0. After a reset of a single edge the mission's enables
+are still off in cycle 0, and an event-map read whose address phase falls in
+that cycle returns 0. The same three edges clear ``A_BIST_EN`` at power-up. Without a clock no
+memory operation takes place, ``A_BIST_EN`` keeps its value, and the exit
+completes once ``clk`` runs. ``rst_evt_n`` has no effect on a test.
+
 Scan
 ====
 
 Every register is on a scan chain. The partition has one chain (``scan_in``
 to ``scan_out``). The top has six: chains 0 to 3 pass through the NW, NE, SW
 and SE partitions, chain 4 through the top's ``clk`` registers and chain 5
-through its ``clk_evt`` registers. Clock gates are ``sg13g2_slgcp_1`` with
-``scan_en`` on the test enable. In shift mode (``scan_en`` = 1, both clocks at
-40 ns) every register shifts. ``scan_mode`` = 1 takes the resets from the
-ports, bypassing the reset synchronizer. In the RTL the scan outputs are tied
-low, and the chains are stitched after placement.
+through its ``clk_evt`` registers. The memory test adds its registers to
+these chains, each partition's controller to the partition's chain and the
+top's controller and test registers to chain 4. Clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. In shift mode
+(``scan_en`` = 1, both clocks at 40 ns) every register shifts. ``scan_mode`` =
+1 takes the resets from the ports, bypassing the reset synchronizer. In the
+RTL the scan outputs are tied low, and the chains are stitched after
+placement.
+
+While ``scan_en`` = 1 the ``A_MEN`` and ``A_BIST_MEN`` inputs of every memory
+are held at 0, so shifting makes no memory operation. In release 1.1 the bank pin registers, which have
+no reset, enabled and wrote the memories with whatever was shifting through
+them, in every shift. The rule that ATPG patterns must keep in capture is
+given under Memory test, Shift and capture.
 
 ``scan_en`` is timed in the shift mode as a port with the shift budget, 20 ns
 against the 40 ns shift clock at the top and 21 ns at the partition (the
@@ -817,14 +1362,15 @@ Partition
 The partition is 1197.60 x 907.20 um (1.086 mm2, 4:3) with a core inset of
 3.84 um and 3.78 um. Its size follows from utilization: the scan netlist of
 the synthesized partition, over the core less the four banks and their 10 um
-halos, comes to 62%. The four delay banks stand upright (R90) at the west side
+halos, comes to 62%. With the memory test, the outline follows the same rule
+with the test logic included in the scan netlist. The four delay banks stand upright (R90) at the west side
 of their tile columns, pins facing the tile logic, from 60.48 um to 844.96 um.
 The front-end pins (64 data and gain bits and ``fe_frame``, 4.8 um apart) sit
 in the middle of the north edge, the row and column lanes on the west and east
 edges at the heights of their buses, and the column partial sums,
-configuration, clock, reset and scan pins on the south edge. The partition
-routes on Metal2 to TopMetal1, and its supply pins are TopMetal1 straps 2.2 um
-wide on a 36.48 um pitch.
+configuration, memory test, clock, reset and scan pins on the south edge. The
+partition routes on Metal2 to TopMetal1, and its supply pins are TopMetal1
+straps 2.2 um wide on a 36.48 um pitch.
 
 Top
 ---
