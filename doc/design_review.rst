@@ -229,3 +229,77 @@ swap and reset. The findings and what became of them:
      - note
      - The history is in the run records and this table; the floorplan section gives the east strip and the outline.
      - floorplan target check (outline)
+
+Memory test (release 1.2)
+=========================
+
+The memory test's specification (release 1.2) was reviewed against the
+requirements and against release 1.1's specification, in one round, by
+working cases through it cycle by cycle: a start and the transfers next to
+it, resets from cycle S to the last operation and of a single edge, the
+enable window at start, end, reset, capture and power-up, triggers and
+preloads across a test, every fault class through the algorithm, and the
+register examples. The element table, the schedule, the window at both ends,
+the worked register values and the fault table's March C- claims were
+recomputed and hold. The findings below are changes that the specification
+still needs before the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A controller that never compares the reads of element 3, or that skips any read after the first, passes a test of good memories. Its fail-path check also reports the single FAIL bit and ELEMENT = 1, ADDRESS = 0 exactly as a good controller does, because the inverted bit fails the first read and every later failure leaves the sticky bit and the first-failure record as they are. A FAIL bit stuck at 0 shows only in the one memory that a check names, and the bench makes five checks for 20 memories. The requirements ask that the fail-path check catch a controller whose fail bit, compare or March read is broken.
+     - high
+     - Add MBIST_COUNT (0x2014, bits 11:0, read only, cleared by START and ``rst_n``), the number of failing reads of the memory in MBIST_FAILURE.MACRO, which each partition reports on ``bist_record_count[11:0]``. The test makes 14 reads of every word, so a check on good memories must read 3,584. INJECT_MACRO = 31 inverts bit INJECT_BIT in all 20 memories, and a check on good memories must then report MBIST_RESULT = 0x000F_FFFF, MBIST_FAILURE with MACRO = 0, ELEMENT = 1, ADDRESS = 0 and BIT = INJECT_BIT, and MBIST_COUNT = 3,584. Codes 20 to 30 still name no memory, and the unmapped range starts at 0x2018.
+     - ``+test=bist`` (checks of one bank in each partition and of an event bank, each with MBIST_COUNT = 3,584, and one of all 20 memories, which also orders five controllers that fail in the same cycle); the mutant draws
+   * - B2
+     - A trigger swaps event 3 in shortly before START, so the preload of event 4 that follows has read words 0 to 9 at t0. It waits through the test, reads words 10 to 31 as the test left them (zero), and SHADOW_FULL reads 1 with SHADOW_EVENT = 4. After software has reloaded the map and cleared MAP_LOST, the next trigger swaps in an event 4 whose tiles 2 to 7 of NE, all tiles of SW and SE and crossbar selects 10 to 31 are zero. No register shows it, and the rule that the cable controller sends no trigger after START does not prevent it, since the trigger came before.
+     - medium
+     - A preload that has not read all 32 words by t0 is abandoned at t0. PRELOAD_BUSY and SHADOW_FULL read 0 from t0 + 1 and ``evt_ready`` stays low, so the first trigger after the test preloads its event without a swap, as after a fabric reset. The interface's row for a preload running when a test starts gives this outcome.
+     - ``+test=bist`` (a swap one period before START, the map reloaded, then a trigger that must preload without a swap and outputs that match the model)
+   * - B3
+     - Bit 61 of delay bank 2 of SW (memory 10) is stuck at 1, or a fail-path check sets INJECT_BIT = 61 on that bank. The specification says that the partitions compare from the delay line's read-data registers and that bits 63:60 are tested like the others. Release 1.1's specification writes zeros into bits 63:60, and its read-data registers hold bits 59:0 only (``mbf_delay_line``), so that compare has no bit 61. Neither Memory test nor Coarse delay says that the registers grow.
+     - medium
+     - State in Coarse delay and in Memory test that each delay bank's read-data register holds all 64 bits of the word (bits 63:60 are zero in the mission) and that the partition's controller compares all 64 from it, which adds 16 registers to the partition.
+     - fault bench (stuck-at 0 and 1 on bits 60 to 63 of a delay bank); ``+test=bist`` (a check with INJECT_BIT = 61 on a delay bank)
+   * - B4
+     - Software sets INJECT with a byte write to 0x2005, and its master drives the byte on every lane (``ahb_hwdata`` = 0x0101_0101). The interface says only that narrower writes to the test registers are not supported. A slave that ignores ``ahb_hsize`` there takes START from bit 0 and starts a test in mid-acquisition, which erases the event map. In release 1.1, writes of 8 and 16 bits change only their byte lanes, and STATUS clears TRIG_IGNORED only when lane 0 is written.
+     - medium
+     - Replace the sentence with this rule. Writes of 8 and 16 bits to the test registers change only their byte lanes, as elsewhere in the address map. START is taken and MAP_LOST is cleared only by a write that includes lane 0 (bits 7:0). INJECT, INJECT_MACRO and INJECT_BIT change only when lanes 1, 2 and 3 are written.
+     - ``+test=bist`` (byte and halfword writes to 0x2005 to 0x2007 with ones on every lane start no test, and a byte write of 0x01 to 0x2004 starts one)
+   * - B5
+     - The Floorplan section gives the partition as 1197.60 x 907.20 um at 62% and also says that the outline follows the 62% rule with the test logic in the scan netlist. Any test logic raises the utilization of that outline above 62%, so the floorplan check has two targets. The top's section keeps release 1.1's die, strips and channels and does not place the event banks' controller, whose compare registers load the banks' ``A_DOUT`` nets. Those nets were at the 64 fF limit in release 1.1 (68.26 fF in run T7 and 64.08 fF in run T12 before repair). The Scan section still gives, as the reason for the partition's 5.0 ns ``scan_en`` constraint, that its layout stays as released, which no longer holds once the partition is laid out again.
+     - medium
+     - Mark the figures as release 1.1's and give the derivation for release 1.2. The partition's core is the scan netlist's cell area over 0.62 plus the four banks with their 10 um halos, at 4:3, with the core insets added and within the area goal of 1.13 mm2. The top's width is the west strip, two partitions, the channel and the east strip, and its height two partitions, the channel and the margins, about 3:2 and within 7 mm2, with every release 1.1 port on the same edge in the same order and channels of at most 30 um. State that each controller is placed beside its banks and that the top's compare registers sit at the event banks' ``A_DOUT`` pins. Give the new partition layout's ``scan_en`` constraint and its reason.
+     - floorplan target check (outline, utilization, pin order); sign-off electrical check of the top (``A_DOUT`` loads)
+   * - B6
+     - A reset that is low at a single ``clk`` edge aborts a test, and the master reads the event map in cycle 0. The Resets section now gives two outcomes for it. Release 1.1's sentence takes a transfer in the first cycle after the release normally, and the new paragraph returns 0 because the mission's enables are still off. It also requires the reset controller to hold ``rst_n`` low for two edges, which release 1.1's port rule does not have and neither the interface's port table nor its reset table carries. The single-edge case keeps the enable window, since the enables stay off through cycle 0, so the requirement is not needed.
+     - minor
+     - Drop the sentence that the reset controller must hold ``rst_n`` low for two edges. Add to the 1.1 sentence in Resets, and to the interface's row for ``rst_n`` during a test, that after a reset low at one ``clk`` edge which aborts a test, a read whose bank cycle is cycle 0 returns 0 (the contents are undefined in any case) and a write whose address phase is in cycle 0 is made.
+     - ``+test=bist`` (``rst_n`` low at one edge during a test, then a read and a write in cycle 0)
+   * - B7
+     - Every gate-level run of the sign-off bench starts from random registers and holds ``rst_n`` high for 200 ns before the first reset. The controllers can then make operations and move ``A_BIST_EN`` in any cycle, and the three enable registers have no reset. The specification says that the rule is asserted at every macro so that every simulation checks it, and that it is met from the edge after an assertion of ``rst_n``, but not that nothing holds before the first assertion.
+     - minor
+     - State that the rule holds from the third ``clk`` edge after the first assertion of ``rst_n``, and that the assertion checks it from that edge on, because the registers hold power-up values before it and the memories' contents are undefined.
+     - the RTL assertion in every bench run; specification only
+   * - B8
+     - The master writes event bank 1 with its data phase in S + 1 and reads bank 1 with its address phase in S + 1. The read is held behind the write and reaches the bank in t0. The interface's Memory test table returns 0 for a read whose bank cycle is owned, but the interface does not define a bank cycle, and by its address phase the read returns the word.
+     - minor
+     - Define it in the interface's Collisions. A read's bank cycle is its address phase, or the cycle after it when the read is held behind a write to the same bank, and a write's bank cycle is its data phase. This read then returns 0 with two wait states.
+     - ``+test=bist`` (event-map reads and writes with data phases from S to t0 + 1 and from t0 + 7,686 to t0 + 7,689)
+   * - B9
+     - The interface's row for the channel outputs says that outputs whose reads all come after t0 + 7,687 match the model with every earlier sample taken as zero. That holds only if the test left the delay banks at zero, which a test that finds a failure does not. Mission behaviour gives the reason but not the condition.
+     - minor
+     - Begin the rule in both documents with "After a test that passed, or a fail-path check on good memories," and add that after a test that found a failure such an output is undefined until its reads return samples written after t0 + 7,687.
+     - specification only
+   * - B10
+     - The partition's ``bist_`` outputs cannot be checked from the interface, which gives them no cycle. It says that the four partitions and the top's controller report with the same latency, but not the latency, nor when ``bist_done`` rises after ``bist_start``. A partition whose ``bist_fail`` follows a failing read one cycle later than the top's controller would record an event bank ahead of a delay bank that failed in the same read, and no planned run makes two memories fail at once.
+     - minor
+     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin. The banks are owned from B + 1 to B + 7,688, a failing read made in cycle R sets its ``bist_fail`` bit and the record from cycle R + 3 (read-data register in R + 2, sticky bit loaded at its end), the top's controller reports event banks with the same three cycles, and ``bist_done`` rises in cycle B + 7,689.
+     - ``+test=bist`` (the check of all 20 memories of B1); partition testbench
