@@ -261,12 +261,12 @@ still needs before the RTL follows it.
    * - B2
      - A trigger swaps event 3 in shortly before START, so the preload of event 4 that follows has read words 0 to 9 at t0. It waits through the test, reads words 10 to 31 as the test left them (zero), and SHADOW_FULL reads 1 with SHADOW_EVENT = 4. After software has reloaded the map and cleared MAP_LOST, the next trigger swaps in an event 4 whose tiles 2 to 7 of NE, all tiles of SW and SE and crossbar selects 10 to 31 are zero. No register shows it, and the rule that the cable controller sends no trigger after START does not prevent it, since the trigger came before.
      - medium
-     - A preload that has not read all 32 words by t0 is abandoned at t0. PRELOAD_BUSY and SHADOW_FULL read 0 from t0 + 1 and ``evt_ready`` stays low, so the first trigger after the test preloads its event without a swap, as after a fabric reset. The interface's row for a preload running when a test starts gives this outcome.
+     - In cycle t0 any preload is abandoned and the shadow set is emptied, a full one included. PRELOAD_BUSY and SHADOW_FULL read 0 from t0 + 1 and ``evt_ready`` falls, so the first trigger after t0 preloads its event without a swap, as after a fabric reset. A swap decided before t0 still takes place, and the preload that would follow it is abandoned. The interface's row for the shadow set and a preload when a test starts gives this outcome.
      - ``+test=bist`` (a swap one period before START, the map reloaded, then a trigger that must preload without a swap and outputs that match the model)
    * - B3
      - Bit 61 of delay bank 2 of SW (memory 10) is stuck at 1, or a fail-path check sets INJECT_BIT = 61 on that bank. The specification says that the partitions compare from the delay line's read-data registers and that bits 63:60 are tested like the others. Release 1.1's specification writes zeros into bits 63:60, and its read-data registers hold bits 59:0 only (``mbf_delay_line``), so that compare has no bit 61. Neither Memory test nor Coarse delay says that the registers grow.
      - medium
-     - State in Coarse delay and in Memory test that each delay bank's read-data register holds all 64 bits of the word (bits 63:60 are zero in the mission) and that the partition's controller compares all 64 from it, which adds 16 registers to the partition.
+     - State in Coarse delay and in Memory test that the partition's controller compares all 64 bits: bits 59:0 from the delay bank's read-data register and bits 63:60 from four registers of its own beside each bank, loaded in the same cycle while a test runs (16 registers in the partition).
      - fault bench (stuck-at 0 and 1 on bits 60 to 63 of a delay bank); ``+test=bist`` (a check with INJECT_BIT = 61 on a delay bank)
    * - B4
      - Software sets INJECT with a byte write to 0x2005, and its master drives the byte on every lane (``ahb_hwdata`` = 0x0101_0101). The interface says only that narrower writes to the test registers are not supported. A slave that ignores ``ahb_hsize`` there takes START from bit 0 and starts a test in mid-acquisition, which erases the event map. In release 1.1, writes of 8 and 16 bits change only their byte lanes, and STATUS clears TRIG_IGNORED only when lane 0 is written.
@@ -276,7 +276,7 @@ still needs before the RTL follows it.
    * - B5
      - The Floorplan section gives the partition as 1197.60 x 907.20 um at 62% and also says that the outline follows the 62% rule with the test logic in the scan netlist. Any test logic raises the utilization of that outline above 62%, so the floorplan check has two targets. The top's section keeps release 1.1's die, strips and channels and does not place the event banks' controller, whose compare registers load the banks' ``A_DOUT`` nets. Those nets were at the 64 fF limit in release 1.1 (68.26 fF in run T7 and 64.08 fF in run T12 before repair). The Scan section still gives, as the reason for the partition's 5.0 ns ``scan_en`` constraint, that its layout stays as released, which no longer holds once the partition is laid out again.
      - medium
-     - Mark the figures as release 1.1's and give the derivation for release 1.2. The partition's core is the scan netlist's cell area over 0.62 plus the four banks with their 10 um halos, at 4:3, with the core insets added and within the area goal of 1.13 mm2. The top's width is the west strip, two partitions, the channel and the east strip, and its height two partitions, the channel and the margins, about 3:2 and within 7 mm2, with every release 1.1 port on the same edge in the same order and channels of at most 30 um. State that each controller is placed beside its banks and that the top's compare registers sit at the event banks' ``A_DOUT`` pins. Give the new partition layout's ``scan_en`` constraint and its reason.
+     - Mark the figures as release 1.1's and give the derivation for release 1.2. The partition's core is the scan netlist's cell area over 0.62 plus the four banks with their 10 um halos, at 4:3, with the core insets added and within the area goal of 1.13 mm2. The top's width is the west strip, two partitions, the channel and the east strip, and its height two partitions, the channel and the margins, about 3:2 and within 7 mm2, with every release 1.1 port on the same edge in the same order and channels of at most 30 um. State that each controller is placed beside its banks and that the top's compare registers sit at the event banks' ``A_DOUT`` pins. Give the new partition layout's ``scan_en`` constraint and its reason. The Size and Spare cells sections mark their counts as release 1.1's as well.
      - floorplan target check (outline, utilization, pin order); sign-off electrical check of the top (``A_DOUT`` loads)
    * - B6
      - A reset that is low at a single ``clk`` edge aborts a test, and the master reads the event map in cycle 0. The Resets section now gives two outcomes for it. Release 1.1's sentence takes a transfer in the first cycle after the release normally, and the new paragraph returns 0 because the mission's enables are still off. It also requires the reset controller to hold ``rst_n`` low for two edges, which release 1.1's port rule does not have and neither the interface's port table nor its reset table carries. The single-edge case keeps the enable window, since the enables stay off through cycle 0, so the requirement is not needed.
@@ -301,5 +301,5 @@ still needs before the RTL follows it.
    * - B10
      - The partition's ``bist_`` outputs cannot be checked from the interface, which gives them no cycle. It says that the four partitions and the top's controller report with the same latency, but not the latency, nor when ``bist_done`` rises after ``bist_start``. A partition whose ``bist_fail`` follows a failing read one cycle later than the top's controller would record an event bank ahead of a delay bank that failed in the same read, and no planned run makes two memories fail at once.
      - minor
-     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin. The banks are owned from B + 1 to B + 7,688, a failing read made in cycle R sets its ``bist_fail`` bit and the record from cycle R + 3 (read-data register in R + 2, sticky bit loaded at its end), the top's controller reports event banks with the same three cycles, and ``bist_done`` rises in cycle B + 7,689.
+     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, a failing read made in cycle R sets its ``bist_fail`` bit, the record and the count from cycle R + 4 (word in a register in R + 2, compare registered at its end, sticky bit loaded at the end of R + 3), the top's controller reports event banks with the same four cycles, and ``bist_done`` rises in cycle B + 7,689.
      - ``+test=bist`` (the check of all 20 memories of B1); partition testbench

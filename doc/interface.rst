@@ -202,7 +202,7 @@ their north edge faces the die's south edge.
      - in
      - 1
      - south
-     - memory test: one-cycle pulse that starts the test of the four delay banks
+     - memory test: one-cycle pulse that starts the test of the four delay banks (cycle B below)
    * - ``bist_inject``, ``bist_inject_bank[1:0]``, ``bist_inject_bit[5:0]``
      - in
      - 1, 2, 6
@@ -212,7 +212,7 @@ their north edge faces the die's south edge.
      - out
      - 1
      - south
-     - the partition's test is complete; high until the next ``bist_start`` or reset
+     - the partition's test is complete; high until the next test starts or a reset
    * - ``bist_fail[3:0]``
      - out
      - 4
@@ -223,6 +223,11 @@ their north edge faces the die's south edge.
      - 2, 4, 8, 6
      - south
      - the partition's first failure, valid while any ``bist_fail`` bit is set
+   * - ``bist_record_count[11:0]``
+     - out
+     - 12
+     - south
+     - number of failing reads of the bank in ``bist_record_bank``
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1
@@ -238,11 +243,38 @@ but no ``scan_mode`` pin.
 
 The partition's first failure follows the rules of MBIST_FAILURE: the
 earliest failing compare, the lowest bank among banks that fail in the same
-cycle, and the lowest failing bit. The four partitions and the top's
-controller report with the same latency, so the top can order their first
-failures in time. The partition takes ``bist_inject``, ``bist_inject_bank``
-and ``bist_inject_bit`` in the cycle in which ``bist_start`` is high and uses
-them for the whole test.
+cycle, and the lowest failing bit. Its test runs on the schedule of the
+specification (Memory test, Schedule), counted here from the cycle B in which
+``bist_start`` is high at the pin. At the top, B is S + 1 and t0 is B + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - at the partition
+   * - B
+     - ``bist_start`` is high
+   * - B + 1
+     - the banks are owned (mission ``A_MEN`` at 0); ``bist_inject``, ``bist_inject_bank`` and ``bist_inject_bit`` are taken at the end of the cycle and used for the whole test (the top holds them from B on)
+   * - B + 2
+     - ``bist_done``, ``bist_fail``, the record and the count are 0
+   * - B + 3 to B + 7,685
+     - ``A_BIST_EN`` = 1 at every delay bank
+   * - B + 5 to B + 7,684
+     - the 7,680 operations
+   * - B + 7,688
+     - the last owned cycle
+   * - B + 7,689
+     - ``bist_done`` = 1; the mission has the banks again
+   * - R + 4
+     - a failing read made at the bank pins in cycle R has set its ``bist_fail`` bit, and the record and the count include it
+
+The read's word is in a register in R + 2, where it is compared, the compare
+result is registered at the end of R + 2 and the fail bit, record and count
+load at the end of R + 3. The top's controller reports the event banks with
+the same four cycles, so the top can order the five controllers' first
+failures in time. A ``bist_start`` pulse in cycles B + 1 to B + 7,687 is
+ignored, and the top sends none before the test is done.
 
 Partition inputs are registered at the pin where the schedule allows:
 ``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_swap`` and
@@ -289,7 +321,9 @@ Address map
      - MBIST_RESULT
    * - 0x2010
      - MBIST_FAILURE
-   * - 0x2014 to 0x3FFF
+   * - 0x2014
+     - MBIST_COUNT
+   * - 0x2018 to 0x3FFF
      - unmapped: reads return 0, writes are ignored
 
 Every response is OKAY (``ahb_hresp`` = 0). Writes of 8 and 16 bits change
@@ -339,16 +373,22 @@ STATUS (0x2000)
 A fabric reset clears STATUS. SHADOW_EVENT and PRELOAD_BUSY change in the
 cycle after the fabric decides on a trigger, ACTIVE_EVENT and ACTIVE_VALID
 in the cycle of the west partitions' ``cfg_swap``, and SHADOW_FULL when the
-last control word has been written. A test should read STATUS only once it
-has settled.
+last control word has been written. A memory test clears SHADOW_FULL and
+PRELOAD_BUSY at the end of cycle t0 (see Memory test). A test should read
+STATUS only once it has settled.
 
 Memory test registers
 ---------------------
 
-The four registers of the memory test take 32-bit accesses. Narrower writes
-to them are not supported. Memories are named by the index of the
-specification (section Memory test), and S is the cycle of the data phase of
-the write that sets START.
+Writes of 8 and 16 bits to the memory test registers change only their byte
+lanes, as elsewhere in the address map. START is taken, and MAP_LOST is
+cleared, only by a write that includes lane 0 (bits 7:0). INJECT,
+INJECT_MACRO and INJECT_BIT change only when lanes 1, 2 and 3 are written. A
+byte write of 0x01 to 0x2005 therefore sets INJECT and starts no test, even
+with 0x0101_0101 on ``ahb_hwdata``. A read of any size returns the whole
+register. Memories are named by the index of the specification (section
+Memory test), and S is the cycle of the data phase of the write that sets
+START.
 
 .. list-table:: MBIST_CONTROL (0x2004)
    :header-rows: 1
@@ -371,7 +411,7 @@ the write that sets START.
    * - 20:16
      - INJECT_MACRO
      - read, write
-     - memory whose expected bit is inverted, 0 to 19; 20 to 31 name no memory
+     - memory whose expected bit is inverted: 0 to 19 one memory, 31 all 20 memories, 20 to 30 no memory
      - 0
    * - 29:24
      - INJECT_BIT
@@ -386,7 +426,8 @@ the write that sets START.
 
 A test takes INJECT, INJECT_MACRO and INJECT_BIT as they stand after the
 write that sets START, so they can be written with START in one transfer. A
-write during a test changes the register but not the running test.
+write during a test changes the register but not the running test, and its
+START is ignored.
 
 .. list-table:: MBIST_STATUS (0x2008)
    :header-rows: 1
@@ -480,9 +521,29 @@ write during a test changes the register but not the running test.
      - 0
      - 0
 
-Writes to MBIST_RESULT and MBIST_FAILURE are ignored. Both may already show
-failures while a test runs, and they are final once DONE = 1. A read of a
-test register returns its value in the first cycle of the read's data phase.
+.. list-table:: MBIST_COUNT (0x2014)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+     - reset
+   * - 11:0
+     - COUNT
+     - read
+     - number of failing reads, in the last test, of the memory named by MBIST_FAILURE.MACRO; 0 while VALID = 0; cleared by START
+     - 0
+   * - 31:12
+     -
+     - read
+     - 0
+     - 0
+
+Writes to MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are ignored. They may
+already show failures while a test runs, from cycle R + 5 for a read made in
+cycle R, and they are final once DONE = 1. A read of a test register returns
+its value in the first cycle of the read's data phase.
 
 Timing
 ------
@@ -500,6 +561,11 @@ zero-wait OKAY.
 
 Collisions
 ----------
+
+The bank cycle of a transfer is the cycle in which it uses its bank. For a
+write it is the data phase. For a read it is the address phase, or the next
+cycle when the read is held behind a write to the same bank (first row
+below).
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +604,9 @@ Memory test
 ===========
 
 The specification (section Memory test) gives the algorithm and the schedule.
-A test owns the memories from cycle t0 = S + 2 to t0 + 7,687. These are the
-outcomes of everything else that can happen around a test:
+A test owns the memories from cycle t0 = S + 2 to t0 + 7,687, and DONE reads
+1 from S + 7,691. These are the outcomes of everything else that can happen
+around a test:
 
 .. list-table::
    :header-rows: 1
@@ -549,25 +616,25 @@ outcomes of everything else that can happen around a test:
    * - delay-line accesses while the memories are owned
      - writes are dropped, and the read-data registers take whatever the macros drive
    * - ``ch_data``, ``ch_frame``, ``fe_gain`` and ``fe_frame`` during and after a test
-     - the active configuration keeps running, and ``ch_frame``, ``fe_gain`` and ``fe_frame`` keep their timing. Output n is undefined if any of its reads (periods n - 3 to n of every tile) falls in t0 to t0 + 7,687. Outputs whose reads all come later match the model with every sample written before t0 + 7,688 taken as zero
+     - the active configuration keeps running, and ``ch_frame``, ``fe_gain`` and ``fe_frame`` keep their timing. Output n is undefined if any of its reads (periods n - 3 to n of every tile) falls in t0 to t0 + 7,687. After a test that passed, or a fail-path check on good memories, outputs whose reads all come later match the model with every sample written before t0 + 7,688 taken as zero. After a test that found a failure, an output is undefined until all its reads return samples written after t0 + 7,687
    * - AHB-Lite write to the event map during a test
-     - OKAY with no wait state. A write whose data phase is in t0 to t0 + 7,687 is dropped, and one in cycle S + 1 is made and then overwritten by the test
+     - OKAY with no wait state. A write whose bank cycle (its data phase) is in t0 to t0 + 7,687 is dropped, and one in cycle S + 1 is made and then overwritten by the test
    * - AHB-Lite read of the event map during a test
-     - OKAY with the wait states of a read outside a test. It returns 0 when its bank cycle falls in t0 to t0 + 7,687, and otherwise the word as it stands
+     - OKAY with the wait states of a read outside a test. It returns 0 when its bank cycle falls in t0 to t0 + 7,687, and otherwise the word as it stands. For example, a read of a bank with its address phase in S + 1, held behind a write to that bank with its data phase in S + 1, has its bank cycle in t0 and returns 0 with two wait states
    * - AHB-Lite access to the test registers during a test
-     - reads and writes as at any other time. START is ignored, the other fields of MBIST_CONTROL are written but do not change the running test, a clear of MAP_LOST is ignored, and MBIST_RESULT and MBIST_FAILURE show the failures found so far
-   * - triggers and the event handshake during a test
-     - as in release 1.1, with ``evt_ready`` following its rules. A swap uses the shadow set loaded before. A preload waits while the memories are owned and then reads the words as the test left them, all zero after a passing test, so it loads an all-zero event
-   * - a preload running when a test starts
-     - the words read before t0 keep their values. From t0 the preload waits, then reads the remaining words as the test left them, and the shadow set is full once they are in
+     - reads and writes as at any other time. START is ignored, the other fields of MBIST_CONTROL are written but do not change the running test, a clear of MAP_LOST is ignored, and MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT show the failures found so far
+   * - the shadow set and a preload when a test starts
+     - in cycle t0 any preload is abandoned and the shadow set is emptied, whatever it held. SHADOW_FULL and PRELOAD_BUSY are 0 from t0 + 1, and ``evt_ready`` is low from the third rising ``clk_evt`` edge after t0 (the fourth if its synchronizer resolves late). A swap decided before t0 still takes place at its boundary, and the preload that would follow it is abandoned
+   * - triggers and the event handshake during and after a test
+     - the handshake and the trigger rules are those of release 1.1. With the shadow set empty, the first trigger after t0 starts a preload without a swap. The preload waits while the memories are owned and then reads the words as the test left them, all zero after a passing test, so it loads an all-zero event
    * - ``rst_n`` during a test
-     - the test is aborted. No memory operation follows the assertion, ``A_BIST_EN`` falls at the first ``clk`` edge and the mission's enables stay off for two more edges. BUSY, DONE, MBIST_RESULT and MBIST_FAILURE clear, MAP_LOST is set, and every memory's contents are undefined. An assertion from S to t0 - 1 cancels the test before t0
+     - the test is aborted. No memory operation follows the assertion, ``A_BIST_EN`` falls at the first ``clk`` edge and the mission's enables stay off for two more edges. BUSY, DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT clear, MAP_LOST is set, and every memory's contents are undefined. An assertion from S to t0 - 1 cancels the test before t0. After a reset that is low at a single ``clk`` edge and aborts a test, an event-map read whose bank cycle is cycle 0 returns 0, and a write whose address phase is in cycle 0 is made
    * - ``rst_evt_n`` during a test
      - no effect on the test
    * - START while BUSY = 1
-     - ignored; the running test and its results continue
+     - ignored; the running test and its results continue, and the other lanes of that write are taken
    * - START after DONE
-     - a new test: DONE, MBIST_RESULT and MBIST_FAILURE clear and BUSY and MAP_LOST are set at the end of cycle S
+     - a new test: DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT clear and BUSY and MAP_LOST are set at the end of cycle S
    * - power-up
      - after the first ``rst_n`` no test runs, ``A_BIST_EN`` is 0 at every macro and MAP_LOST = 1. The memories' contents are undefined
    * - ``scan_en`` = 1
@@ -613,7 +680,7 @@ sums are zero.
    * - MBIST_STATUS: MAP_LOST
      - 1
      - 1 until software clears it
-   * - MBIST_RESULT, MBIST_FAILURE
+   * - MBIST_RESULT, MBIST_FAILURE, MBIST_COUNT
      - 0
      - 0 until a test finds a failure
    * - ``A_BIST_EN`` of every macro

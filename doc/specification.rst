@@ -221,7 +221,10 @@ cleared by a reset, so a read can return a sample written before the last
 release of ``rst_n``, or a word never written since power-up.
 
 A bank read in cycle R returns its word in cycle R + 1, which the bank's
-read-data register holds in cycle R + 2.
+read-data register holds in cycle R + 2. The register holds bits 59:0. Bits
+63:60 are taken in the same cycle by four registers of the memory test's
+controller beside each bank (16 in the partition), which load only while a
+test runs, so that the test compares all 64 bits of the word.
 
 Fine delay
 ----------
@@ -802,7 +805,7 @@ Faults detected
      - the bit never writes and is found like a stuck-at cell
    * - read and write circuits, sense amplifiers and ``A_DOUT``
      - yes
-     - each data bit is written and read as 0 and as 1, next to bits of the same and of the opposite value. The mission and the test share these circuits and the output. The partitions compare from the delay line's own read-data registers, so that path is tested as well
+     - each data bit is written and read as 0 and as 1, next to bits of the same and of the opposite value. The mission and the test share these circuits and the output. The partitions compare bits 59:0 from the delay line's own read-data registers, so that path is tested as well
    * - data retention
      - no
      - the test has no pause
@@ -823,31 +826,35 @@ Faults detected
      - the test runs at the clock and supply that the chip is given and has no margin setting
 
 Bits 63:60 of the delay banks and the reserved bits 63:59 of the event words
-are not used by the mission, but the test checks them like the others. A failure there is
-reported as a failure of its memory, and the test program decides what it
-means for the die.
+are not used by the mission, but the test checks them like the others. The
+partition's controller takes bits 63:60 from its own registers beside each
+bank (see Coarse delay). A failure there is reported as a failure of its
+memory, and the test program decides what it means for the die.
 
 Running a test
 --------------
 
 The test is started and read over AHB-Lite alone, and it runs on ``clk``
 (125 MHz in the mission). There is no pin that starts it. The registers
-MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT and MBIST_FAILURE are described in
-the interface description.
+MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are
+described in the interface description.
 
 Writing 1 to START in MBIST_CONTROL starts one test of all 20 memories. BUSY
 then reads 1 until the test is complete, when DONE rises. PASS is DONE with no
 failure. MBIST_RESULT has one FAIL bit per memory, by index, which is set if
 any read of that memory returned a word other than the expected one. The bits
 are sticky through the test and cleared by the next START and by ``rst_n``.
-MBIST_RESULT and MBIST_FAILURE are final once DONE reads 1.
+MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are final once DONE reads 1.
 
 MBIST_FAILURE records the first failure: the memory, the element, the address
 and the bit. The first failure is the failing compare that is earliest in
 time. All controllers run in the same cycles, so this is well defined. Among
 memories that fail in the same cycle the lowest index is recorded, and BIT is
 the lowest failing bit of the word. For the mask element the record does not
-say which of its four reads failed.
+say which of its four reads failed. MBIST_COUNT gives the number of failing
+reads of the memory in MBIST_FAILURE, over the whole test. The test reads
+every word 14 times (five reads in each March C- pass and four in the mask
+element), so the count is at most 3,584.
 
 Fail-path check
 ---------------
@@ -855,19 +862,29 @@ Fail-path check
 A memory test that never fails would report every die as good. The fail-path
 check proves that a failure reaches the registers. With INJECT set in the
 write that sets START, the controller of memory INJECT_MACRO inverts the
-expected value of bit INJECT_BIT on every read of that memory. INJECT_MACRO
-from 20 to 31 names no memory, and the test then runs without injection. The
-first read of the test is element 1 at address 0, so a check on good memories
+expected value of bit INJECT_BIT on every read of that memory. INJECT_MACRO =
+31 inverts it in all 20 memories. INJECT_MACRO from 20 to 30 names no memory,
+and the test then runs without injection. The first read of the test is
+element 1 at address 0, and every read fails, so a check on good memories
 must report exactly:
 
-- MBIST_RESULT with the single bit INJECT_MACRO set,
-- MBIST_FAILURE with VALID = 1, MACRO = INJECT_MACRO, ELEMENT = 1,
-  ADDRESS = 0 and BIT = INJECT_BIT,
+- MBIST_RESULT with the single bit INJECT_MACRO set, or 0x000F_FFFF for
+  code 31,
+- MBIST_FAILURE with VALID = 1, MACRO = INJECT_MACRO (0 for code 31),
+  ELEMENT = 1, ADDRESS = 0 and BIT = INJECT_BIT,
+- MBIST_COUNT = 3,584,
 - MBIST_STATUS with DONE = 1 and PASS = 0.
 
+The count proves that every read of the memory was made and compared. A
+controller that skips a read, or leaves the reads of an element uncompared,
+reads less than 3,584 here although its first failure is right. The check of
+all 20 memories shows a FAIL bit that is stuck at 0 in any memory, and it
+makes the five controllers fail in the same cycle, which checks that the
+registers order them by index.
+
 On memories that pass a plain test, any other outcome means that the test
-logic is faulty and that its PASS cannot be trusted. One check covers one bit
-of one memory's compare, and it overwrites the memories just as a test does.
+logic is faulty and that its PASS cannot be trusted. A check overwrites the
+memories just as a test does.
 
 Example
 -------
@@ -878,20 +895,24 @@ A test program after the power-up reset, before the first trigger:
    the next cycle.
 2. Poll MBIST_STATUS (0x2008) until DONE = 1, about 62 us later. A passing
    test reads 0x0000_000E (DONE, PASS and MAP_LOST).
-3. If PASS = 0, read MBIST_RESULT (0x200C) and MBIST_FAILURE (0x2010). For
-   example, MBIST_RESULT = 0x0001_0000 and MBIST_FAILURE = 0x8C11_C910 mean
-   that only event bank 0 failed, first in element 9 at address 0x47, where
-   bit 12 read 0 instead of 1. Address 0x47 of event bank 0 holds word 7 of
-   event 2.
+3. If PASS = 0, read MBIST_RESULT (0x200C), MBIST_FAILURE (0x2010) and
+   MBIST_COUNT (0x2014). For example, MBIST_RESULT = 0x0001_0000 and
+   MBIST_FAILURE = 0x8C11_C910 mean that only event bank 0 failed, first in
+   element 9 at address 0x47, where bit 12 read 0 instead of 1, and
+   MBIST_COUNT gives the number of failing reads of that bank. Address 0x47
+   of event bank 0 holds word 7 of event 2.
 4. Reload the event map over AHB-Lite.
 5. Write 0x0000_0008 to MBIST_STATUS to clear MAP_LOST.
-6. Let the cable controller trigger. The shadow set is empty after the reset,
-   so the first trigger preloads an event from the reloaded map.
+6. Let the cable controller trigger. The shadow set is empty after the reset
+   and the test, so the first trigger preloads an event from the reloaded map.
 
 The fail-path check on bit 37 of delay bank 1 of NE (memory 5) writes
 0x2505_0101 to MBIST_CONTROL. When it is complete, MBIST_STATUS reads
-0x0000_000A, MBIST_RESULT 0x0000_0020 and MBIST_FAILURE 0xA500_0105, and
-MBIST_CONTROL reads back 0x2505_0100.
+0x0000_000A, MBIST_RESULT 0x0000_0020, MBIST_FAILURE 0xA500_0105 and
+MBIST_COUNT 0x0000_0E00 (3,584), and MBIST_CONTROL reads back 0x2505_0100.
+The check of bit 42 in all 20 memories writes 0x2A1F_0101 and reads
+MBIST_RESULT 0x000F_FFFF, MBIST_FAILURE 0xAA00_0100 and MBIST_COUNT
+0x0000_0E00.
 
 A test can be run at any time, but the cable controller should send no
 trigger from the START write until the map has been reloaded (see Mission
@@ -901,11 +922,11 @@ Schedule
 --------
 
 S is the cycle of the AHB-Lite data phase of the write that sets START. The
-partitions register ``bist_start`` at their pins, and the top's controller
-takes the start through the same number of registers, so all five
-controllers start in the same cycle t0. The memories are owned by the test
-from t0 to t0 + 7,687. While they are owned the mission's ``A_MEN`` of every
-memory is 0.
+start pulse leaves the test registers in cycle S + 1. The partitions register
+``bist_start`` at their pins, and the top's controller takes the pulse
+through the same one register, so all five controllers start in the same
+cycle t0 = S + 2. The memories are owned by the test from t0 to t0 + 7,687.
+While they are owned the mission's ``A_MEN`` of every memory is 0.
 
 .. list-table::
    :header-rows: 1
@@ -913,23 +934,29 @@ memory is 0.
    * - cycle
      - event
    * - S
-     - START is written. BUSY and MAP_LOST are set at the end of the cycle, and DONE, MBIST_RESULT and MBIST_FAILURE are cleared
+     - START is written. BUSY and MAP_LOST are set at the end of the cycle, and DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are cleared
+   * - S + 1
+     - BUSY reads 1; the start pulse is at the partitions' ``bist_start`` pins and at the top's controller
    * - t0 = S + 2
-     - the memories are owned, with mission ``A_MEN`` and ``A_BIST_MEN`` at 0
-   * - t0 + 2
+     - the memories are owned, with mission ``A_MEN`` and ``A_BIST_MEN`` at 0; a preload is abandoned and the shadow set emptied (see Mission behaviour)
+   * - t0 + 2 to t0 + 7,684
      - ``A_BIST_EN`` = 1
    * - t0 + 4 to t0 + 7,683
      - the 7,680 operations
-   * - t0 + 7,685
-     - ``A_BIST_EN`` = 0
-   * - t0 + 7,688
-     - mission access again
-   * - S + 7,693
+   * - t0 + 7,688 = S + 7,690
+     - mission access again; the five controllers report done
+   * - S + 7,691
      - DONE reads 1 and BUSY 0
 
-DONE rises once the memories are back with the mission and the compare of the
-last read has reached the registers. The testbench measures the count from S
-to the first cycle in which DONE is 1 and prints it as FIGURE bist_cycles.
+A failing read in cycle R reaches the controller's fail bit and first-failure
+record in cycle R + 4 (the word is in a register in R + 2, the compare is
+registered at the end of R + 2 and the fail bit loads at the end of R + 3).
+All five controllers have this latency. The test registers take the fail bits
+at the end of R + 4, so MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT show the
+failure from R + 5. The last read is in t0 + 7,683, so its result is in the
+registers by t0 + 7,688, one cycle before DONE rises in S + 7,691 (t0 +
+7,689). The testbench measures the count from S to the first cycle in which
+DONE is 1 and prints it as FIGURE bist_cycles, which must be 7,691.
 
 The enable window
 -----------------
@@ -939,8 +966,10 @@ Tables) allows no read, write or write-through one cycle before and one cycle
 after ``A_BIST_EN`` changes, and asks for ``A_MEN`` and ``A_BIST_MEN`` at 0
 then. We keep the rule in this form: if ``A_BIST_EN`` in cycle n differs from
 cycle n - 1, then ``A_MEN`` and ``A_BIST_MEN`` are 0 in cycles n - 1, n and
-n + 1. The rule is asserted at every macro in the RTL, so every simulation
-checks it.
+n + 1. The rule holds from the third ``clk`` edge after the first assertion
+of ``rst_n``. It is asserted at every macro in the RTL and checked from that
+edge on in every simulation. Before it, the enable registers hold their
+power-up values, and the memories' contents are undefined in any case.
 
 At the start, ``A_BIST_EN`` rises in cycle t0 + 2 and the memories are owned,
 with neither port enabled, from t0 to t0 + 3. At the end the last operation
@@ -962,11 +991,11 @@ edges. These three registers take every clk edge and must not sit behind the
 controller's clock gate, which closes when the controller's state is reset.
 At power-up they start with any value and clear in the same three edges.
 
-The rule is met at every edge from the one that follows the assertion. If
-the assertion comes so close before an edge that the operation registers
-cannot settle, the operation at that edge is undefined, as for any memory
-access cut by a reset. The contents of the memories are undefined after a
-reset during a test in any case.
+Once the registers have been cleared by the first reset, a later reset keeps
+the rule at every edge. If the assertion comes so close before an edge that
+the operation registers cannot settle, the operation at that edge is
+undefined, as for any memory access cut by a reset. The contents of the
+memories are undefined after a reset during a test in any case.
 
 Mission behaviour
 -----------------
@@ -979,29 +1008,41 @@ every tile (the fine-delay window), so:
 
 - output n is as in release 1.1 if all these reads come before t0,
 - output n is undefined if any of them falls in t0 to t0 + 7,687,
-- output n matches the model if all these reads come at or after
-  t0 + 7,688, with every sample written before t0 + 7,688 taken as zero.
+- after a test that passed, or a fail-path check on good memories, output n
+  matches the model if all these reads come at or after t0 + 7,688, with
+  every sample written before t0 + 7,688 taken as zero,
+- after a test that found a failure, or one cut short by a reset, output n
+  is undefined until all these reads return samples written after
+  t0 + 7,687.
 
-The last case holds because the test leaves every delay-bank word at zero and
-the writes of the samples captured during the test were dropped. The
-outputs after a test therefore look as if the banks had been cleared at the
-end of the test.
+The third case holds because such a test leaves every delay-bank word at zero
+and the writes of the samples captured during the test were dropped. The
+outputs then look as if the banks had been cleared at the end of the test.
 
 The event map answers AHB-Lite during a test as usual, but a write whose
 bank cycle is owned is dropped and a read whose bank cycle is owned returns
-0. A preload waits while the banks are owned and then reads the words as the
-test left them. The handshake, the triggers and ``evt_ready`` follow their
-release 1.1 rules. A swap during a test uses the shadow set loaded before it,
-and the preload that follows waits for the end of the test, so after a
-passing test it loads an all-zero event. A preload that is running when a
-test starts ends with a shadow set made of the words read before t0 and the
-words that the test left. The outcome of every case is listed in the
-interface description.
+0. The bank cycle of a read is its address phase, or the next cycle when the
+read is held behind a write to the same bank, and that of a write is its data
+phase (see the interface description, Collisions).
 
-After a complete test that passed, all 20 memories are zero. MBIST_RESULT and
-MBIST_FAILURE hold the outcome until the next START or fabric reset. STATUS,
-the shadow and active sets and the event interface are not changed by the test
-itself.
+A preload cut by a test would read some words before t0 and the rest as the
+test left them, and would still mark the shadow set full. In cycle t0 the
+sequencer therefore abandons any preload and empties the shadow set, so SHADOW_FULL and PRELOAD_BUSY read 0
+from t0 + 1. ``evt_ready`` follows the shadow set through its synchronizer and
+is low from the third rising edge of ``clk_evt`` after cycle t0 (the fourth if
+the synchronizer resolves late). A swap decided before t0 still takes
+place at its boundary, since it moves registers and reads no memory, but the
+preload that would follow it is abandoned as well. The handshake and the
+triggers keep their release 1.1 rules. The first trigger after t0 finds the
+shadow set empty and starts a preload without a swap, as after a fabric
+reset. That preload waits while the banks are owned and then reads the map as
+the test left it, which after a passing test is an all-zero event. The
+outcome of every case is listed in the interface description.
+
+After a complete test that passed, all 20 memories are zero. MBIST_RESULT,
+MBIST_FAILURE and MBIST_COUNT hold the outcome until the next START or fabric
+reset. Apart from emptying the shadow set (SHADOW_FULL and PRELOAD_BUSY), the
+test itself changes neither STATUS nor the active set.
 
 Map lost
 --------
@@ -1103,7 +1144,8 @@ is free, writes word w's tile fields to partition w / 8, tile w mod 8, and its
 select and join bit to the crossbar's and the sequencer's shadow registers.
 It then writes the four control words (the forward enable is set in NE and
 SE). The shadow set is then full. AHB-Lite has priority over the preload on a
-bank, so a preload takes longer while AHB-Lite uses the bank.
+bank, so a preload takes longer while AHB-Lite uses the bank, and it waits
+while a memory test owns the banks.
 
 Triggers
 --------
@@ -1139,7 +1181,9 @@ trigger in that time is ignored.
 and no trigger is held. It falls on the ``clk_evt`` edge that takes a trigger
 and stays low until the handshake is idle again and the preload is complete.
 After a fabric reset the shadow set is empty, so the first trigger starts a
-preload without a swap, and ``evt_ready`` rises when that preload is done.
+preload without a swap, and ``evt_ready`` rises when that preload is done. A
+memory test empties the shadow set in the same way (see Memory test, Mission
+behaviour).
 
 Handshake
 ---------
@@ -1201,7 +1245,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released synchronously to ``clk`` by
 the chip's reset controller, like AHB-Lite's HRESETn. The fabric uses it
 without a synchronizer, and its recovery and removal are timed. An AHB-Lite
-transfer in the first cycle after its release is taken normally. The AHB-Lite
+transfer in the first cycle after its release is taken normally. Only after a
+reset that was low at a single ``clk`` edge and aborted a memory test does an
+event-map read in that cycle return 0 (see below). The AHB-Lite
 slave, the event map and the sequencer sit next to the reset pin and use
 ``rst_n`` itself. The partitions, the crossbar and the output stage spread
 over the whole die, so they take ``rst_n`` through one retiming register at
@@ -1240,17 +1286,20 @@ For example, with ``clk`` at 24.0 ns a trigger taken 40 ns before the
 assertion has always passed at least one ``clk`` edge, so it swaps as if no
 reset had come.
 
-A fabric reset during a memory test aborts it. BUSY, DONE, MBIST_RESULT and
-MBIST_FAILURE clear, MAP_LOST is set, and the contents of all 20 memories are
-undefined. A reset from cycle S on, before t0, cancels the test before any
-memory is owned. The exit from a test takes three ``clk`` edges after the
-assertion (see Memory test, The enable window), and the reset controller must
-hold ``rst_n`` low for at least two of them, so that the memories are the
-mission's from cycle 0. After a reset of a single edge the mission's enables
-are still off in cycle 0, and an event-map read whose address phase falls in
-that cycle returns 0. The same three edges clear ``A_BIST_EN`` at power-up. Without a clock no
-memory operation takes place, ``A_BIST_EN`` keeps its value, and the exit
-completes once ``clk`` runs. ``rst_evt_n`` has no effect on a test.
+A fabric reset during a memory test aborts it. BUSY, DONE, MBIST_RESULT,
+MBIST_FAILURE and MBIST_COUNT clear, MAP_LOST is set, and the contents of all
+20 memories are undefined. A reset from cycle S on, before t0, cancels the
+test before any memory is owned. The exit from a test takes three ``clk``
+edges after the assertion (see Memory test, The enable window).
+``A_BIST_EN`` falls at the first, and the mission's enables are back after
+the third. A reset that is low at more than one edge has ended the exit by
+cycle 0. After a reset that is low at a single edge and aborts a test, the
+memories are still the test's in cycle 0. An event-map read whose bank cycle
+is cycle 0 then returns 0, and a write whose address phase is in cycle 0 is
+made, since its data phase is in cycle 1. The same three edges clear the enable
+registers at power-up. Without a clock no memory operation takes place,
+``A_BIST_EN`` keeps its value, and the exit completes once ``clk`` runs.
+``rst_evt_n`` has no effect on a test.
 
 Scan
 ====
@@ -1281,20 +1330,23 @@ scan-enable pin. Mission operation holds it low, so the functional mode of
 both levels sets it to 0 by case analysis. The layout flow has a single mode.
 At the top it gives the paths from ``scan_en`` to ``clk`` registers five
 fabric periods after the port's 20 ns, which is the shift mode's requirement
-on the same paths. The partition's layout was built and released with
-``scan_en`` timed in one fabric period at 5.0 ns, a stricter requirement that
-it meets, and keeps that constraint so that its layout stays as released.
+on the same paths. The partition's layout flow times ``scan_en`` in one
+fabric period with an input delay of 5.0 ns (the top's 4.0 ns and 1.0 ns of
+its wiring). That is stricter than the shift mode's requirement on the same
+paths, so a partition that closes timing in the flow also meets the shift
+mode, and the flow needs no exception for the port.
 
 Size
 ====
 
-At ``COLS`` = 8 the design has 78,776 synthesized standard cells over the die
-and 107,535 placed ones, antenna diodes apart. The layout adds tie cells for
+In release 1.1, at ``COLS`` = 8, the design had 78,776 synthesized standard
+cells over the die and 107,535 placed ones, antenna diodes apart. The layout adds tie cells for
 the registers without reset, the clock trees, port and repair buffers, hold
 buffers and spares, and timing repair removes or replaces a few hundred of the
-synthesized cells. The counts below are taken from the release netlists and
-DEFs (run R1, ``make cell-counts``) and leave out fillers, decaps and the
-macros.
+synthesized cells. The counts below are taken from release 1.1's netlists
+and DEFs (run R1, ``make cell-counts``) and leave out fillers, decaps and the
+macros. Release 1.2's counts, with the memory test, come from its own release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1359,18 +1411,25 @@ Partition
 .. image:: images/mbf_partition.png
    :width: 400
 
-The partition is 1197.60 x 907.20 um (1.086 mm2, 4:3) with a core inset of
-3.84 um and 3.78 um. Its size follows from utilization: the scan netlist of
-the synthesized partition, over the core less the four banks and their 10 um
-halos, comes to 62%. With the memory test, the outline follows the same rule
-with the test logic included in the scan netlist. The four delay banks stand upright (R90) at the west side
-of their tile columns, pins facing the tile logic, from 60.48 um to 844.96 um.
-The front-end pins (64 data and gain bits and ``fe_frame``, 4.8 um apart) sit
-in the middle of the north edge, the row and column lanes on the west and east
-edges at the heights of their buses, and the column partial sums,
-configuration, memory test, clock, reset and scan pins on the south edge. The
-partition routes on Metal2 to TopMetal1, and its supply pins are TopMetal1
-straps 2.2 um wide on a 36.48 um pitch.
+The partition's size follows from utilization. The cell area of the
+synthesized partition's scan netlist, the memory test's logic included, is
+divided by 0.62, and the four delay banks with their 10 um halos are added.
+The core has that area at 4:3, and core insets of 3.84 um and 3.78 um are
+added around it. The outline must stay within the partition's area goal of
+1.13 mm2. Release 1.1's partition was 1197.60 x 907.20 um (1.086 mm2, 4:3,
+run R1). Release 1.2's outline comes from its layout run, since the test
+logic adds to the cell area.
+
+The four delay banks stand upright (R90) at the west side of their tile
+columns, pins facing the tile logic (from 60.48 um to 844.96 um in release
+1.1). The memory test's controller is placed beside the banks, with each
+bank's BIST pin registers at its pins and the registers of bits 63:60 at its
+``A_DOUT`` pins. The front-end pins (64 data and gain bits and ``fe_frame``,
+4.8 um apart) sit in the middle of the north edge, the row and column lanes on
+the west and east edges at the heights of their buses, and the column partial
+sums, configuration, memory test, clock, reset and scan pins on the south
+edge. The partition routes on Metal2 to TopMetal1, and its supply pins are
+TopMetal1 straps 2.2 um wide on a 36.48 um pitch.
 
 Top
 ---
@@ -1378,8 +1437,13 @@ Top
 .. image:: images/mbf_top.png
    :width: 600
 
-The die is 2964.96 x 1883.70 um (5.585 mm2, 1.574:1), within the 7 mm2 of the
-limits. Its width is the sum of:
+The die's width is the west strip, two partitions, the centre channel and
+the east strip, and its height two partitions, the channel and a margin at
+the north and south edges. It must stay within the 7 mm2 of the limits at
+about 3:2, with channels of at most 30 um and every release 1.1 port on the
+same edge in the same order. Release 1.1's die was 2964.96 x 1883.70 um
+(5.585 mm2, 1.574:1, run R1), and release 1.2's comes from its layout run,
+since the partitions may grow. Release 1.1's width was the sum of:
 
 .. list-table::
    :header-rows: 1
@@ -1397,9 +1461,9 @@ limits. Its width is the sum of:
      - 240.00
      - the crossbar and output stage; a 60 um cell-free band beside the 784 bus-end pins, and the select registers at its centre
 
-Its height is two partitions, a 29.82 um channel and a 19.74 um margin at the
-north and south edges, within 20 um of the front-end pins and deep enough for
-two rows of port buffers. Channels and margins are snapped to the routing
+Its height was two partitions, a 29.82 um channel and a 19.74 um margin at
+the north and south edges, within 20 um of the front-end pins and deep enough
+for two rows of port buffers. Channels and margins are snapped to the routing
 pitch (0.48 um across, 0.42 um along), so that mirrored partitions keep their
 pins on the top's tracks.
 
@@ -1410,6 +1474,13 @@ straight over the partitions' pins. AHB-Lite, the event interface, clocks,
 resets and scan enter on the west edge, centred between the event banks, and
 the 57 channel ports are spread along the east edge over the span of the east
 partitions' bus ends.
+
+The event banks' controller and the test registers sit in the west strip
+between the two bank columns. The controller registers all 64 bits of each
+event bank's ``A_DOUT``, and these registers are placed at the banks'
+``A_DOUT`` pins. Those nets were already at the 64 fF load limit in release
+1.1 (68.26 fF in run T7 and 64.08 fF in run T12, before repair), so each
+compare register may add little more than its input pin to its net.
 
 The crossbar's width was the outline's limit. With 32 channel registers it
 needed a 500 um east strip (run T3), which made the die 1.71:1, and moving
@@ -1474,8 +1545,8 @@ standard cells, in groups of eight gates with their own tie cells:
      - ``sg13g2_buf_1``
      - 1
 
-The partition has 22 groups (176 gates), so the four copies hold 704; the top
-has 9 groups (72 gates). The groups are placed after global placement on a
+In release 1.1 the partition had 22 groups (176 gates), so the four copies
+held 704, and the top had 9 groups (72 gates). The groups are placed after global placement on a
 regular grid among the placed logic, never in a halo, a channel or a
 blockage, nor within 50 um of a port. Every input is tied low, except the
 flip-flop's ``RESET_B``, which is tied high, and the flip-flop's clock is tied
