@@ -4,6 +4,7 @@
     "rtl/mbf_pkg.sv",
     "rtl/mbf_sram_256x64.sv",
     "rtl/mbf_clock_gate.sv",
+    "rtl/mbf_mbist.sv",
     "rtl/mbf_capture.sv",
     "rtl/mbf_delay_line.sv",
     "rtl/mbf_fine_delay.sv",
