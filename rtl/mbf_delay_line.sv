@@ -15,7 +15,19 @@ module mbf_delay_line
   input  logic [TILE_W-1:0]             capture,
   input  logic [TILES-1:0][DELAY_W-1:0] delay,
   output logic [BANKS-1:0][TILE_W-1:0]  read_data,
-  output logic [TILES-1:0]              read_ready
+  output logic [TILES-1:0]              read_ready,
+
+  // self-test
+  input  logic                          scan_en,
+  input  logic [BANKS-1:0]              owned,
+  input  logic [BANKS-1:0]              bist_en,
+  input  logic [BANKS-1:0]              bist_enable,
+  input  logic [BANKS-1:0]              bist_write,
+  input  logic [BANKS-1:0]              bist_read,
+  input  logic [BANKS-1:0][7:0]         bist_addr,
+  input  logic [BANKS-1:0][WORD_W-1:0]  bist_wdata,
+  input  logic [BANKS-1:0][WORD_W-1:0]  bist_wmask,
+  output logic [BANKS-1:0][WORD_W-TILE_W-1:0] upper_data
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -112,47 +124,84 @@ module mbf_delay_line
   assign bank_wmask = '1;
 
   mbf_sram_256x64 u_bank_0 (
-    .clk    (clk),
-    .enable (bank_enable[0]),
-    .write  (bank_write[0]),
-    .addr   (bank_addr[0]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_wmask),
-    .rdata  (bank_rdata[0])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[0]),
+    .owned       (owned[0]),
+    .write       (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_wmask),
+    .rdata       (bank_rdata[0]),
+    .bist_en     (bist_en[0]),
+    .bist_enable (bist_enable[0]),
+    .bist_write  (bist_write[0]),
+    .bist_read   (bist_read[0]),
+    .bist_addr   (bist_addr[0]),
+    .bist_wdata  (bist_wdata[0]),
+    .bist_wmask  (bist_wmask[0])
   );
 
   mbf_sram_256x64 u_bank_1 (
-    .clk    (clk),
-    .enable (bank_enable[1]),
-    .write  (bank_write[1]),
-    .addr   (bank_addr[1]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_wmask),
-    .rdata  (bank_rdata[1])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[1]),
+    .owned       (owned[1]),
+    .write       (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_wmask),
+    .rdata       (bank_rdata[1]),
+    .bist_en     (bist_en[1]),
+    .bist_enable (bist_enable[1]),
+    .bist_write  (bist_write[1]),
+    .bist_read   (bist_read[1]),
+    .bist_addr   (bist_addr[1]),
+    .bist_wdata  (bist_wdata[1]),
+    .bist_wmask  (bist_wmask[1])
   );
 
   mbf_sram_256x64 u_bank_2 (
-    .clk    (clk),
-    .enable (bank_enable[2]),
-    .write  (bank_write[2]),
-    .addr   (bank_addr[2]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_wmask),
-    .rdata  (bank_rdata[2])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[2]),
+    .owned       (owned[2]),
+    .write       (bank_write[2]),
+    .addr        (bank_addr[2]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_wmask),
+    .rdata       (bank_rdata[2]),
+    .bist_en     (bist_en[2]),
+    .bist_enable (bist_enable[2]),
+    .bist_write  (bist_write[2]),
+    .bist_read   (bist_read[2]),
+    .bist_addr   (bist_addr[2]),
+    .bist_wdata  (bist_wdata[2]),
+    .bist_wmask  (bist_wmask[2])
   );
 
   mbf_sram_256x64 u_bank_3 (
-    .clk    (clk),
-    .enable (bank_enable[3]),
-    .write  (bank_write[3]),
-    .addr   (bank_addr[3]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_wmask),
-    .rdata  (bank_rdata[3])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[3]),
+    .owned       (owned[3]),
+    .write       (bank_write[3]),
+    .addr        (bank_addr[3]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_wmask),
+    .rdata       (bank_rdata[3]),
+    .bist_en     (bist_en[3]),
+    .bist_enable (bist_enable[3]),
+    .bist_write  (bist_write[3]),
+    .bist_read   (bist_read[3]),
+    .bist_addr   (bist_addr[3]),
+    .bist_wdata  (bist_wdata[3]),
+    .bist_wmask  (bist_wmask[3])
   );
 
   // Read-data registers take the bank outputs with nothing in between, since
-  // the bank leaves less than 3 ns of the cycle. Bits 63:60 are always zero.
+  // the bank leaves less than 3 ns of the cycle. Bits 63:60 are zero in the
+  // mission, and only the self-test registers them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
@@ -160,6 +209,13 @@ module mbf_delay_line
       for (int bank = 0; bank < BANKS; bank++) begin
         read_data[bank] <= bank_rdata[bank][TILE_W-1:0];
       end
+    end
+  end
+
+  // bits 63:60 straight from the banks, for the self-test's own registers
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      upper_data[bank] = bank_rdata[bank][WORD_W-1:TILE_W];
     end
   end
 

@@ -26,6 +26,19 @@ module mbf_partition
   input  logic [CFG_ADDR_W-1:0] cfg_addr,
   input  logic [WORD_W-1:0]     cfg_data,
   input  logic                  cfg_swap,
+
+  // memory self-test
+  input  logic                  bist_start,
+  input  logic                  bist_inject,
+  input  logic [1:0]            bist_inject_bank,
+  input  logic [5:0]            bist_inject_bit,
+  output logic                  bist_done,
+  output logic [BANKS-1:0]      bist_fail,
+  output logic [1:0]            bist_record_bank,
+  output logic [3:0]            bist_record_element,
+  output logic [7:0]            bist_record_address,
+  output logic [5:0]            bist_record_bit,
+
   input  logic                  scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_in,
@@ -59,6 +72,18 @@ module mbf_partition
   logic [COLS-1:0][SUM_W-1:0]                 column_end;
   logic                                       row_forward_clk;
   logic                                       column_forward_clk;
+
+  // self-test pins of the delay banks
+  logic [BANKS-1:0]                           bank_owned;
+  logic [BANKS-1:0]                           bist_en;
+  logic [BANKS-1:0]                           bist_enable;
+  logic [BANKS-1:0]                           bist_write;
+  logic [BANKS-1:0]                           bist_read;
+  logic [BANKS-1:0][7:0]                      bist_addr;
+  logic [BANKS-1:0][WORD_W-1:0]               bist_wdata;
+  logic [BANKS-1:0][WORD_W-1:0]               bist_wmask;
+  logic [BANKS-1:0][WORD_W-TILE_W-1:0]        upper_data;
+  logic [BANKS-1:0][WORD_W-1:0]               bist_word;
 
   // chains are stitched after placement
   assign scan_out = 1'b0;
@@ -95,14 +120,58 @@ module mbf_partition
   );
 
   mbf_delay_line u_delay_line (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .phase      (phase),
-    .frame      (fe_frame),
-    .capture    (capture),
-    .delay      (delay),
-    .read_data  (read_data),
-    .read_ready (read_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .phase       (phase),
+    .frame       (fe_frame),
+    .capture     (capture),
+    .delay       (delay),
+    .read_data   (read_data),
+    .read_ready  (read_ready),
+    .scan_en     (scan_en),
+    .owned       (bank_owned),
+    .bist_en     (bist_en),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata),
+    .bist_wmask  (bist_wmask),
+    .upper_data  (upper_data)
+  );
+
+  // Memory self-test
+  // The compare takes bits 59:0 from the read-data registers, which load in
+  // every cycle, and registers bits 63:60 itself.
+  for (genvar c = 0; c < BANKS; c++) begin : g_bist_word
+    assign bist_word[c] = {upper_data[c], read_data[c]};
+  end
+
+  mbf_mbist #(
+    .HELD_BITS (TILE_W)
+  ) u_mbist (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .start          (bist_start),
+    .inject         (bist_inject),
+    .inject_bank    (bist_inject_bank),
+    .inject_bit     (bist_inject_bit),
+    .owned          (bank_owned),
+    .bist_en        (bist_en),
+    .bist_enable    (bist_enable),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_addr      (bist_addr),
+    .bist_wdata     (bist_wdata),
+    .bist_wmask     (bist_wmask),
+    .read_word      (bist_word),
+    .done           (bist_done),
+    .fail           (bist_fail),
+    .record_bank    (bist_record_bank),
+    .record_element (bist_record_element),
+    .record_address (bist_record_address),
+    .record_bit     (bist_record_bit)
   );
 
   // fine delay, one per bank
