@@ -33,6 +33,7 @@
       "rtl/mbf_reset_sync.sv",
       "rtl/mbf_reset_retime.sv",
       "rtl/mbf_ahb_slave.sv",
+      "rtl/mbf_mbist_registers.sv",
       "rtl/mbf_event_map.sv",
       "rtl/mbf_event_interface.sv",
       "rtl/mbf_sequencer.sv",

@@ -1,4 +1,4 @@
-// AHB-Lite slave for the event map and STATUS
+// AHB-Lite slave for the event map, STATUS and the self-test registers
 //
 // The slave decodes each address phase and hands event map transfers to the
 // banks. Writes complete without a wait state. Every read takes one wait state,
@@ -34,10 +34,20 @@ module mbf_ahb_slave (
 
   // STATUS
   input  logic [31:0] status,
-  output logic        status_clear
+  output logic        status_clear,
+
+  // self-test registers, in the data phase
+  output logic        register_write,
+  output logic [1:0]  register_index,
+  output logic [3:0]  register_lanes,
+  input  logic [31:0] register_data
 );
 
   localparam logic [11:0] STATUS_WORD = 12'h800;
+
+  // MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT and MBIST_FAILURE follow STATUS
+  localparam logic [11:0] REGISTER_FIRST = 12'h801;
+  localparam logic [11:0] REGISTER_LAST = 12'h804;
 
   logic taken;
   logic in_map;
@@ -49,6 +59,17 @@ module mbf_ahb_slave (
   logic        local_read_q;
   logic        status_read_q;
   logic        status_write_q;
+
+  // self-test registers
+  logic        phase_select_q;
+  logic        phase_trans_q;
+  logic        phase_ready_q;
+  logic        phase_write_q;
+  logic [11:0] phase_word_q;
+  logic [3:0]  phase_lanes_q;
+  logic        register_taken;
+  logic        at_register;
+  logic        register_read;
 
   // address phase
   assign taken = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -86,6 +107,35 @@ module mbf_ahb_slave (
 
   assign status_clear = status_write_q & ahb_hwdata[3];
 
+  // Self-test registers
+  // Their address phase is registered from the ports as it stands and decoded
+  // in the data phase, which keeps the decode off the paths from the address
+  // phase into the event map's bank pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_select_q <= 1'b0;
+      phase_trans_q <= 1'b0;
+      phase_ready_q <= 1'b0;
+    end else begin
+      phase_select_q <= ahb_hsel;
+      phase_trans_q <= ahb_htrans[1];
+      phase_ready_q <= ahb_hready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_write_q <= ahb_hwrite;
+    phase_word_q <= ahb_haddr[13:2];
+    phase_lanes_q <= access_lanes;
+  end
+
+  assign register_taken = phase_select_q & phase_trans_q & phase_ready_q;
+  assign at_register = (phase_word_q >= REGISTER_FIRST) & (phase_word_q <= REGISTER_LAST);
+  assign register_read = register_taken & ~phase_write_q & at_register;
+  assign register_write = register_taken & phase_write_q & at_register;
+  assign register_index = 2'(phase_word_q[1:0] - 2'd1);
+  assign register_lanes = phase_lanes_q;
+
   // response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +150,8 @@ module mbf_ahb_slave (
       if (hreadyout_q) begin
         hrdata_q <= '0;
       end else begin
-        hrdata_q <= map_read_data | (status & {32{status_read_q}});
+        hrdata_q <= map_read_data | (status & {32{status_read_q}})
+                    | (register_data & {32{register_read}});
       end
     end
   end

@@ -5,6 +5,8 @@
 // its data phase. A read whose address phase meets a write's data phase on the
 // same bank is held and made in the next cycle. The preload gets a bank only in
 // cycles in which AHB-Lite leaves it free, and retries the same word otherwise.
+// While the self-test owns a bank, writes to it are lost, reads return zero
+// with their usual wait states, and the preload waits.
 module mbf_event_map
   import mbf_pkg::*;
 (
@@ -29,7 +31,19 @@ module mbf_event_map
   input  logic [1:0]        preload_next_bank,
   input  logic [7:0]        preload_next_address,
   output logic              preload_grant,
-  output logic [WORD_W-1:0] preload_data
+  output logic [WORD_W-1:0] preload_data,
+
+  // self-test
+  input  logic                   scan_en,
+  input  logic [3:0]             owned,
+  input  logic [3:0]             bist_en,
+  input  logic [3:0]             bist_enable,
+  input  logic [3:0]             bist_write,
+  input  logic [3:0]             bist_read,
+  input  logic [3:0][7:0]        bist_addr,
+  input  logic [3:0][WORD_W-1:0] bist_wdata,
+  input  logic [3:0][WORD_W-1:0] bist_wmask,
+  output logic [3:0][WORD_W-1:0] bank_data
 );
 
   localparam int MAP_BANKS = 4;
@@ -51,6 +65,7 @@ module mbf_event_map
   // read data selects
   logic [2*MAP_BANKS-1:0] read_select_q;
   logic [MAP_BANKS-1:0]   preload_select_q;
+  logic                   read_valid_q;
 
   // per-bank requests
   logic [MAP_BANKS-1:0] write_here;
@@ -76,7 +91,7 @@ module mbf_event_map
       held_read_here[b] = held_read_q & (held_bank_q == 2'(b));
       access_here[b] = access_read & (access_bank == 2'(b));
       read_now_here[b] = access_here[b] & ~write_here[b];
-      preload_here[b] = preload_valid_q & (preload_bank_q == 2'(b));
+      preload_here[b] = preload_valid_q & (preload_bank_q == 2'(b)) & ~owned[b];
       busy[b] = write_here[b] | held_read_here[b] | access_here[b];
     end
   end
@@ -122,17 +137,23 @@ module mbf_event_map
     end
   end
 
-  // read data selects
+  // Read data selects
+  // A read in an owned cycle still completes, with its select cleared so that
+  // it returns zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select_q <= '0;
       preload_select_q <= '0;
+      read_valid_q <= 1'b0;
     end else begin
       for (int b = 0; b < MAP_BANKS; b++) begin
-        read_select_q[2*b] <= (read_now_here[b] & ~access_half) | (held_read_here[b] & ~held_half_q);
-        read_select_q[2*b+1] <= (read_now_here[b] & access_half) | (held_read_here[b] & held_half_q);
+        read_select_q[2*b] <= ((read_now_here[b] & ~access_half) | (held_read_here[b] & ~held_half_q))
+                              & ~owned[b];
+        read_select_q[2*b+1] <= ((read_now_here[b] & access_half) | (held_read_here[b] & held_half_q))
+                                & ~owned[b];
         preload_select_q[b] <= preload_here[b] & ~busy[b];
       end
+      read_valid_q <= |(read_now_here | held_read_here);
     end
   end
 
@@ -147,47 +168,84 @@ module mbf_event_map
     end
   end
 
-  assign read_valid = |read_select_q;
+  assign read_valid = read_valid_q;
+  assign bank_data = {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
 
   // banks
   mbf_sram_256x64 u_bank_0 (
-    .clk    (clk),
-    .enable (bank_enable[0]),
-    .write  (bank_write[0]),
-    .addr   (bank_address[0]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_mask),
-    .rdata  (bank_rdata[0])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[0]),
+    .owned       (owned[0]),
+    .write       (bank_write[0]),
+    .addr        (bank_address[0]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_mask),
+    .rdata       (bank_rdata[0]),
+    .bist_en     (bist_en[0]),
+    .bist_enable (bist_enable[0]),
+    .bist_write  (bist_write[0]),
+    .bist_read   (bist_read[0]),
+    .bist_addr   (bist_addr[0]),
+    .bist_wdata  (bist_wdata[0]),
+    .bist_wmask  (bist_wmask[0])
   );
 
   mbf_sram_256x64 u_bank_1 (
-    .clk    (clk),
-    .enable (bank_enable[1]),
-    .write  (bank_write[1]),
-    .addr   (bank_address[1]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_mask),
-    .rdata  (bank_rdata[1])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[1]),
+    .owned       (owned[1]),
+    .write       (bank_write[1]),
+    .addr        (bank_address[1]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_mask),
+    .rdata       (bank_rdata[1]),
+    .bist_en     (bist_en[1]),
+    .bist_enable (bist_enable[1]),
+    .bist_write  (bist_write[1]),
+    .bist_read   (bist_read[1]),
+    .bist_addr   (bist_addr[1]),
+    .bist_wdata  (bist_wdata[1]),
+    .bist_wmask  (bist_wmask[1])
   );
 
   mbf_sram_256x64 u_bank_2 (
-    .clk    (clk),
-    .enable (bank_enable[2]),
-    .write  (bank_write[2]),
-    .addr   (bank_address[2]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_mask),
-    .rdata  (bank_rdata[2])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[2]),
+    .owned       (owned[2]),
+    .write       (bank_write[2]),
+    .addr        (bank_address[2]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_mask),
+    .rdata       (bank_rdata[2]),
+    .bist_en     (bist_en[2]),
+    .bist_enable (bist_enable[2]),
+    .bist_write  (bist_write[2]),
+    .bist_read   (bist_read[2]),
+    .bist_addr   (bist_addr[2]),
+    .bist_wdata  (bist_wdata[2]),
+    .bist_wmask  (bist_wmask[2])
   );
 
   mbf_sram_256x64 u_bank_3 (
-    .clk    (clk),
-    .enable (bank_enable[3]),
-    .write  (bank_write[3]),
-    .addr   (bank_address[3]),
-    .wdata  (bank_wdata),
-    .wmask  (bank_mask),
-    .rdata  (bank_rdata[3])
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (bank_enable[3]),
+    .owned       (owned[3]),
+    .write       (bank_write[3]),
+    .addr        (bank_address[3]),
+    .wdata       (bank_wdata),
+    .wmask       (bank_mask),
+    .rdata       (bank_rdata[3]),
+    .bist_en     (bist_en[3]),
+    .bist_enable (bist_enable[3]),
+    .bist_write  (bist_write[3]),
+    .bist_read   (bist_read[3]),
+    .bist_addr   (bist_addr[3]),
+    .bist_wdata  (bist_wdata[3]),
+    .bist_wmask  (bist_wmask[3])
   );
 
 endmodule

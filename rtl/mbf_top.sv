@@ -1,4 +1,4 @@
-// Tapaculo-MBF top level: four partitions, event map, sequencer, crossbar and output stage
+// Tapaculo-MBF top level: four partitions, event map, sequencer, crossbar, output stage and self-test
 module mbf_top
   import mbf_pkg::*;
 (
@@ -112,6 +112,35 @@ module mbf_top
   logic [31:0] status;
   logic        status_clear;
 
+  // self-test registers
+  logic        register_write;
+  logic [1:0]  register_index;
+  logic [3:0]  register_lanes;
+  logic [31:0] register_data;
+
+  // self-test controllers, 0 to 3 in the partitions and 4 at the event map
+  logic                  test_start;
+  logic [PARTS:0]        test_inject;
+  logic [1:0]            test_inject_bank;
+  logic [5:0]            test_inject_bit;
+  logic [PARTS:0]        test_done;
+  logic [PARTS:0][3:0]   test_fail;
+  logic [PARTS:0][1:0]   test_record_bank;
+  logic [PARTS:0][3:0]   test_record_element;
+  logic [PARTS:0][7:0]   test_record_address;
+  logic [PARTS:0][5:0]   test_record_bit;
+
+  // event map banks under test
+  logic [3:0]             map_owned;
+  logic [3:0]             map_bist_en;
+  logic [3:0]             map_bist_enable;
+  logic [3:0]             map_bist_write;
+  logic [3:0]             map_bist_read;
+  logic [3:0][7:0]        map_bist_addr;
+  logic [3:0][WORD_W-1:0] map_bist_wdata;
+  logic [3:0][WORD_W-1:0] map_bist_wmask;
+  logic [3:0][WORD_W-1:0] map_bank_data;
+
   // preload
   logic              preload_next_valid;
   logic [1:0]        preload_next_bank;
@@ -153,6 +182,16 @@ module mbf_top
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
     .cfg_swap     (cfg_swap_west),
+    .bist_start          (test_start),
+    .bist_inject         (test_inject[0]),
+    .bist_inject_bank    (test_inject_bank),
+    .bist_inject_bit     (test_inject_bit),
+    .bist_done           (test_done[0]),
+    .bist_fail           (test_fail[0]),
+    .bist_record_bank    (test_record_bank[0]),
+    .bist_record_element (test_record_element[0]),
+    .bist_record_address (test_record_address[0]),
+    .bist_record_bit     (test_record_bit[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[0]),
     .scan_out     (scan_out[0])
@@ -177,6 +216,16 @@ module mbf_top
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
     .cfg_swap     (cfg_swap_east),
+    .bist_start          (test_start),
+    .bist_inject         (test_inject[1]),
+    .bist_inject_bank    (test_inject_bank),
+    .bist_inject_bit     (test_inject_bit),
+    .bist_done           (test_done[1]),
+    .bist_fail           (test_fail[1]),
+    .bist_record_bank    (test_record_bank[1]),
+    .bist_record_element (test_record_element[1]),
+    .bist_record_address (test_record_address[1]),
+    .bist_record_bit     (test_record_bit[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1]),
     .scan_out     (scan_out[1])
@@ -201,6 +250,16 @@ module mbf_top
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
     .cfg_swap     (cfg_swap_west),
+    .bist_start          (test_start),
+    .bist_inject         (test_inject[2]),
+    .bist_inject_bank    (test_inject_bank),
+    .bist_inject_bit     (test_inject_bit),
+    .bist_done           (test_done[2]),
+    .bist_fail           (test_fail[2]),
+    .bist_record_bank    (test_record_bank[2]),
+    .bist_record_element (test_record_element[2]),
+    .bist_record_address (test_record_address[2]),
+    .bist_record_bit     (test_record_bit[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[2]),
     .scan_out     (scan_out[2])
@@ -225,6 +284,16 @@ module mbf_top
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
     .cfg_swap     (cfg_swap_east),
+    .bist_start          (test_start),
+    .bist_inject         (test_inject[3]),
+    .bist_inject_bank    (test_inject_bank),
+    .bist_inject_bit     (test_inject_bit),
+    .bist_done           (test_done[3]),
+    .bist_fail           (test_fail[3]),
+    .bist_record_bank    (test_record_bank[3]),
+    .bist_record_element (test_record_element[3]),
+    .bist_record_address (test_record_address[3]),
+    .bist_record_bit     (test_record_bit[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3]),
     .scan_out     (scan_out[3])
@@ -264,7 +333,11 @@ module mbf_top
     .map_read_valid (map_read_valid),
     .map_read_data  (map_read_data),
     .status         (status),
-    .status_clear   (status_clear)
+    .status_clear   (status_clear),
+    .register_write (register_write),
+    .register_index (register_index),
+    .register_lanes (register_lanes),
+    .register_data  (register_data)
   );
 
   mbf_event_map u_event_map (
@@ -283,7 +356,68 @@ module mbf_top
     .preload_next_bank    (preload_next_bank),
     .preload_next_address (preload_next_address),
     .preload_grant        (preload_grant),
-    .preload_data         (preload_data)
+    .preload_data         (preload_data),
+    .scan_en              (scan_en),
+    .owned                (map_owned),
+    .bist_en              (map_bist_en),
+    .bist_enable          (map_bist_enable),
+    .bist_write           (map_bist_write),
+    .bist_read            (map_bist_read),
+    .bist_addr            (map_bist_addr),
+    .bist_wdata           (map_bist_wdata),
+    .bist_wmask           (map_bist_wmask),
+    .bank_data            (map_bank_data)
+  );
+
+  // Memory self-test
+  // The event map's banks have no read-data register, so their controller
+  // registers all 64 bits before the compare. It takes the start pulse and
+  // the fabric reset as the partitions do, so all five run in lockstep.
+  mbf_mbist_registers u_mbist_registers (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .register_write      (register_write),
+    .register_index      (register_index),
+    .register_lanes      (register_lanes),
+    .write_data          (ahb_hwdata),
+    .register_data       (register_data),
+    .test_start          (test_start),
+    .test_inject         (test_inject),
+    .test_inject_bank    (test_inject_bank),
+    .test_inject_bit     (test_inject_bit),
+    .test_done           (test_done),
+    .test_fail           (test_fail),
+    .test_record_bank    (test_record_bank),
+    .test_record_element (test_record_element),
+    .test_record_address (test_record_address),
+    .test_record_bit     (test_record_bit)
+  );
+
+  mbf_mbist #(
+    .HELD_BITS (0)
+  ) u_mbist (
+    .clk            (clk),
+    .rst_n          (rst_fabric_n),
+    .scan_en        (scan_en),
+    .start          (test_start),
+    .inject         (test_inject[PARTS]),
+    .inject_bank    (test_inject_bank),
+    .inject_bit     (test_inject_bit),
+    .owned          (map_owned),
+    .bist_en        (map_bist_en),
+    .bist_enable    (map_bist_enable),
+    .bist_write     (map_bist_write),
+    .bist_read      (map_bist_read),
+    .bist_addr      (map_bist_addr),
+    .bist_wdata     (map_bist_wdata),
+    .bist_wmask     (map_bist_wmask),
+    .read_word      (map_bank_data),
+    .done           (test_done[PARTS]),
+    .fail           (test_fail[PARTS]),
+    .record_bank    (test_record_bank[PARTS]),
+    .record_element (test_record_element[PARTS]),
+    .record_address (test_record_address[PARTS]),
+    .record_bit     (test_record_bit[PARTS])
   );
 
   // events and sequencer
