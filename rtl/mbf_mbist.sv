@@ -5,15 +5,16 @@
 // C- on a checkerboard, a bit-mask element and March C- on a solid background,
 // one operation a cycle, which leaves every word zero. Each read is compared
 // with its expected word from the registered bank output, and the controller
-// keeps a sticky fail bit per bank, the bank, element, address and lowest
-// failing bit of its first failure, and the number of failing reads of that
-// bank.
+// reports the failing banks of the read with the lowest failing bit of the
+// lowest of them. The self-test registers at the top keep the results.
 module mbf_mbist
   import mbf_pkg::*;
 #(
   // low bits of read_word that arrive already registered, the rest come
   // straight from the banks
-  parameter int HELD_BITS = 0
+  parameter int HELD_BITS = 0,
+  // element and address of each compared read, for the registers
+  parameter bit REPORT_POSITION = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -37,14 +38,12 @@ module mbf_mbist
   output logic [3:0][63:0]     bist_wmask,
   input  logic [3:0][63:0]     read_word,
 
-  // results
+  // results of each compared read
   output logic                 done,
-  output logic [3:0]           fail,
-  output logic [1:0]           record_bank,
-  output logic [3:0]           record_element,
-  output logic [7:0]           record_address,
-  output logic [5:0]           record_bit,
-  output logic [11:0]          record_count
+  output logic [3:0]           miss,
+  output logic [5:0]           miss_bit,
+  output logic [3:0]           miss_element,
+  output logic [7:0]           miss_address
 );
 
   localparam int BANK_COUNT = 4;
@@ -110,35 +109,22 @@ module mbf_mbist
   logic [2:0]                 check_q;
   logic [1:0][1:0]            expect_q;
   logic [BANK_COUNT-1:0][1:0] bank_expect_q;
-  logic [2:0][3:0]            check_element_q;
-  logic [2:0][7:0]            check_word_q;
 
   // compare
-  logic [BANK_COUNT-1:0]            inject_q;
-  logic [5:0]                       inject_bit_q;
-  logic [BANK_COUNT-1:0][63:0]      word;
-  logic [BANK_COUNT-1:0][63:0]      mismatch;
-  logic [BANK_COUNT-1:0]            miss_next;
-  logic [BANK_COUNT-1:0][7:0]       byte_miss;
-  logic [BANK_COUNT-1:0][7:0][2:0]  byte_bit;
-  logic [BANK_COUNT-1:0][2:0]       first_byte;
-  logic [BANK_COUNT-1:0][5:0]       first_bit;
-  logic [1:0]                       lowest_bank;
-  logic [5:0]                       lowest_bit;
-  logic [BANK_COUNT-1:0]            miss_q;
-  logic [1:0]                       miss_bank_q;
-  logic [5:0]                       miss_bit_q;
-  logic [3:0]                       miss_element_q;
-  logic [7:0]                       miss_word_q;
-
-  // results
-  logic                  done_q;
-  logic [BANK_COUNT-1:0] fail_q;
-  logic [1:0]            record_bank_q;
-  logic [3:0]            record_element_q;
-  logic [7:0]            record_address_q;
-  logic [5:0]            record_bit_q;
-  logic [11:0]           record_count_q;
+  logic [BANK_COUNT-1:0]           inject_q;
+  logic [5:0]                      inject_bit_q;
+  logic [BANK_COUNT-1:0][63:0]     word;
+  logic [BANK_COUNT-1:0][63:0]     mismatch;
+  logic [BANK_COUNT-1:0][7:0]      byte_miss;
+  logic [BANK_COUNT-1:0][7:0][2:0] byte_bit;
+  logic [BANK_COUNT-1:0][2:0]      first_byte;
+  logic [BANK_COUNT-1:0][5:0]      first_bit;
+  logic [BANK_COUNT-1:0]           failing;
+  logic [1:0]                      lowest_bank;
+  logic [5:0]                      lowest_bit;
+  logic [BANK_COUNT-1:0]           miss_q;
+  logic [5:0]                      miss_bit_q;
+  logic                            done_q;
 
   // Index of the lowest set bit of eight
   // Bit 7 is never looked at, since with bits 6 to 0 clear the index is 7
@@ -355,8 +341,6 @@ module mbf_mbist
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       bank_expect_q[bank] <= expect_q[1];
     end
-    check_element_q <= {check_element_q[1:0], element_q};
-    check_word_q <= {check_word_q[1:0], word_q};
   end
 
   // registered read words
@@ -389,8 +373,7 @@ module mbf_mbist
 
   // Compare, with the fail-path bit inverted in the expected word
   // The lowest failing bit is found byte by byte in every bank at once, to
-  // keep the encoder shallow. Only the lowest failing bank of a read can make
-  // the first failure.
+  // keep the encoder shallow, and the one of the lowest failing bank is sent.
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       for (int i = 0; i < WORD_W; i++) begin
@@ -403,78 +386,63 @@ module mbf_mbist
       end
       first_byte[bank] = lowest_of_eight(byte_miss[bank]);
       first_bit[bank] = {first_byte[bank], byte_bit[bank][first_byte[bank]]};
-      miss_next[bank] = check_q[2] & (|byte_miss[bank]);
+      failing[bank] = |byte_miss[bank];
     end
 
     lowest_bank = '0;
     for (int bank = BANK_COUNT - 1; bank >= 0; bank--) begin
-      if (|byte_miss[bank]) begin
+      if (failing[bank]) begin
         lowest_bank = 2'(bank);
       end
     end
     lowest_bit = first_bit[lowest_bank];
   end
 
+  // The miss bits pulse once for each failing read, in the cycle after its
+  // compare.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_q <= '0;
+      miss_bit_q <= '0;
     end else begin
-      miss_q <= miss_next;
+      miss_q <= {BANK_COUNT{check_q[2]}} & failing;
+      miss_bit_q <= lowest_bit;
     end
   end
 
-  always_ff @(posedge test_clk) begin
-    miss_bank_q <= lowest_bank;
-    miss_bit_q <= lowest_bit;
-    miss_element_q <= check_element_q[2];
-    miss_word_q <= check_word_q[2];
-  end
-
-  // Results
-  // The first failure is the earliest failing read, and the lowest bank among
-  // those that fail in the same read. The count takes every failing read of
-  // the recorded bank from that one on. A bank has 3,584 reads in a test, so
-  // the count never wraps.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
-      fail_q <= '0;
-      record_bank_q <= '0;
-      record_element_q <= '0;
-      record_address_q <= '0;
-      record_bit_q <= '0;
-      record_count_q <= '0;
     end else if (take_start) begin
       done_q <= 1'b0;
-      fail_q <= '0;
-      record_bank_q <= '0;
-      record_element_q <= '0;
-      record_address_q <= '0;
-      record_bit_q <= '0;
-      record_count_q <= '0;
-    end else begin
-      if (finish) begin
-        done_q <= 1'b1;
-      end
-      fail_q <= fail_q | miss_q;
-      if (~|fail_q & |miss_q) begin
-        record_bank_q <= miss_bank_q;
-        record_element_q <= miss_element_q;
-        record_address_q <= miss_word_q;
-        record_bit_q <= miss_bit_q;
-        record_count_q <= 12'd1;
-      end else if (miss_q[record_bank_q]) begin
-        record_count_q <= record_count_q + 12'd1;
-      end
+    end else if (finish) begin
+      done_q <= 1'b1;
     end
   end
 
   assign done = done_q;
-  assign fail = fail_q;
-  assign record_bank = record_bank_q;
-  assign record_element = record_element_q;
-  assign record_address = record_address_q;
-  assign record_bit = record_bit_q;
-  assign record_count = record_count_q;
+  assign miss = miss_q;
+  assign miss_bit = miss_bit_q;
+
+  // position of the compared read
+  if (REPORT_POSITION) begin : g_position
+    logic [2:0][3:0] check_element_q;
+    logic [2:0][7:0] check_address_q;
+    logic [3:0]      miss_element_q;
+    logic [7:0]      miss_address_q;
+
+    always_ff @(posedge test_clk) begin
+      check_element_q <= {check_element_q[1:0], element_q};
+      check_address_q <= {check_address_q[1:0], word_q};
+      miss_element_q <= check_element_q[2];
+      miss_address_q <= check_address_q[2];
+    end
+
+    assign miss_element = miss_element_q;
+    assign miss_address = miss_address_q;
+  end else begin : g_no_position
+    assign miss_element = '0;
+    assign miss_address = '0;
+  end
 
 endmodule

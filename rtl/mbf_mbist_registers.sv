@@ -1,12 +1,12 @@
 // Self-test registers: control, status, result, first failure and count
 //
 // A write of START while no test runs sends one start pulse to the five
-// controllers (four partitions and the event map) and clears the results. The
-// registers then collect each controller's sticky fail bits and keep the
-// first failure, taken from the earliest cycle in which any controller
-// records one and from the lowest macro index in that cycle. The count is the
-// one kept by the controller of that failure. DONE rises once every
-// controller has finished.
+// controllers (four partitions and the event map) and clears the results.
+// The controllers run in lockstep and report every failing read as it is
+// compared, so the registers collect the fail bits of all 20 memories, keep
+// the first failure and count the failing reads of its memory. The event
+// map's controller gives the element and address of each compared read.
+// DONE rises once every controller has finished.
 module mbf_mbist_registers (
   input  logic              clk,
   input  logic              rst_n,
@@ -28,12 +28,10 @@ module mbf_mbist_registers (
   output logic [1:0]        test_inject_bank,
   output logic [5:0]        test_inject_bit,
   input  logic [4:0]        test_done,
-  input  logic [4:0][3:0]   test_fail,
-  input  logic [4:0][1:0]   test_record_bank,
-  input  logic [4:0][3:0]   test_record_element,
-  input  logic [4:0][7:0]   test_record_address,
-  input  logic [4:0][5:0]   test_record_bit,
-  input  logic [4:0][11:0]  test_record_count
+  input  logic [4:0][3:0]   test_miss,
+  input  logic [4:0][5:0]   test_miss_bit,
+  input  logic [3:0]        test_element,
+  input  logic [7:0]        test_address
 );
 
   localparam int CONTROLLERS = 5;
@@ -70,18 +68,20 @@ module mbf_mbist_registers (
   logic [5:0]             target_bit_q;
 
   // results
+  logic [19:0]            miss;
+  logic [19:0]            miss_q;
   logic [19:0]            result_q;
+  logic                   recorded_q;
   logic                   failure_valid_q;
   logic [4:0]             failure_macro_q;
   logic [3:0]             failure_element_q;
   logic [7:0]             failure_address_q;
   logic [5:0]             failure_bit_q;
+  logic [11:0]            count_q;
   logic [CONTROLLERS-1:0] failing;
   logic [4:0]             first_macro;
-  logic [3:0]             first_element;
-  logic [7:0]             first_address;
   logic [5:0]             first_bit;
-  logic [11:0]            recorded_count;
+  logic                   recorded_miss;
 
   // MBIST_CONTROL, written by byte lane
   assign control_write = register_write & (register_index == CONTROL);
@@ -115,8 +115,8 @@ module mbf_mbist_registers (
   end
 
   // Start and test state
-  // The controllers clear their results one cycle after they see the start, so
-  // collection begins two cycles after the start pulse.
+  // The controllers clear their done flags one cycle after they see the
+  // start, so collection begins two cycles after the start pulse.
   assign collect = busy_q & ~start_q & ~start_delay_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,59 +165,74 @@ module mbf_mbist_registers (
   assign test_inject_bit = target_bit_q;
 
   // Results
-  // The controllers run in lockstep, so the first cycle in which any of them
-  // shows a fail bit holds the earliest failure.
+  // Misses that arrive together come from the same read, so the first cycle
+  // with any miss holds the earliest failure, and the lowest macro index wins
+  // in it. Its bit comes from the controller of that macro. The failure and
+  // its count are taken as the misses arrive, and VALID follows one cycle
+  // later with the fail bits. RESULT, FAILURE and COUNT then all show a read
+  // of cycle R from R + 5, as the next counts show from R + 4.
+  assign miss = test_miss;
+
   always_comb begin
     first_macro = '0;
-    first_element = '0;
-    first_address = '0;
     first_bit = '0;
     for (int c = CONTROLLERS - 1; c >= 0; c--) begin
-      failing[c] = |test_fail[c];
+      failing[c] = |test_miss[c];
       if (failing[c]) begin
-        first_macro = {3'(c), test_record_bank[c]};
-        first_element = test_record_element[c];
-        first_address = test_record_address[c];
-        first_bit = test_record_bit[c];
+        first_bit = test_miss_bit[c];
+        first_macro[4:2] = 3'(c);
+        for (int b = 3; b >= 0; b--) begin
+          if (test_miss[c][b]) begin
+            first_macro[1:0] = 2'(b);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    recorded_miss = 1'b0;
+    for (int m = 0; m < 20; m++) begin
+      if (failure_macro_q == 5'(m)) begin
+        recorded_miss = miss[m];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      miss_q <= '0;
       result_q <= '0;
+      recorded_q <= 1'b0;
       failure_valid_q <= 1'b0;
       failure_macro_q <= '0;
       failure_element_q <= '0;
       failure_address_q <= '0;
       failure_bit_q <= '0;
+      count_q <= '0;
     end else if (take_start) begin
+      miss_q <= '0;
       result_q <= '0;
+      recorded_q <= 1'b0;
       failure_valid_q <= 1'b0;
       failure_macro_q <= '0;
       failure_element_q <= '0;
       failure_address_q <= '0;
       failure_bit_q <= '0;
+      count_q <= '0;
     end else if (collect) begin
-      result_q <= result_q | test_fail;
-      if (~failure_valid_q & (|failing)) begin
-        failure_valid_q <= 1'b1;
+      miss_q <= miss;
+      result_q <= result_q | miss_q;
+      failure_valid_q <= recorded_q;
+      if (~recorded_q & (|failing)) begin
+        recorded_q <= 1'b1;
         failure_macro_q <= first_macro;
-        failure_element_q <= first_element;
-        failure_address_q <= first_address;
+        failure_element_q <= test_element;
+        failure_address_q <= test_address;
         failure_bit_q <= first_bit;
-      end
-    end
-  end
-
-  // MBIST_COUNT
-  // The controller of the recorded macro keeps counting after the record is
-  // taken, so its count is read as it stands.
-  always_comb begin
-    recorded_count = '0;
-    for (int c = 0; c < CONTROLLERS; c++) begin
-      if (failure_valid_q & (failure_macro_q[4:2] == 3'(c))) begin
-        recorded_count = test_record_count[c];
+        count_q <= 12'd1;
+      end else if (recorded_q & recorded_miss) begin
+        count_q <= count_q + 12'd1;
       end
     end
   end
@@ -241,14 +256,18 @@ module mbf_mbist_registers (
         register_data[19:0] = result_q;
       end
       FAILURE: begin
-        register_data[31] = failure_valid_q;
-        register_data[29:24] = failure_bit_q;
-        register_data[21:14] = failure_address_q;
-        register_data[11:8] = failure_element_q;
-        register_data[4:0] = failure_macro_q;
+        if (failure_valid_q) begin
+          register_data[31] = 1'b1;
+          register_data[29:24] = failure_bit_q;
+          register_data[21:14] = failure_address_q;
+          register_data[11:8] = failure_element_q;
+          register_data[4:0] = failure_macro_q;
+        end
       end
       COUNT: begin
-        register_data[11:0] = recorded_count;
+        if (failure_valid_q) begin
+          register_data[11:0] = count_q;
+        end
       end
       default: begin
       end

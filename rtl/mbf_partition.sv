@@ -34,12 +34,8 @@ module mbf_partition
   input  logic [1:0]            bist_inject_bank,
   input  logic [5:0]            bist_inject_bit,
   output logic                  bist_done,
-  output logic [BANKS-1:0]      bist_fail,
-  output logic [1:0]            bist_record_bank,
-  output logic [3:0]            bist_record_element,
-  output logic [7:0]            bist_record_address,
-  output logic [5:0]            bist_record_bit,
-  output logic [11:0]           bist_record_count,
+  output logic [BANKS-1:0]      bist_miss,
+  output logic [5:0]            bist_miss_bit,
 
   input  logic                  scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -144,11 +140,13 @@ module mbf_partition
 
   // Memory self-test
   // The compare takes bits 59:0 from the read-data registers, which load in
-  // every cycle, and registers bits 63:60 itself.
+  // every cycle, and registers bits 63:60 itself. The partition reports each
+  // failing read, and the registers at the top keep the results.
   for (genvar c = 0; c < BANKS; c++) begin : g_bist_word
     assign bist_word[c] = {upper_data[c], read_data[c]};
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   mbf_mbist #(
     .HELD_BITS (TILE_W)
   ) u_mbist (
@@ -170,13 +168,12 @@ module mbf_partition
     .bist_wmask     (bist_wmask),
     .read_word      (bist_word),
     .done           (bist_done),
-    .fail           (bist_fail),
-    .record_bank    (bist_record_bank),
-    .record_element (bist_record_element),
-    .record_address (bist_record_address),
-    .record_bit     (bist_record_bit),
-    .record_count   (bist_record_count)
+    .miss           (bist_miss),
+    .miss_bit       (bist_miss_bit),
+    .miss_element   (),
+    .miss_address   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // fine delay, one per bank
   for (genvar c = 0; c < TILE_COLS; c++) begin : g_fine

@@ -126,12 +126,10 @@ module mbf_top
   logic [1:0]            test_inject_bank;
   logic [5:0]            test_inject_bit;
   logic [PARTS:0]        test_done;
-  logic [PARTS:0][3:0]   test_fail;
-  logic [PARTS:0][1:0]   test_record_bank;
-  logic [PARTS:0][3:0]   test_record_element;
-  logic [PARTS:0][7:0]   test_record_address;
-  logic [PARTS:0][5:0]   test_record_bit;
-  logic [PARTS:0][11:0]  test_record_count;
+  logic [PARTS:0][3:0]   test_miss;
+  logic [PARTS:0][5:0]   test_miss_bit;
+  logic [3:0]            test_element;
+  logic [7:0]            test_address;
 
   // event map banks under test
   logic [3:0]             map_owned;
@@ -191,12 +189,8 @@ module mbf_top
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[0]),
-    .bist_fail           (test_fail[0]),
-    .bist_record_bank    (test_record_bank[0]),
-    .bist_record_element (test_record_element[0]),
-    .bist_record_address (test_record_address[0]),
-    .bist_record_bit     (test_record_bit[0]),
-    .bist_record_count   (test_record_count[0]),
+    .bist_miss           (test_miss[0]),
+    .bist_miss_bit       (test_miss_bit[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[0]),
     .scan_out     (scan_out[0])
@@ -227,12 +221,8 @@ module mbf_top
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[1]),
-    .bist_fail           (test_fail[1]),
-    .bist_record_bank    (test_record_bank[1]),
-    .bist_record_element (test_record_element[1]),
-    .bist_record_address (test_record_address[1]),
-    .bist_record_bit     (test_record_bit[1]),
-    .bist_record_count   (test_record_count[1]),
+    .bist_miss           (test_miss[1]),
+    .bist_miss_bit       (test_miss_bit[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1]),
     .scan_out     (scan_out[1])
@@ -263,12 +253,8 @@ module mbf_top
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[2]),
-    .bist_fail           (test_fail[2]),
-    .bist_record_bank    (test_record_bank[2]),
-    .bist_record_element (test_record_element[2]),
-    .bist_record_address (test_record_address[2]),
-    .bist_record_bit     (test_record_bit[2]),
-    .bist_record_count   (test_record_count[2]),
+    .bist_miss           (test_miss[2]),
+    .bist_miss_bit       (test_miss_bit[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[2]),
     .scan_out     (scan_out[2])
@@ -299,12 +285,8 @@ module mbf_top
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[3]),
-    .bist_fail           (test_fail[3]),
-    .bist_record_bank    (test_record_bank[3]),
-    .bist_record_element (test_record_element[3]),
-    .bist_record_address (test_record_address[3]),
-    .bist_record_bit     (test_record_bit[3]),
-    .bist_record_count   (test_record_count[3]),
+    .bist_miss           (test_miss[3]),
+    .bist_miss_bit       (test_miss_bit[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3]),
     .scan_out     (scan_out[3])
@@ -383,7 +365,8 @@ module mbf_top
   // Memory self-test
   // The event map's banks have no read-data register, so their controller
   // registers all 64 bits before the compare. It takes the start pulse and
-  // the fabric reset as the partitions do, so all five run in lockstep.
+  // the fabric reset as the partitions do, so all five run in lockstep, and
+  // it gives the registers the element and address of every compared read.
   mbf_mbist_registers u_mbist_registers (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -399,16 +382,15 @@ module mbf_top
     .test_inject_bank    (test_inject_bank),
     .test_inject_bit     (test_inject_bit),
     .test_done           (test_done),
-    .test_fail           (test_fail),
-    .test_record_bank    (test_record_bank),
-    .test_record_element (test_record_element),
-    .test_record_address (test_record_address),
-    .test_record_bit     (test_record_bit),
-    .test_record_count   (test_record_count)
+    .test_miss           (test_miss),
+    .test_miss_bit       (test_miss_bit),
+    .test_element        (test_element),
+    .test_address        (test_address)
   );
 
   mbf_mbist #(
-    .HELD_BITS (0)
+    .HELD_BITS       (0),
+    .REPORT_POSITION (1'b1)
   ) u_mbist (
     .clk            (clk),
     .rst_n          (rst_fabric_n),
@@ -428,12 +410,10 @@ module mbf_top
     .bist_wmask     (map_bist_wmask),
     .read_word      (map_bank_data),
     .done           (test_done[PARTS]),
-    .fail           (test_fail[PARTS]),
-    .record_bank    (test_record_bank[PARTS]),
-    .record_element (test_record_element[PARTS]),
-    .record_address (test_record_address[PARTS]),
-    .record_bit     (test_record_bit[PARTS]),
-    .record_count   (test_record_count[PARTS])
+    .miss           (test_miss[PARTS]),
+    .miss_bit       (test_miss_bit[PARTS]),
+    .miss_element   (test_element),
+    .miss_address   (test_address)
   );
 
   // events and sequencer
