@@ -3,10 +3,11 @@
 // A start pulse takes the four banks from the mission logic for 7,688 cycles
 // and runs one fixed sequence on all of them through their BIST ports: March
 // C- on a checkerboard, a bit-mask element and March C- on a solid background,
-// one operation a cycle, which leaves every word zero. Each read is compared
-// with its expected word from the registered bank output, and the controller
-// reports the failing banks of the read with the lowest failing bit of the
-// lowest of them. The self-test registers at the top keep the results.
+// one operation a cycle, which leaves every word zero. The banks share one set
+// of pin registers. Each read is compared with its expected word from the
+// registered bank output, and the controller reports the failing banks of the
+// read with the lowest failing bit of the lowest of them. The self-test
+// registers at the top keep the results.
 module mbf_mbist
   import mbf_pkg::*;
 #(
@@ -27,15 +28,15 @@ module mbf_mbist
   input  logic [1:0]           inject_bank,
   input  logic [5:0]           inject_bit,
 
-  // bank pins
-  output logic [3:0]           owned,
-  output logic [3:0]           bist_en,
-  output logic [3:0]           bist_enable,
-  output logic [3:0]           bist_write,
-  output logic [3:0]           bist_read,
-  output logic [3:0][7:0]      bist_addr,
-  output logic [3:0][63:0]     bist_wdata,
-  output logic [3:0][63:0]     bist_wmask,
+  // pins of the four banks
+  output logic                 owned,
+  output logic                 bist_en,
+  output logic                 bist_enable,
+  output logic                 bist_write,
+  output logic                 bist_read,
+  output logic [7:0]           bist_addr,
+  output logic [63:0]          bist_wdata,
+  output logic [63:0]          bist_wmask,
   input  logic [3:0][63:0]     read_word,
 
   // results of each compared read
@@ -95,20 +96,19 @@ module mbf_mbist
   logic       op_last;
 
   // bank pins
-  logic [BANK_COUNT-1:0]      pin_enable_q;
-  logic [BANK_COUNT-1:0]      pin_write_q;
-  logic [BANK_COUNT-1:0]      pin_read_q;
-  logic [BANK_COUNT-1:0][7:0] pin_address_q;
-  logic [BANK_COUNT-1:0][1:0] pin_data_q;
-  logic [BANK_COUNT-1:0][1:0] pin_mask_q;
-  logic [BANK_COUNT-1:0]      bist_en_q;
-  logic [BANK_COUNT-1:0]      bist_en_delay_q;
-  logic [BANK_COUNT-1:0]      owned_q;
+  logic       pin_enable_q;
+  logic       pin_write_q;
+  logic       pin_read;
+  logic [7:0] pin_address_q;
+  logic [1:0] pin_data_q;
+  logic [1:0] pin_mask_q;
+  logic       bist_en_q;
+  logic       bist_en_delay_q;
+  logic       owned_q;
 
   // read checks, from the pins to the compare
-  logic [2:0]                 check_q;
-  logic [1:0][1:0]            expect_q;
-  logic [BANK_COUNT-1:0][1:0] bank_expect_q;
+  logic [1:0]      check_q;
+  logic [1:0][1:0] expect_q;
 
   // compare
   logic [BANK_COUNT-1:0]           inject_q;
@@ -280,67 +280,55 @@ module mbf_mbist
   // enable falls at the first edge in reset and the gate stays closed two
   // edges more. At power-up they need three edges of clk in reset.
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      bist_en_q[bank] <= enable_next;
-      bist_en_delay_q[bank] <= bist_en_q[bank];
-      owned_q[bank] <= window_next | enable_next | bist_en_q[bank] | bist_en_delay_q[bank];
-    end
+    bist_en_q <= enable_next;
+    bist_en_delay_q <= bist_en_q;
+    owned_q <= window_next | enable_next | bist_en_q | bist_en_delay_q;
   end
 
   // Operation pins
-  // Each bank has its own pin registers, placed at its pins.
+  // One set of pin registers drives all four banks. The 8 ns cycle leaves
+  // room for the fanout, which the layout buffers.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_enable_q <= '0;
-      pin_write_q <= '0;
-      pin_read_q <= '0;
+      pin_enable_q <= 1'b0;
+      pin_write_q <= 1'b0;
     end else begin
-      for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        pin_enable_q[bank] <= issue;
-        pin_write_q[bank] <= issue & op_write;
-        pin_read_q[bank] <= issue & ~op_write;
-      end
+      pin_enable_q <= issue;
+      pin_write_q <= issue & op_write;
     end
   end
 
+  assign pin_read = pin_enable_q & ~pin_write_q;
+
   always_ff @(posedge test_clk) begin
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      pin_address_q[bank] <= word_q;
-      pin_data_q[bank] <= op_pattern;
-      pin_mask_q[bank] <= op_mask;
-    end
+    pin_address_q <= word_q;
+    pin_data_q <= op_pattern;
+    pin_mask_q <= op_mask;
   end
 
   assign owned = owned_q;
   assign bist_en = bist_en_q;
   assign bist_enable = pin_enable_q;
   assign bist_write = pin_write_q;
-  assign bist_read = pin_read_q;
+  assign bist_read = pin_read;
   assign bist_addr = pin_address_q;
-
-  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_pins
-    assign bist_wdata[bank] = {32{pin_data_q[bank]}};
-    assign bist_wmask[bank] = {32{pin_mask_q[bank]}};
-  end
+  assign bist_wdata = {32{pin_data_q}};
+  assign bist_wmask = {32{pin_mask_q}};
 
   // Read checks
   // A read at the pins in cycle n has its word in the bank output in n + 1 and
-  // in a register in n + 2, where it is compared.
+  // in a register in n + 2, where it is compared. The pin registers are the
+  // first stage of the check and of the expected pattern.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_q <= '0;
     end else begin
-      check_q <= {check_q[1:0], issue & ~op_write};
+      check_q <= {check_q[0], pin_read};
     end
   end
 
-  // The last stage of the expected pattern has a copy for each bank, since
-  // each copy drives 32 compare gates.
   always_ff @(posedge test_clk) begin
-    expect_q <= {expect_q[0], op_pattern};
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      bank_expect_q[bank] <= expect_q[1];
-    end
+    expect_q <= {expect_q[0], pin_data_q};
   end
 
   // registered read words
@@ -373,11 +361,11 @@ module mbf_mbist
 
   // Compare, with the fail-path bit inverted in the expected word
   // The lowest failing bit is found byte by byte in every bank at once, to
-  // keep the encoder shallow, and the one of the lowest failing bank is sent.
+  // keep the encoder shallow, and the lowest failing bank's bit is reported.
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       for (int i = 0; i < WORD_W; i++) begin
-        mismatch[bank][i] = word[bank][i] ^ bank_expect_q[bank][i % 2]
+        mismatch[bank][i] = word[bank][i] ^ expect_q[1][i % 2]
                             ^ (inject_q[bank] & (inject_bit_q == 6'(i)));
       end
       for (int k = 0; k < 8; k++) begin
@@ -405,11 +393,12 @@ module mbf_mbist
       miss_q <= '0;
       miss_bit_q <= '0;
     end else begin
-      miss_q <= {BANK_COUNT{check_q[2]}} & failing;
+      miss_q <= {BANK_COUNT{check_q[1]}} & failing;
       miss_bit_q <= lowest_bit;
     end
   end
 
+  // done flag
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -424,18 +413,19 @@ module mbf_mbist
   assign miss = miss_q;
   assign miss_bit = miss_bit_q;
 
-  // position of the compared read
+  // Position of the compared read
+  // The address stage of the pin registers is the first stage here too.
   if (REPORT_POSITION) begin : g_position
     logic [2:0][3:0] check_element_q;
-    logic [2:0][7:0] check_address_q;
+    logic [1:0][7:0] check_address_q;
     logic [3:0]      miss_element_q;
     logic [7:0]      miss_address_q;
 
     always_ff @(posedge test_clk) begin
       check_element_q <= {check_element_q[1:0], element_q};
-      check_address_q <= {check_address_q[1:0], word_q};
+      check_address_q <= {check_address_q[0], pin_address_q};
       miss_element_q <= check_element_q[2];
-      miss_address_q <= check_address_q[2];
+      miss_address_q <= check_address_q[1];
     end
 
     assign miss_element = miss_element_q;

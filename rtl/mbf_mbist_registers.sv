@@ -167,10 +167,13 @@ module mbf_mbist_registers (
   // Results
   // Misses that arrive together come from the same read, so the first cycle
   // with any miss holds the earliest failure, and the lowest macro index wins
-  // in it. Its bit comes from the controller of that macro. The failure and
-  // its count are taken as the misses arrive, and VALID follows one cycle
-  // later with the fail bits. RESULT, FAILURE and COUNT then all show a read
-  // of cycle R from R + 5, as the next counts show from R + 4.
+  // in it. Its bit comes from the controller of that macro. The failure is
+  // taken and its count started as the misses arrive, three cycles after the
+  // read at the bank pins (R), and VALID follows one cycle later with the
+  // fail bits. Reads of FAILURE and COUNT wait for VALID, so all three
+  // registers show the read from R + 5, and each later failing read of the
+  // recorded memory raises the count from R + 4. A memory has 3,584 reads in
+  // a test, so the count never wraps.
   assign miss = test_miss;
 
   always_comb begin

@@ -71,15 +71,15 @@ module mbf_partition
   logic                                       row_forward_clk;
   logic                                       column_forward_clk;
 
-  // self-test pins of the delay banks
-  logic [BANKS-1:0]                           bank_owned;
-  logic [BANKS-1:0]                           bist_en;
-  logic [BANKS-1:0]                           bist_enable;
-  logic [BANKS-1:0]                           bist_write;
-  logic [BANKS-1:0]                           bist_read;
-  logic [BANKS-1:0][7:0]                      bist_addr;
-  logic [BANKS-1:0][WORD_W-1:0]               bist_wdata;
-  logic [BANKS-1:0][WORD_W-1:0]               bist_wmask;
+  // self-test pins, shared by the delay banks
+  logic                                       bank_owned;
+  logic                                       bist_en;
+  logic                                       bist_enable;
+  logic                                       bist_write;
+  logic                                       bist_read;
+  logic [7:0]                                 bist_addr;
+  logic [WORD_W-1:0]                          bist_wdata;
+  logic [WORD_W-1:0]                          bist_wmask;
   logic [BANKS-1:0][WORD_W-TILE_W-1:0]        upper_data;
   logic [BANKS-1:0][WORD_W-1:0]               bist_word;
 
@@ -127,14 +127,14 @@ module mbf_partition
     .read_data   (read_data),
     .read_ready  (read_ready),
     .scan_en     (scan_en),
-    .owned       (bank_owned),
-    .bist_en     (bist_en),
-    .bist_enable (bist_enable),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .bist_wmask  (bist_wmask),
+    .owned       ({BANKS{bank_owned}}),
+    .bist_en     ({BANKS{bist_en}}),
+    .bist_enable ({BANKS{bist_enable}}),
+    .bist_write  ({BANKS{bist_write}}),
+    .bist_read   ({BANKS{bist_read}}),
+    .bist_addr   ({BANKS{bist_addr}}),
+    .bist_wdata  ({BANKS{bist_wdata}}),
+    .bist_wmask  ({BANKS{bist_wmask}}),
     .upper_data  (upper_data)
   );
 

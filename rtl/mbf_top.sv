@@ -131,15 +131,15 @@ module mbf_top
   logic [3:0]            test_element;
   logic [7:0]            test_address;
 
-  // event map banks under test
-  logic [3:0]             map_owned;
-  logic [3:0]             map_bist_en;
-  logic [3:0]             map_bist_enable;
-  logic [3:0]             map_bist_write;
-  logic [3:0]             map_bist_read;
-  logic [3:0][7:0]        map_bist_addr;
-  logic [3:0][WORD_W-1:0] map_bist_wdata;
-  logic [3:0][WORD_W-1:0] map_bist_wmask;
+  // event map banks under test, with shared pins
+  logic                   map_owned;
+  logic                   map_bist_en;
+  logic                   map_bist_enable;
+  logic                   map_bist_write;
+  logic                   map_bist_read;
+  logic [7:0]             map_bist_addr;
+  logic [WORD_W-1:0]      map_bist_wdata;
+  logic [WORD_W-1:0]      map_bist_wmask;
   logic [3:0][WORD_W-1:0] map_bank_data;
 
   // preload
@@ -351,14 +351,14 @@ module mbf_top
     .preload_grant        (preload_grant),
     .preload_data         (preload_data),
     .scan_en              (scan_en),
-    .owned                (map_owned),
-    .bist_en              (map_bist_en),
-    .bist_enable          (map_bist_enable),
-    .bist_write           (map_bist_write),
-    .bist_read            (map_bist_read),
-    .bist_addr            (map_bist_addr),
-    .bist_wdata           (map_bist_wdata),
-    .bist_wmask           (map_bist_wmask),
+    .owned                ({4{map_owned}}),
+    .bist_en              ({4{map_bist_en}}),
+    .bist_enable          ({4{map_bist_enable}}),
+    .bist_write           ({4{map_bist_write}}),
+    .bist_read            ({4{map_bist_read}}),
+    .bist_addr            ({4{map_bist_addr}}),
+    .bist_wdata           ({4{map_bist_wdata}}),
+    .bist_wmask           ({4{map_bist_wmask}}),
     .bank_data            (map_bank_data)
   );
 
