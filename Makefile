@@ -100,6 +100,18 @@ sim-mutant:
 	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
 	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
 
+# the memory test with one fault a run forced into a macro's model: every class
+# into all 20 macros, one macro a class (rotated by FAULT_ROTATION), or the
+# short form on a controller that skips a March element, which must miss
+FAULT_ROTATION ?= 0
+.PHONY: fault-bench fault-bench-short fault-bench-selftest
+fault-bench:
+	bash tests/faults/run.sh full
+fault-bench-short:
+	FAULT_ROTATION=$(FAULT_ROTATION) bash tests/faults/run.sh short
+fault-bench-selftest:
+	bash tests/faults/run.sh selftest
+
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
@@ -160,7 +172,7 @@ check-power-up:
 	bash tests/cases/power_up/run.sh
 
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design sim-sweep check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
+TEST_STEPS := check-design sim-sweep fault-bench-short check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
