@@ -7,6 +7,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bis
 rtl/mbf_pkg.sv
 rtl/mbf_sram_256x64.sv
 rtl/mbf_clock_gate.sv
+rtl/mbf_mbist.sv
 rtl/mbf_capture.sv
 rtl/mbf_delay_line.sv
 rtl/mbf_fine_delay.sv
@@ -18,6 +19,7 @@ rtl/mbf_sync.sv
 rtl/mbf_reset_sync.sv
 rtl/mbf_reset_retime.sv
 rtl/mbf_ahb_slave.sv
+rtl/mbf_mbist_registers.sv
 rtl/mbf_event_map.sv
 rtl/mbf_event_interface.sv
 rtl/mbf_sequencer.sv
