@@ -9,7 +9,7 @@ module mbf_fault_tb;
   logic clk_evt;
   logic rst_n;
   logic rst_evt_n;
-  int cycle;
+  int cycle = 0;
 
   initial begin
     period_ns = 8.0;
@@ -148,17 +148,24 @@ module mbf_fault_tb;
   logic [19:0][63:0] pin_data;
   logic [19:0][63:0] pin_mask;
 
+  typedef struct {
+    bit          write;
+    bit          read;
+    logic [7:0]  address;
+    logic [63:0] data;
+    logic [63:0] mask;
+  } op_t;
+
   // operation at the last rising edge, for the faulty macro only
-  bit          op_write;
-  bit          op_read;
-  logic [7:0]  op_address;
-  logic [63:0] op_data;
-  logic [63:0] op_mask;
+  op_t         op;
   logic [7:0]  target_address;
   logic [63:0] aggressor_before;
-  logic [63:0] aggressor_after;
   logic [63:0] victim_before;
   logic [63:0] victim_word;
+  logic [63:0] start_image [256];
+  bit          bist_seen;
+  bit          image_due;
+  bit          image_taken;
 
   // Every macro's pins are sampled at the rising edge, and the faulty
   // macro's array is corrected at the falling edge that follows. The model's
@@ -166,6 +173,8 @@ module mbf_fault_tb;
   // the next rising edge, so every read sees the faulty contents. Only a
   // write with read enable also set loads dr_r from the write, so dr_r is
   // corrected after such a write alone.
+  // The array is also copied once, in the first cycle of A_BIST_EN, as the
+  // start of the reference below.
   `define FAULT_SITE(INDEX, MACRO) \
     assign pin_enable[INDEX] = MACRO.A_BIST_EN ? MACRO.A_BIST_MEN : MACRO.A_MEN; \
     assign pin_write[INDEX] = MACRO.A_BIST_EN ? MACRO.A_BIST_WEN : MACRO.A_WEN; \
@@ -175,18 +184,31 @@ module mbf_fault_tb;
     assign pin_mask[INDEX] = MACRO.A_BIST_EN ? MACRO.A_BIST_BM : MACRO.A_BM; \
     always @(posedge clk) \
       if (fault != NONE && fault_macro == INDEX) begin \
-        sample_op(INDEX); \
+        op = sample_op(INDEX); \
+        target_address = (fault == MASK) ? op.address : victim_address; \
         aggressor_before = MACRO.i_SRAM_1P_behavioral_bm_bist.memory[aggressor_address]; \
         victim_before = MACRO.i_SRAM_1P_behavioral_bm_bist.memory[target_address]; \
+        if (MACRO.A_BIST_EN === 1'b1 && !bist_seen) begin \
+          bist_seen = 1; \
+          image_due = 1; \
+        end \
       end \
     always @(negedge clk) \
       if (fault != NONE && fault_macro == INDEX) begin \
-        aggressor_after = MACRO.i_SRAM_1P_behavioral_bm_bist.memory[aggressor_address]; \
-        victim_word = MACRO.i_SRAM_1P_behavioral_bm_bist.memory[target_address]; \
-        apply_fault(); \
+        victim_word = faulty_word(op, aggressor_before, \
+                                  MACRO.i_SRAM_1P_behavioral_bm_bist.memory[aggressor_address], \
+                                  victim_before, MACRO.i_SRAM_1P_behavioral_bm_bist.memory[target_address]); \
+        if (victim_word != MACRO.i_SRAM_1P_behavioral_bm_bist.memory[target_address]) \
+          activations++; \
         MACRO.i_SRAM_1P_behavioral_bm_bist.memory[target_address] = victim_word; \
-        if (op_write && op_read && op_address == target_address) \
+        if (op.write && op.read && op.address == target_address) \
           MACRO.i_SRAM_1P_behavioral_bm_bist.dr_r = victim_word; \
+        if (image_due) begin \
+          for (int a = 0; a < 256; a++) \
+            start_image[a] = MACRO.i_SRAM_1P_behavioral_bm_bist.memory[a]; \
+          image_due = 0; \
+          image_taken = 1; \
+        end \
       end
 
   `FAULT_SITE(0, dut.u_part_nw.u_delay_line.u_bank_0.u_macro)
@@ -212,57 +234,141 @@ module mbf_fault_tb;
 
   `undef FAULT_SITE
 
-  function automatic void sample_op(int index);
-    op_write = pin_enable[index] && pin_write[index];
-    op_read = pin_enable[index] && pin_read[index];
-    op_address = pin_address[index];
-    op_data = pin_data[index];
-    op_mask = pin_mask[index];
-    target_address = (fault == MASK) ? op_address : victim_address;
+  function automatic op_t sample_op(int index);
+    op_t sampled;
+    sampled.write = pin_enable[index] && pin_write[index];
+    sampled.read = pin_enable[index] && pin_read[index];
+    sampled.address = pin_address[index];
+    sampled.data = pin_data[index];
+    sampled.mask = pin_mask[index];
+    return sampled;
   endfunction
 
-  // aggressor cell written with the transition that sensitizes the fault
-  function automatic bit aggressor_triggered();
-    bit old_value;
-    bit new_value;
-    old_value = aggressor_before[aggressor_bit];
-    new_value = aggressor_after[aggressor_bit];
-    return op_write && op_address == aggressor_address && old_value != new_value
-           && new_value == trigger_rise;
-  endfunction
-
-  function automatic void apply_fault();
-    logic [63:0] good;
+  // Fault models
+  // The victim word after an operation, from the aggressor and victim words
+  // before it and after the fault-free operation. Every fault corrupts one
+  // word, the victim's, or with a faulty mask bit the word written.
+  function automatic logic [63:0] faulty_word(op_t access, logic [63:0] aggressor_old,
+                                             logic [63:0] aggressor_new, logic [63:0] victim_old,
+                                             logic [63:0] victim_new);
+    logic [63:0] word;
     bit written;
-    good = victim_word;
-    written = op_write && op_address == target_address;
+    bit triggered;
+    word = victim_new;
+    written = access.write && access.address == victim_address;
+    triggered = access.write && access.address == aggressor_address
+                && aggressor_old[aggressor_bit] != aggressor_new[aggressor_bit]
+                && aggressor_new[aggressor_bit] == trigger_rise;
     case (fault)
-      STUCK0: victim_word[victim_bit] = 1'b0;
-      STUCK1: victim_word[victim_bit] = 1'b1;
+      STUCK0: word[victim_bit] = 1'b0;
+      STUCK1: word[victim_bit] = 1'b1;
       RISE:
-        if (written && !victim_before[victim_bit] && victim_word[victim_bit])
-          victim_word[victim_bit] = 1'b0;
+        if (written && !victim_old[victim_bit] && victim_new[victim_bit])
+          word[victim_bit] = 1'b0;
       FALL:
-        if (written && victim_before[victim_bit] && !victim_word[victim_bit])
-          victim_word[victim_bit] = 1'b1;
+        if (written && victim_old[victim_bit] && !victim_new[victim_bit])
+          word[victim_bit] = 1'b1;
       ALIAS:
-        if (op_write && op_address == aggressor_address)
-          victim_word = (victim_word & ~op_mask) | (op_data & op_mask);
+        if (access.write && access.address == aggressor_address)
+          word = (victim_new & ~access.mask) | (access.data & access.mask);
       BIT_COUPLING, PARITY_COUPLING, WORD_COUPLING:
-        if (aggressor_triggered()) begin
+        if (triggered) begin
           case (effect)
-            "invert": victim_word[victim_bit] = ~victim_word[victim_bit];
-            "0": victim_word[victim_bit] = 1'b0;
-            default: victim_word[victim_bit] = 1'b1;
+            "invert": word[victim_bit] = ~victim_new[victim_bit];
+            "0": word[victim_bit] = 1'b0;
+            default: word[victim_bit] = 1'b1;
           endcase
         end
       MASK:
-        if (op_write)
-          victim_word[victim_bit] = op_data[victim_bit];
+        if (access.write)
+          word[victim_bit] = access.data[victim_bit];
       default: ;
     endcase
-    if (victim_word != good)
-      activations++;
+    return word;
+  endfunction
+
+  // Reference of the test
+  // The specified sequence runs on a copy of the faulty macro's array taken
+  // when the test starts, with the same fault model. Its first failing read
+  // is the failure record that the test must report.
+  localparam logic [63:0] CHECKER = 64'h5555_5555_5555_5555;
+
+  logic [63:0] reference [256];
+  bit          reference_failed;
+  int          reference_element;
+  int          reference_address;
+  int          reference_bit;
+
+  function automatic void reference_access(int element, bit write, int address, logic [63:0] data,
+                                           logic [63:0] mask = '1);
+    op_t access;
+    logic [7:0] target;
+    logic [63:0] aggressor_old;
+    logic [63:0] victim_old;
+    access.write = write;
+    access.read = !write;
+    access.address = 8'(address);
+    access.data = data;
+    access.mask = mask;
+    target = (fault == MASK) ? access.address : victim_address;
+    aggressor_old = reference[aggressor_address];
+    victim_old = reference[target];
+
+    if (write) begin
+      reference[address] = (reference[address] & ~mask) | (data & mask);
+    end else if (reference[address] != data && !reference_failed) begin
+      reference_failed = 1;
+      reference_element = element;
+      reference_address = address;
+      for (int b = 63; b >= 0; b--)
+        if (reference[address][b] != data[b])
+          reference_bit = b;
+    end
+    reference[target] = faulty_word(access, aggressor_old, reference[aggressor_address], victim_old,
+                                    reference[target]);
+  endfunction
+
+  // March C-: w0 up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down, r0 up
+  function automatic void reference_march(int first, logic [63:0] background);
+    for (int a = 0; a < 256; a++)
+      reference_access(first, 1, a, background);
+    for (int a = 0; a < 256; a++) begin
+      reference_access(first + 1, 0, a, background);
+      reference_access(first + 1, 1, a, ~background);
+    end
+    for (int a = 0; a < 256; a++) begin
+      reference_access(first + 2, 0, a, ~background);
+      reference_access(first + 2, 1, a, background);
+    end
+    for (int a = 255; a >= 0; a--) begin
+      reference_access(first + 3, 0, a, background);
+      reference_access(first + 3, 1, a, ~background);
+    end
+    for (int a = 255; a >= 0; a--) begin
+      reference_access(first + 4, 0, a, ~background);
+      reference_access(first + 4, 1, a, background);
+    end
+    for (int a = 0; a < 256; a++)
+      reference_access(first + 5, 0, a, background);
+  endfunction
+
+  function automatic void run_reference();
+    reference = start_image;
+    reference_failed = 0;
+    reference_march(0, CHECKER);
+    for (int a = 0; a < 256; a++) begin
+      reference_access(6, 1, a, '0);
+      reference_access(6, 1, a, '1, CHECKER);
+      reference_access(6, 0, a, CHECKER);
+      reference_access(6, 1, a, '0, ~CHECKER);
+      reference_access(6, 0, a, CHECKER);
+      reference_access(6, 1, a, '0, CHECKER);
+      reference_access(6, 1, a, '1, ~CHECKER);
+      reference_access(6, 0, a, ~CHECKER);
+      reference_access(6, 1, a, '0, CHECKER);
+      reference_access(6, 0, a, ~CHECKER);
+    end
+    reference_march(7, '0);
   endfunction
 
   // plusargs, checked so that a run never injects something other than asked
@@ -370,7 +476,7 @@ module mbf_fault_tb;
   initial begin
     int start;
     int done_cycles;
-    bit expect_caught;
+    logic [31:0] expected_result;
     logic [31:0] expected_failure;
 
     errors = 0;
@@ -379,6 +485,10 @@ module mbf_fault_tb;
     $display("- fault %s macro %0d address %0d bit %0d aggressor %0d/%0d trigger %s effect %s",
              fault_name, fault_macro, victim_address, victim_bit, aggressor_address, aggressor_bit,
              trigger_rise ? "rise" : "fall", effect);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
     power_up();
 
     ahb_read(MBIST_STATUS, status);
@@ -402,37 +512,41 @@ module mbf_fault_tb;
              failure[4:0], failure[11:8], failure[21:14], failure[29:24], failure[31]);
     $display("- fault activations %0d", activations);
 
-    // Each fault corrupts exactly one cell, which is then the first failure.
-    // A faulty mask bit fails first at address 0, in the bit-mask element.
-    expected_failure = (32'd1 << 31) | (32'(victim_bit) << 24) | (32'(victim_address) << 14) | 32'(fault_macro);
+    if (fault != NONE) begin
+      check(image_taken, "A_BIST_EN never rose at the faulty macro");
+      run_reference();
+    end
+    if (reference_failed)
+      $display("- reference: first failure element %0d address %0d bit %0d", reference_element,
+               reference_address, reference_bit);
+    else
+      $display("- reference: no failing read");
+    expected_result = reference_failed ? 32'd1 << fault_macro : 32'd0;
+    expected_failure = '0;
+    if (reference_failed)
+      expected_failure = (32'd1 << 31) | (32'(reference_bit) << 24) | (32'(reference_address) << 14)
+                         | (32'(reference_element) << 8) | 32'(fault_macro);
+
     outcome = "wrong";
     if (done_cycles < 0) begin
       errors++;
       $error("DONE not read within %0d cycles of START", DONE_LIMIT);
-    end else if (result == 32'd0) begin
-      outcome = fault == NONE ? "clean" : "missed";
-      check(status[2] == 1'b1, "PASS must be set when no macro fails");
-      check(failure == 32'd0, "MBIST_FAILURE must be 0 when no macro fails");
-    end else if (result == (32'd1 << fault_macro) && fault != NONE) begin
-      if ((failure & 32'hFFFF_F0FF) == expected_failure && failure[11:8] <= 4'd12) begin
-        outcome = "caught";
-      end else begin
-        $error("MBIST_FAILURE 0x%08x does not name macro %0d, address %0d, bit %0d with VALID",
-               failure, fault_macro, victim_address, victim_bit);
-      end
-      check(status[2] == 1'b0, "PASS must be clear when a macro fails");
     end else begin
-      $error("MBIST_RESULT 0x%05x, expected %s", result,
-             fault == NONE ? "0" : $sformatf("0x%05x", 32'd1 << fault_macro));
+      if (result == 32'd0 && failure == 32'd0)
+        outcome = (fault == NONE) ? "clean" : "missed";
+      else if (result == (32'd1 << fault_macro) && failure == expected_failure && fault != NONE)
+        outcome = "caught";
+      check(result == expected_result && failure == expected_failure,
+            $sformatf("MBIST_RESULT 0x%05x and MBIST_FAILURE 0x%08x, the reference gives 0x%05x and 0x%08x",
+                      result, failure, expected_result, expected_failure));
+      check(status[2] == (result == 32'd0), "PASS must be set exactly when no macro fails");
     end
     $display("OUTCOME %s", outcome);
 
     // The same-parity coupling is written alike by every element, so the
-    // test cannot see it. Its run passes on either outcome that names no
-    // other macro, and the script lists the result.
-    expect_caught = fault != NONE && fault != PARITY_COUPLING;
-    if (outcome == "wrong" || (expect_caught && outcome != "caught"))
-      errors++;
+    // test cannot see it, and its run passes on the reference alone.
+    if (fault != NONE && fault != PARITY_COUPLING)
+      check(reference_failed, "the specified sequence does not catch this fault, choose another site");
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
     $finish;
   end

@@ -32,7 +32,7 @@ if [ "$mode" = selftest ]; then
   files=$work/mbf_fault_tb.f
 fi
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module mbf_fault_tb -j 4 -Mdir "$work/obj" -f "$files" > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/Vmbf_fault_tb" ]; then
   grep -m 20 "%Error" "$work/build.log"
@@ -132,7 +132,8 @@ export -f run_one
 xargs -P 4 -L 1 bash -c 'run_one "$0" "$@"' "$work" < "$work/runs"
 runs_end=$(date +%s.%N)
 
-# outcomes: x caught, . missed, ! wrong (another macro, a wrong record or no verdict)
+# outcomes: x caught, . missed, ! wrong (another macro, a record other than the
+# reference's, or no verdict)
 declare -A mark
 failed=0
 misses=0
@@ -141,17 +142,21 @@ while read -r class macro args; do
   log=$work/logs/$class-$macro.log
   outcome=$(sed -n 's/^OUTCOME //p' "$log" | tail -n 1)
   verdict=$(grep -v "^- " "$log" | grep -v "^$" | tail -n 1)
+  # an assertion of the RTL, such as the BIST window, fails the run too
+  grep -q "%Error" "$log" && verdict="error"
   case $outcome in
     caught) mark[$class,$macro]=x ;;
     missed | clean) mark[$class,$macro]=. ;;
     *) mark[$class,$macro]='!' ;;
   esac
-  [ "$outcome" = missed ] && [ "$class" != "$missed_by_design" ] && misses=$((misses + 1))
+  if [ "$class" != none ] && [ "$class" != "$missed_by_design" ] && [ "$outcome" != caught ]; then
+    misses=$((misses + 1))
+  fi
   if [ "$verdict" != "BENCH PASS" ]; then
-    [ "${mark[$class,$macro]}" = x ] && mark[$class,$macro]='!'
+    [ "$outcome" = caught ] || [ "$outcome" = clean ] && mark[$class,$macro]='!'
     failed=1
     notes+=("$class into macro $macro: ${outcome:-no outcome} ($args)")
-    grep -m 2 "%Error" "$log" | sed 's/^/    /'
+    while read -r line; do notes+=("    $line"); done < <(grep -m 2 "%Error" "$log")
   elif [ "$class" = "$missed_by_design" ] && [ "$outcome" = caught ]; then
     notes+=("$class into macro $macro was caught, which the algorithm is not expected to do ($args)")
   fi
@@ -185,11 +190,12 @@ printf "build %.1f s, %d runs %.1f s, total %.1f s\n" "$(echo "$build_end - $tot
   "$(wc -l < "$work/runs")" "$(echo "$runs_end - $build_end" | bc)" "$(echo "$total_end - $total_start" | bc)"
 
 if [ "$mode" = selftest ]; then
-  if [ "$misses" -gt 0 ]; then
-    echo "selftest: $misses detectable faults missed with the element skipped, as they must be"
+  # the control must stay clean, so that the misses come from the faults
+  if [ "${mark[none,0]}" = . ] && [ "$misses" -gt 0 ]; then
+    echo "selftest: $misses runs of detectable faults not caught with the element skipped, as required"
     exit 0
   fi
-  echo "selftest: no detectable fault missed with the element skipped"
+  echo "selftest: the bench does not fail on the controller with the element skipped"
   exit 1
 fi
 [ "$failed" -eq 0 ] && echo "FAULT BENCH PASS" || echo "FAULT BENCH FAIL"
