@@ -125,6 +125,7 @@ module mbf_delay_line
 
   mbf_sram_256x64 u_bank_0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[0]),
     .owned       (owned[0]),
@@ -144,6 +145,7 @@ module mbf_delay_line
 
   mbf_sram_256x64 u_bank_1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[1]),
     .owned       (owned[1]),
@@ -163,6 +165,7 @@ module mbf_delay_line
 
   mbf_sram_256x64 u_bank_2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[2]),
     .owned       (owned[2]),
@@ -182,6 +185,7 @@ module mbf_delay_line
 
   mbf_sram_256x64 u_bank_3 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[3]),
     .owned       (owned[3]),

@@ -174,6 +174,7 @@ module mbf_event_map
   // banks
   mbf_sram_256x64 u_bank_0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[0]),
     .owned       (owned[0]),
@@ -193,6 +194,7 @@ module mbf_event_map
 
   mbf_sram_256x64 u_bank_1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[1]),
     .owned       (owned[1]),
@@ -212,6 +214,7 @@ module mbf_event_map
 
   mbf_sram_256x64 u_bank_2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[2]),
     .owned       (owned[2]),
@@ -231,6 +234,7 @@ module mbf_event_map
 
   mbf_sram_256x64 u_bank_3 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (bank_enable[3]),
     .owned       (owned[3]),

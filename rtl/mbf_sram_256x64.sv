@@ -3,6 +3,9 @@ module mbf_sram_256x64 (
   input  logic        clk,
   input  logic        scan_en,
 
+  // read by the window check alone
+  input  logic        rst_n,
+
   // mission port; owned closes it while the self-test holds the macro
   input  logic        enable,
   input  logic        owned,
@@ -24,11 +27,15 @@ module mbf_sram_256x64 (
 
   logic macro_enable;
   logic macro_bist_enable;
+  logic macro_bist_en;
 
   // Shift holds both enables low, so the unreset scan flops behind the pins
-  // neither write the array nor burn its power.
+  // neither write the array nor burn its power. A_BIST_EN is held low too, so
+  // that it never toggles in shift and ATPG only has to load its register
+  // with 0.
   assign macro_enable = enable & ~owned & ~scan_en;
   assign macro_bist_enable = bist_enable & ~scan_en;
+  assign macro_bist_en = bist_en & ~scan_en;
 
   // A_DLY is tied high as the datasheet asks. A_BIST_CLK is the same net as
   // A_CLK, because the Liberty times A_DOUT from A_CLK alone.
@@ -43,7 +50,7 @@ module mbf_sram_256x64 (
     .A_DOUT      (rdata),
     .A_BM        (wmask),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (macro_bist_en),
     .A_BIST_MEN  (macro_bist_enable),
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (bist_read),
@@ -54,14 +61,25 @@ module mbf_sram_256x64 (
 
   // BIST window
   // The datasheet allows no access in the cycle before, of and after a change
-  // of A_BIST_EN, and this holds in reset too. The check skips only samples
-  // still unknown from time zero, before the unreset enable has cleared.
+  // of A_BIST_EN, and this holds in reset too. Until the first assertion of
+  // rst_n the unreset enables hold power-up values, so the check runs only on
+  // changes from the third clk edge after it. The flag that remembers the
+  // first reset is read by the assertion alone, so synthesis drops it.
   logic access;
+  logic reset_seen;
 
   assign access = macro_enable | macro_bist_enable;
 
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   bist_window : assert property (@(posedge clk)
-    !$isunknown({$past(bist_en, 1), $past(bist_en, 2)}) && ($past(bist_en, 1) != $past(bist_en, 2))
+    $past(reset_seen, 4) && ($past(macro_bist_en, 1) != $past(macro_bist_en, 2))
     |-> !$past(access, 2) && !$past(access, 1) && !access);
 
 endmodule
