@@ -5,8 +5,9 @@
 // C- on a checkerboard, a bit-mask element and March C- on a solid background,
 // one operation a cycle, which leaves every word zero. Each read is compared
 // with its expected word from the registered bank output, and the controller
-// keeps a sticky fail bit per bank and the bank, element, address and lowest
-// failing bit of its first failure.
+// keeps a sticky fail bit per bank, the bank, element, address and lowest
+// failing bit of its first failure, and the number of failing reads of that
+// bank.
 module mbf_mbist
   import mbf_pkg::*;
 #(
@@ -18,9 +19,10 @@ module mbf_mbist
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // start pulse; the inject fields are held from the start to the end
+  // start pulse, with the inject fields taken in its cycle
   input  logic                 start,
   input  logic                 inject,
+  input  logic                 inject_all,
   input  logic [1:0]           inject_bank,
   input  logic [5:0]           inject_bit,
 
@@ -41,7 +43,8 @@ module mbf_mbist
   output logic [1:0]           record_bank,
   output logic [3:0]           record_element,
   output logic [7:0]           record_address,
-  output logic [5:0]           record_bit
+  output logic [5:0]           record_bit,
+  output logic [11:0]          record_count
 );
 
   localparam int BANK_COUNT = 4;
@@ -135,6 +138,7 @@ module mbf_mbist
   logic [3:0]            record_element_q;
   logic [7:0]            record_address_q;
   logic [5:0]            record_bit_q;
+  logic [11:0]           record_count_q;
 
   // Index of the lowest set bit of eight
   // Bit 7 is never looked at, since with bits 6 to 0 clear the index is 7
@@ -151,21 +155,22 @@ module mbf_mbist
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // start pin
+  // Start pin
+  // A start while a test runs is ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
     end else begin
-      start_q <= start;
+      start_q <= start & ~busy_q;
     end
   end
 
-  assign take_start = start_q & ~busy_q;
+  assign take_start = start_q;
 
-  // The controller's clock runs only from the start to the end of a test.
+  // The controller's clock runs only from the start pulse to the end of a test.
   mbf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start_q | busy_q),
+    .enable      (start | start_q | busy_q),
     .test_enable (scan_en),
     .gated_clk   (test_clk)
   );
@@ -369,14 +374,14 @@ module mbf_mbist
     end
   end
 
-  // inject fields, taken at the start
+  // inject fields, taken with the start pulse
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_q <= '0;
       inject_bit_q <= '0;
-    end else if (take_start) begin
+    end else if (start & ~busy_q) begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        inject_q[bank] <= inject & (inject_bank == 2'(bank));
+        inject_q[bank] <= inject_all | (inject & (inject_bank == 2'(bank)));
       end
       inject_bit_q <= inject_bit;
     end
@@ -427,8 +432,9 @@ module mbf_mbist
 
   // Results
   // The first failure is the earliest failing read, and the lowest bank among
-  // those that fail in the same read.
-
+  // those that fail in the same read. The count takes every failing read of
+  // the recorded bank from that one on. A bank has 3,584 reads in a test, so
+  // the count never wraps.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -437,6 +443,7 @@ module mbf_mbist
       record_element_q <= '0;
       record_address_q <= '0;
       record_bit_q <= '0;
+      record_count_q <= '0;
     end else if (take_start) begin
       done_q <= 1'b0;
       fail_q <= '0;
@@ -444,6 +451,7 @@ module mbf_mbist
       record_element_q <= '0;
       record_address_q <= '0;
       record_bit_q <= '0;
+      record_count_q <= '0;
     end else begin
       if (finish) begin
         done_q <= 1'b1;
@@ -454,6 +462,9 @@ module mbf_mbist
         record_element_q <= miss_element_q;
         record_address_q <= miss_word_q;
         record_bit_q <= miss_bit_q;
+        record_count_q <= 12'd1;
+      end else if (miss_q[record_bank_q]) begin
+        record_count_q <= record_count_q + 12'd1;
       end
     end
   end
@@ -464,5 +475,6 @@ module mbf_mbist
   assign record_element = record_element_q;
   assign record_address = record_address_q;
   assign record_bit = record_bit_q;
+  assign record_count = record_count_q;
 
 endmodule

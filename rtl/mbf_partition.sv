@@ -30,6 +30,7 @@ module mbf_partition
   // memory self-test
   input  logic                  bist_start,
   input  logic                  bist_inject,
+  input  logic                  bist_inject_all,
   input  logic [1:0]            bist_inject_bank,
   input  logic [5:0]            bist_inject_bit,
   output logic                  bist_done,
@@ -38,6 +39,7 @@ module mbf_partition
   output logic [3:0]            bist_record_element,
   output logic [7:0]            bist_record_address,
   output logic [5:0]            bist_record_bit,
+  output logic [11:0]           bist_record_count,
 
   input  logic                  scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -155,6 +157,7 @@ module mbf_partition
     .scan_en        (scan_en),
     .start          (bist_start),
     .inject         (bist_inject),
+    .inject_all     (bist_inject_all),
     .inject_bank    (bist_inject_bank),
     .inject_bit     (bist_inject_bit),
     .owned          (bank_owned),
@@ -171,7 +174,8 @@ module mbf_partition
     .record_bank    (bist_record_bank),
     .record_element (bist_record_element),
     .record_address (bist_record_address),
-    .record_bit     (bist_record_bit)
+    .record_bit     (bist_record_bit),
+    .record_count   (bist_record_count)
   );
 
   // fine delay, one per bank
