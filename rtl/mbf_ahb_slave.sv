@@ -38,16 +38,17 @@ module mbf_ahb_slave (
 
   // self-test registers, in the data phase
   output logic        register_write,
-  output logic [1:0]  register_index,
+  output logic [2:0]  register_index,
   output logic [3:0]  register_lanes,
   input  logic [31:0] register_data
 );
 
   localparam logic [11:0] STATUS_WORD = 12'h800;
 
-  // MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT and MBIST_FAILURE follow STATUS
+  // MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT
+  // follow STATUS
   localparam logic [11:0] REGISTER_FIRST = 12'h801;
-  localparam logic [11:0] REGISTER_LAST = 12'h804;
+  localparam logic [11:0] REGISTER_LAST = 12'h805;
 
   logic taken;
   logic in_map;
@@ -133,7 +134,7 @@ module mbf_ahb_slave (
   assign at_register = (phase_word_q >= REGISTER_FIRST) & (phase_word_q <= REGISTER_LAST);
   assign register_read = register_taken & ~phase_write_q & at_register;
   assign register_write = register_taken & phase_write_q & at_register;
-  assign register_index = 2'(phase_word_q[1:0] - 2'd1);
+  assign register_index = 3'(phase_word_q[2:0] - 3'd1);
   assign register_lanes = phase_lanes_q;
 
   // response

@@ -1,18 +1,19 @@
-// Self-test registers: control, status, result and first failure
+// Self-test registers: control, status, result, first failure and count
 //
 // A write of START while no test runs sends one start pulse to the five
 // controllers (four partitions and the event map) and clears the results. The
 // registers then collect each controller's sticky fail bits and keep the
 // first failure, taken from the earliest cycle in which any controller
-// records one and from the lowest macro index in that cycle. DONE rises once
-// every controller has finished.
+// records one and from the lowest macro index in that cycle. The count is the
+// one kept by the controller of that failure. DONE rises once every
+// controller has finished.
 module mbf_mbist_registers (
   input  logic              clk,
   input  logic              rst_n,
 
   // AHB-Lite data phase, decoded by the slave
   input  logic              register_write,
-  input  logic [1:0]        register_index,
+  input  logic [2:0]        register_index,
   input  logic [3:0]        register_lanes,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       write_data,
@@ -22,6 +23,7 @@ module mbf_mbist_registers (
   // controllers 0 to 3 in the partitions NW, NE, SW and SE, 4 at the event map
   output logic              test_start,
   output logic [4:0]        test_inject,
+  output logic              test_inject_all,
   output logic [1:0]        test_inject_bank,
   output logic [5:0]        test_inject_bit,
   input  logic [4:0]        test_done,
@@ -29,15 +31,20 @@ module mbf_mbist_registers (
   input  logic [4:0][1:0]   test_record_bank,
   input  logic [4:0][3:0]   test_record_element,
   input  logic [4:0][7:0]   test_record_address,
-  input  logic [4:0][5:0]   test_record_bit
+  input  logic [4:0][5:0]   test_record_bit,
+  input  logic [4:0][11:0]  test_record_count
 );
 
   localparam int CONTROLLERS = 5;
 
-  localparam logic [1:0] CONTROL = 2'd0;
-  localparam logic [1:0] STATUS = 2'd1;
-  localparam logic [1:0] RESULT = 2'd2;
-  localparam logic [1:0] FAILURE = 2'd3;
+  localparam logic [2:0] CONTROL = 3'd0;
+  localparam logic [2:0] STATUS = 3'd1;
+  localparam logic [2:0] RESULT = 3'd2;
+  localparam logic [2:0] FAILURE = 3'd3;
+  localparam logic [2:0] COUNT = 3'd4;
+
+  // INJECT_MACRO that names every memory
+  localparam logic [4:0] ALL_MACROS = 5'd31;
 
   // MBIST_CONTROL
   logic       inject_q;
@@ -57,6 +64,7 @@ module mbf_mbist_registers (
   logic                   map_lost_q;
   logic                   collect;
   logic [CONTROLLERS-1:0] target_q;
+  logic                   target_all_q;
   logic [1:0]             target_bank_q;
   logic [5:0]             target_bit_q;
 
@@ -72,6 +80,7 @@ module mbf_mbist_registers (
   logic [3:0]             first_element;
   logic [7:0]             first_address;
   logic [5:0]             first_bit;
+  logic [11:0]            recorded_count;
 
   // MBIST_CONTROL, written by byte lane
   assign control_write = register_write & (register_index == CONTROL);
@@ -117,6 +126,7 @@ module mbf_mbist_registers (
       done_q <= 1'b0;
       map_lost_q <= 1'b1;
       target_q <= '0;
+      target_all_q <= 1'b0;
       target_bank_q <= '0;
       target_bit_q <= '0;
     end else begin
@@ -139,6 +149,7 @@ module mbf_mbist_registers (
         for (int c = 0; c < CONTROLLERS; c++) begin
           target_q[c] <= inject_next & (inject_macro_next[4:2] == 3'(c));
         end
+        target_all_q <= inject_next & (inject_macro_next == ALL_MACROS);
         target_bank_q <= inject_macro_next[1:0];
         target_bit_q <= inject_bit_next;
       end
@@ -147,6 +158,7 @@ module mbf_mbist_registers (
 
   assign test_start = start_q;
   assign test_inject = target_q;
+  assign test_inject_all = target_all_q;
   assign test_inject_bank = target_bank_q;
   assign test_inject_bit = target_bit_q;
 
@@ -196,6 +208,18 @@ module mbf_mbist_registers (
     end
   end
 
+  // MBIST_COUNT
+  // The controller of the recorded macro keeps counting after the record is
+  // taken, so its count is read as it stands.
+  always_comb begin
+    recorded_count = '0;
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      if (failure_valid_q & (failure_macro_q[4:2] == 3'(c))) begin
+        recorded_count = test_record_count[c];
+      end
+    end
+  end
+
   // read data
   always_comb begin
     register_data = '0;
@@ -220,6 +244,11 @@ module mbf_mbist_registers (
         register_data[21:14] = failure_address_q;
         register_data[11:8] = failure_element_q;
         register_data[4:0] = failure_macro_q;
+      end
+      COUNT: begin
+        register_data[11:0] = recorded_count;
+      end
+      default: begin
       end
     endcase
   end

@@ -114,13 +114,14 @@ module mbf_top
 
   // self-test registers
   logic        register_write;
-  logic [1:0]  register_index;
+  logic [2:0]  register_index;
   logic [3:0]  register_lanes;
   logic [31:0] register_data;
 
   // self-test controllers, 0 to 3 in the partitions and 4 at the event map
   logic                  test_start;
   logic [PARTS:0]        test_inject;
+  logic                  test_inject_all;
   logic [1:0]            test_inject_bank;
   logic [5:0]            test_inject_bit;
   logic [PARTS:0]        test_done;
@@ -129,6 +130,7 @@ module mbf_top
   logic [PARTS:0][3:0]   test_record_element;
   logic [PARTS:0][7:0]   test_record_address;
   logic [PARTS:0][5:0]   test_record_bit;
+  logic [PARTS:0][11:0]  test_record_count;
 
   // event map banks under test
   logic [3:0]             map_owned;
@@ -184,6 +186,7 @@ module mbf_top
     .cfg_swap     (cfg_swap_west),
     .bist_start          (test_start),
     .bist_inject         (test_inject[0]),
+    .bist_inject_all     (test_inject_all),
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[0]),
@@ -192,6 +195,7 @@ module mbf_top
     .bist_record_element (test_record_element[0]),
     .bist_record_address (test_record_address[0]),
     .bist_record_bit     (test_record_bit[0]),
+    .bist_record_count   (test_record_count[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[0]),
     .scan_out     (scan_out[0])
@@ -218,6 +222,7 @@ module mbf_top
     .cfg_swap     (cfg_swap_east),
     .bist_start          (test_start),
     .bist_inject         (test_inject[1]),
+    .bist_inject_all     (test_inject_all),
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[1]),
@@ -226,6 +231,7 @@ module mbf_top
     .bist_record_element (test_record_element[1]),
     .bist_record_address (test_record_address[1]),
     .bist_record_bit     (test_record_bit[1]),
+    .bist_record_count   (test_record_count[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1]),
     .scan_out     (scan_out[1])
@@ -252,6 +258,7 @@ module mbf_top
     .cfg_swap     (cfg_swap_west),
     .bist_start          (test_start),
     .bist_inject         (test_inject[2]),
+    .bist_inject_all     (test_inject_all),
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[2]),
@@ -260,6 +267,7 @@ module mbf_top
     .bist_record_element (test_record_element[2]),
     .bist_record_address (test_record_address[2]),
     .bist_record_bit     (test_record_bit[2]),
+    .bist_record_count   (test_record_count[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[2]),
     .scan_out     (scan_out[2])
@@ -286,6 +294,7 @@ module mbf_top
     .cfg_swap     (cfg_swap_east),
     .bist_start          (test_start),
     .bist_inject         (test_inject[3]),
+    .bist_inject_all     (test_inject_all),
     .bist_inject_bank    (test_inject_bank),
     .bist_inject_bit     (test_inject_bit),
     .bist_done           (test_done[3]),
@@ -294,6 +303,7 @@ module mbf_top
     .bist_record_element (test_record_element[3]),
     .bist_record_address (test_record_address[3]),
     .bist_record_bit     (test_record_bit[3]),
+    .bist_record_count   (test_record_count[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3]),
     .scan_out     (scan_out[3])
@@ -383,6 +393,7 @@ module mbf_top
     .register_data       (register_data),
     .test_start          (test_start),
     .test_inject         (test_inject),
+    .test_inject_all     (test_inject_all),
     .test_inject_bank    (test_inject_bank),
     .test_inject_bit     (test_inject_bit),
     .test_done           (test_done),
@@ -390,7 +401,8 @@ module mbf_top
     .test_record_bank    (test_record_bank),
     .test_record_element (test_record_element),
     .test_record_address (test_record_address),
-    .test_record_bit     (test_record_bit)
+    .test_record_bit     (test_record_bit),
+    .test_record_count   (test_record_count)
   );
 
   mbf_mbist #(
@@ -401,6 +413,7 @@ module mbf_top
     .scan_en        (scan_en),
     .start          (test_start),
     .inject         (test_inject[PARTS]),
+    .inject_all     (test_inject_all),
     .inject_bank    (test_inject_bank),
     .inject_bit     (test_inject_bit),
     .owned          (map_owned),
@@ -417,7 +430,8 @@ module mbf_top
     .record_bank    (test_record_bank[PARTS]),
     .record_element (test_record_element[PARTS]),
     .record_address (test_record_address[PARTS]),
-    .record_bit     (test_record_bit[PARTS])
+    .record_bit     (test_record_bit[PARTS]),
+    .record_count   (test_record_count[PARTS])
   );
 
   // events and sequencer
