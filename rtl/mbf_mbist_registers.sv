@@ -22,6 +22,7 @@ module mbf_mbist_registers (
 
   // controllers 0 to 3 in the partitions NW, NE, SW and SE, 4 at the event map
   output logic              test_start,
+  output logic              test_begin,
   output logic [4:0]        test_inject,
   output logic              test_inject_all,
   output logic [1:0]        test_inject_bank,
@@ -157,6 +158,7 @@ module mbf_mbist_registers (
   end
 
   assign test_start = start_q;
+  assign test_begin = start_delay_q;
   assign test_inject = target_q;
   assign test_inject_all = target_all_q;
   assign test_inject_bank = target_bank_q;

@@ -5,7 +5,9 @@
 // either swaps a full shadow set in at the next period boundary or starts a
 // preload into an empty one. The preload reads the event's 32 words, one a
 // cycle whenever the event map grants the bank, sends them over the
-// configuration bus and closes with the four control words.
+// configuration bus and closes with the four control words. A memory test
+// overwrites the map, so the cycle in which it takes the banks abandons any
+// preload and empties the shadow set.
 module mbf_sequencer
   import mbf_pkg::*;
 (
@@ -17,6 +19,9 @@ module mbf_sequencer
   input  logic [EVENT_W-1:0]    trigger_index,
   input  logic                  trigger_ready,
   output logic                  shadow_full,
+
+  // memory test, high in the first cycle in which it owns the banks
+  input  logic                  test_begin,
 
   // period
   output logic [2:0]            phase,
@@ -121,9 +126,12 @@ module mbf_sequencer
     end
   end
 
-  // trigger decision
+  // Trigger decision
+  // A swap still waiting for its period boundary counts as preloading. That
+  // only matters once a test has abandoned the swap's preload, and keeps a
+  // new event from being overwritten by the swap's next event.
   assign take_swap = trigger_valid & trigger_ready & shadow_full_q;
-  assign take_preload = trigger_valid & ~shadow_full_q & ~preload_busy_q;
+  assign take_preload = trigger_valid & ~shadow_full_q & ~preload_busy_q & ~swap_wait_q;
   assign take_ignore = trigger_valid & ~take_swap & ~take_preload;
 
   assign swap_now = swap_wait_q & (phase_q == 3'(PERIOD - 2));
@@ -147,7 +155,9 @@ module mbf_sequencer
       swap_west_q <= swap_now;
       swap_east_q <= timer_active_q & (timer_q == 5'(EAST_SWAP - 1));
       select_load_q <= timer_active_q & (timer_q == 5'(SELECT_MOVE - 1));
-      start_q <= take_preload | (timer_active_q & (timer_q == 5'(PRELOAD_START - 1)));
+      // the swap's preload, unless a test has abandoned it
+      start_q <= take_preload | (timer_active_q & (timer_q == 5'(PRELOAD_START - 1))
+                                 & preload_busy_q & ~test_begin);
       if (swap_now) begin
         timer_active_q <= 1'b1;
         timer_q <= '0;
@@ -171,14 +181,14 @@ module mbf_sequencer
       active_event_q <= '0;
       next_event_q <= '0;
     end else begin
-      if (take_swap) begin
+      if (take_swap | test_begin) begin
         shadow_full_q <= 1'b0;
       end else if (finish) begin
         shadow_full_q <= 1'b1;
       end
-      if (take_swap | take_preload) begin
+      if (take_preload | (take_swap & ~test_begin)) begin
         preload_busy_q <= 1'b1;
-      end else if (finish) begin
+      end else if (finish | test_begin) begin
         preload_busy_q <= 1'b0;
       end
       if (take_ignore) begin
@@ -212,6 +222,9 @@ module mbf_sequencer
       fetch_active_next = fetch_active_q & ~(advance & (word_q == 5'd31));
       word_next = word_q + 5'(advance);
     end
+    if (test_begin) begin
+      fetch_active_next = 1'b0;
+    end
   end
 
   assign preload_next_valid = fetch_active_next;
@@ -231,12 +244,16 @@ module mbf_sequencer
       word_q <= word_next;
       fetched_q <= advance;
       fetched_word_q <= word_q;
-      if (fetched_q & (fetched_word_q == 5'd31)) begin
+      if (test_begin) begin
+        control_active_q <= 1'b0;
+      end else if (fetched_q & (fetched_word_q == 5'd31)) begin
         control_active_q <= 1'b1;
       end else if (finish) begin
         control_active_q <= 1'b0;
       end
-      if (control_active_q) begin
+      if (test_begin) begin
+        control_q <= '0;
+      end else if (control_active_q) begin
         control_q <= control_q + 2'd1;
       end
     end

@@ -120,6 +120,7 @@ module mbf_top
 
   // self-test controllers, 0 to 3 in the partitions and 4 at the event map
   logic                  test_start;
+  logic                  test_begin;
   logic [PARTS:0]        test_inject;
   logic                  test_inject_all;
   logic [1:0]            test_inject_bank;
@@ -392,6 +393,7 @@ module mbf_top
     .write_data          (ahb_hwdata),
     .register_data       (register_data),
     .test_start          (test_start),
+    .test_begin          (test_begin),
     .test_inject         (test_inject),
     .test_inject_all     (test_inject_all),
     .test_inject_bank    (test_inject_bank),
@@ -457,6 +459,7 @@ module mbf_top
     .trigger_index        (trigger_index),
     .trigger_ready        (trigger_ready),
     .shadow_full          (shadow_full),
+    .test_begin           (test_begin),
     .phase                (phase),
     .sync_west            (sync_west),
     .sync_east            (sync_east),
