@@ -59,14 +59,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=swap",
+      "+test=datapath",
       "+test=triggers",
       "+test=resets",
       "+test=ahb",
-      "+test=fine",
       "+test=ends",
-      "+test=delays",
-      "+test=fullscale",
       "+test=handshake",
       "+test=handshake +period_ns=25",
       "+test=swap_event_reset +period_ns=25"

@@ -3,8 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="workload swap triggers resets ahb fine ends delays fullscale handshake reset_sweep"
-tests="$tests swap_event_reset"
+# the top's sign-off runs, then the ones that only this script adds
+tests="workload datapath triggers resets ahb ends handshake reset_sweep"
 extra=${MBF_TB_PLUSARGS:-}
 build=${MBF_TB_BUILD:-build/tb/verilator}
 mkdir -p "$build"
@@ -28,8 +28,8 @@ run() {
   end=$(date +%s.%N)
   result=$(grep -v "^- " "$build/$name.log" | grep -v "^$" | tail -n 1)
   [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; failed=1; }
-  printf "%-20s %-10s %6.2f s\n" "$name" "$result" "$(echo "$end - $start" | bc)"
-  grep "^FIGURE" "$build/$name.log" | sed 's/^/           /'
+  printf "%-26s %-10s %6.2f s\n" "$name" "$result" "$(echo "$end - $start" | bc)"
+  grep "^FIGURE" "$build/$name.log" | sed 's/^/                 /'
 }
 
 total_start=$(date +%s.%N)
@@ -69,6 +69,9 @@ esac
 if [ "$mode" = all ] || [ "$mode" = boundary ]; then
   run handshake-slow-clk +test=handshake +period_ns=25
   run handshake-fast-evt +test=handshake +period_ns=8 +evt_period_ns=16
+fi
+if [ "$mode" = all ]; then
+  run swap_event_reset-slow-clk +test=swap_event_reset +period_ns=25
 fi
 total_end=$(date +%s.%N)
 printf "total run time %.2f s\n" "$(echo "$total_end - $total_start" | bc)"
