@@ -66,7 +66,10 @@
       "+test=ends",
       "+test=handshake",
       "+test=handshake +period_ns=25",
-      "+test=swap_event_reset +period_ns=25"
+      "+test=swap_event_reset +period_ns=25",
+      "+test=mbist",
+      "+test=mbist_mission",
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",

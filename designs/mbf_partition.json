@@ -55,7 +55,10 @@
       "+test=fine",
       "+test=ends",
       "+test=delays",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=mbist",
+      "+test=mbist_mission",
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/specification.rst",
