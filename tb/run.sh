@@ -28,7 +28,11 @@ run() {
   "$build/Vmbf_tb" +verilator+error+limit+100 $extra "$@" > "$build/$name.log" 2>&1
   end=$(date +%s.%N)
   result=$(grep -v "^- " "$build/$name.log" | grep -v "^$" | tail -n 1)
-  [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; failed=1; }
+  # the bench's own verdict leaves out the assertions of the RTL
+  if [ "$result" != "BENCH PASS" ] || grep -q "^\[.*%Error" "$build/$name.log"; then
+    result="BENCH FAIL"
+    failed=1
+  fi
   printf "%-26s %-10s %6.2f s\n" "$name" "$result" "$(echo "$end - $start" | bc)"
   grep "^FIGURE" "$build/$name.log" | sed 's/^/                 /'
 }
