@@ -298,6 +298,7 @@ if {$design eq "mbf_partition"} {
     row_in* west col_fwd_in* west
     row_out* east row_fwd_out* east col_end* east col_fwd_out* east
     col_part_* south clk south rst_n south sync south cfg_* south scan_* south
+    bist_* south
   }
 } else {
   set edges {

@@ -169,6 +169,7 @@ foreach bank $banks {
   regexp {u_bank_?([0-9]+)} [$bank getName] -> column
   set bank_box($column) [$bank getBBox]
 }
+set lane_pins {}
 for {set column 0} {$column < 8} {incr column} {
   set tile [expr {$column / 2}]
   set logic_start [expr {[microns [$bank_box($tile) xMax]] + $macro_halo}]
@@ -183,13 +184,22 @@ for {set column 0} {$column < 8} {incr column} {
     set out_x [snap [expr {$centre + (2 * $bit - 13.5) * $column_pitch}] $site_width]
     put_pin "col_part_out\[$lane_bit\]" south $out_x
     put_pin "col_part_in\[$lane_bit\]" south [expr {$out_x + $column_pitch}]
+    lappend lane_pins $out_x [expr {$out_x + $column_pitch}]
   }
 }
 
-# Clock, reset, configuration and scan sit under the bank nearest the middle,
-# clear of the column lanes.
+# Clock, reset, configuration, scan and the memory test's pins sit under the
+# bank nearest the middle, clear of the column lanes. The test pins follow
+# the scan pins, inputs first.
 set control [concat [bus_bits cfg_data 64] [bus_bits cfg_addr 4] \
   cfg_valid cfg_swap sync rst_n clk scan_en scan_in scan_out]
+foreach pattern {bist_start bist_inject bist_inject_bank* bist_inject_bit* bist_done bist_fail* bist_record_*} {
+  foreach name [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]] {
+    if {[string match $pattern $name] && $name ni $control} {
+      lappend control $name
+    }
+  }
+}
 set middle ""
 foreach column {0 1 2 3} {
   set centre [expr {([microns [$bank_box($column) xMin]] + [microns [$bank_box($column) xMax]]) / 2.0}]
@@ -198,6 +208,13 @@ foreach column {0 1 2 3} {
   }
 }
 set start [expr {$middle - ([llength $control] - 1) * $control_pitch / 2.0}]
+set end [expr {$start + ([llength $control] - 1) * $control_pitch}]
+foreach x $lane_pins {
+  if {$x > $start - $lane_clearance && $x < $end + $lane_clearance} {
+    error [format "control pins from %.2f to %.2f um come within %.1f um of a column lane pin at %.2f um" \
+      $start $end $lane_clearance $x]
+  }
+}
 set index 0
 foreach name $control {
   put_pin $name south [snap [expr {$start + $index * $control_pitch}] $site_width]
@@ -255,6 +272,7 @@ foreach bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts $out [format "%s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$bank getName] [$bank getOrient] \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
+puts $out [format "control pins %d from %.2f to %.2f um on the south edge" [llength $control] $start $end]
 puts $out "Metal5 pin tracks between the banks' supply stripes: [llength $free_tracks]"
 close $out
 file delete $reports/utilization.txt $reports/scan_area.txt

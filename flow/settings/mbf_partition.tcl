@@ -32,7 +32,11 @@ set pin_layer(west) Metal5
 set pin_layer(east) Metal5
 set front_end_pitch 4.8
 set column_pitch 0.96
-set control_pitch 1.92
+# The control group holds 76 pins and the memory test's 35. At four tracks
+# apiece it would reach the column lanes beside the middle bank, so each pin
+# takes three.
+set control_pitch 1.44
+set lane_clearance 10.0
 set lane_offset 24.0
 
 # power grid
