@@ -205,11 +205,19 @@ check outline {
   set area [expr {$width * $height / 1e6}]
   set aspect [expr {$width / $height}]
   if {$design eq "mbf_partition"} {
-    lassign {1.267 1.400 1.1} low high most
+    lassign {1.267 1.400} low high
   } else {
-    lassign {1.425 1.575 7.0} low high most
+    lassign {1.425 1.575} low high
   }
-  set figure [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.1f mm2" \
+  set limits_file [file join $flow_dir .. signoff $design.limits.toml]
+  set file [open $limits_file]
+  set limits [read $file]
+  close $file
+  if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> most]} {
+    error "no die_area_um2 goal in $limits_file"
+  }
+  set most [expr {$most / 1e6}]
+  set figure [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.2f mm2" \
     $width $height $area $aspect $low $high $most]
   set shaped [expr {$aspect >= $low && $aspect <= $high}]
   # An aspect miss that stands as an open item in signoff/pending is printed
@@ -370,6 +378,53 @@ check "pin sides" {
   }
   result "pin sides" [expr {[llength $wrong] == 0}] \
     "[llength $wrong] of [llength $signal_ports] ports off their edge[examples $wrong]; by edge $counts"
+}
+
+# The top's ports keep the edges and the order of release 1.1.
+if {$design eq "mbf_top"} {
+  check "pin order" {
+    set reference_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "$flow_dir/top_pin_order.txt"}]
+    set file [open $reference_file]
+    set expected [dict create north {} south {} east {} west {}]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(north|south|east|west)\s+(\S+)$} $line -> edge name]} {
+        dict lappend expected $edge $name
+      }
+    }
+    close $file
+    set placed [dict create north {} south {} east {} west {}]
+    foreach bterm $signal_ports {
+      set box [lindex [pin_boxes $bterm] 0]
+      set edge [pin_edge $box]
+      lassign $box x1 y1 x2 y2
+      set along [expr {$edge in {north south} ? $x1 + $x2 : $y1 + $y2}]
+      dict lappend placed $edge [list $along [$bterm getName]]
+    }
+    set wrong {}
+    set counts {}
+    foreach edge {north south east west} {
+      set names [lmap entry [lsort -integer -index 0 [dict get $placed $edge]] {lindex $entry 1}]
+      set reference [dict get $expected $edge]
+      lappend counts "$edge [llength $names]"
+      if {$names eq $reference} {
+        continue
+      }
+      for {set i 0} {$i < max([llength $names], [llength $reference])} {incr i} {
+        if {[lindex $names $i] ne [lindex $reference $i]} {
+          lappend wrong "$edge [expr {$i + 1}]: [lindex $names $i], expected [lindex $reference $i]"
+          break
+        }
+      }
+    }
+    if {[dict size [dict filter $expected value {}]] == 4} {
+      error "no ports in $reference_file"
+    }
+    if {[dict exists $placed inside]} {
+      lappend wrong "[llength [dict get $placed inside]] ports off every edge"
+    }
+    result "pin order" [expr {[llength $wrong] == 0}] \
+      "[llength $wrong] edges out of the order of [file tail $reference_file][examples $wrong]; [join $counts {, }] ports"
+  }
 }
 
 if {$design eq "mbf_partition"} {

@@ -22,7 +22,7 @@ failures=0
 expect_failure() {
   local name=$1 check=$2
   shift 2
-  env "$@" DESIGN=$LEVEL $PNR -exit $CHECK > "$SCRATCH/$name.log" 2>&1 </dev/null
+  env DESIGN=$LEVEL "$@" $PNR -exit $CHECK > "$SCRATCH/$name.log" 2>&1 </dev/null
   local status=$?
   local line
   line=$(grep -m1 "^FAIL $check:" "$SCRATCH/$name.log")
@@ -57,13 +57,32 @@ expect_failure no_halo "halo" RESULTS=$GOOD SETTINGS=$SCRATCH/no_halo.tcl
 mkdir -p "$SCRATCH/empty"
 expect_failure empty "database" RESULTS=$SCRATCH/empty
 
-# the good database
-if DESIGN=$LEVEL RESULTS=$GOOD $PNR -exit $CHECK > "$SCRATCH/good.log" 2>&1 </dev/null; then
-  echo "passed   good: $(grep -c '^PASS' "$SCRATCH/good.log") checks"
-else
-  echo "FAILED   good: $(grep '^FAIL' "$SCRATCH/good.log" | head -3)"
-  failures=$((failures + 1))
-fi
+# top cases
+TOP=mbf_top
+GOOD_TOP=build/pnr/$TOP
+for file in 5_place.odb 2_scan.def; do
+  [ -f $GOOD_TOP/$file ] || { echo "FAIL: $GOOD_TOP/$file is missing"; exit 1; }
+done
+for name in top_pin_swap; do
+  mkdir -p "$SCRATCH/$name"
+  ln -s "$(realpath $GOOD_TOP/2_scan.def)" "$SCRATCH/$name/2_scan.def"
+  SOURCE_DB=$GOOD_TOP/5_place.odb TARGET_DB=$SCRATCH/$name/5_place.odb \
+    $PNR -exit $CASES/$name.tcl > "$SCRATCH/$name.make.log" 2>&1 </dev/null \
+    || { echo "FAIL: $name could not be made (see $SCRATCH/$name.make.log)"; exit 1; }
+done
+expect_failure top_pin_swap "pin order" DESIGN=$TOP RESULTS=$SCRATCH/top_pin_swap
+grep -v '^west' flow/top_pin_order.txt > "$SCRATCH/no_west.txt"
+expect_failure top_no_west "pin order" DESIGN=$TOP RESULTS=$GOOD_TOP PIN_ORDER=$SCRATCH/no_west.txt
+
+# the good databases
+for level in $LEVEL $TOP; do
+  if DESIGN=$level RESULTS=build/pnr/$level $PNR -exit $CHECK > "$SCRATCH/good_$level.log" 2>&1 </dev/null; then
+    echo "passed   good $level: $(grep -c '^PASS' "$SCRATCH/good_$level.log") checks"
+  else
+    echo "FAILED   good $level: $(grep '^FAIL' "$SCRATCH/good_$level.log" | head -3)"
+    failures=$((failures + 1))
+  fi
+done
 
 [ $failures -eq 0 ] && echo "check_targets self-test: PASS" || echo "check_targets self-test: FAIL ($failures)"
 [ $failures -eq 0 ]
