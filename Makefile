@@ -121,6 +121,31 @@ check-layout:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/mbf_top.layout
 
+# Power and static drop on the mission workload and on the memory test, side
+# by side. Each level runs both workloads, the partition first, because the
+# top takes each partition's power from the partition's run of the same
+# workload. TEST_WORKLOAD names the testbench run of the memory test.
+MISSION_WORKLOAD := test=workload
+MISSION_WINDOW := workload_start_ns workload_end_ns
+TEST_WORKLOAD ?= test=bist
+TEST_WINDOW := bist_start_ns bist_end_ns
+POWER_CHECKS := power,ir
+power_vars = -D power_workload=$(1) -D power_from=$(word 1,$(2)) -D power_to=$(word 2,$(2))
+.PHONY: test-power
+test-power:
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) --out $(BUILD)/signoff/mbf_partition.mission
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) --out $(BUILD)/signoff/mbf_partition.test
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) \
+	  -D partition_report=$(BUILD)/signoff/mbf_partition.mission/report.json --out $(BUILD)/signoff/mbf_top.mission
+	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
+	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top.test
+	@python3 flow/power_compare.py \
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
+
 # Constraints and taps of each level, on its latest placed DEF or else on its
 # synthesized netlist.
 EARLY_STAGES := 5_place 4_place_global 3_pdn 2_scan 1_floorplan

@@ -3,6 +3,13 @@ include = "signoff/mbf_partition.limits.toml"
 design = "designs/mbf_partition.json"
 patience = 3
 
+# The power and drop checks run the mission workload over its sustained
+# window by default; make test-power runs them on the memory test as well.
+[vars]
+power_workload = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
 synth = "build/synth/mbf_partition/synth.v"
 def = "build/pnr/mbf_partition/8_final.def"
@@ -18,6 +25,11 @@ sdc = ["constraints/mbf_partition.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[power]
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[inserted]]
 hold = { scan_en = 0 }

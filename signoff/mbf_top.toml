@@ -3,6 +3,17 @@ include = "signoff/mbf_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The power and drop checks run the mission workload over its sustained
+# window by default; make test-power runs them on the memory test as well.
+[vars]
+power_workload = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+# The top's run of each workload takes each partition's power from the
+# partition's run of the same workload.
+partition_report = "build/signoff/mbf_partition/report.json"
+
 [files]
 synth = "build/synth/mbf_top/synth.v"
 def = "build/pnr/mbf_top/8_final.def"
@@ -24,7 +35,12 @@ name = "mbf_partition"
 lef = "build/pnr/mbf_partition/views/mbf_partition.lef"
 gds = "build/pnr/mbf_partition/8_final.gds"
 lib = { slow = "build/pnr/mbf_partition/views/mbf_partition_slow.lib", typical = "build/pnr/mbf_partition/views/mbf_partition_typ.lib", fast = "build/pnr/mbf_partition/views/mbf_partition_fast.lib" }
-report = "build/signoff/mbf_partition/report.json"
+report = "$partition_report"
+
+[power]
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
