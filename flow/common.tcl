@@ -198,12 +198,13 @@ proc sram_instances {} {
 
 # Hold into the SRAMs is repaired with a wider margin than elsewhere. The
 # difference stands as hold uncertainty on their clock pins during repairs
-# alone, so that the port paths are not padded for it.
+# alone, so that the port paths are not padded for it. The BIST pins are
+# checked against A_BIST_CLK, which takes the same margin.
 proc sram_hold_uncertainty {widen} {
   global hold_margin sram_hold_margin hold_uncertainty
   set clock_pins {}
   foreach bank [sram_instances] {
-    lappend clock_pins [get_pins [$bank getName]/A_CLK]
+    lappend clock_pins [get_pins [$bank getName]/A_CLK] [get_pins [$bank getName]/A_BIST_CLK]
   }
   if {[llength $clock_pins] == 0} {
     return
