@@ -66,6 +66,19 @@ set config_inputs [get_ports {sync cfg_*}]
 set_input_delay {*}$outside -max 6.0 $config_inputs
 set_input_delay {*}$outside -min 0.0 $config_inputs
 
+# memory test to and from the top's test registers (south edge)
+# The top's test registers reach these pins across the centre channel, as the
+# sequencer reaches the configuration pins. Each input passes one register at
+# its pin, which needs 2.0 ns, and the top gets the other 6.0 ns. Each output
+# leaves a register at its pin in 1.0 ns, as on the east edge, and the top
+# gets 7.0 ns for the channel and its result registers.
+set test_inputs [get_ports {bist_start bist_inject*}]
+set test_outputs [get_ports {bist_done bist_fail* bist_record_*}]
+set_input_delay {*}$outside -max 6.0 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 7.0 $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs
+
 # reset (south edge)
 # rst_n is released synchronously to clk, so recovery and removal are timed.
 # It comes with the top's 4.0 ns and 1.0 ns of its wiring, and keeps 3.0 ns
