@@ -67,6 +67,22 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $reports/6_cts.skew.txt
+
+# Each SRAM is clocked at A_CLK and, for its BIST port, at A_BIST_CLK on the
+# same net. Both pins must be leaves of the tree.
+set out [open $reports/6_cts.sram_clocks.txt w]
+foreach bank [sram_instances] {
+  set arrivals {}
+  foreach pin {A_CLK A_BIST_CLK} {
+    set net [[$bank findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      error "[$bank getName]/$pin is not on a clock net"
+    }
+    lappend arrivals [pin_arrival [get_pins [$bank getName]/$pin] [lindex $timing_corners 0]]
+  }
+  puts $out [format "%-40s A_CLK %.3f ns, A_BIST_CLK %.3f ns (%s)" [$bank getName] {*}$arrivals [lindex $timing_corners 0]]
+}
+close $out
 report_setup 6_cts
 report_hold 6_cts
 report_utilization clock_tree $macro_halo
