@@ -922,6 +922,97 @@ check "scan balance" {
   result "scan balance" $passed "lengths by clock: [join $figures {, }]; within 10% inside a clock"
 }
 
+# memory test controller
+# The controller's cells stand beside the banks that it tests, every one of
+# them inside the banks' box grown by the width of a bank. The distance of the
+# last cell before each BIST pin from its bank is reported.
+proc outside_by {box x y} {
+  lassign $box x1 y1 x2 y2
+  return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+}
+
+check "test controller" {
+  set controller [setting test_controller]
+  set banks {}
+  foreach macro $macros {
+    if {[[$macro getMaster] findMTerm A_BIST_EN] ne "NULL"} {
+      lappend banks $macro
+    }
+  }
+  if {[llength $banks] == 0} {
+    error "no macro with BIST pins"
+  }
+  set sram [[lindex $banks 0] getMaster]
+  set reach [expr {min([$sram getWidth], [$sram getHeight])}]
+  lassign [box_of [lindex $banks 0]] bx1 by1 bx2 by2
+  foreach bank $banks {
+    lassign [box_of $bank] x1 y1 x2 y2
+    lassign [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]] \
+      bx1 by1 bx2 by2
+  }
+  set bound [list [expr {$bx1 - $reach}] [expr {$by1 - $reach}] [expr {$bx2 + $reach}] [expr {$by2 + $reach}]]
+
+  set members {}
+  foreach inst $cells {
+    if {[string match $controller.* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells of $controller"
+  }
+  set far {}
+  lassign [box_of [lindex $members 0]] cx1 cy1 cx2 cy2
+  foreach inst $members {
+    lassign [box_of $inst] x1 y1 x2 y2
+    lassign [list [expr {min($cx1, $x1)}] [expr {min($cy1, $y1)}] [expr {max($cx2, $x2)}] [expr {max($cy2, $y2)}]] \
+      cx1 cy1 cx2 cy2
+    set box [$inst getBBox]
+    if {[outside_by $bound [$box xCenter] [$box yCenter]] > 0} {
+      lappend far [$inst getName]
+    }
+  }
+
+  # the last cell before each BIST pin, back through buffers and inverters
+  set worst 0
+  set worst_pin ""
+  set pins 0
+  foreach bank $banks {
+    set bank_box [box_of $bank]
+    foreach iterm [$bank getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_BIST_* $pin] || $pin eq "A_BIST_CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [driver [$iterm getNet]]
+      for {set depth 0} {$depth < 16 && $source ne "NULL" && [$source getTypeName] eq "dbITerm"} {incr depth} {
+        set inst [$source getInst]
+        if {![passes [$inst getMaster]]} {
+          break
+        }
+        set source [driver [[input_of $inst] getNet]]
+      }
+      if {$source eq "NULL" || [$source getTypeName] ne "dbITerm"} {
+        error "[$bank getName]/$pin has no driving cell"
+      }
+      set box [[$source getInst] getBBox]
+      set distance [outside_by $bank_box [$box xCenter] [$box yCenter]]
+      incr pins
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_pin "[$bank getName]/$pin from [[$source getInst] getName]"
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no driven BIST pins"
+  }
+  result "test controller" [expr {[llength $far] == 0}] [format \
+    "%d cells of %s in (%.0f, %.0f) to (%.0f, %.0f) um, %d banks in (%.0f, %.0f) to (%.0f, %.0f) um, %d cells more than %.2f um beyond them%s; of %d BIST pins the farthest driver is %.1f um from its bank (%s)" \
+    [llength $members] $controller [um $cx1] [um $cy1] [um $cx2] [um $cy2] [llength $banks] \
+    [um $bx1] [um $by1] [um $bx2] [um $by2] [llength $far] [um $reach] [examples $far] $pins [um $worst] $worst_pin]
+}
+
 # routing layers
 set tech [[ord::get_db] getTech]
 set expected_top [dict get {mbf_partition TopMetal1 mbf_top TopMetal2} $design]

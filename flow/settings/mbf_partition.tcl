@@ -59,6 +59,9 @@ set scan_chains {
   {in scan_in out scan_out clock clk}
 }
 
+# memory test controller, placed beside the four delay banks
+set test_controller u_mbist
+
 # spares
 # Spares make up spare_share of the netlist's standard cells, counted when
 # they are placed, in groups of eight gates with their tie cells. A netlist of

@@ -135,6 +135,9 @@ set scan_order_by_side 1
 set partition_buffer_cell sg13g2_buf_4
 set partition_buffer_distance 500.0
 
+# memory test controller, placed beside the event banks in the west strip
+set test_controller u_mbist
+
 # spares
 # Spares make up spare_share of the netlist's standard cells, counted when
 # they are placed, in groups of eight gates with their tie cells. The flop is

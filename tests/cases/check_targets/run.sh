@@ -35,7 +35,7 @@ expect_failure() {
 }
 
 # database cases
-for name in bank_r0 pin_edge flop_off_chain wide_die; do
+for name in bank_r0 pin_edge flop_off_chain wide_die test_pin_edge controller_far; do
   mkdir -p "$SCRATCH/$name"
   ln -s "$(realpath $GOOD/2_scan.def)" "$SCRATCH/$name/2_scan.def"
   SOURCE_DB=$GOOD/5_place.odb TARGET_DB=$SCRATCH/$name/5_place.odb \
@@ -46,6 +46,8 @@ expect_failure bank_r0 "macro orientation" RESULTS=$SCRATCH/bank_r0
 expect_failure pin_edge "pin sides" RESULTS=$SCRATCH/pin_edge
 expect_failure flop_off_chain "scan membership" RESULTS=$SCRATCH/flop_off_chain
 expect_failure wide_die "outline" RESULTS=$SCRATCH/wide_die
+expect_failure test_pin_edge "pin sides" RESULTS=$SCRATCH/test_pin_edge
+expect_failure controller_far "test controller" RESULTS=$SCRATCH/controller_far
 
 # settings cases
 sed 's/^set routing_layers .*/set routing_layers Metal2-TopMetal2/' flow/settings/$LEVEL.tcl > "$SCRATCH/top_layer.tcl"
@@ -63,14 +65,15 @@ GOOD_TOP=build/pnr/$TOP
 for file in 5_place.odb 2_scan.def; do
   [ -f $GOOD_TOP/$file ] || { echo "FAIL: $GOOD_TOP/$file is missing"; exit 1; }
 done
-for name in top_pin_swap; do
-  mkdir -p "$SCRATCH/$name"
-  ln -s "$(realpath $GOOD_TOP/2_scan.def)" "$SCRATCH/$name/2_scan.def"
-  SOURCE_DB=$GOOD_TOP/5_place.odb TARGET_DB=$SCRATCH/$name/5_place.odb \
-    $PNR -exit $CASES/$name.tcl > "$SCRATCH/$name.make.log" 2>&1 </dev/null \
-    || { echo "FAIL: $name could not be made (see $SCRATCH/$name.make.log)"; exit 1; }
+for name in pin_swap controller_far; do
+  mkdir -p "$SCRATCH/top_$name"
+  ln -s "$(realpath $GOOD_TOP/2_scan.def)" "$SCRATCH/top_$name/2_scan.def"
+  SOURCE_DB=$GOOD_TOP/5_place.odb TARGET_DB=$SCRATCH/top_$name/5_place.odb \
+    $PNR -exit $CASES/$name.tcl > "$SCRATCH/top_$name.make.log" 2>&1 </dev/null \
+    || { echo "FAIL: top_$name could not be made (see $SCRATCH/top_$name.make.log)"; exit 1; }
 done
 expect_failure top_pin_swap "pin order" DESIGN=$TOP RESULTS=$SCRATCH/top_pin_swap
+expect_failure top_controller_far "test controller" DESIGN=$TOP RESULTS=$SCRATCH/top_controller_far
 grep -v '^west' flow/top_pin_order.txt > "$SCRATCH/no_west.txt"
 expect_failure top_no_west "pin order" DESIGN=$TOP RESULTS=$GOOD_TOP PIN_ORDER=$SCRATCH/no_west.txt
 
