@@ -69,6 +69,8 @@ set eco_hold_margin {}
 # slew and load margin of the ECO's repair, in percent
 set eco_design_margin 10
 set eco_cap_margin 10
+# A level may route only the nets that the repair touched, not every wire.
+set eco_reroute_all 1
 set tree_registers {}
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4

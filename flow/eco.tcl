@@ -78,18 +78,20 @@ check_placement -verbose
 
 global_route -end_incremental
 
-# Every signal wire is routed again from the global routes. The long control
-# nets share the few top-metal tracks of the centre channel, and a reroute of
-# the touched nets alone left up to 240 shorts there, which later calls did
-# not clear.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# With eco_reroute_all, every signal wire is routed again from the global
+# routes. At the top the long control nets share the few top-metal tracks of
+# the centre channel, and a reroute of the touched nets alone left up to 240
+# shorts there, which later calls did not clear.
+if {$eco_reroute_all} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  puts "7_eco: wires of $rerouted nets destroyed for the reroute"
 }
-puts "7_eco: wires of $rerouted nets destroyed for the reroute"
 
 route_in_detail $reports/7_eco.drc.rpt
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {

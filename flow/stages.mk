@@ -130,8 +130,9 @@ $(1)-route: $(PNR_DIR)/$(1)/7_route.odb
 $(1)-final: $(PNR_DIR)/$(1)/8_final.odb $(PNR_DIR)/$(1)/8_final.gds $(FINAL_VIEWS_$(1))
 endef
 
-# The top's last violations are repaired by an ECO on the routed design.
-ROUTED_mbf_partition := 7_route
+# The last violations of both levels are repaired by an ECO on the routed
+# design.
+ROUTED_mbf_partition := 7_eco
 ROUTED_mbf_top := 7_eco
 
 FINAL_VIEWS_mbf_partition = $(PARTITION_VIEWS)

@@ -107,6 +107,19 @@ set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
 
+# ECO on the routed design: repair against extracted parasitics
+# The memory test's compare path, from the inject bit through every bank's
+# compare to the first failing bit (u_mbist.miss_bit_q), crosses the
+# partition twice, and detailed routing left it at -0.10 ns (run B1). The ECO
+# resizes its drivers on the extracted wires, and only the nets it touched
+# are routed again, since a reroute of every wire cost the path 0.3 ns.
+set routed_stage 7_eco
+set eco_setup_margin 0.1
+set eco_reroute_all 0
+# Hold is met once routed. At the 0.05 ns margin of the global routes the
+# ECO added 630 hold buffers, which cost the compare path 1.1 ns.
+set eco_hold_margin 0.0
+
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
