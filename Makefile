@@ -127,7 +127,7 @@ check-layout:
 # workload. TEST_WORKLOAD names the testbench run of the memory test.
 MISSION_WORKLOAD := test=workload
 MISSION_WINDOW := workload_start_ns workload_end_ns
-TEST_WORKLOAD ?= test=bist
+TEST_WORKLOAD ?= test=mbist
 TEST_WINDOW := bist_start_ns bist_end_ns
 POWER_CHECKS := power,ir
 power_vars = -D power_workload=$(1) -D power_from=$(word 1,$(2)) -D power_to=$(word 2,$(2))
