@@ -281,7 +281,8 @@ if {$design eq "mbf_top"} {
     if {[array size partition] != 4} {
       error "found partitions [array names partition]"
     }
-    set channel [setting channel]
+    # the outline's target, whatever the settings give
+    set channel 30.0
     set gaps {}
     foreach {west east} {nw ne sw se} {
       lappend gaps [um [expr {[lindex [box_of $partition($east)] 0] - [lindex [box_of $partition($west)] 2]}]]
@@ -295,7 +296,7 @@ if {$design eq "mbf_top"} {
         set passed 0
       }
     }
-    result channels $passed "gaps [lmap gap $gaps {format %.2f $gap}] um between partitions, settings at most $channel um"
+    result channels $passed "gaps [lmap gap $gaps {format %.2f $gap}] um between partitions, target at most $channel um"
   }
 }
 

@@ -15,7 +15,11 @@ set west_strip 300.0
 # wiring (run T3). At 240 um the trial route overflowed by 19 tracks; at 220
 # and 200 um by 65 and 1,120 (run X1).
 set east_strip 240.0
+# The channel between the west and east partitions, and the centre channel
+# between the north and south partitions, which carries the sequencer's and
+# the memory test's nets to the partitions' south edges
 set channel 30.0
+set centre_channel 30.0
 # within 20 um, and deep enough for two rows of front-end port buffers
 set edge_margin 19.9
 set core_margin_x 3.84

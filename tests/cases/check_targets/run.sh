@@ -65,7 +65,7 @@ GOOD_TOP=build/pnr/$TOP
 for file in 5_place.odb 2_scan.def; do
   [ -f $GOOD_TOP/$file ] || { echo "FAIL: $GOOD_TOP/$file is missing"; exit 1; }
 done
-for name in pin_swap controller_far; do
+for name in pin_swap controller_far wide_channel; do
   mkdir -p "$SCRATCH/top_$name"
   ln -s "$(realpath $GOOD_TOP/2_scan.def)" "$SCRATCH/top_$name/2_scan.def"
   SOURCE_DB=$GOOD_TOP/5_place.odb TARGET_DB=$SCRATCH/top_$name/5_place.odb \
@@ -74,6 +74,7 @@ for name in pin_swap controller_far; do
 done
 expect_failure top_pin_swap "pin order" DESIGN=$TOP RESULTS=$SCRATCH/top_pin_swap
 expect_failure top_controller_far "test controller" DESIGN=$TOP RESULTS=$SCRATCH/top_controller_far
+expect_failure top_wide_channel "channels" DESIGN=$TOP RESULTS=$SCRATCH/top_wide_channel
 grep -v '^west' flow/top_pin_order.txt > "$SCRATCH/no_west.txt"
 expect_failure top_no_west "pin order" DESIGN=$TOP RESULTS=$GOOD_TOP PIN_ORDER=$SCRATCH/no_west.txt
 
