@@ -205,11 +205,19 @@ check outline {
   set area [expr {$width * $height / 1e6}]
   set aspect [expr {$width / $height}]
   if {$design eq "mbf_partition"} {
-    lassign {1.267 1.400 1.1} low high most
+    lassign {1.267 1.400} low high
   } else {
-    lassign {1.425 1.575 7.0} low high most
+    lassign {1.425 1.575} low high
   }
-  set figure [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.1f mm2" \
+  set limits_file [file join $flow_dir .. signoff $design.limits.toml]
+  set file [open $limits_file]
+  set limits [read $file]
+  close $file
+  if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> most]} {
+    error "no die_area_um2 goal in $limits_file"
+  }
+  set most [expr {$most / 1e6}]
+  set figure [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.2f mm2" \
     $width $height $area $aspect $low $high $most]
   set shaped [expr {$aspect >= $low && $aspect <= $high}]
   # An aspect miss that stands as an open item in signoff/pending is printed
@@ -273,7 +281,8 @@ if {$design eq "mbf_top"} {
     if {[array size partition] != 4} {
       error "found partitions [array names partition]"
     }
-    set channel [setting channel]
+    # the outline's target, whatever the settings give
+    set channel 30.0
     set gaps {}
     foreach {west east} {nw ne sw se} {
       lappend gaps [um [expr {[lindex [box_of $partition($east)] 0] - [lindex [box_of $partition($west)] 2]}]]
@@ -287,7 +296,7 @@ if {$design eq "mbf_top"} {
         set passed 0
       }
     }
-    result channels $passed "gaps [lmap gap $gaps {format %.2f $gap}] um between partitions, settings at most $channel um"
+    result channels $passed "gaps [lmap gap $gaps {format %.2f $gap}] um between partitions, target at most $channel um"
   }
 }
 
@@ -298,6 +307,7 @@ if {$design eq "mbf_partition"} {
     row_in* west col_fwd_in* west
     row_out* east row_fwd_out* east col_end* east col_fwd_out* east
     col_part_* south clk south rst_n south sync south cfg_* south scan_* south
+    bist_* south
   }
 } else {
   set edges {
@@ -369,6 +379,53 @@ check "pin sides" {
   }
   result "pin sides" [expr {[llength $wrong] == 0}] \
     "[llength $wrong] of [llength $signal_ports] ports off their edge[examples $wrong]; by edge $counts"
+}
+
+# The top's ports keep the edges and the order of release 1.1.
+if {$design eq "mbf_top"} {
+  check "pin order" {
+    set reference_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "$flow_dir/top_pin_order.txt"}]
+    set file [open $reference_file]
+    set expected [dict create north {} south {} east {} west {}]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(north|south|east|west)\s+(\S+)$} $line -> edge name]} {
+        dict lappend expected $edge $name
+      }
+    }
+    close $file
+    set placed [dict create north {} south {} east {} west {}]
+    foreach bterm $signal_ports {
+      set box [lindex [pin_boxes $bterm] 0]
+      set edge [pin_edge $box]
+      lassign $box x1 y1 x2 y2
+      set along [expr {$edge in {north south} ? $x1 + $x2 : $y1 + $y2}]
+      dict lappend placed $edge [list $along [$bterm getName]]
+    }
+    set wrong {}
+    set counts {}
+    foreach edge {north south east west} {
+      set names [lmap entry [lsort -integer -index 0 [dict get $placed $edge]] {lindex $entry 1}]
+      set reference [dict get $expected $edge]
+      lappend counts "$edge [llength $names]"
+      if {$names eq $reference} {
+        continue
+      }
+      for {set i 0} {$i < max([llength $names], [llength $reference])} {incr i} {
+        if {[lindex $names $i] ne [lindex $reference $i]} {
+          lappend wrong "$edge [expr {$i + 1}]: [lindex $names $i], expected [lindex $reference $i]"
+          break
+        }
+      }
+    }
+    if {[dict size [dict filter $expected value {}]] == 4} {
+      error "no ports in $reference_file"
+    }
+    if {[dict exists $placed inside]} {
+      lappend wrong "[llength [dict get $placed inside]] ports off every edge"
+    }
+    result "pin order" [expr {[llength $wrong] == 0}] \
+      "[llength $wrong] edges out of the order of [file tail $reference_file][examples $wrong]; [join $counts {, }] ports"
+  }
 }
 
 if {$design eq "mbf_partition"} {
@@ -864,6 +921,97 @@ check "scan balance" {
     lappend figures "$clock [join $lengths /]"
   }
   result "scan balance" $passed "lengths by clock: [join $figures {, }]; within 10% inside a clock"
+}
+
+# memory test controller
+# The controller's cells stand beside the banks that it tests, every one of
+# them inside the banks' box grown by the width of a bank. The distance of the
+# last cell before each BIST pin from its bank is reported.
+proc outside_by {box x y} {
+  lassign $box x1 y1 x2 y2
+  return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+}
+
+check "test controller" {
+  set controller [setting test_controller]
+  set banks {}
+  foreach macro $macros {
+    if {[[$macro getMaster] findMTerm A_BIST_EN] ne "NULL"} {
+      lappend banks $macro
+    }
+  }
+  if {[llength $banks] == 0} {
+    error "no macro with BIST pins"
+  }
+  set sram [[lindex $banks 0] getMaster]
+  set reach [expr {min([$sram getWidth], [$sram getHeight])}]
+  lassign [box_of [lindex $banks 0]] bx1 by1 bx2 by2
+  foreach bank $banks {
+    lassign [box_of $bank] x1 y1 x2 y2
+    lassign [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]] \
+      bx1 by1 bx2 by2
+  }
+  set bound [list [expr {$bx1 - $reach}] [expr {$by1 - $reach}] [expr {$bx2 + $reach}] [expr {$by2 + $reach}]]
+
+  set members {}
+  foreach inst $cells {
+    if {[string match $controller.* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells of $controller"
+  }
+  set far {}
+  lassign [box_of [lindex $members 0]] cx1 cy1 cx2 cy2
+  foreach inst $members {
+    lassign [box_of $inst] x1 y1 x2 y2
+    lassign [list [expr {min($cx1, $x1)}] [expr {min($cy1, $y1)}] [expr {max($cx2, $x2)}] [expr {max($cy2, $y2)}]] \
+      cx1 cy1 cx2 cy2
+    set box [$inst getBBox]
+    if {[outside_by $bound [$box xCenter] [$box yCenter]] > 0} {
+      lappend far [$inst getName]
+    }
+  }
+
+  # the last cell before each BIST pin, back through buffers and inverters
+  set worst 0
+  set worst_pin ""
+  set pins 0
+  foreach bank $banks {
+    set bank_box [box_of $bank]
+    foreach iterm [$bank getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_BIST_* $pin] || $pin eq "A_BIST_CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [driver [$iterm getNet]]
+      for {set depth 0} {$depth < 16 && $source ne "NULL" && [$source getTypeName] eq "dbITerm"} {incr depth} {
+        set inst [$source getInst]
+        if {![passes [$inst getMaster]]} {
+          break
+        }
+        set source [driver [[input_of $inst] getNet]]
+      }
+      if {$source eq "NULL" || [$source getTypeName] ne "dbITerm"} {
+        error "[$bank getName]/$pin has no driving cell"
+      }
+      set box [[$source getInst] getBBox]
+      set distance [outside_by $bank_box [$box xCenter] [$box yCenter]]
+      incr pins
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_pin "[$bank getName]/$pin from [[$source getInst] getName]"
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no driven BIST pins"
+  }
+  result "test controller" [expr {[llength $far] == 0}] [format \
+    "%d cells of %s in (%.0f, %.0f) to (%.0f, %.0f) um, %d banks in (%.0f, %.0f) to (%.0f, %.0f) um, %d cells more than %.2f um beyond them%s; of %d BIST pins the farthest driver is %.1f um from its bank (%s)" \
+    [llength $members] $controller [um $cx1] [um $cy1] [um $cx2] [um $cy2] [llength $banks] \
+    [um $bx1] [um $by1] [um $bx2] [um $by2] [llength $far] [um $reach] [examples $far] $pins [um $worst] $worst_pin]
 }
 
 # routing layers

@@ -32,7 +32,11 @@ set pin_layer(west) Metal5
 set pin_layer(east) Metal5
 set front_end_pitch 4.8
 set column_pitch 0.96
-set control_pitch 1.92
+# The control group holds 76 pins and the memory test's 35. At four tracks
+# apiece it would reach the column lanes beside the middle bank, so each pin
+# takes three.
+set control_pitch 1.44
+set lane_clearance 10.0
 set lane_offset 24.0
 
 # power grid
@@ -54,6 +58,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set scan_chains {
   {in scan_in out scan_out clock clk}
 }
+
+# memory test controller, placed beside the four delay banks
+set test_controller u_mbist
 
 # spares
 # Spares make up spare_share of the netlist's standard cells, counted when
@@ -99,6 +106,19 @@ set setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
+
+# ECO on the routed design: repair against extracted parasitics
+# The memory test's compare path, from the inject bit through every bank's
+# compare to the first failing bit (u_mbist.miss_bit_q), crosses the
+# partition twice, and detailed routing left it at -0.10 ns (run B1). The ECO
+# resizes its drivers on the extracted wires, and only the nets it touched
+# are routed again, since a reroute of every wire cost the path 0.3 ns.
+set routed_stage 7_eco
+set eco_setup_margin 0.1
+set eco_reroute_all 0
+# Hold is met once routed. At the 0.05 ns margin of the global routes the
+# ECO added 630 hold buffers, which cost the compare path 1.1 ns.
+set eco_hold_margin 0.0
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
