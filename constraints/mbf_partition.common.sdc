@@ -73,7 +73,7 @@ set_input_delay {*}$outside -min 0.0 $config_inputs
 # leaves a register at its pin in 1.0 ns, as on the east edge, and the top
 # gets 7.0 ns for the channel and its result registers.
 set test_inputs [get_ports {bist_start bist_inject*}]
-set test_outputs [get_ports {bist_done bist_fail* bist_record_*}]
+set test_outputs [get_ports {bist_done bist_miss*}]
 set_input_delay {*}$outside -max 6.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 7.0 $test_outputs
