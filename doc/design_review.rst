@@ -256,7 +256,7 @@ still needs before the RTL follows it.
    * - B1
      - A controller that never compares the reads of element 3, or that skips any read after the first, passes a test of good memories. Its fail-path check also reports the single FAIL bit and ELEMENT = 1, ADDRESS = 0 exactly as a good controller does, because the inverted bit fails the first read and every later failure leaves the sticky bit and the first-failure record as they are. A FAIL bit stuck at 0 shows only in the one memory that a check names, and the bench makes five checks for 20 memories. The requirements ask that the fail-path check catch a controller whose fail bit, compare or March read is broken.
      - high
-     - Add MBIST_COUNT (0x2014, bits 11:0, read only, cleared by START and ``rst_n``), the number of failing reads of the memory in MBIST_FAILURE.MACRO, which each partition reports on ``bist_record_count[11:0]``. The test makes 14 reads of every word, so a check on good memories must read 3,584. INJECT_MACRO = 31 inverts bit INJECT_BIT in all 20 memories, and a check on good memories must then report MBIST_RESULT = 0x000F_FFFF, MBIST_FAILURE with MACRO = 0, ELEMENT = 1, ADDRESS = 0 and BIT = INJECT_BIT, and MBIST_COUNT = 3,584. Codes 20 to 30 still name no memory, and the unmapped range starts at 0x2018.
+     - Add MBIST_COUNT (0x2014, bits 11:0, read only, cleared by START and ``rst_n``), the number of failing reads of the memory in MBIST_FAILURE.MACRO, which the top counts from the partitions' per-read ``bist_miss`` pulses. The test makes 14 reads of every word, so a check on good memories must read 3,584. INJECT_MACRO = 31 inverts bit INJECT_BIT in all 20 memories, and a check on good memories must then report MBIST_RESULT = 0x000F_FFFF, MBIST_FAILURE with MACRO = 0, ELEMENT = 1, ADDRESS = 0 and BIT = INJECT_BIT, and MBIST_COUNT = 3,584. Codes 20 to 30 still name no memory, and the unmapped range starts at 0x2018.
      - ``+test=bist`` (checks of one bank in each partition and of an event bank, each with MBIST_COUNT = 3,584, and one of all 20 memories, which also orders five controllers that fail in the same cycle); the mutant draws
    * - B2
      - A trigger swaps event 3 in shortly before START, so the preload of event 4 that follows has read words 0 to 9 at t0. It waits through the test, reads words 10 to 31 as the test left them (zero), and SHADOW_FULL reads 1 with SHADOW_EVENT = 4. After software has reloaded the map and cleared MAP_LOST, the next trigger swaps in an event 4 whose tiles 2 to 7 of NE, all tiles of SW and SE and crossbar selects 10 to 31 are zero. No register shows it, and the rule that the cable controller sends no trigger after START does not prevent it, since the trigger came before.
@@ -301,5 +301,5 @@ still needs before the RTL follows it.
    * - B10
      - The partition's ``bist_`` outputs cannot be checked from the interface, which gives them no cycle. It says that the four partitions and the top's controller report with the same latency, but not the latency, nor when ``bist_done`` rises after ``bist_start``. A partition whose ``bist_fail`` follows a failing read one cycle later than the top's controller would record an event bank ahead of a delay bank that failed in the same read, and no planned run makes two memories fail at once.
      - minor
-     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, a failing read made in cycle R sets its ``bist_fail`` bit, the record and the count from cycle R + 4 (word in a register in R + 2, compare registered at its end, sticky bit loaded at the end of R + 3), the top's controller reports event banks with the same four cycles, and ``bist_done`` rises in cycle B + 7,689.
+     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, and ``bist_done`` rises in cycle B + 7,689. The partitions keep no results: a failing read made in cycle R leaves on ``bist_miss`` and ``bist_miss_bit`` in R + 3, the top's controller reports its event banks in the same cycle, and the top's registers, which keep the FAIL bits, first failure and count of all 20 memories, show it from R + 5. (The results moved to the top so that the partition's outline stays within its 1.13 mm2 goal.)
      - ``+test=bist`` (the check of all 20 memories of B1); partition testbench

@@ -203,31 +203,26 @@ their north edge faces the die's south edge.
      - 1
      - south
      - memory test: one-cycle pulse that starts the test of the four delay banks (cycle B below)
-   * - ``bist_inject``, ``bist_inject_bank[1:0]``, ``bist_inject_bit[5:0]``
+   * - ``bist_inject``, ``bist_inject_all``, ``bist_inject_bank[1:0]``, ``bist_inject_bit[5:0]``
      - in
-     - 1, 2, 6
+     - 1, 1, 2, 6
      - south
-     - fail-path check: ``bist_inject`` is high in the partition that holds the target bank, with the bank and bit to invert
+     - fail-path check: ``bist_inject`` is high in the partition that holds the target bank, with the bank and bit to invert; ``bist_inject_all`` inverts the bit in all four banks
    * - ``bist_done``
      - out
      - 1
      - south
      - the partition's test is complete; high until the next test starts or a reset
-   * - ``bist_fail[3:0]``
+   * - ``bist_miss[3:0]``
      - out
      - 4
      - south
-     - bank b has failed a compare (sticky, cleared by ``bist_start`` and ``rst_n``)
-   * - ``bist_record_bank[1:0]``, ``bist_record_element[3:0]``, ``bist_record_address[7:0]``, ``bist_record_bit[5:0]``
+     - bank b has failed the compare of one read: one pulse for each failing read
+   * - ``bist_miss_bit[5:0]``
      - out
-     - 2, 4, 8, 6
+     - 6
      - south
-     - the partition's first failure, valid while any ``bist_fail`` bit is set
-   * - ``bist_record_count[11:0]``
-     - out
-     - 12
-     - south
-     - number of failing reads of the bank in ``bist_record_bank``
+     - lowest failing bit of the lowest failing bank of that read, with ``bist_miss``
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1
@@ -241,9 +236,11 @@ partition is hardened once and SW and SE are mirrored, so the south edge
 faces the centre channel in every placement. The partition has ``scan_en``
 but no ``scan_mode`` pin.
 
-The partition's first failure follows the rules of MBIST_FAILURE: the
-earliest failing compare, the lowest bank among banks that fail in the same
-cycle, and the lowest failing bit. Its test runs on the schedule of the
+The partition keeps no result of its own. It reports each failing read on
+``bist_miss`` and ``bist_miss_bit``, and the top keeps the sticky FAIL bits,
+the first failure and the count for all 20 memories. The five controllers run
+in the same cycles, so the top's own controller gives the element and address
+of every read that a partition reports. Its test runs on the schedule of the
 specification (Memory test, Schedule), counted here from the cycle B in which
 ``bist_start`` is high at the pin. At the top, B is S + 1 and t0 is B + 1.
 
@@ -253,11 +250,11 @@ specification (Memory test, Schedule), counted here from the cycle B in which
    * - cycle
      - at the partition
    * - B
-     - ``bist_start`` is high
+     - ``bist_start`` is high; ``bist_inject``, ``bist_inject_all``, ``bist_inject_bank`` and ``bist_inject_bit`` are taken at the end of the cycle and used for the whole test
    * - B + 1
-     - the banks are owned (mission ``A_MEN`` at 0); ``bist_inject``, ``bist_inject_bank`` and ``bist_inject_bit`` are taken at the end of the cycle and used for the whole test (the top holds them from B on)
+     - the banks are owned (mission ``A_MEN`` at 0)
    * - B + 2
-     - ``bist_done``, ``bist_fail``, the record and the count are 0
+     - ``bist_done`` is 0
    * - B + 3 to B + 7,685
      - ``A_BIST_EN`` = 1 at every delay bank
    * - B + 5 to B + 7,684
@@ -266,15 +263,14 @@ specification (Memory test, Schedule), counted here from the cycle B in which
      - the last owned cycle
    * - B + 7,689
      - ``bist_done`` = 1; the mission has the banks again
-   * - R + 4
-     - a failing read made at the bank pins in cycle R has set its ``bist_fail`` bit, and the record and the count include it
+   * - R + 3
+     - ``bist_miss`` and ``bist_miss_bit`` for a failing read made at the bank pins in cycle R
 
-The read's word is in a register in R + 2, where it is compared, the compare
-result is registered at the end of R + 2 and the fail bit, record and count
-load at the end of R + 3. The top's controller reports the event banks with
-the same four cycles, so the top can order the five controllers' first
-failures in time. A ``bist_start`` pulse in cycles B + 1 to B + 7,687 is
-ignored, and the top sends none before the test is done.
+The read's word is in a register in R + 2, where it is compared, and the
+compare result leaves on ``bist_miss`` from a register in R + 3. The top's
+controller reports the event banks in the same cycle, and the test registers
+show the failure from R + 5. A ``bist_start`` pulse in cycles B + 1 to
+B + 7,687 is ignored, and the top sends none before the test is done.
 
 Partition inputs are registered at the pin where the schedule allows:
 ``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_swap`` and
