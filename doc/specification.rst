@@ -948,14 +948,15 @@ While they are owned the mission's ``A_MEN`` of every memory is 0.
    * - S + 7,691
      - DONE reads 1 and BUSY 0
 
-A failing read in cycle R reaches the controller's fail bit and first-failure
-record in cycle R + 4 (the word is in a register in R + 2, the compare is
-registered at the end of R + 2 and the fail bit loads at the end of R + 3).
-All five controllers have this latency. The test registers take the fail bits
-at the end of R + 4, so MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT show the
-failure from R + 5. The last read is in t0 + 7,683, so its result is in the
-registers by t0 + 7,688, one cycle before DONE rises in S + 7,691 (t0 +
-7,689). The testbench measures the count from S to the first cycle in which
+A failing read in cycle R leaves its controller as a miss pulse in cycle
+R + 3 (the word is in a register in R + 2, where it is compared, and the
+result is registered at the end of R + 2). All five controllers have this
+latency, and the top's test registers keep the FAIL bits, the first failure
+and the count of all 20 memories from those pulses. MBIST_RESULT,
+MBIST_FAILURE and MBIST_COUNT show the failure from R + 5. The last read is in
+t0 + 7,683, so its result is in the registers by t0 + 7,688, one cycle before
+DONE rises in S + 7,691 (t0 + 7,689). The testbench measures the count from S
+to the first cycle in which
 DONE is 1 and prints it as FIGURE bist_cycles, which must be 7,691.
 
 The enable window
@@ -1065,17 +1066,14 @@ failing or aborted test the words are undefined.
 Shift and capture
 -----------------
 
-Shifting makes no memory operation (see Scan), so ``A_BIST_EN`` can change
-while shifting without harm.
+Shifting makes no memory operation (see Scan), and ``A_BIST_EN`` is the
+enable register gated by ``scan_en``, so it stays at 0 while shifting.
 
 In capture (``scan_mode`` = 1, ``scan_en`` = 0) the macros run from the values
 that the pin registers were loaded with, and the window rule must still be
-kept. ATPG patterns must keep ``A_BIST_EN`` of every controller at 0 from the
-cycle before the last shift edge until unloading starts. For that the enable
-register must load 0, and so must the scan cell that follows it on its
-chain, because the enable register holds that cell's value before the last
-shift edge. The controller must load its idle state with no start on its
-way, so that the enable register also takes 0 at every capture edge.
+kept. ATPG patterns must therefore load 0 into every controller's enable
+register and load its idle state with no start on its way, so that
+``A_BIST_EN`` stays at 0 at every capture edge.
 
 Configuration and swap
 ======================
