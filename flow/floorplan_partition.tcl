@@ -193,7 +193,7 @@ for {set column 0} {$column < 8} {incr column} {
 # the scan pins, inputs first.
 set control [concat [bus_bits cfg_data 64] [bus_bits cfg_addr 4] \
   cfg_valid cfg_swap sync rst_n clk scan_en scan_in scan_out]
-foreach pattern {bist_start bist_inject bist_inject_all bist_inject_bank* bist_inject_bit* bist_done bist_miss\[* bist_miss_bit*} {
+foreach pattern {bist_start bist_inject bist_inject_all bist_inject_bank* bist_inject_bit* bist_done bist_miss*} {
   foreach name [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]] {
     if {[string match $pattern $name] && $name ni $control} {
       lappend control $name
