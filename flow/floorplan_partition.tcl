@@ -188,15 +188,19 @@ for {set column 0} {$column < 8} {incr column} {
   }
 }
 
-# Clock, reset, configuration, scan and the memory test's pins sit under the
-# bank nearest the middle, clear of the column lanes. The test pins follow
-# the scan pins, inputs first.
+# Clock, reset, configuration and scan pins sit under the bank nearest the
+# middle, clear of the column lanes.
 set control [concat [bus_bits cfg_data 64] [bus_bits cfg_addr 4] \
   cfg_valid cfg_swap sync rst_n clk scan_en scan_in scan_out]
+
+# The memory test's pins sit at the west end of the south edge, inputs first.
+# There the west partitions' nets leave the centre channel at its mouth by
+# the west strip, which the configuration bus fills further east.
+set test_pins {}
 foreach pattern {bist_start bist_inject bist_inject_all bist_inject_bank* bist_inject_bit* bist_done bist_miss*} {
   foreach name [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]] {
-    if {[string match $pattern $name] && $name ni $control} {
-      lappend control $name
+    if {[string match $pattern $name] && $name ni $test_pins} {
+      lappend test_pins $name
     }
   }
 }
@@ -218,6 +222,20 @@ foreach x $lane_pins {
 set index 0
 foreach name $control {
   put_pin $name south [snap [expr {$start + $index * $control_pitch}] $site_width]
+  incr index
+}
+
+set test_start [expr {$core_margin_x + $test_pin_inset}]
+set test_end [expr {$test_start + ([llength $test_pins] - 1) * $control_pitch}]
+foreach x $lane_pins {
+  if {$x > $test_start - $lane_clearance && $x < $test_end + $lane_clearance} {
+    error [format "memory-test pins from %.2f to %.2f um come within %.1f um of a column lane pin at %.2f um" \
+      $test_start $test_end $lane_clearance $x]
+  }
+}
+set index 0
+foreach name $test_pins {
+  put_pin $name south [snap [expr {$test_start + $index * $control_pitch}] $site_width]
   incr index
 }
 

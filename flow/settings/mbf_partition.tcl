@@ -37,6 +37,8 @@ set column_pitch 0.96
 # takes three.
 set control_pitch 1.44
 set lane_clearance 10.0
+# the memory test's pins start this far from the core's west edge
+set test_pin_inset 16.0
 set lane_offset 24.0
 
 # power grid

@@ -8,8 +8,12 @@ set extra_liberty(fast) [list $partition_views/mbf_partition_fast.lib]
 
 # floorplan
 # The west strip holds two upright columns of event banks (118.78 um each
-# with 6 um halos), which face each other across the 52.6 um between them.
-set west_strip 300.0
+# with 6 um halos), which face each other across the 82.6 um between them.
+# The memory test's capture registers and compare sit at the banks' outputs.
+# At 300 um the strip took them only by spilling into the gap between the
+# columns, and the trial route overflowed by 4,165 tracks there; at 330 um the
+# strip's own overflow went away.
+set west_strip 330.0
 # The crossbar selects four channels a cycle from its held set (3,136 select
 # terms). With 32 channel registers and 25,088 terms it needed 500 um for its
 # wiring (run T3). At 240 um the trial route overflowed by 19 tracks; at 220
