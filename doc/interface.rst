@@ -231,9 +231,10 @@ their north edge faces the die's south edge.
 
 ``row_in[i]`` lies exactly west of ``row_out[i]``, and ``col_fwd_in[j]``
 exactly west of ``col_end[j]``. Every output comes from a register. The
-``bist_`` pins sit on the south edge with the other control pins. The
-partition is hardened once and SW and SE are mirrored, so the south edge
-faces the centre channel in every placement. The partition has ``scan_en``
+``bist_`` pins sit on the south edge with the other control pins, at its
+west end, where the west partitions' nets leave the centre channel at its
+mouth by the west strip. The partition is hardened once and SW and SE are
+mirrored, so the south edge faces the centre channel in every placement. The partition has ``scan_en``
 but no ``scan_mode`` pin.
 
 The partition keeps no result of its own. It reports each failing read on
