@@ -635,7 +635,7 @@ around a test:
    * - power-up
      - after the first ``rst_n`` no test runs, ``A_BIST_EN`` is 0 at every macro and MAP_LOST = 1. The memories' contents are undefined
    * - ``scan_en`` = 1
-     - ``A_MEN`` and ``A_BIST_MEN`` of every macro are held at 0. ``A_BIST_EN`` may change
+     - ``A_MEN`` and ``A_BIST_MEN`` of every macro are held at 0. ``A_BIST_EN`` is held at 0 too
    * - ``scan_mode`` = 1, ``scan_en`` = 0 (capture)
      - the macros run from the loaded registers. Patterns must keep ``A_BIST_EN`` at 0 as the specification requires (Memory test, Shift and capture)
    * - a write that clears MAP_LOST while BUSY = 1

@@ -860,8 +860,9 @@ Fail-path check
 ---------------
 
 A memory test that never fails would report every die as good. The fail-path
-check proves that a failure reaches the registers. With INJECT set in the
-write that sets START, the controller of memory INJECT_MACRO inverts the
+check proves that a failure reaches the registers. With INJECT set as
+MBIST_CONTROL stands after the write that sets START (the fields persist, so
+one write may set them and START together), the controller of memory INJECT_MACRO inverts the
 expected value of bit INJECT_BIT on every read of that memory. INJECT_MACRO =
 31 inverts it in all 20 memories. INJECT_MACRO from 20 to 30 names no memory,
 and the test then runs without injection. The first read of the test is
