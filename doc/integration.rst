@@ -5,11 +5,15 @@ Integration notes
 ``mbf_top`` is a hard block for the chip's top level. It holds the four
 partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
-top's own logic. These notes say what the chip must give the block and what
-it gets back. Port behaviour is in the interface description, and the
-figures come from release 1.0 (run R1, commit ``e87ac9e``), unless another
-run is named. Release 1.1 (run R2, commit ``f03e475``) has the same layouts
-byte for byte and the same figures, and its hand-off SDCs stand alone.
+top's own logic. These notes describe release 1.2, which adds a self-test of
+the block's 20 SRAMs (see Memory test), and say what the chip must give the
+block and what it gets back. Port behaviour is in the interface description,
+and the figures come from release 1.0 (run R1, commit ``e87ac9e``), unless
+another run is named. Release 1.1 (run R2, commit ``f03e475``) has the same
+layouts byte for byte and the same figures, and its hand-off SDCs stand
+alone. The figures of the sections other than Memory test are being updated
+from release 1.2's layout run, and until then each stands with the run that
+made it.
 
 Outline
 =======
@@ -161,8 +165,8 @@ The two resets can be used apart:
 - A fabric reset alone clears the partitions, sequencer, crossbar, output
   stage and AHB-Lite slave, drives ``ch_data``, ``ch_frame``, ``fe_*_gain``,
   ``fe_*_frame`` and ``evt_ready`` to zero at once, and keeps the event
-  map's contents. A trigger held in the event domain is sent after the
-  release as a new request.
+  map's contents unless it aborts a memory test. A trigger held in the event
+  domain is sent after the release as a new request.
 - An event-domain reset alone clears the handshake, the held trigger and
   ``evt_ready``, and leaves the active configuration running. ``evt_ready``
   rises at the fifth ``clk_evt`` edge after the release if the shadow set is
@@ -370,6 +374,292 @@ is timed in the shift mode as a port with a budget of 20 ns against the
 so the chip may change it up to 20 ns after a shift edge and it settles
 before the next. Mission operation holds it low. Inside the block it is
 buffered from the port to every flop and to the partitions' pins.
+
+Memory test
+===========
+
+Release 1.2 tests the block's 20 SRAMs through their BIST ports. Each
+partition has a controller for its four delay banks, and the top has one for
+the four event banks. The five controllers run the same march test in the same
+cycles. It is March C- on a checkerboard background, then a pass that checks
+every bit of the write mask, then March C- again on an all-zero background, 30
+operations on every word. The test covers all 327,680 SRAM bits, including
+the 16 delay banks that scan cannot reach. It is started and read over
+AHB-Lite alone and runs on ``clk``, so the chip needs no pin for it. The
+algorithm and its cycles are in the Tapaculo-MBF specification (section
+Memory test), and every outcome at the ports is in the Tapaculo-MBF interface
+(section Memory test).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - fields
+   * - 0x2004
+     - MBIST_CONTROL
+     - START (bit 0), INJECT (8), INJECT_MACRO (20:16), INJECT_BIT (29:24)
+   * - 0x2008
+     - MBIST_STATUS
+     - BUSY (0), DONE (1), PASS (2), MAP_LOST (3, write 1 to clear)
+   * - 0x200C
+     - MBIST_RESULT
+     - FAIL (19:0), one bit for each memory
+   * - 0x2010
+     - MBIST_FAILURE
+     - the first failure: MACRO (4:0), ELEMENT (11:8), ADDRESS (21:14), BIT
+       (29:24), VALID (31)
+   * - 0x2014
+     - MBIST_COUNT
+     - COUNT (11:0), the failing reads of the memory in MACRO
+
+The registers and the test program name a memory by its index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - memory
+   * - 0 to 3
+     - delay banks 0 to 3 of NW (``u_part_nw``)
+   * - 4 to 7
+     - delay banks 0 to 3 of NE (``u_part_ne``)
+   * - 8 to 11
+     - delay banks 0 to 3 of SW (``u_part_sw``)
+   * - 12 to 15
+     - delay banks 0 to 3 of SE (``u_part_se``)
+   * - 16 to 19
+     - event banks 0 to 3 (``u_event_map.u_bank_0`` to ``u_bank_3``)
+
+Event bank b holds events 8b to 8b + 7, word w of event k at address
+32 x (k mod 8) + w.
+
+Running a test
+--------------
+
+A test program after the power-up reset, before the first trigger, runs:
+
+1. Write 0x0000_0001 to MBIST_CONTROL. BUSY and MAP_LOST read 1 from the next
+   cycle.
+2. Poll MBIST_STATUS until DONE = 1. A passing test reads 0x0000_000E (DONE,
+   PASS and MAP_LOST).
+3. If PASS = 0, read MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT.
+
+It then restores the event map as described under After a test.
+
+START should be written as a whole word. INJECT, INJECT_MACRO and INJECT_BIT
+keep their values from one test to the next, and only the byte lanes that a
+write includes are changed. A word write of 0x0000_0001 clears them, whereas
+a byte write of 0x01 to 0x2004 starts a test with whatever they hold, which
+after a fail-path check is another fail-path check. A write without byte
+lane 0 starts no test, and a START while BUSY = 1 is ignored.
+
+FAIL bit i is set when memory i has failed at least one compare.
+MBIST_FAILURE records the earliest failing compare. Among memories that fail
+in the same cycle it names the lowest index, and BIT is the lowest failing
+bit of the word. COUNT is the number of failing reads of that memory over the
+whole test, at most 3,584, since every word is read 14 times. For example,
+MBIST_RESULT = 0x0001_0000 with MBIST_FAILURE = 0x8C11_C910 means that only
+event bank 0 failed, first in element 9 at address 0x47 (word 7 of event 2),
+where bit 12 read 0 instead of 1. The results are final once DONE = 1 and
+stay until the next START or ``rst_n``.
+
+The test also checks bits 63:60 of the delay banks and the reserved bits
+63:59 of the event words, which the mission does not use. A failure there
+sets the memory's FAIL bit like any other, and the test program decides what
+it means for the die.
+
+Test time
+---------
+
+S is the cycle of the data phase of the START write. The memories are taken
+from the mission from S + 2 to S + 7,689 (7,688 cycles), and DONE reads 1
+from S + 7,691. A test therefore takes 7,691 ``clk`` cycles, 61.5 us at
+8.0 ns, and longer in proportion when the chip runs ``clk`` slower. All 20
+memories are tested at once, each with one operation in every cycle from
+S + 6 to S + 7,685.
+
+What a test leaves behind
+-------------------------
+
+A test overwrites every word of all 20 memories. After a passing test, or a
+fail-path check on good memories, every word is zero. After a test that
+found a failure, or one cut short by ``rst_n``, the contents are undefined.
+Either way the event map is lost, and START sets MAP_LOST to say so.
+
+While the memories are owned, the event map still answers AHB-Lite with
+OKAY and its usual wait states, but writes are dropped and reads return 0.
+The test registers answer as at any other time. Software should therefore
+leave the map alone from the START write until DONE = 1.
+
+In cycle S + 2 the sequencer abandons any preload and empties the shadow
+set. SHADOW_FULL and PRELOAD_BUSY read 0 from the next cycle, and
+``evt_ready`` falls at the third rising ``clk_evt`` edge after S + 2 (the
+fourth if its synchronizer resolves late). A swap decided before S + 2 still
+takes place at its boundary.
+
+The active configuration keeps running, and ``ch_frame``, ``fe_gain`` and
+``fe_frame`` keep their timing. The delay lines, however, lose their writes
+while the memories are owned and read whatever the macros drive. Output n
+uses the reads of periods n - 3 to n of every tile, so it is undefined if
+any of them falls in the owned cycles. After a passing test the delay banks
+hold zero, and the outputs look as if the delay lines had been cleared at
+the end of the test. After a test that found a failure, an output stays
+undefined until all its reads return samples written after the test. In
+both cases the chip should discard ``ch_data`` from the START write until
+the delay lines have refilled, which takes the largest coarse delay of the
+active event and the three periods of the fine-delay window.
+
+After a test
+------------
+
+Once DONE = 1 and the results have been read, software must:
+
+1. Reload the event map over AHB-Lite.
+2. Clear MAP_LOST by writing 0x0000_0008 to MBIST_STATUS. A clear while
+   BUSY = 1 is ignored.
+3. Let the cable controller trigger again.
+
+The cable controller should send no trigger from the START write until the
+map has been reloaded. MAP_LOST blocks nothing, so such a trigger is taken,
+and its preload waits for the test and reads the map as the test left it.
+After a passing test that is an all-zero event, in which every route and
+select is 0 and every channel sum is 0.
+
+Because the test empties the shadow set, the first trigger after it preloads
+its event without a swap, as after a fabric reset, and ``evt_ready`` rises
+when that preload is done. The next trigger swaps the event in.
+
+Power-up and reset
+------------------
+
+No test runs at power-up. The enable registers of the five controllers have
+no reset and start with any value. They clear in the first three ``clk``
+edges after the first assertion of ``rst_n``, with ``A_BIST_EN`` at 0 from the
+first edge and the mission's enables back after the third. With ``clk``
+stopped, no memory operation takes place and the registers clear once
+``clk`` runs. After the power-up reset MAP_LOST = 1, the results read 0 and
+the memories' contents are undefined, so the map must be written before the
+first trigger, as in earlier releases.
+
+``rst_n`` may be asserted during a test, and it aborts the test. No memory
+operation follows the assertion. BUSY, DONE, MBIST_RESULT, MBIST_FAILURE and
+MBIST_COUNT clear and MAP_LOST is set, so a reset between DONE and the read
+of the results loses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion of ``rst_n``
+     - outcome
+   * - from S to S + 1
+     - the test is cancelled before any memory is owned
+   * - from S + 2 while BUSY = 1
+     - the test is aborted, and the contents of all 20 memories are undefined
+   * - low at a single ``clk`` edge, aborting a test
+     - the memories are still the test's in cycle 0, so an event-map read
+       whose bank cycle is cycle 0 returns 0. A write whose address phase is
+       in cycle 0 is made
+   * - ``rst_evt_n`` at any time
+     - no effect on the test
+
+MAP_LOST is set by every ``rst_n``, because nothing tells after a reset
+whether a test was running. Software that finds MAP_LOST = 1 reloads the
+map.
+
+Fail-path check
+---------------
+
+A test that never fails would pass every die. The fail-path check proves on
+a tester that a failure reaches the registers, and it is run on a die whose
+plain test has passed. With INJECT = 1 in the START write, the controller of
+memory INJECT_MACRO inverts the expected value of bit INJECT_BIT on every
+read of that memory, so every read fails. INJECT_MACRO = 31 inverts the bit
+in all 20 memories, and 20 to 30 name no memory. On good memories the check
+must read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - one memory (INJECT_MACRO = m)
+     - all memories (INJECT_MACRO = 31)
+   * - MBIST_STATUS
+     - DONE = 1, PASS = 0 (0x0000_000A with MAP_LOST)
+     - the same
+   * - MBIST_RESULT
+     - bit m alone
+     - 0x000F_FFFF
+   * - MBIST_FAILURE
+     - VALID = 1, MACRO = m, ELEMENT = 1, ADDRESS = 0, BIT = INJECT_BIT
+     - the same with MACRO = 0
+   * - MBIST_COUNT
+     - 3,584 (0x0000_0E00)
+     - 3,584
+
+For example, the check of bit 37 of delay bank 1 of NE (memory 5) writes
+0x2505_0101 and reads MBIST_RESULT = 0x0000_0020 and MBIST_FAILURE =
+0xA500_0105. The check of bit 42 in all memories writes 0x2A1F_0101 and reads
+MBIST_FAILURE = 0xAA00_0100.
+
+The count shows that every read of the memory was made and compared. The
+check of all 20 memories also finds a FAIL bit stuck at 0 in any memory, and
+it makes the five controllers fail in the same cycle, which checks that the
+registers order them by index. Any other outcome means that the test logic
+is faulty and that its PASS cannot be trusted. A check overwrites the
+memories and sets MAP_LOST just as a test does, and a plain test after it
+must clear INJECT with a word write of 0x0000_0001.
+
+Scan and ATPG
+-------------
+
+The test's registers are on the existing chains. Each partition's controller
+is on its partition's chain (0 to 3), and the top's controller and test
+registers are on chain 4.
+
+In shift (``scan_en`` = 1), ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` of
+every macro are held at 0, so shifting makes no memory operation.
+
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) the macros run from the
+values loaded into their pin registers. The macro allows no access in the
+cycle before, the cycle of and the cycle after a change of ``A_BIST_EN``,
+and capture must keep that rule too. ATPG patterns must therefore load 0
+into the enable register of each of the five controllers, and load every
+controller idle with no start pulse on its way, so that ``A_BIST_EN`` stays
+at 0 at every capture edge.
+
+Limits of the test
+------------------
+
+The test finds stuck-at and transition faults, address decoder faults,
+coupling between words, state coupling between neighbouring bits of a word,
+mask bits that are ignored or stuck, and faults in the read and write
+circuits and ``A_DOUT``. It does not find:
+
+- data retention faults, because the test has no pause,
+- most coupling between bits of equal parity in a word (bits i and i + 2),
+  and part of the coupling set off by a transition between bits of one word,
+- neighbourhood pattern-sensitive faults and linked faults,
+- faults in the macro's mission input path (``A_ADDR``, ``A_DIN``, ``A_BM``,
+  ``A_MEN``, ``A_WEN``, ``A_REN`` and the macro's input logic behind them),
+  which the BIST port bypasses,
+- faults in the read path from the event banks' ``A_DOUT`` into the AHB-Lite
+  and preload registers,
+- ``A_DLY`` timing, since ``A_DLY`` is tied to 1,
+- faults that need another clock or supply voltage.
+
+The gates between the last scan register and the macros' mission pins are
+tested by neither scan nor the memory test. For the event banks, a test
+program can cover them, and the read path into the AHB-Lite slave, by
+writing and reading back the event map. The delay banks' mission path shows
+only in the channel sums. The test runs at the clock and supply that the
+chip gives it and has no margin setting of its own, so a tester that wants
+margins sets them on ``clk`` and the supply. The table of fault classes with
+its reasons is in the Tapaculo-MBF specification (section Memory test,
+Faults detected).
 
 Spares
 ======
