@@ -56,7 +56,7 @@
       "+test=ends",
       "+test=delays",
       "+test=fullscale",
-      "+test=mbist",
+      "+test=mbist +bist_controller=0",
       "+test=mbist_mission",
       "+test=mbist_reset"
     ]
