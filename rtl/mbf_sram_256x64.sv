@@ -74,6 +74,8 @@ module mbf_sram_256x64 (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
