@@ -1338,14 +1338,13 @@ mode, and the flow needs no exception for the port.
 Size
 ====
 
-In release 1.1, at ``COLS`` = 8, the design had 78,776 synthesized standard
-cells over the die and 107,535 placed ones, antenna diodes apart. The layout adds tie cells for
-the registers without reset, the clock trees, port and repair buffers, hold
-buffers and spares, and timing repair removes or replaces a few hundred of the
-synthesized cells. The counts below are taken from release 1.1's netlists
-and DEFs (run R1, ``make cell-counts``) and leave out fillers, decaps and the
-macros. Release 1.2's counts, with the memory test, come from its own release
-run.
+At ``COLS`` = 8 release 1.2 has 87,576 synthesized standard cells over the
+die and 115,916 placed ones, antenna diodes apart. The layout adds tie cells
+for the registers without reset, the clock trees, port and repair buffers,
+hold buffers and spares, and timing repair removes or replaces a few hundred
+of the synthesized cells. The counts below are taken from the release
+netlists and DEFs (run R3, ``make cell-counts``) and leave out fillers, decaps
+and the macros.
 
 .. list-table::
    :header-rows: 1
@@ -1355,41 +1354,49 @@ run.
      - top
      - die
    * - synthesized (scan netlist)
-     - 17,881
-     - 7,252
-     - 78,776
+     - 19,408
+     - 9,944
+     - 87,576
    * - placed, antenna diodes apart
-     - 23,694
-     - 12,759
-     - 107,535
+     - 24,999
+     - 15,920
+     - 115,916
    * - of these, from synthesis
-     - 17,425
-     - 6,648
-     - 76,348
+     - 18,820
+     - 9,319
+     - 84,599
    * - tie cells
-     - 840
-     - 616
-     - 3,976
+     - 276
+     - 55
+     - 1,159
    * - clock tree
-     - 878
-     - 855
-     - 4,367
+     - 967
+     - 983
+     - 4,851
    * - port and timing repair buffers
-     - 3,745
-     - 3,162
-     - 18,142
+     - 4,253
+     - 3,496
+     - 20,508
    * - hold buffers
-     - 564
-     - 1,379
-     - 3,635
+     - 419
+     - 1,935
+     - 3,611
    * - spares and their tie cells
-     - 242
-     - 99
-     - 1,067
+     - 264
+     - 132
+     - 1,188
    * - antenna diodes
      - 0
-     - 3,232
-     - 3,232
+     - 3,340
+     - 3,340
+
+The memory test added 1,527 synthesized cells to the partition (17,881 in
+release 1.1) and 2,692 to the top (7,252), and 21,633 um2 to the partition's
+scan netlist (386,799 um2) and about 52,500 um2 to the top's (about
+212,600 um2). Over the die that is 8,800 synthesized cells and 8,381 placed
+ones. The top's share is larger because it keeps the results of all 20
+memories and registers the event banks' outputs, which the partitions' own
+read-data registers already hold (run T13).
 
 The first plan counted 26,000 cells for a partition, 27,000 for the top and
 131,000 over the die. The partition has been near 17,900 cells since its
@@ -1415,19 +1422,22 @@ synthesized partition's scan netlist, the memory test's logic included, is
 divided by 0.62, and the four delay banks with their 10 um halos are added.
 The core has that area at 4:3, and core insets of 3.84 um and 3.78 um are
 added around it. The outline must stay within the partition's area goal of
-1.13 mm2. Release 1.1's partition was 1197.60 x 907.20 um (1.086 mm2, 4:3,
-run R1). Release 1.2's outline comes from its layout run, since the test
-logic adds to the cell area.
+1.13 mm2. In release 1.2 the scan netlist is 408,432 um2, so the core is
+1213.44 x 910.98 um and the partition 1221.12 x 918.54 um (1.122 mm2,
+1.329:1, run R3), where release 1.1's was 1197.60 x 907.20 um (1.086 mm2).
+The memory test's logic made it 23.52 um wider and 11.34 um taller. Its
+first version kept a first-failure record in each partition and took
+1.139 mm2, so the partitions now report misses and the top keeps the results
+(run T13).
 
 The four delay banks stand upright (R90) at the west side of their tile
-columns, pins facing the tile logic (from 60.48 um to 844.96 um in release
-1.1). The memory test's controller is placed beside the banks, with each
+columns, pins facing the tile logic (from 68.04 um to 852.52 um). The memory test's controller is placed beside the banks, with each
 bank's BIST pin registers at its pins and the registers of bits 63:60 at its
 ``A_DOUT`` pins. The front-end pins (64 data and gain bits and ``fe_frame``,
 4.8 um apart) sit in the middle of the north edge, the row and column lanes on
 the west and east edges at the heights of their buses, and the column partial
-sums, configuration, memory test, clock, reset and scan pins on the south
-edge. The partition routes on Metal2 to TopMetal1, and its supply pins are
+sums, configuration, clock, reset and scan pins on the south edge, with the
+memory test's pins at its west end. The partition routes on Metal2 to TopMetal1, and its supply pins are
 TopMetal1 straps 2.2 um wide on a 36.48 um pitch.
 
 Top
@@ -1440,9 +1450,9 @@ The die's width is the west strip, two partitions, the centre channel and
 the east strip, and its height two partitions, the channel and a margin at
 the north and south edges. It must stay within the 7 mm2 of the limits at
 about 3:2, with channels of at most 30 um and every release 1.1 port on the
-same edge in the same order. Release 1.1's die was 2964.96 x 1883.70 um
-(5.585 mm2, 1.574:1, run R1), and release 1.2's comes from its layout run,
-since the partitions may grow. Release 1.1's width was the sum of:
+same edge in the same order. Release 1.2's die is 3042.24 x 1906.38 um
+(5.800 mm2, 1.596:1, run R3), where release 1.1's was 2964.96 x 1883.70 um
+(5.585 mm2, 1.574:1). Its width is the sum of:
 
 .. list-table::
    :header-rows: 1
@@ -1451,16 +1461,23 @@ since the partitions may grow. Release 1.1's width was the sum of:
      - width (um)
      - what sets it
    * - west strip
-     - 300.00
-     - two upright event-bank columns (118.78 um and a 6 um halo each side) facing each other across the AHB-Lite slave, event interface and sequencer
+     - 330.00
+     - two upright event-bank columns (118.78 um and a 6 um halo each side) facing each other across the AHB-Lite slave, event interface, sequencer and the event banks' test logic
    * - partitions and channel
-     - 2424.96
+     - 2472.00
      - two partitions and a 29.76 um channel
    * - east strip
      - 240.00
      - the crossbar and output stage; a 60 um cell-free band beside the 784 bus-end pins, and the select registers at its centre
 
-Its height was two partitions, a 29.82 um channel and a 19.74 um margin at
+The west strip was 300 um in release 1.1. At 300 um the test's capture
+registers and compare spilled into the gap between the bank columns, whose
+vertical tracks overflowed at the trial route, so it is 330 um wide (run
+T13). The die is therefore 6% wider than 3:2, and the floorplan check's band
+of 1.425 to 1.575 is missed: the height cannot grow, since the channel and
+the front-end margins are at their limits, and this stands as an open item.
+
+Its height is two partitions, a 29.82 um channel and a 19.74 um margin at
 the north and south edges, within 20 um of the front-end pins and deep enough
 for two rows of port buffers. Channels and margins are snapped to the routing
 pitch (0.48 um across, 0.42 um along), so that mirrored partitions keep their
