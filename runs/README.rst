@@ -398,3 +398,13 @@ commit message.
      - 0
      - 447,150 / 282,644 (placed)
      - ``R2_release.rst``
+   * - T13
+     - both
+     - outlines of release 1.2: the partition's test logic cut from 1.139 to 1.122 mm2; the top's west strip 300 to 330 um and the test pins at the partitions' west ends, trial overflow 4,165 to 234 tracks; routed
+     - +0.25 / +0.04 (flow)
+     - -
+     - +0.07 / +0.05 (flow)
+     - 234 (trial)
+     - -
+     - 408,432 / 265,167 (scan netlist)
+     - ``T13_test_outline.rst``
