@@ -401,9 +401,9 @@ commit message.
    * - T13
      - both
      - outlines of release 1.2: the partition's test logic cut from 1.139 to 1.122 mm2; the top's west strip 300 to 330 um and the test pins at the partitions' west ends, trial overflow 4,165 to 234 tracks; routed
-     - +0.25 / +0.04 (flow)
+     - +0.04 / +0.25 (flow)
      - -
-     - +0.07 / +0.05 (flow)
+     - +0.05 / +0.07 (flow)
      - 234 (trial)
      - -
      - 408,432 / 265,167 (scan netlist)
