@@ -408,3 +408,13 @@ commit message.
      - -
      - 408,432 / 265,167 (scan netlist)
      - ``T13_test_outline.rst``
+   * - B1
+     - both
+     - fault bench of the memory test at ``97814e3``: every detectable class in each of the 20 macros caught, that macro alone; equal-parity coupling missed as specified; self-test fails on a skipped element
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``B1_fault_bench.rst``
