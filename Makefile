@@ -142,12 +142,15 @@ MISSION_WINDOW := workload_start_ns workload_end_ns
 TEST_WORKLOAD ?= test=mbist
 TEST_WINDOW := bist_start_ns bist_end_ns
 POWER_CHECKS := power,ir
+# The top counts a partition with its own run's power only when that run has
+# read the same GDS, so the partition's runs add LVS (about 8 minutes).
+PARTITION_POWER_CHECKS := power,ir,lvs
 power_vars = -D power_workload=$(1) -D power_from=$(word 1,$(2)) -D power_to=$(word 2,$(2))
 .PHONY: test-power
 test-power:
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) --out $(BUILD)/signoff/mbf_partition.mission
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) --out $(BUILD)/signoff/mbf_partition.test
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) \

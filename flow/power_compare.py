@@ -20,6 +20,10 @@ def read_report(path):
     report = json.loads(Path(path).read_text())
     checks = report.get("checks", {})
     failed = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]
+    # A hardened block counted by its Liberty alone means that its own run was not taken.
+    for note in checks.get("power", {}).get("notes", []):
+        if "only what Liberty" in note:
+            failed.append(f"power ({note})")
     workload = ""
     for item in checks.get("power", {}).get("items", []):
         if item.get("name") == "total":
