@@ -178,9 +178,9 @@ early: synth
 FLOORPLAN_CHECK ?= flow/check_targets.tcl
 check-floorplan:
 	@[ -f $(FLOORPLAN_CHECK) ] || { echo "check-floorplan: $(FLOORPLAN_CHECK) is missing"; exit 1; }
-	@for level in $(LEVELS); do \
-	  DESIGN=$$level RESULTS=$(PNR_DIR)/$$level $(PNR) $(PNR_FLAGS) -exit $(FLOORPLAN_CHECK) || exit 1; \
-	done
+	@failed=0; for level in $(LEVELS); do \
+	  DESIGN=$$level RESULTS=$(PNR_DIR)/$$level $(PNR) $(PNR_FLAGS) -exit $(FLOORPLAN_CHECK) || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 .PHONY: check-targets-selftest check-scan check-xprop
 
