@@ -69,7 +69,7 @@
       "+test=handshake",
       "+test=handshake +period_ns=25",
       "+test=swap_event_reset +period_ns=25",
-      "+test=mbist",
+      "+test=mbist +bist_controllers=1f",
       "+test=mbist_mission",
       "+test=mbist_reset"
     ]

@@ -58,7 +58,7 @@
       "+test=ends",
       "+test=delays",
       "+test=fullscale",
-      "+test=mbist +bist_controller=0",
+      "+test=mbist +bist_controllers=1",
       "+test=mbist_mission",
       "+test=mbist_reset"
     ]
