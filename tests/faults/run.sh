@@ -25,9 +25,13 @@ mkdir -p "$work/logs"
 
 # The self-test runs the short form on a copy of the RTL whose controller
 # skips a March element, and passes only if the bench then reports a miss.
-if [ "$mode" = selftest ]; then
+# FAULT_PATCH runs any mode on a copy with that patch, such as a mutant of
+# the sign-off draws.
+patch_file=${FAULT_PATCH:-}
+[ "$mode" = selftest ] && patch_file=tests/faults/skip_element.patch
+if [ -n "$patch_file" ]; then
   cp -r rtl "$work/rtl"
-  patch -s -d "$work" -p1 < tests/faults/skip_element.patch || { echo "selftest: the patch does not apply"; exit 1; }
+  patch -s -d "$work" -p1 < "$patch_file" || { echo "$mode: the patch $patch_file does not apply"; exit 1; }
   sed "s#^rtl/#$work/rtl/#" "$files" > "$work/mbf_fault_tb.f"
   files=$work/mbf_fault_tb.f
 fi
