@@ -7,42 +7,44 @@ partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
 top's own logic. These notes describe release 1.2, which adds a self-test of
 the block's 20 SRAMs (see Memory test), and say what the chip must give the
-block and what it gets back. Port behaviour is in the interface description,
-and the figures come from release 1.0 (run R1, commit ``e87ac9e``), unless
-another run is named. Release 1.1 (run R2, commit ``f03e475``) has the same
-layouts byte for byte and the same figures, and its hand-off SDCs stand
-alone. The figures of the sections other than Memory test are being updated
-from release 1.2's layout run, and until then each stands with the run that
-made it.
+block and what it gets back. Port behaviour is in the interface description.
+The outline and the power and drop figures come from release 1.2 (run R3,
+commit ``10f20ff``). The other figures come from release 1.0 (run R1, commit
+``e87ac9e``), whose layout release 1.1 kept, unless another run is named;
+release 1.2 was laid out again, so they stand as that run's and were not
+measured again here.
 
 Outline
 =======
 
 Every figure that follows from the floorplan is in this table.
 
-.. list-table:: Outline of release 1.0
+.. list-table:: Outline of release 1.2
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 2964.96 x 1883.70 um (5.585 mm2, 1.574:1), origin at the south-west corner
+     - 3042.24 x 1906.38 um (5.800 mm2, 1.596:1), origin at the south-west corner
    * - core
      - inset 3.84 um (west and east) and 3.78 um (north and south)
    * - partitions (lower-left corner, orientation)
-     - NW (300.00, 956.76) R0, NE (1527.36, 956.76) R0, SW (300.00, 19.74)
-       MX, SE (1527.36, 19.74) MX; each 1197.6 x 907.2 um
+     - NW (330.24, 968.10) R0, NE (1581.12, 968.10) R0, SW (330.24, 19.74)
+       MX, SE (1581.12, 19.74) MX; each 1221.12 x 918.54 um
    * - strips and channels
-     - west strip 300 um (event banks, AHB-Lite slave, event interface,
-       sequencer), east strip 240 um (crossbar, output stage, run X1),
-       channels between the partitions 29.76 um and 29.82 um
+     - west strip 330 um (event banks, AHB-Lite slave, event interface,
+       sequencer, the event banks' test logic and the test registers), east
+       strip 240 um (crossbar, output stage, run X1), channels between the
+       partitions 29.76 um and 29.82 um
    * - event banks
      - ``u_event_map.u_bank_0`` to ``u_bank_3``, upright in two columns of the
        west strip
    * - VDD straps (TopMetal2)
-     - 46, centred at y = 62 + 40k um (k = 0 to 45), 4.0 um wide
+     - 46 across the die, centred at y = 62 + 40k um (k = 0 to 45), 4.0 um
+       wide, and one at y = 8 um
    * - VSS straps (TopMetal2)
-     - 46, centred at y = 42 + 40k um (k = 0 to 45), 4.0 um wide
+     - 47 across the die, centred at y = 42 + 40k um (k = 0 to 46), 4.0 um
+       wide, and one at y = 16 um
 
 Placing the block
 =================
