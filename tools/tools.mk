@@ -91,3 +91,6 @@ include tools/checks.mk
 
 # mutants proved equal to the RTL
 include tools/equiv_mutants/equiv_mutants.mk
+
+# a release proved equal to an earlier one
+include tools/equiv_release/equiv_release.mk
