@@ -418,3 +418,13 @@ commit message.
      - -
      - -
      - ``B1_fault_bench.rst``
+   * - E1
+     - both
+     - release 1.2's RTL against release 1.1's in mission mode (``make equiv-release``): the partition equivalent, the top without an answer in 1,309 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``E1_release_equivalence.rst``
