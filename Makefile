@@ -136,10 +136,11 @@ check-layout:
 # Power and static drop on the mission workload and on the memory test, side
 # by side. Each level runs both workloads, the partition first, because the
 # top takes each partition's power from the partition's run of the same
-# workload. TEST_WORKLOAD names the testbench run of the memory test.
+# workload. TEST_WORKLOAD gives the memory test's plusargs, with their +,
+# since no run of either bench is the plain test alone.
 MISSION_WORKLOAD := test=workload
 MISSION_WINDOW := workload_start_ns workload_end_ns
-TEST_WORKLOAD ?= test=mbist
+TEST_WORKLOAD ?= +test=mbist
 TEST_WINDOW := bist_start_ns bist_end_ns
 POWER_CHECKS := power,ir
 # The top counts a partition with its own run's power only when that run has
