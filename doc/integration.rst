@@ -88,27 +88,31 @@ The block's limits take the whole drop budget of 3% on each rail: 2% inside
 a partition, from its TopMetal1 pins, and 1% at the top, from the TopMetal2
 straps. Both are measured with ideal supplies at those pins.
 
-.. list-table:: Static drop at the workload's power (R1)
+.. list-table:: Power at the typical corner and static drop (R3)
    :header-rows: 1
 
-   * - rail
+   * - workload
      - partition
      - top
-     - sum
-   * - VDD
-     - 0.044%
-     - 0.057%
-     - 0.101%
-   * - VSS
-     - 0.036%
-     - 0.064%
-     - 0.100%
+     - drop, partition (VDD, VSS)
+     - drop, top (VDD, VSS)
+   * - mission
+     - 31.15 mW
+     - 137.36 mW
+     - 0.038%, 0.035%
+     - 0.045%, 0.052%
+   * - memory test
+     - 47.30 mW
+     - 231.17 mW
+     - 0.037%, 0.034%
+     - 0.061%, 0.057%
 
-None of the 3% is set aside for the chip's grid and bumps by the block's
-limits. The block uses 0.101% at worst, so up to 2.8% of the budget can be
-given to the chip without a change to the layout; the limits would then be
-tightened to match. The power on the workload is 131.9 mW at the typical
-corner, 121.1 mW of it in the 20 SRAMs.
+The memory test accesses all 20 SRAMs in every cycle for 61.5 us, so the
+block draws 231.17 mW while it runs, 1.7 times the mission workload's, 217.3
+mW of it in the SRAMs and partitions. None of the 3% is set aside for the
+chip's grid and bumps by the block's limits. The block uses 0.098% at worst
+(the memory test's VDD), so most of the budget can be given to the chip
+without a change to the layout; the limits would then be tightened to match.
 
 Clocks
 ======

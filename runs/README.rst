@@ -428,3 +428,13 @@ commit message.
      - -
      - -
      - ``E1_release_equivalence.rst``
+   * - R3
+     - both
+     - release 1.2 from clean clones: ``make signoff`` at ``94eee54`` failed on the top's mutants (24 of 30); at ``10f20ff`` SIGNOFF PASS at both levels, ``--release`` at each, the memory test's power and drop, hand-off timed alone
+     - +0.092 / +0.324
+     - 0
+     - +0.057 / +0.074
+     - 0
+     - 0
+     - 466,392 / 265,167 (scan netlist, top)
+     - ``R3_release.rst``
