@@ -47,7 +47,7 @@ on each layout that reached GDS. Slack is at the slow corner unless named.
 
 Causes found on the way:
 
-- The antenna violation of run T6 was on a net that laypnr's tie handling
+- The antenna violation of run T6 was on a net that the place-and-route tool's tie handling
   drives from a buffer west of the event banks. Routed on the top layers,
   the Metal5 at the partition pin met its driver only through TopMetal1, and
   the diodes placed for the pin were legalized 130 um away, beside the
