@@ -1,7 +1,9 @@
 // Front-end capture and sample-period phase
 //
-// The capture register takes one tile from fe_data in every cycle and holds it
-// for the bank write. The sync pulse, registered as fe_frame in cycle X - 12,
+// Each bank has a capture register that takes fe_data through a clock gate in
+// the capture cycles of the bank's two slots, when the delay line's schedule
+// raises its load bit, and holds the tile for the bank write and after it, so
+// that the bank's data pins change twice a period. The sync pulse, registered as fe_frame in cycle X - 12,
 // starts a one-hot phase ring in which bit k is high in cycle X + k of every
 // period. The ring also picks the gain code of the tile in the next capture slot
 // for the fe_gain register.
@@ -10,10 +12,12 @@ module mbf_capture
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [TILE_W-1:0]            fe_data,
   input  logic                         sync,
   input  logic [TILES-1:0][GAIN_W-1:0] gain,
-  output logic [TILE_W-1:0]            capture,
+  input  logic [BANKS-1:0]             capture_load,
+  output logic [BANKS-1:0][TILE_W-1:0] capture,
   output logic [PERIOD-1:0]            phase,
   output logic [GAIN_W-1:0]            fe_gain,
   output logic                         fe_frame
@@ -30,9 +34,24 @@ module mbf_capture
 
   logic [GAIN_W-1:0] gain_next;
 
-  // Capture register. It drives only the bank data pins, so it has no reset.
-  always_ff @(posedge clk) begin
-    capture <= fe_data;
+  // Capture registers. They drive only the bank data pins, so they have no
+  // reset.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_capture
+    logic              capture_clk;
+    logic [TILE_W-1:0] tile;
+
+    mbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      tile <= fe_data;
+    end
+
+    assign capture[bank] = tile;
   end
 
   // sync register and phase ring

@@ -4,7 +4,7 @@
 // Every tile is written once and read once a period at fixed phases, so each
 // bank is busy in four cycles of eight. The pin registers load in the cycle
 // before the access, and the read-data register takes the bank output in the
-// cycle after it, when read_ready names the tile whose word it holds.
+// cycle after a read, when read_ready names the tile whose word it holds.
 module mbf_delay_line
   import mbf_pkg::*;
 (
@@ -12,7 +12,8 @@ module mbf_delay_line
   input  logic                          rst_n,
   input  logic [PERIOD-1:0]             phase,
   input  logic                          frame,
-  input  logic [TILE_W-1:0]             capture,
+  input  logic [BANKS-1:0][TILE_W-1:0]  capture,
+  output logic [BANKS-1:0]              capture_load,
   input  logic [TILES-1:0][DELAY_W-1:0] delay,
   output logic [BANKS-1:0][TILE_W-1:0]  read_data,
   output logic [TILES-1:0]              read_ready,
@@ -58,11 +59,12 @@ module mbf_delay_line
   logic [BANKS-1:0]              write_next;
   logic [BANKS-1:0]              read_next;
   logic [BANKS-1:0]              row_next;
+  logic [BANKS-1:0]              read_load;
   logic [BANKS-1:0]              bank_enable;
   logic [BANKS-1:0]              bank_write;
   logic [BANKS-1:0][7:0]         bank_addr;
   logic [BANKS-1:0][WORD_W-1:0]  bank_rdata;
-  logic [WORD_W-1:0]             bank_wdata;
+  logic [BANKS-1:0][WORD_W-1:0]  bank_wdata;
   logic [WORD_W-1:0]             bank_wmask;
 
   // Sample count n, valid from X - 11 to X - 4. It starts at all ones so that
@@ -120,7 +122,16 @@ module mbf_delay_line
     end
   end
 
-  assign bank_wdata = {{(WORD_W - TILE_W){1'b0}}, capture};
+  // Each bank's capture register loads with its write pins, in the cycle in
+  // which fe_data holds the slot's sample.
+  assign capture_load = write_next;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_wdata[bank] = {{(WORD_W - TILE_W){1'b0}}, capture[bank]};
+    end
+  end
+
   assign bank_wmask = '1;
 
   mbf_sram_256x64 u_bank_0 (
@@ -131,7 +142,7 @@ module mbf_delay_line
     .owned       (owned[0]),
     .write       (bank_write[0]),
     .addr        (bank_addr[0]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[0]),
     .wmask       (bank_wmask),
     .rdata       (bank_rdata[0]),
     .bist_en     (bist_en[0]),
@@ -151,7 +162,7 @@ module mbf_delay_line
     .owned       (owned[1]),
     .write       (bank_write[1]),
     .addr        (bank_addr[1]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[1]),
     .wmask       (bank_wmask),
     .rdata       (bank_rdata[1]),
     .bist_en     (bist_en[1]),
@@ -171,7 +182,7 @@ module mbf_delay_line
     .owned       (owned[2]),
     .write       (bank_write[2]),
     .addr        (bank_addr[2]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[2]),
     .wmask       (bank_wmask),
     .rdata       (bank_rdata[2]),
     .bist_en     (bist_en[2]),
@@ -191,7 +202,7 @@ module mbf_delay_line
     .owned       (owned[3]),
     .write       (bank_write[3]),
     .addr        (bank_addr[3]),
-    .wdata       (bank_wdata),
+    .wdata       (bank_wdata[3]),
     .wmask       (bank_wmask),
     .rdata       (bank_rdata[3]),
     .bist_en     (bist_en[3]),
@@ -205,15 +216,39 @@ module mbf_delay_line
 
   // Read-data registers take the bank outputs with nothing in between, since
   // the bank leaves less than 3 ns of the cycle. Bits 63:60 are zero in the
-  // mission, and only the self-test registers them.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        read_data[bank] <= bank_rdata[bank][TILE_W-1:0];
+  // mission, and only the self-test registers them. In the mission each bank's
+  // register loads through a clock gate in the cycle after each of its two
+  // reads (R + 1), so that it holds the word in the tile's ready cycle; while
+  // the self-test owns the banks it loads in every cycle.
+  always_comb begin
+    read_load = '0;
+    for (int slot = 0; slot < PERIOD; slot++) begin
+      if (phase[(slot + READY_PHASE + PERIOD - 1) % PERIOD]) begin
+        read_load[slot_column(slot)] = 1'b1;
       end
     end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_data
+    logic              read_clk;
+    logic [TILE_W-1:0] word;
+
+    mbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_load[bank] | owned[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= bank_rdata[bank][TILE_W-1:0];
+      end
+    end
+
+    assign read_data[bank] = word;
   end
 
   // bits 63:60 straight from the banks, for the self-test's own registers

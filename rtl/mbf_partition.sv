@@ -1,9 +1,10 @@
 // Partition of 8 x 6 elements
 //
-// Samples flow from the capture register through the delay banks and the fine
+// Samples flow from the capture registers through the delay banks and the fine
 // delay into one tile register per tile, from which the switch cells add them
 // onto row buses (west to east, one tile column a cycle) and column buses
-// (front-end edge to centre edge, one tile row a cycle). The east partitions
+// (front-end edge to centre edge, one tile row a cycle). Each stage and the
+// column join load only in their own cycle of the period. The east partitions
 // also forward the west neighbour's bus ends in registers loaded once a period.
 module mbf_partition
   import mbf_pkg::*;
@@ -51,7 +52,11 @@ module mbf_partition
   localparam int ROW_FORWARD_PHASE = 0;
   localparam int COLUMN_FORWARD_PHASE = PERIOD - 1;
 
-  logic [TILE_W-1:0]                          capture;
+  // the column join loads in cycle X + 2
+  localparam int JOIN_PHASE = TILE_ROWS;
+
+  logic [BANKS-1:0][TILE_W-1:0]               capture;
+  logic [BANKS-1:0]                           capture_load;
   logic [PERIOD-1:0]                          phase;
   logic [TILES-1:0][GAIN_W-1:0]               gain;
   logic [TILES-1:0][DELAY_W-1:0]              delay;
@@ -87,15 +92,17 @@ module mbf_partition
   assign scan_out = 1'b0;
 
   mbf_capture u_capture (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .fe_data  (fe_data),
-    .sync     (sync),
-    .gain     (gain),
-    .capture  (capture),
-    .phase    (phase),
-    .fe_gain  (fe_gain),
-    .fe_frame (fe_frame)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .fe_data      (fe_data),
+    .sync         (sync),
+    .gain         (gain),
+    .capture_load (capture_load),
+    .capture      (capture),
+    .phase        (phase),
+    .fe_gain      (fe_gain),
+    .fe_frame     (fe_frame)
   );
 
   mbf_partition_config u_config (
@@ -123,6 +130,7 @@ module mbf_partition
     .phase       (phase),
     .frame       (fe_frame),
     .capture     (capture),
+    .capture_load (capture_load),
     .delay       (delay),
     .read_data   (read_data),
     .read_ready  (read_ready),
@@ -212,6 +220,9 @@ module mbf_partition
       mbf_switch_tile u_tile (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .row_load     (phase[c]),
+        .column_load  (phase[r]),
         .sample       (sample[T]),
         .route        (route[T]),
         .row_break    (row_break[T]),
@@ -238,6 +249,8 @@ module mbf_partition
   mbf_column_join u_column_join (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (phase[JOIN_PHASE]),
     .column_part    (column_part),
     .column_part_in (col_part_in),
     .join_enable    (join_enable),

@@ -1,14 +1,20 @@
 // Switch cells of one tile
 //
 // The tile has a 14-bit stage for each of its three element rows on the row
-// buses and for each of its two element columns on the column buses. Every
-// cycle a stage takes the incoming partial sum, dropped when its break bit is
-// set, plus the tile's samples routed onto that bus.
+// buses and for each of its two element columns on the column buses. A
+// stage takes the incoming partial sum, dropped when its break bit is set, plus
+// the tile's samples routed onto that bus, in the one cycle of each period in
+// which the specification uses it: the row stages through one clock gate, in
+// cycle X + c, and the column stages through another, in cycle X + r. Between
+// their loads the stages hold.
 module mbf_switch_tile
   import mbf_pkg::*;
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
+  input  logic                                     row_load,
+  input  logic                                     column_load,
   input  logic [TILE_W-1:0]                        sample,
   input  logic [TILE_ELEMS-1:0][ROUTE_W-1:0]       route,
   input  logic [ROWS/TILE_ROWS-1:0]                row_break,
@@ -60,12 +66,35 @@ module mbf_switch_tile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic row_clk;
+  logic column_clk;
+
+  mbf_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  mbf_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_out <= '0;
-      column_out <= '0;
     end else begin
       row_out <= row_next;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_out <= '0;
+    end else begin
       column_out <= column_next;
     end
   end
