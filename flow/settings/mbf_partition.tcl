@@ -8,7 +8,8 @@ set extra_liberty(fast) {}
 # floorplan
 set target_utilization 0.62
 set aspect_ratio [expr {4.0 / 3.0}]
-set die_size {}
+# Release 1.3 keeps release 1.2's outline, whatever the netlist's area
+set die_size {1221.12 918.54}
 set core_margin_x 3.84
 set core_margin_y 3.78
 set min_row_width 10.0
