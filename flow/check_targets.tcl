@@ -186,7 +186,18 @@ check utilization {
   set figure [format "%.1f%% scan netlist (%d cells, %.0f um2), %.1f%% as placed, of %.0f um2 free core" \
     $planned $scan_cells $scan_area $placed $free]
 
-  if {$design eq "mbf_partition"} {
+  # With the outline frozen (die_size set), utilization no longer sizes the
+  # partition: the scan netlist must then fill the fixed core to 61 to 66%,
+  # and the outline must be the one in the settings.
+  if {$design eq "mbf_partition" && [llength [setting die_size]] == 2} {
+    lassign [setting die_size] frozen_width frozen_height
+    lassign $die x1 y1 x2 y2
+    set kept [expr {abs([um [expr {$x2 - $x1}]] - $frozen_width) < 0.005 \
+      && abs([um [expr {$y2 - $y1}]] - $frozen_height) < 0.005}]
+    set passed [expr {$kept && $planned >= 61.0 && $planned <= 66.0}]
+    result utilization $passed \
+      "$figure; outline frozen at $frozen_width x $frozen_height um, scan netlist 61 to 66%"
+  } elseif {$design eq "mbf_partition"} {
     set target [setting target_utilization]
     set passed [expr {abs($planned - 62.0) <= 1.0 && abs($target - 0.62) < 1e-6}]
     result utilization $passed "$figure; target 62 +- 1%, settings [expr {100.0 * $target}]%"

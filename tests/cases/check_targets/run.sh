@@ -54,6 +54,8 @@ sed 's/^set routing_layers .*/set routing_layers Metal2-TopMetal2/' flow/setting
 expect_failure top_layer "routing layers" RESULTS=$GOOD SETTINGS=$SCRATCH/top_layer.tcl
 grep -v '^set macro_halo' flow/settings/$LEVEL.tcl > "$SCRATCH/no_halo.tcl"
 expect_failure no_halo "halo" RESULTS=$GOOD SETTINGS=$SCRATCH/no_halo.tcl
+sed 's/^set die_size .*/set die_size {1200.00 900.00}/' flow/settings/$LEVEL.tcl > "$SCRATCH/moved_outline.tcl"
+expect_failure moved_outline "utilization" RESULTS=$GOOD SETTINGS=$SCRATCH/moved_outline.tcl
 
 # no database at all
 mkdir -p "$SCRATCH/empty"
