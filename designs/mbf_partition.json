@@ -47,7 +47,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_part_nw",
+    "instance": "dut.u_part_ne",
     "plusargs": [
       "+test=workload",
       "+test=swap",
