@@ -162,6 +162,23 @@ test-power:
 	@python3 flow/power_compare.py \
 	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
 
+# The kit's extra DRC rules on each level's final GDS. Sign-off leaves them out
+# of every run of a design of over 10,000 cells, so the configuration is copied
+# with them switched on and only drc runs.
+EXTRA_DRC_DIR := $(BUILD)/extra_drc
+EXTRA_DRC_LEVELS ?= $(LEVELS)
+.PHONY: extra-drc
+extra-drc:
+	@mkdir -p $(EXTRA_DRC_DIR)
+	@for level in $(EXTRA_DRC_LEVELS); do \
+	  sed '/^\[decks\]/,/^$$/d' signoff/$$level.toml > $(EXTRA_DRC_DIR)/$$level.toml; \
+	  printf '\n[decks]\nextra_rules = true\n' >> $(EXTRA_DRC_DIR)/$$level.toml; \
+	done
+	@failed=0; for level in $(EXTRA_DRC_LEVELS); do \
+	  signoff run $(EXTRA_DRC_DIR)/$$level.toml --only drc -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$$level.extra_drc || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 # Constraints and taps of each level, on its latest placed DEF or else on its
 # synthesized netlist.
 EARLY_STAGES := 5_place 4_place_global 3_pdn 2_scan 1_floorplan
