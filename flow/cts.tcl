@@ -50,17 +50,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# A clock gate whose enable comes from an input port through logic is clocked
-# near the root, well ahead of the mean arrival that the port's budget counts
-# from. Buffers at its clock pin give that path the time that the tree took.
-foreach pin $late_clock_pins {
-  for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
-    set name late_clock_[string map {. _ / _ [ _ ] _} $pin]_$stage
-    insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
-  }
-  puts "clock tree: $pin gets $late_clock_stages buffers ($late_clock_buffer) at its clock pin"
-}
-
 # The tree should reach each partition's clock pin early by the partition's
 # insertion delay, so that the partitions' registers and the top's share one
 # mean arrival. The tree builder brings the pins in earlier than that.

@@ -100,11 +100,6 @@ set clock_cluster_size 8
 set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
-# bist_start reaches the memory test's clock gate through two cells, and the
-# gate sat 1.35 ns ahead of the mean arrival in the first 1.3 layout
-set late_clock_pins {u_mbist.u_clock_gate.u_cell/CLK}
-set late_clock_stages 2
-set late_clock_buffer sg13g2_buf_2
 
 # timing repair
 # Hold is repaired at the fast corner too. The SRAMs' inputs get the wider

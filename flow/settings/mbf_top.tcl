@@ -185,9 +185,6 @@ set clock_cluster_size 8
 set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
-set late_clock_pins {}
-set late_clock_stages 0
-set late_clock_buffer sg13g2_buf_2
 set bare_clock_buffer sg13g2_buf_4
 # Left to the tree builder, the partitions' registers were clocked 0.34 ns
 # ahead of the top's mean at the slow corner (0.19 typical, 0.10 fast).
