@@ -72,10 +72,15 @@ set_input_delay {*}$outside -min 0.0 $config_inputs
 # its pin, which needs 2.0 ns, and the top gets the other 6.0 ns. Each output
 # leaves a register at its pin in 1.0 ns, as on the east edge, and the top
 # gets 7.0 ns for the channel and its result registers.
-set test_inputs [get_ports {bist_start bist_inject*}]
+# bist_start also opens the controller's clock gate in the same cycle, and that
+# gate is clocked near the root of the tree, so it keeps 3.0 ns here. The top's
+# path to it left 3.35 ns of slack in release 1.2 (run R3).
+set test_inputs [get_ports {bist_inject*}]
 set test_outputs [get_ports {bist_done bist_miss*}]
 set_input_delay {*}$outside -max 6.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max 5.0 [get_ports bist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
 set_output_delay {*}$outside -max 7.0 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 

@@ -96,6 +96,11 @@ input_ns = [0.0, 6.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
 name = "bist_*"
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 7.0]
