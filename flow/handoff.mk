@@ -116,3 +116,22 @@ handoff-selftest:
 	@SCRATCH=$(HANDOFF_WORK)/selftest PNR_DIR=$(PNR_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  ARRIVALS=$(HANDOFF_WORK)/mbf_partition/arrival HANDOFF_TIMING_FLAGS='$(HANDOFF_TIMING_FLAGS)' \
 	  bash tests/cases/handoff/run.sh
+
+# Each hand-off abstract against an earlier release's (HANDOFF_BASE, a hand-off
+# folder): size, pins and pin shapes must be equal. A copy with one pin shape
+# moved by a track must be found to differ.
+HANDOFF_BASE ?=
+.PHONY: handoff-lef-compare
+handoff-lef-compare:
+	@[ -n "$(HANDOFF_BASE)" ] || { echo "handoff-lef-compare: give HANDOFF_BASE"; exit 2; }
+	@failed=0; for level in $(LEVELS); do \
+	  python3 flow/lef_compare.py $(HANDOFF_BASE)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef || failed=1; \
+	done; \
+	mkdir -p $(HANDOFF_WORK)/lef_compare; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(RECT\s+)([0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.48:.3f}", text, count=1), end="")' \
+	  $(HANDOFF_DIR)/mbf_partition/mbf_partition.lef > $(HANDOFF_WORK)/lef_compare/moved.lef; \
+	if python3 flow/lef_compare.py $(HANDOFF_DIR)/mbf_partition/mbf_partition.lef $(HANDOFF_WORK)/lef_compare/moved.lef > /dev/null; then \
+	  echo "handoff-lef-compare: FAIL, a moved pin shape was not found"; failed=1; \
+	else echo "handoff-lef-compare: a moved pin shape is found, as it must be"; fi; \
+	[ $$failed -eq 0 ]
