@@ -58,6 +58,46 @@ repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
+# Delay cells on setup paths
+# Hold repair on the estimated wires padded some port paths more than their
+# routed wires need. On each path still short of the setup margin, a delay
+# cell takes the next faster master of the ladder while the hold slack at its
+# output stays at hold_trim_margin or more.
+if {[info exists hold_trim_ladder]} {
+  sram_hold_uncertainty 1
+  set trimmed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+                    -group_path_count 500 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        set rung [lsearch -exact $hold_trim_ladder $master]
+        if {$rung < 0 || $rung == [llength $hold_trim_ladder] - 1} {
+          continue
+        }
+        replace_cell $inst [lindex $hold_trim_ladder [expr {$rung + 1}]]
+        if {[get_property $pin slack_min] < $hold_trim_margin} {
+          replace_cell $inst $master
+        } else {
+          incr trimmed
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  sram_hold_uncertainty 0
+  puts "7_eco: $trimmed delay cells on setup paths take a faster master"
+}
+
 # Only new and resized cells move in the legalization. Cells that keep their
 # master are locked, and a resized cell, locked where it stood, would overlap
 # its neighbours.

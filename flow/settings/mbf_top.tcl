@@ -220,9 +220,16 @@ set eco_setup_margin 0.3
 # Every signal wire is routed again after the repair. With 10% in hand for the
 # load, a bank's data output came back at 64.08 fF against its 64 fF limit.
 set eco_cap_margin 20
-# Hold is repaired only where it is within 0.05 ns. At the full margin of the
-# global routes the ECO added 370 hold buffers to a design that met hold.
-set eco_hold_margin 0.05
+# Hold is repaired only where it is within a small margin. At the full margin
+# of the global routes the ECO added 370 hold buffers to a design that met
+# hold. At 0.05 the fast corner's worst hold, a scan input of the memory
+# test's controller, read 0.047 ns at sign-off in the first 1.3 layout.
+set eco_hold_margin 0.08
+# An AHB-Lite address input kept four delay cells (1.9 ns at the slow corner)
+# from hold repair on the estimated wires, and 0.41 ns of hold slack once
+# routed, and missed the setup margin at +0.038 ns in the first 1.3 layout.
+set hold_trim_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set hold_trim_margin 0.1
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
