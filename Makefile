@@ -92,6 +92,26 @@ sim-partition:
 	  grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | tail -n 2; \
 	  [ "$$(grep -v "^- " $(PARTITION_TB_BUILD)/forward.log | grep -v "^$$" | tail -n 1)" = "BENCH PASS" ]
 
+# the partition's clock gates: each gated register and bus output changes only
+# at the end of its own cycle (sim-gates-selftest: each gate held open, which
+# must fail)
+GATES_TB_BUILD := $(BUILD)/tb/gates
+GATE_MUTANTS := row_on column_on join_on capture_on read_on
+.PHONY: sim-gates sim-gates-selftest
+sim-gates:
+	@mkdir -p $(GATES_TB_BUILD)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mbf_partition_gate_tb -j 4 \
+	  -Mdir $(GATES_TB_BUILD) -f tb/mbf_partition_gate_tb.f > $(GATES_TB_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(GATES_TB_BUILD)/build.log; exit 1; }
+	@$(GATES_TB_BUILD)/Vmbf_partition_gate_tb +period_ns=8 > $(GATES_TB_BUILD)/gates.log 2>&1; \
+	  grep -v "^- " $(GATES_TB_BUILD)/gates.log | tail -n 2; \
+	  [ "$$(grep -v "^- " $(GATES_TB_BUILD)/gates.log | grep -v "^$$" | tail -n 1)" = "BENCH PASS" ]
+
+sim-gates-selftest:
+	@failed=0; for mutant in $(GATE_MUTANTS); do \
+	  bash tests/mutants/run.sh mbf_partition_gate_$$mutant mbf_partition_gate_tb +period_ns=8 || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 # one bench test on a mutant of the RTL, which must fail
 #   make sim-mutant MUTANT=mbf_top_93 BENCH=mbf_tb PLUSARGS="+test=swap_event_reset +period_ns=8"
 BENCH ?= mbf_tb
@@ -218,7 +238,7 @@ check-power-up:
 	bash tests/cases/power_up/run.sh
 
 # CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design sim-sweep fault-bench-short check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
+TEST_STEPS := check-design sim-sweep sim-gates sim-gates-selftest fault-bench-short check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
 test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(TEST_STEPS); do \
