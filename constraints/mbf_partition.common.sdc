@@ -17,7 +17,8 @@ set outside [at_mean_arrival clk]
 
 # front end (north edge)
 # The partition lies within 20 um of the die's front-end pins, so it keeps
-# the full 5.2 ns of the top, and the capture and gain registers sit at the pins.
+# the full 5.2 ns of the top. The gain register sits at the pins, and the
+# four capture registers by their banks, which the remaining 2.8 ns reach.
 set fe_inputs [get_ports fe_data*]
 set fe_outputs [get_ports {fe_gain* fe_frame}]
 set_input_delay {*}$outside -max 5.2 $fe_inputs

@@ -148,8 +148,8 @@ module mbf_partition
 
   // Memory self-test
   // The compare takes bits 59:0 from the read-data registers, which load in
-  // every cycle, and registers bits 63:60 itself. The partition reports each
-  // failing read, and the registers at the top keep the results.
+  // every cycle of a test, and registers bits 63:60 itself. The partition
+  // reports each failing read, and the registers at the top keep the results.
   for (genvar c = 0; c < BANKS; c++) begin : g_bist_word
     assign bist_word[c] = {upper_data[c], read_data[c]};
   end
