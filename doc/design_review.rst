@@ -303,3 +303,53 @@ still needs before the RTL follows it.
      - minor
      - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, and ``bist_done`` rises in cycle B + 7,689. The partitions keep no results: a failing read made in cycle R leaves on ``bist_miss`` and ``bist_miss_bit`` in R + 3, the top's controller reports its event banks in the same cycle, and the top's registers, which keep the FAIL bits, first failure and count of all 20 memories, show it from R + 5. (The results moved to the top so that the partition's outline stays within its 1.13 mm2 goal.)
      - ``+test=bist`` (the check of all 20 memories of B1); partition testbench
+
+Power recovery (release 1.3)
+============================
+
+The RTL of release 1.3 (commit ``2a22028``) was reviewed before it landed,
+against the specification's schedule, the memory test, the scan design and
+the sign-off mutant draws, by a reader who had not written it. The review ran
+release 1.3 and release 1.2 side by side in one bench for 4 x 200,000 cycles
+(13 memory tests, 13 to 26 resets of ``rst_n`` a run at random points, event
+resets and about 540 swaps a run) and found them equal at every top-level
+port, X bits included. A copy with the column join one cycle late failed at
+once. It found no functional fault. The findings concern what the sign-off
+bench cannot see, the layout and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - A row, column or join gate held open (enable stuck at 1, or ``scan_en`` stuck at 1 on its test enable), or a row gate with its enable inverted, passes all twelve runs of the sign-off bench. Each changes ``row_out``, ``col_part_out`` or ``col_end`` only outside their valid cycles, which the top never samples. The inverted row gate loads tile column c at the end of X + c - 1, when every tile register already holds sample n.
+     - Switch cells states that the bus outputs change only at the ends of X + 3, X + 1 and X + 2 and hold for eight cycles. The clock-gate testbench checks it. Survivors of the release draws are listed with this reasoning.
+     - ``make sim-gates`` (3,981 changes over 800 cycles); ``make sim-gates-selftest`` fails on the row, column and join gates held open
+   * - R2
+     - Gates inside the partition held open change no partition port. A row gate of tile columns 0 to 2 or a column gate of tile row 0 changes only inner stages, and a capture gate held open makes its register follow ``fe_data`` while the bank still writes only in its write cycles.
+     - The clock-gate testbench checks the inner stages and the capture registers by name.
+     - ``make sim-gates-selftest`` fails on the capture gate held open
+   * - R3
+     - A read-data gate held open (``read_load`` or ``owned`` stuck at 1) is equivalent in every data signal. The SRAM model changes ``A_DOUT`` only after a read, so the register holds the same word between reads either way, and only its clock pulses differ.
+     - Release 1.3 keeps the gate for its measured saving (0.70 mW in the NE partition, run T14). The testbench counts the read-data clock pulses and allows them only after a read outside a test.
+     - ``make sim-gates-selftest`` fails on the read-data gate held open
+   * - R4
+     - The first 1.3 partition layouts missed setup at the slow corner in the flow's own timing (``row_out`` and ``col_part_out`` by 0.02 ns), where the new tile gates clock those registers.
+     - Sign-off's timing of the same layout gave +0.116 ns there (run T14), and the release is judged by sign-off with a floor of +0.05 ns.
+     - sign-off's slack check (run R4)
+   * - R5
+     - The records of the kept survivors 13 and 16 of the top's earlier draws relied on the west row sum being equal in X + 3 and X + 4. In release 1.3 ``row_out`` still holds period n - 1 in X + 3, and the top bench now catches the patch of survivor 13 (1,256 errors in ``workload``).
+     - Run R4 records that both are now caught by the sign-off bench.
+     - ``make sim-mutant MUTANT=mbf_top_13`` (fails on release 1.3)
+   * - R6
+     - The specification's Capture and Switch cells still said that the capture register and the stages load in every cycle, and Floorplan sized the partition by utilization, while the layout holds release 1.2's outline at 64.0%. The interface description, an SDC comment and an RTL comment said the same of the capture and read-data registers.
+     - Capture, Coarse delay, Switch cells, Column join, Floorplan and the new Power section, the interface description, the SDC and the RTL comments follow release 1.3.
+     - read through
+   * - R7
+     - The change recorded no power figure, and the partition's power moved from the NW instance to NE.
+     - Both releases are measured on both instances and both workloads (runs W1 and R4).
+     - runs W1, T14 and R4

@@ -276,7 +276,7 @@ B + 7,687 is ignored, and the top sends none before the test is done.
 Partition inputs are registered at the pin where the schedule allows:
 ``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_swap`` and
 ``bist_start`` each pass one register before use. ``fe_data`` goes straight
-into the capture register.
+into the four capture registers, one for each delay bank.
 ``row_in``, ``col_fwd_in`` and ``col_part_in`` go into adders, since the
 one-cycle tile step and the join leave no cycle for an input register.
 

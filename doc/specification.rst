@@ -103,8 +103,11 @@ Capture
 
 The front end delivers one tile (60 bits) per cycle on ``fe_data``, in the slot
 order below, so each element is sampled once every 8 cycles. Element e of the
-tile is ``fe_data[10e+9:10e]``. The capture register takes ``fe_data`` in every
-cycle. ``fe_frame`` is high for one cycle, the cycle before slot 0.
+tile is ``fe_data[10e+9:10e]``. Each delay bank has its own capture register,
+which takes ``fe_data`` only in the cycles that carry a slot of its bank (two a
+period) and holds it until the next, so the bank's data pins change twice a
+period instead of in every cycle. ``fe_frame`` is high for one cycle, the cycle
+before slot 0.
 ``fe_gain`` carries, in each slot's cycle, the gain code of the tile in that
 slot.
 
@@ -192,8 +195,8 @@ cycle X + r. The slot order and the memory schedule are (cycles relative to X):
      - 1
 
 Sample n of the tile in slot s is on ``fe_data`` in cycle X_n - 11 + s. The
-capture register holds it in the write cycle, when it is written straight into
-the tile's bank. The partition's ``sync`` input is high in cycle X_n - 13 of
+bank's capture register holds it in the write cycle, when it is written
+straight into the tile's bank. The partition's ``sync`` input is high in cycle X_n - 13 of
 every period, and ``fe_frame`` in cycle X_n - 12.
 
 The sequencer places the west partitions (NW, SW) at X_n = 8n + 14 and the
@@ -221,7 +224,10 @@ cleared by a reset, so a read can return a sample written before the last
 release of ``rst_n``, or a word never written since power-up.
 
 A bank read in cycle R returns its word in cycle R + 1, which the bank's
-read-data register holds in cycle R + 2. The register holds bits 59:0. Bits
+read-data register holds in cycle R + 2. The register holds bits 59:0. In the
+mission it loads only at the end of R + 1 after each of the bank's two reads
+and holds between them. While the memory test owns the banks it loads in every
+cycle, since the test compares a word in every cycle. Bits
 63:60 are taken in the same cycle by four registers of the memory test's
 controller beside each bank (16 in the partition), which load only while a
 test runs, so that the test compares all 64 bits of the word.
@@ -269,9 +275,19 @@ the incoming partial sum.
 
 One tile's column stage adds up to three samples in series in one cycle.
 
-The stage registers load in every cycle. Only the values named above are
-used, and the partition's bus outputs (``row_out``, ``col_part_out``,
-``col_end``) are defined only in their valid cycles.
+Each stage register loads only at the end of its own cycle (X + c for a row
+stage, X + r for a column stage) and holds for the rest of the period. Its
+clock comes through a clock gate whose enable is the phase bit of that cycle.
+Only the values named above are used, and the partition's bus outputs
+(``row_out``, ``col_part_out``, ``col_end``) are defined only in their valid
+cycles. They change only at the ends of cycles X + 3, X + 1 and X + 2 and
+then hold for eight cycles, where release 1.2's stages, which loaded in every
+cycle, showed partial sums in the other cycles. The top's ports do not
+change, because the crossbar captures each bus end in its own valid cycle
+alone and the forward registers load once a period. The partition's
+clock-gate testbench (``make sim-gates``) checks every gated register and
+these outputs against their load cycles, since the top's testbench cannot
+see a gate that stays open.
 
 Column join
 -----------
@@ -279,7 +295,8 @@ Column join
 In cycle X + 2, ``col_end[x]`` takes ``col_part_out[x]`` plus
 ``col_part_in[x]`` when the column's join bit is set. ``col_part_in`` comes
 from the mirrored neighbour (NW with SW, NE with SE), which shares the phase.
-``col_end`` is valid in cycle X + 3.
+``col_end`` is valid in cycle X + 3. The join registers load only in cycle
+X + 2, through a clock gate like the stages, and hold in the other cycles.
 
 Forward registers
 -----------------
@@ -1430,6 +1447,14 @@ first version kept a first-failure record in each partition and took
 1.139 mm2, so the partitions now report misses and the top keeps the results
 (run T13).
 
+Release 1.3 keeps release 1.2's outline, so that the top's floorplan, the
+partitions' pins and the channels stand as they are. Utilization then no
+longer sizes the partition: the outline is fixed in the layout settings, and
+the floorplan check requires that outline and a scan netlist of 61 to 66% of
+the free core. The lower bound is the old band's, so the outline is not left
+oversized, and the upper bound leaves two points over release 1.3's 64.0%
+(scan netlist 421,543 um2), at which the partition routed without violations.
+
 The four delay banks stand upright (R90) at the west side of their tile
 columns, pins facing the tile logic (from 68.04 um to 852.52 um). The memory test's controller is placed beside the banks, with each
 bank's BIST pin registers at its pins and the registers of bits 63:60 at its
@@ -1529,6 +1554,103 @@ the skew between partitions that exchange sums stays within 0.15 ns. The
 crossbar's capture and held registers sit behind clock gates at the far end of
 the tree, which makes the partition-to-crossbar paths the tightest for hold.
 ``clk_evt`` has a small tree of its own in the west strip.
+
+Power
+=====
+
+The block's power is reported, not limited, at the typical corner (1.20 V,
+25 C) by sign-off's power check, with the parasitics extracted from the
+layout and the activity of a simulation of the final netlist without cell
+delays, so glitch power is left out. The mission workload is the testbench's
+``test=workload`` over its sustained window (4,240 to 31,416 ns), and the
+memory test is ``+test=mbist`` from 640 to 62,504 ns.
+
+The top counts each of the four partitions with the figure of one partition
+run, in which the partition has the activity of one bench instance. The east
+partitions load their forward registers and their row buses carry the west
+partitions' sums, so an east partition draws more than a west one. The
+partition's sign-off configuration therefore takes its activity from
+``dut.u_part_ne``, and the top's figure, with every copy counted as NE, is
+an upper bound. The die's power is counted as two west runs, two east runs
+and the top's own logic, clock tree and event banks:
+
+.. list-table:: Mission power at the typical corner (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (run W1)
+     - release 1.3 (run R4)
+   * - NW and SW, two runs of ``dut.u_part_nw``
+     - 62.30
+     - @R4_W2@
+   * - NE and SE, two runs of ``dut.u_part_ne``
+     - 64.76
+     - @R4_E2@
+   * - the top's own
+     - 12.76
+     - @R4_TOP@
+   * - die
+     - 139.82
+     - @R4_DIE@
+   * - sign-off's ``power_mw`` at the top, every copy as NE
+     - 142.28
+     - @R4_SIGNOFF@
+
+Release 1.2 spent 14.05 mW of a partition's 32.38 mW (NE) in its four
+delay banks, 9.89 mW in the clock network (tree buffers, gates and the
+registers' clock pins), 4.69 mW in combinational logic and 3.75 mW in the
+registers' data (run W1). Of its 4,127 registers, 1,098 took every clock
+edge, among them the 560 switch-tile stages, the 240 read-data registers,
+the 112 column-join registers and the 60-bit capture register, although the
+datapath uses their contents in only one or two cycles of a period.
+
+Each bank makes two writes and two reads in a period, 3.53 mW at the
+Liberty's access energies (63.44 pJ a write, 49.63 pJ a read). Sign-off's
+figure of a bank also counts the internal power of its input pins, above all
+``A_DIN``, which cost 0.62 mW a bank in release 1.2, because the one capture
+register drove all four banks' data pins with a new tile in every cycle.
+Sign-off weighs the macro's access states by the product of the ``A_MEN``,
+``A_WEN`` and ``A_REN`` duties, as if these pins were independent, while
+``A_REN`` is the inverse of ``A_WEN``. Its access part is thus 0.69 mW a bank
+below the schedule's energy. Holding ``A_WEN`` and ``A_REN`` low between
+accesses would lower that estimate further without saving the same power
+in the macro, so release 1.3 leaves those pins as they are.
+
+Release 1.3 makes four changes, each chosen from that breakdown and
+measured alone on release 1.2's RTL (NE, mission workload, routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - NE partition (mW)
+     - saving (mW)
+   * - release 1.2
+     - 32.38
+     -
+   * - switch-tile stages and column join load only in their own cycle
+     - 28.20
+     - 4.18
+   * - each bank's capture register loads only in its two capture cycles
+     - 30.52
+     - 1.86
+   * - read-data registers load only after their bank's reads, and in every
+       cycle of a memory test
+     - 31.68
+     - 0.70
+   * - all four (release 1.3)
+     - @R4_NE@
+     - @R4_NE_SAVING@
+
+The stage registers, the column join and the read-data registers keep their
+value between loads, and the partition's bus outputs then hold for eight
+cycles (Switch cells). Each gate is the project's clock-gate wrapper with
+``scan_en`` on its test enable, and its enable is a bit of the phase ring or
+of the schedule, from a register. Release 1.3 has 4,307 registers in the
+partition, 180 more than release 1.2 for the three extra capture registers,
+and 49 clock gates. The breakdown of each release is recorded in runs W1
+and R4, by unit, by kind, for each SRAM and for each clock gate
+(``flow/power_breakdown.py`` on a finished sign-off run).
 
 Spare cells
 ===========
