@@ -438,3 +438,23 @@ commit message.
      - 0
      - 466,392 / 265,167 (scan netlist, top)
      - ``R3_release.rst``
+   * - W1
+     - both
+     - release 1.2's power breakdown (``flow/power_breakdown.py``) at NW, NE and the top, mission and memory test: die 139.82 mW as two west, two east partitions and the top; 1,098 of 4,127 partition registers on the free-running clock; sign-off charges ``A_DIN`` 0.62 mW a bank
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``W1_power_breakdown.rst``
+   * - T14
+     - both
+     - release 1.3's changes measured alone (NE: stages and join 4.18 mW, capture 1.86 mW, read data 0.70 mW), then closure: ``bist_start`` budget 5.0 / 3.0 ns, delay cells traded for setup at the top's ECO
+     - +0.116 / +0.177
+     - 0
+     - +0.053 / +0.082
+     - -
+     - -
+     - 421,543 (scan netlist, partition)
+     - ``T14_power_closure.rst``
