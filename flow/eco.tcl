@@ -143,6 +143,47 @@ if {$antenna_nets > 0} {
   error "7_eco: $antenna_nets antenna violations left after $antenna_rounds repairs"
 }
 
+# Load limits after the reroute
+# The reroute can take a net well away from its global route: an event bank's
+# data output went from 33 to 80 fF against its 64 fF limit in the first 1.3
+# top. Such nets are repaired on the extracted wires and routed again alone.
+extract_for_timing $results/7_eco.reroute.spef
+set overloaded [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+if {$overloaded > 0} {
+  puts "7_eco: $overloaded load and slew violations after the reroute"
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
+  set unchanged {}
+  foreach {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      lappend unchanged $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  route_in_detail $reports/7_eco.drc.rpt
+  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    route_in_detail $reports/7_eco.drc.rpt
+  }
+  set antenna_nets [check_antennas -report_file $reports/7_eco.antenna.rpt]
+  if {$antenna_nets > 0} {
+    error "7_eco: $antenna_nets antenna violations left after $antenna_rounds repairs"
+  }
+}
+
 source $flow_dir/spares.tcl
 check_spares $spare_group
 
