@@ -25,6 +25,7 @@ LEVELS = {
         "reset": {"rst_n": 0},
         "constants": {"scan_en": 0},
         "new_ports": "bist_",
+        "test_ports": "bist_",
     },
     "mbf_top": {
         "design": "design.json",
@@ -49,6 +50,16 @@ MODULE = {
 # AHB-Lite addresses of the memory-test registers, never selected at the top
 TEST_REGISTERS = (0x2004, 0x2017)
 
+# phase ring of a level, and its bus outputs with the ring bit that is high in
+# their valid cycle
+VALID_CYCLES = {
+    "mbf_partition": {
+        "ring": ("u_capture.phase", 8),
+        "outputs": {"row_out": 4, "col_part_out": 2, "col_end": 3},
+    },
+}
+RING_OUTPUT = "phase_ring"
+
 SYNTH = os.environ.get("SYNTH", "gatesyn")
 EQUIV = os.environ.get("EQUIV", "eqcheck")
 
@@ -65,7 +76,7 @@ def run(command, log, cwd=None):
 def export(revision, target, log):
     """Copy the RTL and design descriptions of a commit, or of the work tree."""
     os.makedirs(target)
-    if not revision:
+    if revision in ("", "."):
         for item in ("rtl", "designs"):
             shutil.copytree(item, os.path.join(target, item))
         shutil.copy("design.json", target)
@@ -87,12 +98,16 @@ def read_ports(release, top, files, out, threads, log):
     return {name: (port["direction"], len(port["bits"])) for name, port in ports.items()}
 
 
-def wrapper(top, ports, mission):
+def wrapper(top, ports, mission, valid=None):
     """Text of the wrapper that gives a release the mission ports of the earlier one."""
+    sampled = valid["outputs"] if valid else {}
     declared = []
     for name, (direction, width) in mission.items():
         bits = f"[{width - 1}:0] " if width > 1 else ""
         declared.append(f"  {direction} wire {bits}{name}")
+    if valid:
+        ring, period = valid["ring"]
+        declared.append(f"  output wire [{period - 1}:0] {RING_OUTPUT}")
 
     lines = [f"module {top}_mission ("]
     lines.append(",\n".join(declared))
@@ -107,12 +122,24 @@ def wrapper(top, ports, mission):
             "  wire selected = ahb_hsel & ~test_register;",
         ]
 
+    # Each design's bus outputs are seen in the valid cycles of its own phase
+    # ring. The ring is an output too, so the proof also shows that both
+    # designs have the same valid cycles.
+    if valid:
+        lines += ["", "  // bus outputs in their valid cycles", f"  assign {RING_OUTPUT} = u_design.{ring};"]
+        for name, bit in sampled.items():
+            width = mission[name][1]
+            lines += ["", f"  wire [{width - 1}:0] {name}_any;",
+                      f"  assign {name} = {RING_OUTPUT}[{bit}] ? {name}_any : {width}'d0;"]
+
     connections = []
     for name, (direction, width) in ports.items():
         if name not in mission:
             driven = "" if direction == "output" else f"{width}'d0"
         elif top == "mbf_top" and name == "ahb_hsel":
             driven = "selected"
+        elif name in sampled:
+            driven = f"{name}_any"
         else:
             driven = name
         connections.append(f"    .{name}({driven})")
@@ -231,22 +258,30 @@ def prove(work, name, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, help="a level, or a module of the top")
-    parser.add_argument("--golden", required=True, help="commit of the earlier release")
+    parser.add_argument("--golden", required=True, help="commit of the earlier release, or . for the work tree")
     parser.add_argument("--revised", default="", help="commit of the new release; the work tree if empty")
     parser.add_argument("--patch", help="a patch of rtl/ applied to the new release, for the check on a bad input")
     parser.add_argument("--out", required=True, help="folder of the job; its real path is used")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1500, help="budget of each proof, in seconds")
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--mode", choices=("reset", "replace"), default="reset",
+                        help="mode of the release proof: both ways from a reset, or one way from any power-up")
     parser.add_argument("--box", action="append", default=[],
                         help="a module of the level that is a box in both releases")
     parser.add_argument("--liberty-sram", action="store_true",
                         help="the SRAM as its Liberty cell, compared at every pin, in place of the model")
+    parser.add_argument("--valid", action="store_true",
+                        help="compare the level's bus outputs in their valid cycles alone")
     args = parser.parse_args()
 
     level = LEVELS.get(args.top, MODULE)
     repository = os.getcwd()
     model = os.path.join(repository, SRAM_MODEL)
+    valid = VALID_CYCLES.get(args.top) if args.valid else None
+    if args.valid and not valid:
+        print(f"{args.top}: no output of this level has a valid cycle to sample")
+        return 5
 
     # eqcheck refuses paths through links and inputs in its own folder
     work = os.path.realpath(args.out)
@@ -283,11 +318,16 @@ def main():
         if ports[role] is None:
             print(f"{args.top}: the ports of the {role} release could not be read (see {work}/prove.log)")
             return 5
-    mission = ports["golden"]
-    added, lost, changed = mission_ports(mission, ports["revised"], level["new_ports"])
+    added, lost, changed = mission_ports(ports["golden"], ports["revised"], level["new_ports"])
     if added or lost or changed:
         print(f"{args.top}: the mission ports differ (added {added}, lost {lost}, changed {changed})")
         return 5
+
+    # Test ports are out of the comparison also where the earlier release has
+    # them: the inputs are tied to 0 and the outputs are left open.
+    test_ports = level.get("test_ports")
+    mission = {name: port for name, port in ports["golden"].items()
+               if not (test_ports and name.startswith(test_ports))}
 
     # Boxes. Both releases get the box of a module with the pins of the new
     # release, so the box pins show that the new design holds every new input
@@ -318,7 +358,7 @@ def main():
     # same wrapper around both releases, and the same SRAM model
     for role, release in releases.items():
         with open(os.path.join(release, f"{args.top}_mission.v"), "w") as handle:
-            handle.write(wrapper(args.top, ports[role], mission))
+            handle.write(wrapper(args.top, ports[role], mission, valid))
         files[role] = files[role] + [f"{args.top}_mission.v"]
         if not args.liberty_sram:
             shutil.copy(model, os.path.join(release, "sram_bist_mux.v"))
@@ -353,7 +393,8 @@ def main():
     # of the flow is (mode replace), so that the release proof covers every
     # run of the new release's RTL that the netlist can show.
     results = {}
-    for name, golden, reset_cycles in (("link", "revised", None), ("release", "golden", args.reset_cycles)):
+    release_reset = args.reset_cycles if args.mode == "reset" else None
+    for name, golden, reset_cycles in (("link", "revised", None), ("release", "golden", release_reset)):
         with open(os.path.join(work, f"{name}.yaml"), "w") as handle:
             handle.write(job_file(f"{name}.yaml", f"{golden}.v", args.top, level, libraries, loose[golden],
                                   args.threads, args.wall, reset_cycles))
@@ -362,10 +403,11 @@ def main():
             break
 
     results["settings"] = {
-        "golden": args.golden, "revised": args.revised or "work tree", "patch": args.patch,
+        "golden": args.golden, "revised": args.revised or "work tree", "patch": args.patch, "mode": args.mode,
         "clocks": level["clocks"], "reset": level["reset"], "reset_cycles": args.reset_cycles,
         "constants": level["constants"], "threads": args.threads, "budget_wall_s": args.wall,
         "boxes": boxes, "sram": "Liberty cell" if args.liberty_sram else SRAM_MODEL,
+        "test_ports": sorted(set(ports["golden"]) - set(mission)), "valid_cycles": valid,
     }
     with open(os.path.join(work, "result.json"), "w") as handle:
         json.dump(results, handle, indent=1)
@@ -376,9 +418,10 @@ def main():
               f"(exit {link['exit']}), so the releases were not compared ({work})")
         return 5
     release = results["release"]
+    base = "the work tree" if args.golden == "." else args.golden
     print(f"{args.top}: link {link['verdict']} in {link['seconds']} s; "
           f"release {args.revised or 'work tree'}{' with ' + os.path.basename(args.patch) if args.patch else ''} "
-          f"against {args.golden}: {release['verdict']} in {release['seconds']} s (exit {release['exit']}, {work})")
+          f"against {base}: {release['verdict']} in {release['seconds']} s (exit {release['exit']}, {work})")
     if "difference" in release:
         difference = release["difference"]
         print(f"  first difference: {difference['point']} in frame {difference['frames']}"
