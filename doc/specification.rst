@@ -250,6 +250,16 @@ samples. Codes 13 to 15 are taken as 12 because the window has no fifth entry.
 The result is always within the 10-bit range. The window and tile registers
 are cleared by ``rst_n``.
 
+The phase ring starts in the ready cycle of tile (1, 0), the tile of slot 4,
+before any read of that tile, so its window then takes bank 1's read-data
+register as it stands and keeps that entry for three more periods. The entry
+belongs to no read, and the sums that interpolate with it (periods 0 to 2 of
+the elements of tile (1, 0) with a fine code other than 0, after each start
+of the ring) are undefined, as the model has them. After a reset the entry is
+zero in release 1.3, whose register loads only after a read, and was the
+bank's last output in release 1.2, whose register loaded in every cycle (run
+E2).
+
 The programmed delay of an element is therefore D - 1 + f / 4 periods beyond
 the fixed latency below.
 
