@@ -78,7 +78,11 @@ The layouts were built in the development tree at eight router threads.
    * - L4
      - ``8705d84``
      - the ECO stage trades delay cells for setup where hold allows, and repairs hold to 0.08 ns at the top
-     - partition as L3; top +0.177 ns setup, +0.082 ns hold; flat func slow +0.217 / +0.257 ns, fast +1.736 / +0.077 ns
+     - partition as L3; top +0.177 ns setup, +0.082 ns hold; flat func slow +0.217 / +0.257 ns, fast +1.736 / +0.077 ns. The top's electrical check failed in a CI run: ``u_event_map.u_bank_0.u_macro/A_DOUT[6]`` 81.71 fF against 64 fF
+   * - L5
+     - ``49fdf8f``
+     - the ECO stage repairs load and slew limits once more on the rerouted, extracted design
+     - partition unchanged (same DEF); top +0.174 ns setup, +0.082 ns hold, electrical, routing and antenna PASS
 
 In L1 the tree clocked the memory test's gate at 0.47 ns, 1.35 ns ahead of
 the mean arrival from which the port budgets count, and ``bist_start`` goes
@@ -102,6 +106,14 @@ corner, and a scan input of the top's memory-test controller read 0.047 ns
 of hold. The ECO stage now gives each delay cell on a path still short of
 the setup margin the next faster master of a ladder while its output keeps
 0.1 ns of hold (43 cells in L4), and repairs hold within 0.08 ns.
+
+The ECO stage reroutes every signal wire after its repair, and that reroute
+took the event bank's ``A_DOUT[6]`` net, which an antenna diode 100 um from
+the pin had joined at routing, from 33 fF on the global routes to 80 fF. The
+stage now extracts the rerouted design and, where a load or slew limit is
+broken, repairs it on the extracted wires and routes the changed nets alone.
+In L5 one net was repaired and the partition, which had none, came out
+unchanged.
 
 L4's top counted every partition with the L3 run: 115.55 mW in sign-off's
 figure, against 142.28 mW for release 1.2 counted the same way. The NE
