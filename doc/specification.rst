@@ -1592,19 +1592,19 @@ and the top's own logic, clock tree and event banks:
      - release 1.3 (run R4)
    * - NW and SW, two runs of ``dut.u_part_nw``
      - 62.30
-     - @R4_W2@
+     - 50.08
    * - NE and SE, two runs of ``dut.u_part_ne``
      - 64.76
-     - @R4_E2@
+     - 51.48
    * - the top's own
      - 12.76
-     - @R4_TOP@
+     - 12.60
    * - die
      - 139.82
-     - @R4_DIE@
+     - 114.16
    * - sign-off's ``power_mw`` at the top, every copy as NE
      - 142.28
-     - @R4_SIGNOFF@
+     - 115.55
 
 Release 1.2 spent 14.05 mW of a partition's 32.38 mW (NE) in its four
 delay banks, 9.89 mW in the clock network (tree buffers, gates and the
@@ -1649,8 +1649,35 @@ measured alone on release 1.2's RTL (NE, mission workload, routed):
      - 31.68
      - 0.70
    * - all four (release 1.3)
-     - @R4_NE@
-     - @R4_NE_SAVING@
+     - 25.74
+     - 6.64
+
+By kind, the NE partition's mission power moved as follows (runs W1 and R4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.2 (mW)
+     - release 1.3 (mW)
+   * - clock network: tree buffers, clock gates, registers' clock pins
+     - 9.89
+     - 5.37
+   * - registers' data
+     - 3.75
+     - 3.89
+   * - combinational logic, repair buffers included
+     - 4.69
+     - 4.27
+   * - delay banks (access and pins)
+     - 14.04
+     - 12.20
+   * - leakage
+     - 0.01
+     - 0.01
+
+On the memory test a partition draws 41.80 mW against 47.30 mW, and the top,
+every copy counted as NE, 208.96 mW against 231.20 mW.
 
 The stage registers, the column join and the read-data registers keep their
 value between loads, and the partition's bus outputs then hold for eight

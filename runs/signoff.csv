@@ -6,18 +6,18 @@ mbf_partition,bench_cycles_per_sum,8
 mbf_partition,bench_latency_cycles,21
 mbf_partition,bench_workload_end_ns,31416
 mbf_partition,bench_workload_start_ns,4240
-mbf_partition,cell_area_um2,466392
+mbf_partition,cell_area_um2,492307
 mbf_partition,core_area_um2,1.10542e+06
 mbf_partition,die_area_um2,1.12165e+06
 mbf_partition,excepted_endpoints,0
 mbf_partition,exceptions,1
-mbf_partition,hold_slack_ns,0.056611
+mbf_partition,hold_slack_ns,0.053427
 mbf_partition,period_ns,8
-mbf_partition,power_mw,31.1506
-mbf_partition,setup_slack_ns,0.092318
-mbf_partition,synth_cells,19408
-mbf_partition,timed_endpoints,31413
-mbf_partition,wire_length_um,1.93958e+06
+mbf_partition,power_mw,25.7385
+mbf_partition,setup_slack_ns,0.116368
+mbf_partition,synth_cells,19508
+mbf_partition,timed_endpoints,32388
+mbf_partition,wire_length_um,2.09853e+06
 mbf_top,bench_bist_cycles,7691
 mbf_top,bench_bist_end_ns,62504
 mbf_top,bench_bist_start_ns,640
@@ -25,16 +25,16 @@ mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_workload_end_ns,31416
 mbf_top,bench_workload_start_ns,4240
-mbf_top,cell_area_um2,348316
+mbf_top,cell_area_um2,362285
 mbf_top,core_area_um2,5.75826e+06
 mbf_top,die_area_um2,5.79967e+06
 mbf_top,excepted_endpoints,282
 mbf_top,exceptions,12
-mbf_top,hold_slack_ns,0.073605
+mbf_top,hold_slack_ns,0.081548
 mbf_top,max_delays_ns,64
 mbf_top,period_ns,8
-mbf_top,power_mw,137.359
-mbf_top,setup_slack_ns,0.324099
+mbf_top,power_mw,115.554
+mbf_top,setup_slack_ns,0.173884
 mbf_top,synth_cells,9944
 mbf_top,timed_endpoints,26482
-mbf_top,wire_length_um,1.93895e+06
+mbf_top,wire_length_um,1.96156e+06
