@@ -458,3 +458,23 @@ commit message.
      - -
      - 421,543 (scan netlist, partition)
      - ``T14_power_closure.rst``
+   * - E2
+     - both
+     - release 1.3's RTL against release 1.2's in mission mode, the partition's bus outputs in their valid cycles: the partition differs after each start of the phase ring in sums that the specification now states undefined; the top without an answer in 1,880 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``E2_release_equivalence.rst``
+   * - R4
+     - both
+     - release 1.3 from a clean clone at ``49fdf8f``: SIGNOFF PASS at both levels, ``--release`` at each, power and drop on both workloads at NW and NE (die 114.16 mW against 139.82), the kit's extra DRC rules, hand-off timed alone and its abstracts equal to release 1.2's; the attempt at ``1115260`` stopped on the top's electrical check
+     - +0.116 / +0.174
+     - 0
+     - +0.053 / +0.082
+     - 0
+     - 0
+     - 421,384 / 265,167 (scan netlist)
+     - ``R4_release.rst``
