@@ -19,10 +19,11 @@ cycles from each design's own phase ring (``u_capture.phase``, bit k high in
 cycle X + k) and shows the ring as one more output, so the proof also checks
 that both releases have the same valid cycles. Every other output of the
 partition, and every port of the top, was compared in every cycle. Each job
-had 4 threads and 1,500 s, the flat top 2,400 s. The jobs ran in
-``/var/cache/mbf_e2`` beside the layout runs in ``build/``::
+had 4 threads and 1,500 s, the flat top 2,400 s. The jobs ran with
+``EQUIV_RELEASE_DIR`` set to a folder of their own beside the layout runs in
+``build/`` (``build/e2`` below)::
 
-    D=EQUIV_RELEASE_DIR=/var/cache/mbf_e2
+    D=EQUIV_RELEASE_DIR=build/e2
     make equiv-release LEVEL=mbf_partition EQUIV_RELEASE_BASE=10f20ff EQUIV_RELEASE_VALID=1 $D
     make equiv-release LEVEL=mbf_partition EQUIV_RELEASE_BASE=10f20ff EQUIV_RELEASE_VALID=1 EQUIV_RELEASE_MODE=replace $D
     make equiv-release LEVEL=mbf_partition EQUIV_RELEASE_BASE=10f20ff $D

@@ -127,7 +127,7 @@ four times the partition run it counted:
 
 The target of 10% below release 1.2 is met with 18.4% over the die. The
 breakdowns (``flow/power_breakdown.py`` on each run, in
-``/var/cache/mbf_pb/R4``) against run W1's:
+``build/breakdown/R4``) against run W1's:
 
 .. list-table:: Partition by unit (mW, release 1.2 in run W1 / release 1.3 in run R4)
    :header-rows: 1

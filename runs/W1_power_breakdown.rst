@@ -21,39 +21,39 @@ run is run R3's.
      - level, bench instance
      - workload, window
      - power_mw
-   * - ``/var/cache/mbf_w1/part_nw_mission``
+   * - ``build/w1/part_nw_mission``
      - partition, ``dut.u_part_nw``
      - ``test=workload``, 4,240 to 31,416 ns
      - 31.151
-   * - ``/var/cache/mbf_w1/part_ne_mission``
+   * - ``build/w1/part_ne_mission``
      - partition, ``dut.u_part_ne``
      - ``test=workload``, 4,240 to 31,416 ns
      - 32.381
-   * - ``/var/cache/mbf_w1/part_nw_test``
+   * - ``build/w1/part_nw_test``
      - partition, ``dut.u_part_nw``
      - ``+test=mbist``, 640 to 62,504 ns
      - 47.296
-   * - ``/var/cache/mbf_w1/part_ne_test``
+   * - ``build/w1/part_ne_test``
      - partition, ``dut.u_part_ne``
      - ``+test=mbist``, 640 to 62,504 ns
      - 47.304
-   * - ``/var/cache/mbf_r3b/signoff/mbf_top``
+   * - ``build/signoff/mbf_top`` of run R3
      - top (run R3), partitions at 4 x 31.151 mW
      - ``test=workload``, 4,240 to 31,416 ns
      - 137.359
-   * - ``/var/cache/mbf_w1/top_ne_mission``
+   * - ``build/w1/top_ne_mission``
      - top, partitions at 4 x 32.381 mW
      - ``test=workload``, 4,240 to 31,416 ns
      - 142.282
 
 Each breakdown ran as ``python3 flow/power_breakdown.py --level partition|top
---run DIR --out /var/cache/mbf_pb/W1/<run>`` (``<run>`` is the folder's name,
+--run DIR --out build/breakdown/W1/<run>`` (``<run>`` is the folder's name,
 ``top_r3b_mission`` for R3's top), 65 s for the top and 81 s for a partition,
 most of it OpenROAD on the copy of ``power.tcl`` (one thread). The die
 figure came from ``--level die --west .../part_nw_mission --east
 .../part_ne_mission --top .../top_r3b_mission --out .../die``. Every output
 (``breakdown.rst``, ``breakdown.json``, the experiment's script, log and
-results under ``sta/``) is in ``/var/cache/mbf_pb/W1``. A second run of the
+results under ``sta/``) is in ``build/breakdown/W1``. A second run of the
 script from scratch gave the same JSON for NW and the top. In every
 breakdown the rows add up to report.json's ``power_mw`` within 0.001%, and
 the instances fall into OpenSTA's groups (clock, sequential, combinational,
@@ -604,5 +604,5 @@ Notes
   gives each bank its own capture register loaded in its two capture
   cycles. These are the first five every-cycle groups above and the source
   of A_DIN's toggles. These runs do not measure that change.
-- ``/var/cache/mbf_w1/top_ne_test`` (the top on the memory test, 231.2 mW)
+- ``build/w1/top_ne_test`` (the top on the memory test, 231.2 mW)
   has also finished. W1 did not break it down.
