@@ -135,8 +135,11 @@ fault-bench-selftest:
 # sign-off checks of the sources, partition first
 # The mutants repeat the bench many times; each level takes about ten minutes.
 SIGNOFF_JOBS ?= 6
-check-design:
+.PHONY: check-design-partition check-design-top
+check-design: check-design-partition check-design-top
+check-design-partition:
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+check-design-top:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # The layout flow of both levels to their final GDS, with the placement
@@ -146,10 +149,12 @@ layout: $(LAYOUT_GOAL)
 
 # Slack, routing, antennas and electrical rules of each level's final layout,
 # by the sign-off command's own checks
-.PHONY: check-layout
-check-layout:
+.PHONY: check-layout check-layout-partition check-layout-top
+check-layout: check-layout-partition check-layout-top
+check-layout-partition:
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/mbf_partition.layout
+check-layout-top:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only slack,routing,antenna,electrical -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/mbf_top.layout
 
@@ -208,8 +213,8 @@ early: synth
 	  for stage in $(EARLY_STAGES); do \
 	    if [ -f $(PNR_DIR)/$$level/$$stage.def ]; then input=$(PNR_DIR)/$$level/$$stage.def; break; fi; \
 	  done; \
-	  echo "signoff run signoff/$$level.toml --early $$input"; \
-	  signoff run signoff/$$level.toml --early $$input || exit 1; \
+	  echo "signoff run signoff/$$level.toml --early $$input -j $(SIGNOFF_JOBS)"; \
+	  signoff run signoff/$$level.toml --early $$input -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
 # utilization, keep-outs, pin sides, macro orientation, chains and layers
@@ -237,18 +242,9 @@ check-xprop: xprop-top xprop-broken
 check-power-up:
 	bash tests/cases/power_up/run.sh
 
-# CI: every step runs, and the run fails if any step failed
-TEST_STEPS := check-design sim-sweep sim-gates sim-gates-selftest fault-bench-short check-power-up synth layout check-layout early check-floorplan check-targets-selftest check-scan check-xprop equiv
-test:
-	@passed=0; failed=0; failures=""; \
-	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# CI: every step runs, side by side where they are independent, and the run
+# fails if any step failed
+include flow/ci.mk
 
 # the whole flow from a clean checkout, the full sign-off of each level, then
 # the project's own checks of the signed-off layouts (SIGNOFF_FLAGS=--record
