@@ -70,6 +70,10 @@ $(call ci_lane,$(call ci_running,$(CI_LANE_SOURCES)))
 $(call ci_lane,$(call ci_running,$(CI_LANE_PARTITION)))
 $(call ci_lane,$(call ci_running,$(CI_LANE_SIM)))
 
+.PHONY: ci-steps
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+	@:
+
 # The summary counts every step of CI_STEPS and every step pulled in by one;
 # a step without a result has not run and counts as failed.
 .PHONY: test
@@ -78,7 +82,7 @@ test:
 	@mkdir -p $(CI_DIR)
 	@date +%s > $(CI_DIR)/start
 	@echo "CI steps in $(CI_JOBS) lanes, logs in $(CI_DIR)"
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget $(addprefix ci-,$(CI_STEPS)) || true
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-steps || true
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_ALL); do \
 	  result=$(CI_DIR)/$$step.result; \
