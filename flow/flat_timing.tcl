@@ -51,6 +51,18 @@ foreach quadrant {nw ne sw se} {
 }
 dict set groups "rst_n to registers" [list -from [get_ports rst_n]]
 
+# event banks, whose address phase and read data are not registered at the banks
+set bank_cells u_event_map.u_bank_*.u_macro
+set bank_inputs {}
+foreach pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {
+  lappend bank_inputs {*}[get_pins -quiet $bank_cells/$pin]
+}
+dict set groups "event bank address phase" [list -to $bank_inputs]
+dict set groups "event bank read data to AHB-Lite" \
+  [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_ahb_slave.hrdata_q*/D]]
+dict set groups "event bank read data to preload" \
+  [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_sequencer.cfg_data_q*/D]]
+
 # {slack startpoint endpoint} of the worst path, or {} where there is none
 proc worst_path {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
@@ -105,8 +117,10 @@ row "asynchronous pins" remov [worst_path min -to $async_pins]
 report_checks -path_delay min_max -to $async_pins -format full_clock_expanded -digits 3 >> $report
 
 dict for {name selection} $groups {
-  if {[llength [lindex $selection 1]] == 0} {
-    fail "group '$name' matches no pin or port"
+  foreach {option objects} $selection {
+    if {[llength $objects] == 0} {
+      fail "group '$name' matches no pin or port for $option"
+    }
   }
   row $name setup [worst_path max {*}$selection]
   row $name hold [worst_path min {*}$selection]
@@ -116,6 +130,50 @@ dict for {name selection} $groups {
   report_checks -path_delay min_max {*}$selection -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $report
 }
+
+# read-data loads of the event banks against their Liberty limit
+set dout_pins [get_pins -quiet $bank_cells/A_DOUT*]
+if {[llength $dout_pins] == 0} {
+  fail "no event bank A_DOUT pins"
+}
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set bank_libs [glob -nocomplain $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[get_property [lindex [get_cells -quiet $bank_cells] 0] ref_name]_${corner}_*.lib]
+if {[llength $bank_libs] != 1} {
+  fail "no single event bank Liberty for the $corner corner ($bank_libs)"
+}
+set file [open [lindex $bank_libs 0]]
+set text [read $file]
+close $file
+if {![regexp {bus\(A_DOUT\)\s*\{[^\}]*?max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> dout_limit]} {
+  fail "no A_DOUT max_capacitance in [lindex $bank_libs 0]"
+}
+set dout_limit [expr {$dout_limit * 1e3}]
+set worst_load -1
+foreach pin $dout_pins {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $net]
+  set net_report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+    fail "no total capacitance for [get_full_name $net]: $net_report"
+  }
+  set load [expr {1e3 * ($high eq "" ? $low : $high)}]
+  if {$load > $worst_load} {
+    set worst_load $load
+    set worst_dout [get_full_name $pin]
+  }
+}
+if {$worst_load < 0} {
+  fail "no loaded event bank A_DOUT pin"
+}
+if {$worst_load > $dout_limit} {
+  incr negative
+}
+lappend rows [format "%-42s %-5s %9.2f  fF at %s, limit %.1f fF, %d pins" "event bank A_DOUT loads" load \
+  $worst_load $worst_dout $dout_limit [llength $dout_pins]]
 
 set summary [open $out/summary.txt w]
 puts $summary "flat timing, mode $mode, corner $corner, clocks $clocks (slack in ns)"
