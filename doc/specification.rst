@@ -1484,10 +1484,11 @@ Top
 The die's width is the west strip, two partitions, the centre channel and
 the east strip, and its height two partitions, the channel and a margin at
 the north and south edges. It must stay within the 7 mm2 of the limits at
-about 3:2, with channels of at most 30 um and every release 1.1 port on the
-same edge in the same order. Release 1.2's die is 3042.24 x 1906.38 um
-(5.800 mm2, 1.596:1, run R3), where release 1.1's was 2964.96 x 1883.70 um
-(5.585 mm2, 1.574:1). Its width is the sum of:
+3:2 within 2%, with channels of at most 30 um and every release 1.1 port on
+the same edge in the same order. Release 1.4's die is 3042.24 x 2007.18 um
+(6.106 mm2, 1.516:1, run R5). Releases 1.2 and 1.3 were 3042.24 x 1906.38 um
+(5.800 mm2, 1.596:1) and release 1.1 2964.96 x 1883.70 um (5.585 mm2,
+1.574:1). The width is the sum of:
 
 .. list-table::
    :header-rows: 1
@@ -1505,18 +1506,32 @@ same edge in the same order. Release 1.2's die is 3042.24 x 1906.38 um
      - 240.00
      - the crossbar and output stage; a 60 um cell-free band beside the 784 bus-end pins, and the select registers at its centre
 
-The west strip was 300 um in release 1.1. At 300 um the test's capture
-registers and compare spilled into the gap between the bank columns, whose
-vertical tracks overflowed at the trial route, so it is 330 um wide (run
-T13). The die is therefore 6% wider than 3:2, and the floorplan check's band
-of 1.425 to 1.575 is missed: the height cannot grow, since the channel and
-the front-end margins are at their limits, and this stands as an open item.
+The width cannot shrink. The west strip was 300 um in release 1.1, but at
+300 um the test's capture registers and compare spilled into the gap between
+the bank columns, whose vertical tracks overflowed at the trial route (run
+T13). The east strip is set by the crossbar's wiring (runs T3 and X1), and
+the event banks must stay within about 1 mm of the AHB-Lite slave (runs T10
+and T11). The die therefore reaches 3:2 by its height.
 
-Its height is two partitions, a 29.82 um channel and a 19.74 um margin at
-the north and south edges, within 20 um of the front-end pins and deep enough
-for two rows of port buffers. Channels and margins are snapped to the routing
-pitch (0.48 um across, 0.42 um along), so that mirrored partitions keep their
-pins on the top's tracks.
+The height is two partitions, the 29.82 um channel and the two margins. At
+exactly 3:2 (height = width / 1.5 = 2028.16 um) each margin would be 80.22 um
+after snapping. The margins are kept on steps of 50.4 um from release 1.3's
+19.74 um instead, which keeps the centre channel where it was on the global
+router's 7.2 um grid and the partitions' pins on the 0.42 um tracks, and the
+largest step under 80.22 um gives 70.14 um. At 80.22 um the global route
+after the repairs failed in six of six draws of the placement, with 244 to
+348 nets to cross the centre channel's west mouth against 246 tracks, while
+at 70.14 um two of three draws routed clean (run T15). Channels and margins
+are snapped to the routing pitch (0.48 um across, 0.42 um along), so that
+mirrored partitions keep their pins on the top's tracks.
+
+The margins hold the front-end port buffers, each beside its partition pin
+in the two rows next to the partition, and otherwise only filler cells that
+carry the Metal1 rails of the grid. Hard placement blockages cover the rest
+of each margin across the whole die (below 52.92 um and above 1954.26 um),
+so that no strip's logic spreads into them away from its data flow. The
+floorplan check requires both blockages and finds no standard cell outside
+the port-buffer rows.
 
 NW and NE stand in R0 along the north edge, SW and SE mirrored (MX) along the
 south edge, so each partition's front-end pins face its edge of the die and
@@ -1525,6 +1540,13 @@ straight over the partitions' pins. AHB-Lite, the event interface, clocks,
 resets and scan enter on the west edge, centred between the event banks, and
 the 57 channel ports are spread along the east edge over the span of the east
 partitions' bus ends.
+
+The event banks keep their release 1.3 places about the centre channel: a gap
+of 326.84 um between the north and south banks, centred on the channel, holds
+the AHB-Lite slave, event interface and sequencer beside the west pins. The
+height that release 1.4 adds goes to the strip's outer ends, beyond the
+banks, since the banks' address phase and read data are not registered at
+the banks.
 
 The event banks' controller and the test registers sit in the west strip
 between the two bank columns. The controller registers all 64 bits of each

@@ -207,7 +207,7 @@ check utilization {
 }
 
 # outline
-# 4:3 for the partition and 3:2 at the top, each within 5%, and the die area
+# 4:3 for the partition within 5%, 3:2 at the top within 2%, and the die area
 # of the locked limits
 check outline {
   lassign $die x1 y1 x2 y2
@@ -218,7 +218,7 @@ check outline {
   if {$design eq "mbf_partition"} {
     lassign {1.267 1.400} low high
   } else {
-    lassign {1.425 1.575} low high
+    lassign {1.470 1.530} low high
   }
   set limits_file [file join $flow_dir .. signoff $design.limits.toml]
   set file [open $limits_file]
@@ -228,24 +228,9 @@ check outline {
     error "no die_area_um2 goal in $limits_file"
   }
   set most [expr {$most / 1e6}]
-  set figure [format "%.2f x %.2f um, %.3f mm2, %.3f:1; target %.3f to %.3f:1 within %.2f mm2" \
+  set figure [format "%.2f x %.2f um, %.3f mm2, %.4f:1; target %.3f to %.3f:1 within %.2f mm2" \
     $width $height $area $aspect $low $high $most]
-  set shaped [expr {$aspect >= $low && $aspect <= $high}]
-  # An aspect miss that stands as an open item in signoff/pending is printed
-  # as OPEN and does not fail the check. The area never has that way out.
-  set pending_rows {}
-  set pending_file [file join $flow_dir .. signoff pending]
-  if {[file exists $pending_file]} {
-    set file [open $pending_file]
-    set pending_rows [split [read $file] "\n"]
-    close $file
-  }
-  set listed [expr {[llength [lsearch -all -regexp $pending_rows {^outline_aspect\s}]] > 0}]
-  if {$area <= $most && !$shaped && $listed && $design eq "mbf_top"} {
-    puts "OPEN outline: $figure; listed as outline_aspect in signoff/pending"
-  } else {
-    result outline [expr {$shaped && $area <= $most}] $figure
-  }
+  result outline [expr {$aspect >= $low && $aspect <= $high && $area <= $most}] $figure
 }
 
 # keep-outs
@@ -308,6 +293,53 @@ if {$design eq "mbf_top"} {
       }
     }
     result channels $passed "gaps [lmap gap $gaps {format %.2f $gap}] um between partitions, target at most $channel um"
+  }
+  # Only the port-buffer rows next to the partitions take cells in the
+  # margins, and hard blockages cover the rest.
+  check margins {
+    if {[array size partition] != 4} {
+      error "found partitions [array names partition]"
+    }
+    set rows [$block getRows]
+    if {[llength $rows] == 0} {
+      error "no rows"
+    }
+    set row_height [[[lindex $rows 0] getSite] getHeight]
+    set halo [expr {round([setting macro_halo] * $dbu)}]
+    set depth [expr {[setting port_buffer_rows] * $row_height}]
+    lassign $core cx1 cy1 cx2 cy2
+    set top [tcl::mathfunc::max {*}[lmap q {nw ne sw se} {lindex [box_of $partition($q)] 3}]]
+    set bottom [tcl::mathfunc::min {*}[lmap q {nw ne sw se} {lindex [box_of $partition($q)] 1}]]
+    set north [expr {$cy1 + int(ceil(double($top + $halo - $cy1) / $row_height)) * $row_height + $depth}]
+    set south [expr {$cy1 + int(floor(double($bottom - $halo - $cy1) / $row_height)) * $row_height - $depth}]
+    set keep_outs [dict create north [list $cx1 $north $cx2 $cy2] south [list $cx1 $cy1 $cx2 $south]]
+    set missing {}
+    dict for {side box} $keep_outs {
+      lassign $box x1 y1 x2 y2
+      set covered 0
+      foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+          continue
+        }
+        lassign [box_of $blockage] bx1 by1 bx2 by2
+        if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend missing $side
+      }
+    }
+    set inside {}
+    foreach inst $cells {
+      lassign [box_of $inst] x1 y1 x2 y2
+      if {$y2 > $north || $y1 < $south} {
+        lappend inside [$inst getName]
+      }
+    }
+    result margins [expr {[llength $missing] == 0 && [llength $inside] == 0}] [format \
+      "%d standard cells beyond the port-buffer rows%s, below %.2f um and above %.2f um; hard keep-outs missing: %s" \
+      [llength $inside] [examples $inside] [um $south] [um $north] [expr {[llength $missing] ? [join $missing {, }] : "none"}]]
   }
 }
 

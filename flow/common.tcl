@@ -76,6 +76,8 @@ set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
 set tree_trunk_buffer sg13g2_buf_8
 set route_calls 1
+# fill in the rows of margins that are blocked to placement
+set fill_blocked_margins 0
 
 source $flow_dir/settings/$design.tcl
 
@@ -658,4 +660,93 @@ proc report_bank_tracks {file} {
   if {$short > 0} {
     error "$short SRAMs have fewer free Metal5 tracks than $crossing_wires, see $file"
   }
+}
+
+# Worst setup and hold of the top's path groups that cross the margins and
+# the west strip, at each loaded corner, and the event banks' read-data loads
+proc report_path_groups {stage} {
+  global reports
+  set partitions [partition_instances]
+  if {[llength $partitions] == 0} {
+    return
+  }
+  set groups {}
+  foreach inst $partitions {
+    set name [$inst getName]
+    if {![regexp {u_part_(nw|ne|sw|se)$} $name -> quadrant]} {
+      continue
+    }
+    dict set groups "fe_${quadrant}_data in" [list -from [get_ports fe_${quadrant}_data*]]
+    dict set groups "fe_${quadrant} gain and frame out" [list -to [get_ports "fe_${quadrant}_gain* fe_${quadrant}_frame"]]
+  }
+  set banks [get_cells -quiet u_event_map.u_bank_*.u_macro]
+  set bank_inputs {}
+  foreach pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {
+    lappend bank_inputs {*}[get_pins -quiet u_event_map.u_bank_*.u_macro/$pin]
+  }
+  set bank_outputs [get_pins -quiet u_event_map.u_bank_*.u_macro/A_DOUT*]
+  dict set groups "event bank address phase" [list -to $bank_inputs]
+  dict set groups "read data to AHB-Lite" [list -through $bank_outputs -to [get_pins -quiet u_ahb_slave.hrdata_q*/D]]
+  dict set groups "read data to preload" [list -through $bank_outputs -to [get_pins -quiet u_sequencer.cfg_data_q*/D]]
+  set bus_ends {}
+  foreach east {u_part_ne u_part_se} {
+    foreach pattern {row_out* col_end* row_fwd_out* col_fwd_out*} {
+      lappend bus_ends {*}[get_pins -quiet $east/$pattern]
+    }
+  }
+  dict set groups "partitions to crossbar" [list -through $bus_ends]
+
+  set out [open $reports/$stage.paths.txt w]
+  puts $out [format "%-34s %-6s %9s %9s  %s" group corner setup hold "worst setup path"]
+  foreach corner [sta::corners] {
+    set corner_name [$corner name]
+    dict for {name selection} $groups {
+      set empty 0
+      foreach {option objects} $selection {
+        if {[llength $objects] == 0} {
+          set empty 1
+        }
+      }
+      if {$empty} {
+        puts $out [format "%-34s %-6s %9s" $name $corner_name "no pins"]
+        continue
+      }
+      set figures {}
+      set path ""
+      foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -corner $corner_name -group_path_count 1 {*}$selection]
+        if {[llength $ends] == 0} {
+          lappend figures "none"
+          continue
+        }
+        set end [lindex $ends 0]
+        lappend figures [format %.3f [expr {[$end slack] * 1e9}]]
+        if {$side eq "max"} {
+          set path [get_full_name [$end pin]]
+        }
+      }
+      puts $out [format "%-34s %-6s %9s %9s  %s" $name $corner_name {*}$figures $path]
+    }
+  }
+
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $bank_outputs {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    with_output_to_variable net_report {report_net -digits 5 [get_full_name $net]}
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+      error "no total capacitance for [get_full_name $net]"
+    }
+    set load [expr {1e3 * ($high eq "" ? $low : $high)}]
+    if {$load > $worst} {
+      set worst $load
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $out [format "event bank A_DOUT worst load %.2f fF at %s (%d pins)" $worst $worst_pin [llength $bank_outputs]]
+  close $out
+  puts "$stage: path groups in $reports/$stage.paths.txt"
 }

@@ -6,10 +6,26 @@ set ::clock_tree_built 1
 load_stage $routed_stage $timing_corners
 set_propagated_clock [all_clocks]
 
-# Fill cells alone, since the kit's decap cells break rule M1.b.
+# Fill cells alone, since the kit's decap cells break rule M1.b. A level
+# whose margins are blocked to placement fills their rows too, so that every
+# row carries its wells, and blocks them again afterwards.
+set block [ord::get_db_block]
+set lifted {}
+if {$fill_blocked_margins} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box dx] > [[$block getDieArea] dx] / 2} {
+      lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+foreach box $lifted {
+  odb::dbBlockage_create $block {*}$box
+}
 
 source $flow_dir/spares.tcl
 check_spares $spare_group
@@ -42,5 +58,6 @@ write_verilog $results/8_final.v
 
 extract_for_timing $results/8_final.spef
 report_setup 8_final
+report_path_groups 8_final
 report_hold 8_final
 report_utilization final $macro_halo

@@ -35,11 +35,15 @@ set x_pitch [lindex [dict get $tracks Metal4] 0]
 set y_pitch [lindex [dict get $tracks Metal5] 1]
 set gap_x [snap_down $channel $x_pitch]
 set gap_y [snap_down $centre_channel $y_pitch]
-set margin [snap_down $edge_margin $y_pitch]
 set west [expr {ceil($west_strip / $site_width) * $site_width}]
 set east [expr {ceil($east_strip / $site_width) * $site_width}]
 set die_width [expr {$west + 2 * $part_width + $gap_x + $east}]
+set margin [snap_down $edge_margin $y_pitch]
 set die_height [expr {2 * $margin + 2 * $part_height + $gap_y}]
+if {abs($die_width / $die_height / $die_aspect - 1) > 0.02} {
+  error [format "outline %.2f x %.2f um is %.4f:1, not within 2%% of %.2f:1" $die_width $die_height \
+    [expr {$die_width / $die_height}] $die_aspect]
+}
 puts [format "outline %.2f x %.2f um (%.2f mm2), partitions %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] $part_width $part_height]
 
@@ -93,8 +97,12 @@ set column_x(1) [snap_down [expr {$west - $macro_halo - $bank_width}] $site_widt
 set core [$block getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_height [microns [$core dy]]
-set bank_y(north) [expr {$core_bottom + [snap_down [expr {$core_height - $bank_height}] $row_height]}]
-set bank_y(south) $core_bottom
+set centre_y [expr {$margin + $part_height + $gap_y / 2.0}]
+set bank_y(north) [expr {$core_bottom + round(($centre_y + $bank_gap / 2 - $core_bottom) / $row_height) * $row_height}]
+set bank_y(south) [expr {$core_bottom + round(($centre_y - $bank_gap / 2 - $bank_height - $core_bottom) / $row_height) * $row_height}]
+if {$bank_y(south) < $core_bottom || $bank_y(north) + $bank_height > $core_bottom + $core_height} {
+  error "event banks at [format {%.2f and %.2f} $bank_y(south) $bank_y(north)] um leave the core"
+}
 set banks [sram_instances]
 if {[llength $banks] != 4} {
   error "expected 4 event banks of $sram_master, found [llength $banks]"
@@ -139,6 +147,15 @@ for {set y $core_bottom} {$y + $row_height <= $core_top + 1e-6} {set y [expr {$y
   incr band_rows
 }
 puts "floorplan: $band_rows rows in the front-end bands"
+
+# Only the rows next to the partitions take cells in the margins.
+set north_keep_out [expr {$core_bottom + ceil(($north_low - $core_bottom) / $row_height - 1e-6) * $row_height \
+  + $port_buffer_rows * $row_height}]
+set south_keep_out [expr {$core_bottom + floor(($south_high - $core_bottom) / $row_height + 1e-6) * $row_height \
+  - $port_buffer_rows * $row_height}]
+odb::dbBlockage_create $block [$core xMin] [dbu $north_keep_out] [$core xMax] [$core yMax]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [dbu $south_keep_out]
+puts [format "floorplan: margins blocked below %.2f um and above %.2f um" $south_keep_out $north_keep_out]
 
 # The channels stay plain: soft blockages keep the global placer's logic out
 # of them, and leave them to repeaters.

@@ -20,6 +20,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_setup 5_place
+report_path_groups 5_place
 report_utilization detailed_placement $macro_halo
 
 source $flow_dir/spares.tcl

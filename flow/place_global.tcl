@@ -504,6 +504,49 @@ close $report
 estimate_parasitics -placement
 buffer_ports
 
+# A buffer between a port in the north or south margin and a partition pin
+# stands beside that pin, in the rows next to the partition, since the rest
+# of the margin is blocked.
+if {[info exists port_buffer_rows]} {
+  set block [ord::get_db_block]
+  set partitions [partition_instances]
+  set low [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    if {[$pin_box yMin] < $high && [$pin_box yMax] > $low} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      set master [$buffer getMaster]
+      if {[$master isBlock] || ![regexp {^sg13g2_buf_} [$master getName]]} {
+        continue
+      }
+      set side [$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
+      set pin ""
+      foreach other [[$side getNet] getITerms] {
+        if {[$other getInst] in $partitions} {
+          set pin $other
+        }
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      lassign [beside_pin $pin $master [dbu $macro_halo]] x y
+      lassign [$pin getAvgXY] found pin_x pin_y
+      $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+      incr moved
+    }
+  }
+  puts "placement: $moved port buffers moved to their partition pins"
+}
+
 # A partition's output pin has the drive of the cell inside it. Where its net
 # runs far across the top, a buffer next to the pin drives the wire, so that
 # the pin does not see the whole load of a detour.

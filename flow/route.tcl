@@ -96,4 +96,5 @@ save_stage 7_route
 
 extract_for_timing $results/7_route.spef
 report_setup 7_route
+report_path_groups 7_route
 report_hold 7_route

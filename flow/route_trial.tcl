@@ -15,3 +15,4 @@ global_route -allow_congestion -congestion_report_file $reports/5_place.congesti
   -verbose
 estimate_parasitics -global_routing
 report_setup 5_place.global_route
+report_path_groups 5_place.global_route

@@ -24,8 +24,23 @@ set east_strip 240.0
 # the memory test's nets to the partitions' south edges
 set channel 30.0
 set centre_channel 30.0
-# within 20 um, and deep enough for two rows of front-end port buffers
-set edge_margin 19.9
+# The margins at the north and south edges make up the height to 3:2 within
+# 2%. At exactly 3:2 (margins of 80.22 um) the global route after the repairs
+# failed in six draws of the placement, with 244 to 348 nets to cross the
+# centre channel's west mouth against 246 tracks. Margins that grow by steps
+# of 50.4 um from release 1.3's 19.74 um keep the centre channel where it was
+# on the router's 7.2 um grid and the partitions' pins on the 0.42 um tracks.
+# At 70.14 um (1.516:1) two of three draws routed clean. Only the rows next to
+# the partitions take cells, the front-end port buffers at the partitions'
+# pins. Placement is blocked in the rest, where the placer would otherwise
+# spread the strips' logic away from its data flow.
+set die_aspect 1.5
+set edge_margin 70.14
+set port_buffer_rows 2
+# The event banks keep release 1.3's places about the centre channel: a gap of
+# 326.84 um between the north and south banks, centred on it, in which the
+# AHB-Lite slave, event interface and sequencer stand by the west pins.
+set bank_gap 327.0
 set core_margin_x 3.84
 set core_margin_y 3.78
 set min_row_width 10.0
@@ -62,11 +77,9 @@ set top_strap_layer TopMetal2
 set top_strap_width 4.0
 set top_strap_pitch 40.0
 # The grid starts at the core's corner (3.78 um up). This offset puts each
-# strap's edges on the 4 um TopMetal2 tracks and keeps the straps out of the
-# centre channel, where the nets to the partitions' scan and control pins come
-# down from TopMetal2. A strap there left the router two violations it could
-# not clear.
-set top_strap_offset 38.22
+# strap's edges on the 4 um TopMetal2 tracks, within 1.6 um of the straps'
+# release 1.3 places about the partitions and the centre channel.
+set top_strap_offset 30.22
 set supply_voltage 1.08
 
 # placement
@@ -233,4 +246,5 @@ set hold_trim_margin 0.1
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set fill_blocked_margins 1
 

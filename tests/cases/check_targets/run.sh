@@ -5,7 +5,8 @@ cd "$(dirname "$0")/../../.."
 
 : "${PNR:?PNR must give the place-and-route command and its options}"
 LEVEL=mbf_partition
-GOOD=build/pnr/$LEVEL
+PNR_DIR=${PNR_DIR:-build/pnr}
+GOOD=$PNR_DIR/$LEVEL
 SCRATCH=${SCRATCH:-build/checks/check_targets}
 CASES=tests/cases/check_targets
 CHECK=flow/check_targets.tcl
@@ -63,11 +64,11 @@ expect_failure empty "database" RESULTS=$SCRATCH/empty
 
 # top cases
 TOP=mbf_top
-GOOD_TOP=build/pnr/$TOP
+GOOD_TOP=$PNR_DIR/$TOP
 for file in 5_place.odb 2_scan.def; do
   [ -f $GOOD_TOP/$file ] || { echo "FAIL: $GOOD_TOP/$file is missing"; exit 1; }
 done
-for name in pin_swap controller_far wide_channel; do
+for name in pin_swap controller_far wide_channel old_outline margin_cell open_margin; do
   mkdir -p "$SCRATCH/top_$name"
   ln -s "$(realpath $GOOD_TOP/2_scan.def)" "$SCRATCH/top_$name/2_scan.def"
   SOURCE_DB=$GOOD_TOP/5_place.odb TARGET_DB=$SCRATCH/top_$name/5_place.odb \
@@ -77,12 +78,15 @@ done
 expect_failure top_pin_swap "pin order" DESIGN=$TOP RESULTS=$SCRATCH/top_pin_swap
 expect_failure top_controller_far "test controller" DESIGN=$TOP RESULTS=$SCRATCH/top_controller_far
 expect_failure top_wide_channel "channels" DESIGN=$TOP RESULTS=$SCRATCH/top_wide_channel
+expect_failure top_old_outline "outline" DESIGN=$TOP RESULTS=$SCRATCH/top_old_outline
+expect_failure top_margin_cell "margins" DESIGN=$TOP RESULTS=$SCRATCH/top_margin_cell
+expect_failure top_open_margin "margins" DESIGN=$TOP RESULTS=$SCRATCH/top_open_margin
 grep -v '^west' flow/top_pin_order.txt > "$SCRATCH/no_west.txt"
 expect_failure top_no_west "pin order" DESIGN=$TOP RESULTS=$GOOD_TOP PIN_ORDER=$SCRATCH/no_west.txt
 
 # the good databases
 for level in $LEVEL $TOP; do
-  if DESIGN=$level RESULTS=build/pnr/$level $PNR -exit $CHECK > "$SCRATCH/good_$level.log" 2>&1 </dev/null; then
+  if DESIGN=$level RESULTS=$PNR_DIR/$level $PNR -exit $CHECK > "$SCRATCH/good_$level.log" 2>&1 </dev/null; then
     echo "passed   good $level: $(grep -c '^PASS' "$SCRATCH/good_$level.log") checks"
   else
     echo "FAILED   good $level: $(grep '^FAIL' "$SCRATCH/good_$level.log" | head -3)"
