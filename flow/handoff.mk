@@ -118,15 +118,30 @@ handoff-selftest:
 	  bash tests/cases/handoff/run.sh
 
 # Each hand-off abstract against an earlier release's (HANDOFF_BASE, a hand-off
-# folder): size, pins and pin shapes must be equal. A copy with one pin shape
-# moved by a track must be found to differ.
+# folder): size, pins and pin shapes must be equal, or for the levels in
+# HANDOFF_LEF_MOVES only the size, the supply straps and the signal pins'
+# places along their edges may change. A copy with one pin shape moved by a
+# track must be found to differ, and a copy of the top with two pins swapped
+# must be found to break the order.
 HANDOFF_BASE ?=
+HANDOFF_LEF_MOVES ?=
 .PHONY: handoff-lef-compare
 handoff-lef-compare:
 	@[ -n "$(HANDOFF_BASE)" ] || { echo "handoff-lef-compare: give HANDOFF_BASE"; exit 2; }
 	@failed=0; for level in $(LEVELS); do \
-	  python3 flow/lef_compare.py $(HANDOFF_BASE)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef || failed=1; \
+	  flags=$$(echo " $(HANDOFF_LEF_MOVES) " | grep -q " $$level " && echo --moves); \
+	  python3 flow/lef_compare.py $$flags $(HANDOFF_BASE)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef || failed=1; \
 	done; \
+	mkdir -p $(HANDOFF_WORK)/lef_compare; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  boxes = [re.search(r"PIN " + re.escape(name) + r"\n.*?(\bRECT\s[^;]*;)", text, re.S) for name in ("ahb_haddr[0]", "ahb_haddr[1]")]; \
+	  first, second = (box.group(1) for box in boxes); \
+	  text = text[:boxes[0].start(1)] + second + text[boxes[0].end(1):boxes[1].start(1)] + first + text[boxes[1].end(1):]; \
+	  print(text, end="")' \
+	  $(HANDOFF_DIR)/mbf_top/mbf_top.lef > $(HANDOFF_WORK)/lef_compare/swapped.lef; \
+	if python3 flow/lef_compare.py --moves $(HANDOFF_DIR)/mbf_top/mbf_top.lef $(HANDOFF_WORK)/lef_compare/swapped.lef > /dev/null; then \
+	  echo "handoff-lef-compare: FAIL, two swapped pins were not found"; failed=1; \
+	else echo "handoff-lef-compare: two swapped pins are found, as they must be"; fi; \
 	mkdir -p $(HANDOFF_WORK)/lef_compare; \
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  print(re.sub(r"(RECT\s+)([0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.48:.3f}", text, count=1), end="")' \
