@@ -1526,10 +1526,12 @@ are snapped to the routing pitch (0.48 um across, 0.42 um along), so that
 mirrored partitions keep their pins on the top's tracks.
 
 The margins hold the front-end port buffers, each beside its partition pin
-in the two rows next to the partition, and otherwise only filler cells that
-carry the Metal1 rails of the grid. Hard placement blockages cover the rest
-of each margin across the whole die (below 52.92 um and above 1954.26 um),
-so that no strip's logic spreads into them away from its data flow. The
+in the two rows next to the partition, and otherwise only the grid: the
+Metal1 rails of their rows and the TopMetal2 straps. Hard placement
+blockages cover the rest of each margin across the whole die (below
+52.92 um and above 1954.26 um), so that no strip's logic spreads into them
+away from its data flow. Their rows get no fill either, since sign-off's
+placement check counts a cell inside a placement blockage as illegal. The
 floorplan check requires both blockages and finds no standard cell outside
 the port-buffer rows.
 

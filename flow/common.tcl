@@ -76,8 +76,6 @@ set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
 set tree_trunk_buffer sg13g2_buf_8
 set route_calls 1
-# fill in the rows of margins that are blocked to placement
-set fill_blocked_margins 0
 
 source $flow_dir/settings/$design.tcl
 

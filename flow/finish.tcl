@@ -6,26 +6,10 @@ set ::clock_tree_built 1
 load_stage $routed_stage $timing_corners
 set_propagated_clock [all_clocks]
 
-# Fill cells alone, since the kit's decap cells break rule M1.b. A level
-# whose margins are blocked to placement fills their rows too, so that every
-# row carries its wells, and blocks them again afterwards.
-set block [ord::get_db_block]
-set lifted {}
-if {$fill_blocked_margins} {
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box dx] > [[$block getDieArea] dx] / 2} {
-      lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-}
+# Fill cells alone, since the kit's decap cells break rule M1.b.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-foreach box $lifted {
-  odb::dbBlockage_create $block {*}$box
-}
 
 source $flow_dir/spares.tcl
 check_spares $spare_group

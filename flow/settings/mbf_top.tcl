@@ -246,5 +246,4 @@ set hold_trim_margin 0.1
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set fill_blocked_margins 1
 
