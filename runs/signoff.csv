@@ -25,16 +25,16 @@ mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_workload_end_ns,31416
 mbf_top,bench_workload_start_ns,4240
-mbf_top,cell_area_um2,362285
-mbf_top,core_area_um2,5.75826e+06
-mbf_top,die_area_um2,5.79967e+06
+mbf_top,cell_area_um2,366627
+mbf_top,core_area_um2,6.06797e+06
+mbf_top,die_area_um2,6.10632e+06
 mbf_top,excepted_endpoints,282
 mbf_top,exceptions,12
-mbf_top,hold_slack_ns,0.081548
+mbf_top,hold_slack_ns,0.09938
 mbf_top,max_delays_ns,64
 mbf_top,period_ns,8
-mbf_top,power_mw,115.554
-mbf_top,setup_slack_ns,0.173884
+mbf_top,power_mw,115.769
+mbf_top,setup_slack_ns,0.07944
 mbf_top,synth_cells,9944
 mbf_top,timed_endpoints,26482
-mbf_top,wire_length_um,1.96156e+06
+mbf_top,wire_length_um,2.00698e+06
