@@ -478,3 +478,33 @@ commit message.
      - 0
      - 421,384 / 265,167 (scan netlist)
      - ``R4_release.rst``
+   * - F4
+     - both, flat
+     - release 1.3's front-end paths per quadrant, event-bank paths and ``A_DOUT`` loads as the baseline for the 3:2 outline; the top's share of an input 0.113 ns at the slow corner
+     - +0.164
+     - 0
+     - +0.077
+     - -
+     - -
+     - -
+     - ``F4_front_end_baseline.rst``
+   * - T15
+     - mbf_top
+     - the outline at 3:2: at margins of 80.22 um the route stage's global route failed in six placement draws (244 to 348 nets across the centre channel's west mouth against 246 tracks); at 70.14 um (1.516:1) two of three draws routed with 0 violations
+     - -0.024 (route, flow extraction)
+     - -0.07
+     - +0.076
+     - 0
+     - 0
+     - -
+     - ``T15_outline_3_2.rst``
+   * - R5
+     - both
+     - release 1.4 from a clean clone at ``9f84ddd``: SIGNOFF PASS at both levels in the whole and release runs, the die 3042.24 x 2007.18 um (1.516:1), the partition's layout run R4's, power within 0.19% of release 1.3's, the top's extra DRC rules, hand-off timed alone, the top's abstract moved only along its edges
+     - +0.116 / +0.079
+     - 0
+     - +0.053 / +0.099
+     - 0
+     - 0
+     - 421,384 / 265,167 (scan netlist)
+     - ``R5_release.rst``
