@@ -5,46 +5,70 @@ Integration notes
 ``mbf_top`` is a hard block for the chip's top level. It holds the four
 partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
-top's own logic. These notes describe release 1.2, which adds a self-test of
-the block's 20 SRAMs (see Memory test), and say what the chip must give the
-block and what it gets back. Port behaviour is in the interface description.
-The outline and the power and drop figures come from release 1.2 (run R3,
-commit ``10f20ff``). The other figures come from release 1.0 (run R1, commit
-``e87ac9e``), whose layout release 1.1 kept, unless another run is named;
-release 1.2 was laid out again, so they stand as that run's and were not
-measured again here.
+top's own logic. These notes describe release 1.4, which brings the die to
+3:2 and keeps the function, ports and partition block of release 1.3, and say
+what the chip must give the block and what it gets back. Port behaviour is in
+the interface description. The outline and the power and drop figures come
+from release 1.4 (run R5, commit ``9f84ddd``). The other figures come from
+release 1.0 (run R1, commit ``e87ac9e``), whose layout release 1.1 kept,
+unless another run is named; later releases were laid out again, so they
+stand as that run's and were not measured again here.
 
 Outline
 =======
 
-Every figure that follows from the floorplan is in this table.
+Every figure that follows from the floorplan is in this table. Release 1.4
+changes only the outline of release 1.3: the die is 100.80 um taller, each
+partition, port and bank keeps its place about the centre channel, and the
+front-end ports stay straight over the partitions' pins.
 
-.. list-table:: Outline of release 1.2
+.. list-table:: Outline of release 1.4
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 3042.24 x 1906.38 um (5.800 mm2, 1.596:1), origin at the south-west corner
+     - 3042.24 x 2007.18 um (6.106 mm2, 1.516:1), origin at the south-west corner
    * - core
      - inset 3.84 um (west and east) and 3.78 um (north and south)
    * - partitions (lower-left corner, orientation)
-     - NW (330.24, 968.10) R0, NE (1581.12, 968.10) R0, SW (330.24, 19.74)
-       MX, SE (1581.12, 19.74) MX; each 1221.12 x 918.54 um
+     - NW (330.24, 1018.50) R0, NE (1581.12, 1018.50) R0, SW (330.24, 70.14)
+       MX, SE (1581.12, 70.14) MX; each 1221.12 x 918.54 um
    * - strips and channels
      - west strip 330 um (event banks, AHB-Lite slave, event interface,
        sequencer, the event banks' test logic and the test registers), east
        strip 240 um (crossbar, output stage, run X1), channels between the
        partitions 29.76 um and 29.82 um
+   * - margins
+     - 70.14 um at the north and south edges; the two rows next to the
+       partitions hold the front-end port buffers, the rest of each margin
+       holds only the grid's rails and straps (placement blockages below
+       52.92 um and above 1954.26 um)
    * - event banks
      - ``u_event_map.u_bank_0`` to ``u_bank_3``, upright in two columns of the
-       west strip
+       west strip, banks 1 and 3 from y = 56.70 um and banks 0 and 2 from
+       y = 1168.02 um (784.48 um tall)
    * - VDD straps (TopMetal2)
-     - 46 across the die, centred at y = 62 + 40k um (k = 0 to 45), 4.0 um
-       wide, and one at y = 8 um
+     - 49 across the die, centred at y = 54 + 40k um (k = 0 to 48), 4.0 um
+       wide
    * - VSS straps (TopMetal2)
-     - 47 across the die, centred at y = 42 + 40k um (k = 0 to 46), 4.0 um
-       wide, and one at y = 16 um
+     - 50 across the die, centred at y = 34 + 40k um (k = 0 to 49), 4.0 um
+       wide
+
+.. list-table:: Pin places against release 1.3
+   :header-rows: 1
+
+   * - pins
+     - move
+   * - ``fe_nw_*``, ``fe_ne_*`` (north edge)
+     - 100.80 um north with the edge, x unchanged
+   * - ``fe_sw_*``, ``fe_se_*`` (south edge)
+     - none
+   * - west and east edges
+     - 49.98 to 50.82 um north, with the die's half height (each snapped to
+       the 0.42 um tracks), in the same order
+   * - supply straps
+     - new places and count, as above
 
 Placing the block
 =================
@@ -88,7 +112,7 @@ The block's limits take the whole drop budget of 3% on each rail: 2% inside
 a partition, from its TopMetal1 pins, and 1% at the top, from the TopMetal2
 straps. Both are measured with ideal supplies at those pins.
 
-.. list-table:: Power at the typical corner and static drop (R3)
+.. list-table:: Power at the typical corner and static drop (R5)
    :header-rows: 1
 
    * - workload
@@ -97,22 +121,26 @@ straps. Both are measured with ideal supplies at those pins.
      - drop, partition (VDD, VSS)
      - drop, top (VDD, VSS)
    * - mission
-     - 31.15 mW
-     - 137.36 mW
-     - 0.038%, 0.035%
-     - 0.045%, 0.052%
+     - 25.74 mW
+     - 115.77 mW
+     - 0.085%, 0.083%
+     - 0.050%, 0.041%
    * - memory test
-     - 47.30 mW
-     - 231.17 mW
-     - 0.037%, 0.034%
-     - 0.061%, 0.057%
+     - 41.80 mW
+     - 209.03 mW
+     - 0.085%, 0.083%
+     - 0.053%, 0.060%
 
-The memory test accesses all 20 SRAMs in every cycle for 61.5 us, so the
-block draws 231.17 mW while it runs, 1.7 times the mission workload's, 217.3
-mW of it in the SRAMs and partitions. None of the 3% is set aside for the
-chip's grid and bumps by the block's limits. The block uses 0.098% at worst
-(the memory test's VDD), so most of the budget can be given to the chip
-without a change to the layout; the limits would then be tightened to match.
+The top's figure counts each partition as the east instance, whose run the
+partition's configuration takes; with the two west partitions at their own
+25.04 mW the block draws 114.37 mW in the mission. The memory test accesses
+all 20 SRAMs in every cycle for 61.9 us, so the block draws 209.03 mW while
+it runs, 1.8 times the mission workload's, 195.3 mW of it in the SRAMs and
+partitions. None of the 3% is set aside for the chip's grid and bumps by the
+block's limits. The block uses 0.145% at worst (the memory test's VSS,
+0.085% in a partition and 0.060% at the top), so most of the budget can be
+given to the chip without a change to the layout; the limits would then be
+tightened to match.
 
 Clocks
 ======

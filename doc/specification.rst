@@ -1589,6 +1589,52 @@ crossbar's capture and held registers sit behind clock gates at the far end of
 the tree, which makes the partition-to-crossbar paths the tightest for hold.
 ``clk_evt`` has a small tree of its own in the west strip.
 
+Front-end paths
+---------------
+
+The front-end ports have a budget of 5.2 ns, so an input has 2.8 ns of the
+8.0 ns period inside the block to reach its capture register, and an output
+2.8 ns from its launch register to the port. The partition's constraints keep
+the whole 5.2 ns at its own pins, so what the top spends comes out of the
+partition's slack, and only flat timing shows it. On the top an input passes
+one port buffer beside the partition pin and the wire from the die edge; in
+the partition, one input buffer drives the four capture registers by the
+delay banks, up to about 900 um apart. An output passes the partition's
+output buffer, the top's wire and its port buffer, which hold repair may
+size to a delay cell, since the port's minimum budget of 0 ns meets an early
+clock at the fast corner.
+
+.. list-table:: The top's share and the worst slack of the front-end paths (ns, flat timing)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run F4)
+     - release 1.4 (run R5)
+   * - input, top's share at the slow corner
+     - 0.113
+     - 0.135
+   * - input, setup slack (slow), worst quadrant
+     - +0.454 (SE)
+     - +0.473 (NW, SW)
+   * - input, hold slack (fast), worst quadrant
+     - +0.156 (NW)
+     - +0.167 (NE, SE)
+   * - output, top's share on the worst setup path (slow)
+     - 0.17 (NW, SW) to 1.36 (NE, SE)
+     - 0.31 (NE, SE) to 0.41 (NW, SW)
+   * - output, setup slack (slow), worst quadrant
+     - +0.618 (NE)
+     - +0.503 (SW)
+   * - output, hold slack (fast), worst quadrant
+     - +0.409 (SE)
+     - +0.464 (NE, SE)
+
+The taller margins add about 50 um of wire to each port and 0.02 ns to the
+top's share of an input. With +0.473 ns of flat slack at the worst input,
+the top's share of an input may grow to about 0.55 ns before that path
+reaches the floor of +0.05 ns, and the partition keeps the rest of the
+2.8 ns.
+
 Power
 =====
 
