@@ -500,7 +500,7 @@ commit message.
      - ``T15_outline_3_2.rst``
    * - R5
      - both
-     - release 1.4 from a clean clone at ``9f84ddd``: SIGNOFF PASS at both levels in the whole and release runs, the die 3042.24 x 2007.18 um (1.516:1), the partition's layout run R4's, power within 0.19% of release 1.3's, the top's extra DRC rules, hand-off timed alone, the top's abstract moved only along its edges
+     - release 1.4 from a clean clone at ``9f84ddd``: SIGNOFF PASS at both levels in the whole and release runs, the die 3042.24 x 2007.18 um (1.516:1), the partition's layout run R4's, power within 0.19% of release 1.3's, the top's extra DRC rules, hand-off timed alone, the top's abstract moved only along its edges; the attempt at ``47f81ab`` failed the top's placement check on fill cells inside the margins' blockages
      - +0.116 / +0.079
      - 0
      - +0.053 / +0.099
