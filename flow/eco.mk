@@ -6,25 +6,26 @@ ECO_PNR := $(ECO_DIR)/pnr
 
 .PHONY: eco-rtl eco-synth
 
-# A copy of the frozen RTL with every patch applied in order, and design
-# descriptions that name the copy, for the ECO's sign-off. A patch must apply
-# exactly (no fuzz) and touch rtl/ alone.
+# A copy of the frozen RTL, bench and model with every patch applied in
+# order, and design descriptions that name the copies, for the ECO's sign-off.
+# A patch must apply exactly (no fuzz) and touch rtl/, tb/ and model/ alone.
+ECO_SOURCES := rtl tb model
 eco-rtl:
-	@rm -rf $(ECO_DIR)/rtl
+	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_SOURCES))
 	@mkdir -p $(ECO_DIR)
-	@cp -r rtl $(ECO_DIR)/rtl
+	@cp -r $(ECO_SOURCES) $(ECO_DIR)/
 	@for patch in $(ECO_PATCHES); do \
-	  outside=$$(grep '^+++ ' $$patch | grep -v '^+++ b/rtl/'); \
-	  [ -z "$$outside" ] || { echo "eco-rtl: $$patch changes files outside rtl/: $$outside"; exit 1; }; \
+	  outside=$$(grep '^+++ ' $$patch | grep -Ev '^\+\+\+ b/(rtl|tb|model)/'); \
+	  [ -z "$$outside" ] || { echo "eco-rtl: $$patch changes files outside rtl/, tb/ and model/: $$outside"; exit 1; }; \
 	  echo "eco-rtl: $$patch"; \
 	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch \
 	    || { echo "eco-rtl: $$patch does not apply"; exit 1; }; \
 	done
-	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches applied in $(ECO_DIR)/rtl"
+	@echo "eco-rtl: $(words $(ECO_PATCHES)) patches applied to the copies of $(ECO_SOURCES) in $(ECO_DIR)"
 	@mkdir -p $(ECO_DIR)/designs
 	@for level in $(LEVELS); do \
 	  description=designs/$$level.json; [ -f $$description ] || description=design.json; \
-	  sed 's#"rtl/#"$(ECO_DIR)/rtl/#g' $$description > $(ECO_DIR)/designs/$$level.json; \
+	  sed -E 's#"(rtl|tb|model)/#"$(ECO_DIR)/\1/#g' $$description > $(ECO_DIR)/designs/$$level.json; \
 	done
 
 # Synthesis of both levels from the patched copy, with stamps of its own so
