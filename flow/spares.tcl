@@ -307,8 +307,20 @@ proc kind_instances {found kind} {
   return {}
 }
 
+# A spare is taken once no input of it is left on a tie net.
+proc spare_taken {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [regexp {^spare_\d+_tie_} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Every group's gates and tie cells must be there, on their masters, with the
-# gates and tie cells dont_touch and the flops free.
+# gates and tie cells dont_touch and the flops free. A tie cell may tie
+# nothing only where a change has taken spares of its group.
 proc check_spares {group} {
   set record [odb::dbIntProperty_find [ord::get_db_block] spare_groups]
   if {$record eq "NULL"} {
@@ -317,6 +329,7 @@ proc check_spares {group} {
   set count [$record getValue]
   set found [spare_instances]
   set faults {}
+  set taken {}
   foreach {kind name number} $group {
     set cells [kind_instances $found $kind]
     if {[llength $cells] != $count * $number} {
@@ -333,6 +346,10 @@ proc check_spares {group} {
       if {![$master isSequential] && ![$inst isDoNotTouch]} {
         lappend faults "[$inst getName] is not dont_touch"
       }
+      if {[spare_taken $inst]} {
+        regexp {^spare_(\d+)_} [$inst getName] -> g
+        dict lappend taken $g [$inst getName]
+      }
     }
   }
   foreach kind {tielo tiehi} {
@@ -344,8 +361,13 @@ proc check_spares {group} {
       if {![$inst isDoNotTouch]} {
         lappend faults "[$inst getName] is not dont_touch"
       }
+      regexp {^spare_(\d+)_} [$inst getName] -> g
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && ![dict exists $taken $g])} {
           lappend faults "[$inst getName] ties nothing"
         }
       }
@@ -354,7 +376,15 @@ proc check_spares {group} {
   if {[llength $faults] > 0} {
     error "spares: [llength $faults] faults: [lrange $faults 0 9]"
   }
-  puts "spares: $count groups complete"
+  set names {}
+  dict for {g cells} $taken {
+    lappend names {*}$cells
+  }
+  if {[llength $names] > 0} {
+    puts "spares: $count groups complete, [llength $names] spares taken: [lsort $names]"
+  } else {
+    puts "spares: $count groups complete"
+  }
 }
 
 proc report_spares {share group pitch} {
