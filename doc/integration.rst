@@ -12,7 +12,8 @@ the interface description. The outline and the power and drop figures come
 from release 1.4 (run R5, commit ``9f84ddd``). The other figures come from
 release 1.0 (run R1, commit ``e87ac9e``), whose layout release 1.1 kept,
 unless another run is named; later releases were laid out again, so they
-stand as that run's and were not measured again here.
+stand as that run's and were not measured again here. Release 1.5 adds one
+STATUS bit (see Swap status).
 
 Outline
 =======
@@ -354,7 +355,8 @@ Scan
 ====
 
 Every register is on one of six chains, and every chain is on the west edge.
-The spare flip-flops are on none (see Spares).
+The spare flip-flops are on none (see Spares), apart from the one that
+release 1.5 takes for SWAPPED (see Swap status).
 
 .. list-table:: Chains of the layouts of P6 and T12
    :header-rows: 1
@@ -694,6 +696,26 @@ chip gives it and has no margin setting of its own, so a tester that wants
 margins sets them on ``clk`` and the supply. The table of fault classes with
 its reasons is in the Tapaculo-MBF specification (section Memory test,
 Faults detected).
+
+Swap status
+===========
+
+Release 1.5 adds SWAPPED, bit 4 of STATUS (0x2000), read and write 1 to
+clear. Every swap of the active set sets it, also a swap to the event that
+is already active, which changes no other STATUS bit. A write of 0x0000_0010
+clears it without touching TRIG_IGNORED, and a fabric reset clears it, but
+``rst_evt_n`` and a memory test do not.
+
+Console software that needs to know whether a trigger swapped clears
+SWAPPED, triggers, and polls STATUS until SWAPPED or TRIG_IGNORED reads 1. The
+poll must have a bound, since a trigger that preloads into an empty shadow
+set sets neither bit. The procedure and its bound are in the Tapaculo-MBF
+interface (section AHB-Lite slave, Checking a swap).
+
+The bit is made on spare cells of the routed top by a metal-only change (see
+the ECOs document). Its flip-flop is a spare that the change stitches into
+scan chain 4, next to ``ignored_q``, so chain 4 has one flop more than in
+release 1.4.
 
 Spares
 ======

@@ -354,6 +354,10 @@ STATUS (0x2000)
      - TRIG_IGNORED
      - read, write 1 to clear
      - a trigger was ignored (sticky)
+   * - 4
+     - SWAPPED
+     - read, write 1 to clear
+     - the active set has been swapped (sticky), from release 1.5
    * - 12:8
      - ACTIVE_EVENT
      - read
@@ -373,6 +377,42 @@ in the cycle of the west partitions' ``cfg_swap``, and SHADOW_FULL when the
 last control word has been written. A memory test clears SHADOW_FULL and
 PRELOAD_BUSY at the end of cycle t0 (see Memory test). A test should read
 STATUS only once it has settled.
+
+SWAPPED (release 1.5) is set by every swap and reads 1 from the cycle of the
+west partitions' ``cfg_swap``, the cycle in which ACTIVE_EVENT changes. That
+includes a swap to the event that is already active, which changes no other
+bit, because ACTIVE_EVENT keeps its index and ACTIVE_VALID is already 1. A write to STATUS clears TRIG_IGNORED when bit 3
+of its data is 1 and SWAPPED when bit 4 is 1, and leaves the other bit
+alone. Both bits are in byte lane 0, so a byte or halfword write that does
+not include lane 0 clears neither.
+
+Checking a swap
+---------------
+
+Before release 1.5 a console that triggered the same event twice could not
+tell from STATUS whether the second trigger swapped. Only ``evt_ready``
+showed it, and the AHB-Lite master does not see that port. With SWAPPED,
+software checks a trigger as follows:
+
+1. Write 0x0000_0010 to STATUS to clear SWAPPED. If TRIG_IGNORED may still be
+   1 from an earlier trigger, write 0x0000_0018 instead.
+2. Have the cable controller trigger the event.
+3. Poll STATUS until SWAPPED or TRIG_IGNORED reads 1, and stop once the bound
+   below has passed.
+
+The poll needs a bound because some triggers make no swap. A trigger that
+finds the shadow set empty, as the first one after a fabric reset or a memory
+test does, starts a preload and sets neither bit, and an ignored trigger sets
+only TRIG_IGNORED. A swap sets SWAPPED at most 12 ``clk`` cycles (96 ns at
+8.0 ns) after the ``clk_evt`` edge that takes the trigger. The fabric sees
+the request in the cycle that follows the second ``clk`` edge after it, a
+late synchronizer adds one cycle, and the west partitions' ``cfg_swap`` then
+rises in the first cycle c at least two cycles later with c mod 8 = 7, which
+takes up to nine cycles (Tapaculo-MBF specification, section Sequencer and
+events, Handshake). A STATUS read whose data phase starts after that returns
+the bit. Software that counts from its
+request to the cable controller adds the controller's delay to
+``evt_trigger`` and one ``clk_evt`` period.
 
 Memory test registers
 ---------------------
@@ -579,6 +619,8 @@ below).
      - the shadow set receives the word as the bank held it in the cycle the preload read it, so either the old or the new value; words the preload has not reached yet get the new value
    * - a write to STATUS with bit 3 set in the same cycle that a trigger is ignored
      - the bit stays set
+   * - a write to STATUS with bit 4 set whose data phase ends at the edge on which a swap changes ACTIVE_EVENT (release 1.5)
+     - SWAPPED stays set
 
 Event interface
 ===============
@@ -628,6 +670,8 @@ around a test:
      - the test is aborted. No memory operation follows the assertion, ``A_BIST_EN`` falls at the first ``clk`` edge and the mission's enables stay off for two more edges. BUSY, DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT clear, MAP_LOST is set, and every memory's contents are undefined. An assertion from S to t0 - 1 cancels the test before t0. After a reset that is low at a single ``clk`` edge and aborts a test, an event-map read whose bank cycle is cycle 0 returns 0, and a write whose address phase is in cycle 0 is made
    * - ``rst_evt_n`` during a test
      - no effect on the test
+   * - SWAPPED when a test starts and while it runs (release 1.5)
+     - the test neither sets nor clears it. A swap decided before t0 still takes place at its period boundary and sets it
    * - START while BUSY = 1
      - ignored; the running test and its results continue, and the other lanes of that write are taken
    * - START after DONE
@@ -661,6 +705,10 @@ Reset behaviour at the ports
 
 With the active set all zeros every route is 0 and every select is 0, so all
 sums are zero.
+
+STATUS reads 0 after a fabric reset, SWAPPED included (release 1.5).
+``rst_evt_n`` does not clear SWAPPED, and a swap that the fabric decided
+before the assertion still sets it at its period boundary.
 
 .. list-table:: Memory test under reset
    :header-rows: 1

@@ -1056,17 +1056,18 @@ phase (see the interface description, Collisions).
 
 A preload cut by a test would read some words before t0 and the rest as the
 test left them, and would still mark the shadow set full. In cycle t0 the
-sequencer therefore abandons any preload and empties the shadow set, so SHADOW_FULL and PRELOAD_BUSY read 0
-from t0 + 1. ``evt_ready`` follows the shadow set through its synchronizer and
-is low from the third rising edge of ``clk_evt`` after cycle t0 (the fourth if
-the synchronizer resolves late). A swap decided before t0 still takes
-place at its boundary, since it moves registers and reads no memory, but the
-preload that would follow it is abandoned as well. The handshake and the
-triggers keep their release 1.1 rules. The first trigger after t0 finds the
-shadow set empty and starts a preload without a swap, as after a fabric
-reset. That preload waits while the banks are owned and then reads the map as
-the test left it, which after a passing test is an all-zero event. The
-outcome of every case is listed in the interface description.
+sequencer therefore abandons any preload and empties the shadow set, so
+SHADOW_FULL and PRELOAD_BUSY read 0 from t0 + 1. ``evt_ready`` follows the
+shadow set through its synchronizer and is low from the third rising edge of
+``clk_evt`` after cycle t0 (the fourth if the synchronizer resolves late). A
+swap decided before t0 still takes place at its boundary, since it moves
+registers and reads no memory, but the preload that would follow it is
+abandoned as well. Such a swap sets SWAPPED (release 1.5) as any swap does.
+The handshake and the triggers keep their release 1.1 rules. The first trigger
+after t0 finds the shadow set empty and starts a preload without a swap, as
+after a fabric reset. That preload waits while the banks are owned and then
+reads the map as the test left it, which after a passing test is an all-zero
+event. The outcome of every case is listed in the interface description.
 
 After a complete test that passed, all 20 memories are zero. MBIST_RESULT,
 MBIST_FAILURE and MBIST_COUNT hold the outcome until the next START or fabric
@@ -1084,12 +1085,12 @@ power-up reset is therefore 1. Software clears it by writing 1, after it has
 reloaded the map. A clear while BUSY = 1 is ignored, because the test is
 still overwriting the map.
 
-STATUS is cleared by a fabric reset and keeps its release 1.1 definition, so
-the flag has its own register. It blocks nothing. A trigger while MAP_LOST is
-set behaves exactly as in release 1.1, and the preload reads the map as it
-stands. After a passing test that is all zero, which gives an all-zero event
-in which every route and select is 0 and every channel sum is 0. After a
-failing or aborted test the words are undefined.
+STATUS is cleared by a fabric reset, and release 1.2 kept its release 1.1
+definition, so the flag has its own register. It blocks nothing. A trigger
+while MAP_LOST is set behaves exactly as in release 1.1, and the preload reads
+the map as it stands. After a passing test that is all zero, which gives an
+all-zero event in which every route and select is 0 and every channel sum
+is 0. After a failing or aborted test the words are undefined.
 
 Shift and capture
 -----------------
@@ -1190,7 +1191,7 @@ It sends the trigger to the fabric with ``evt_index`` and with the value of
      - action
    * - 1
      - shadow set full
-     - swap, then preload event ``evt_index``
+     - swap, then preload event ``evt_index``. The swap sets STATUS.SWAPPED (release 1.5)
    * - any
      - shadow set empty, no preload running
      - preload event ``evt_index``, no swap
@@ -1210,6 +1211,73 @@ After a fabric reset the shadow set is empty, so the first trigger starts a
 preload without a swap, and ``evt_ready`` rises when that preload is done. A
 memory test empties the shadow set in the same way (see Memory test, Mission
 behaviour).
+
+STATUS
+------
+
+The sequencer keeps the fields of STATUS in its own registers. A fabric
+reset clears every one of them, and the table gives what else changes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - register
+     - set or loaded by
+     - cleared by
+   * - 0
+     - SHADOW_FULL
+     - ``shadow_full_q``
+     - the last control word of a preload is written
+     - a swap is decided, or a memory test starts (t0)
+   * - 1
+     - PRELOAD_BUSY
+     - ``preload_busy_q``
+     - a trigger starts a preload or a swap
+     - the preload completes, or a memory test starts (t0)
+   * - 2
+     - ACTIVE_VALID
+     - ``active_valid_q``
+     - a swap
+     -
+   * - 3
+     - TRIG_IGNORED
+     - ``ignored_q``
+     - a trigger is ignored
+     - ``status_clear``
+   * - 4
+     - SWAPPED (release 1.5)
+     - ``swapped_q``
+     - ``swap_now``, every swap
+     - ``swapped_clear``
+   * - 12:8
+     - ACTIVE_EVENT
+     - ``active_event_q``
+     - ``shadow_event_q`` at a swap
+     -
+   * - 20:16
+     - SHADOW_EVENT
+     - ``shadow_event_q``
+     - the index of a preload, or the next event at a swap
+     -
+
+The AHB-Lite slave marks a STATUS write that includes byte lane 0 in
+``status_write_q`` and forms the two clears in the data phase, ``status_clear
+= status_write_q & ahb_hwdata[3]`` and ``swapped_clear = status_write_q &
+ahb_hwdata[4]``. A STATUS read returns the whole word, SWAPPED included, in
+the second cycle of its data phase. For both sticky flags a set wins
+over a clear in the same cycle.
+
+``swap_now`` is the D input of the register that drives the west
+partitions' ``cfg_swap``, so SWAPPED rises on the edge on which ACTIVE_EVENT
+takes its new index. A swap to the event that is already active sets it too,
+although ACTIVE_EVENT keeps its value and ACTIVE_VALID is already 1. Such a
+swap changes no other bit, and before release 1.5 only ``evt_ready``, which
+the AHB-Lite master does not see, showed it. ``rst_evt_n`` and a memory test
+leave SWAPPED alone, and a swap decided before t0 sets it at its boundary.
+The Tapaculo-MBF interface gives the software procedure (section AHB-Lite
+slave, Checking a swap).
 
 Handshake
 ---------
@@ -1810,3 +1878,6 @@ and detailed routing run. The cells stay where they are, so only metal and
 via masks change. A spare flip-flop brought into use needs its clock pin on a
 leaf of the clock tree, and its timing is checked again. The ECO document
 describes the stage and its make targets.
+
+Release 1.5 makes SWAPPED (STATUS bit 4) on spare cells of the routed top,
+by a metal-only change that the ECOs document describes.
