@@ -1859,16 +1859,17 @@ standard cells, in groups of eight gates with their own tie cells:
      - 1
 
 In release 1.1 the partition had 22 groups (176 gates), so the four copies
-held 704, and the top had 9 groups (72 gates). The groups are placed after global placement on a
-regular grid among the placed logic, never in a halo, a channel or a
-blockage, nor within 50 um of a port. Every input is tied low, except the
-flip-flop's ``RESET_B``, which is tied high, and the flip-flop's clock is tied
-low, so it belongs to no clock tree and no scan chain. Outputs are open. The
-cells are named ``spare_<group>_<kind>_<n>``, their tie cells
-``spare_<group>_tielo_<n>`` and ``spare_<group>_tiehi_<n>``, and
-``reports/spares.txt`` of each level lists every group's site. The gates and
-tie cells are ``dont_touch``; the flip-flops are not, because the clock tree
-builder refuses a ``dont_touch`` register.
+held 704. The top holds 12 groups (96 gates) for its 9,944 synthesized cells,
+at a grid pitch of 210.9 um, where release 1.1 had 9. The groups are placed
+after global placement on a regular grid among the placed logic, never in a
+halo, a channel or a blockage, nor within 50 um of a port. Every input is tied
+low, except the flip-flop's ``RESET_B``, which is tied high, and the
+flip-flop's clock is tied low, so it belongs to no clock tree and no scan
+chain. Outputs are open. The cells are named ``spare_<group>_<kind>_<n>``,
+their tie cells ``spare_<group>_tielo_<n>`` and ``spare_<group>_tiehi_<n>``,
+and ``reports/spares.txt`` of each level lists every group's site. The gates
+and tie cells are ``dont_touch``; the flip-flops are not, because the clock
+tree builder refuses a ``dont_touch`` register.
 
 An ECO takes the nearest free group. On the routed database the spare and its
 tie net lose ``dont_touch``, the global route is opened incrementally, the
