@@ -9,6 +9,10 @@
 
 set eco_kind metal
 
+# The change's wires stay on Metal2 to Metal5, so that TopMetal1, TopMetal2
+# and their vias keep release 1.4's masks.
+set eco_signal_layers Metal2-Metal5
+
 # net on a pin of the routed design
 proc pin_net {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
@@ -27,7 +31,6 @@ set ignored {u_sequencer.ignored_q$_DFFE_PN0P_}
 set read_data {u_ahb_slave.hrdata_q[4]$_DFF_PN0_}
 set status_write {u_ahb_slave.status_write_q$_DFF_PN0_}
 set status_read {u_ahb_slave.status_read_q$_DFF_PN0_}
-set ready {u_ahb_slave.hreadyout_q$_DFFE_PN1P_}
 
 # existing nets
 # hwdata[4] is taken where its hold buffers end at the slave, as hwdata[3] is
@@ -39,8 +42,15 @@ set swap_now [pin_net rebuffer2015 A]
 set old_read_data [pin_net $read_data D]
 set clock_leaf [pin_net $ignored CLK]
 set fabric_reset [pin_net $ignored RESET_B]
-set scan_enable [pin_net $ignored SCE]
+# ignored_q's scan-enable net already drives eight pins, the fanout limit,
+# so the flag takes a branch of scan_en's tree 54 um away with four. The
+# nearer branch at rebuffer3082 has TopMetal1 wires, which its new route
+# would have changed.
+set scan_enable [pin_net fanout7118 X]
 set scan_from [pin_net $ignored SCD]
+# hreadyout_q resets to 1, so its flop holds the complement, and the value
+# itself is the output of the inverter that drives ahb_hreadyout's buffer.
+set ready [pin_net _09117_ Y]
 
 # next state: INV(AOI21(SWAPPED, NAND2(status_write_q, hwdata[4]), swap_now))
 reconnect spare_5_nand2_0 A [pin_net $status_write Q]
@@ -71,7 +81,7 @@ reconnect spare_5_nand2_1 A u_sequencer.swapped_q
 reconnect spare_5_nand2_1 B [pin_net $status_read Q]
 reconnect spare_5_nand2_1 Y eco_swapped_read_n
 reconnect spare_3_nor2_0 A eco_swapped_read_n
-reconnect spare_3_nor2_0 B [pin_net $ready Q]
+reconnect spare_3_nor2_0 B $ready
 reconnect spare_3_nor2_0 Y eco_swapped_read
 reconnect spare_5_nor2_0 A eco_swapped_read
 reconnect spare_5_nor2_0 B $old_read_data

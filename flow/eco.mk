@@ -40,7 +40,7 @@ eco-synth: eco-rtl
 # (spares reconnected, no cell added, moved or resized) or functional.
 define eco_level
 .PHONY: eco-$(1)
-eco-$(1): $(ECO_PNR)/$(1)/8_final.gds
+eco-$(1): $(ECO_PNR)/$(1)/8_final.gds $(ECO_PNR)/$(1)/reports/eco.compare.txt
 
 $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl
 	@mkdir -p $(ECO_PNR)/$(1)/logs
@@ -57,6 +57,11 @@ $(ECO_PNR)/$(1)/8_final.odb: $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb flow/finish.tcl
 	  $(PNR) $(PNR_FLAGS) -exit flow/finish.tcl > $(ECO_PNR)/$(1)/logs/8_final.log 2>&1 </dev/null \
 	  || { tail -20 $(ECO_PNR)/$(1)/logs/8_final.log; exit 1; }
 
+# nets whose pins changed, nets rerouted and layers changed, against the start
+$(ECO_PNR)/$(1)/reports/eco.compare.txt: $(ECO_PNR)/$(1)/8_final.odb flow/eco_compare.py
+	@python3 flow/eco_compare.py $(ECO_PNR)/$(1)/start.def $(ECO_PNR)/$(1)/8_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --report $$@ | head -5
+
 $(ECO_PNR)/$(1)/8_final.gds: $(ECO_PNR)/$(1)/8_final.odb flow/gds.py
 	@echo "$(1): ECO GDS"
 	@klayout -zz -r flow/gds.py -rd routed=$(ECO_PNR)/$(1)/8_final.def -rd output=$$@ -rd tech=$(GDS_TECH) \
@@ -66,3 +71,9 @@ $(ECO_PNR)/$(1)/8_final.gds: $(ECO_PNR)/$(1)/8_final.odb flow/gds.py
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
+
+# bad inputs that eco-rtl, the spares check and the change stage must refuse
+.PHONY: eco-selftest
+eco-selftest:
+	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_DIR) \
+	  bash tests/cases/eco/run.sh

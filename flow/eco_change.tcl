@@ -195,6 +195,7 @@ set cells_before [placements]
 # edits
 global_route -start_incremental
 set eco_kind ""
+unset -nocomplain eco_signal_layers
 source $change
 if {$eco_kind ni {metal functional}} {
   error "eco: $change must set eco_kind to metal or functional"
@@ -244,6 +245,12 @@ if {$eco_kind eq "functional"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# A change may keep its wires to fewer layers than the flow, so that the
+# masks above them stay as they are.
+if {[info exists eco_signal_layers]} {
+  set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
 }
 
 # new route of the touched nets
