@@ -722,8 +722,8 @@ Spares
 
 Each level holds spare cells for a metal-only change, 1% of its synthesized
 cells in groups of one flip-flop, two NAND2, one NOR2, one AOI21, two
-inverters and a buffer: 22 groups in the partition in release 1.1 (176
-gates, 704 in the four copies) and 12 at the top (96 gates). Their inputs
+inverters and a buffer: 24 groups in the partition (192 gates, 768 in the
+four copies) and 12 at the top (96 gates). Their inputs
 are tied, their outputs open, and the flip-flops are on no clock tree and no
 chain. The cells are named ``spare_<group>_<kind>_<n>``; each level's
 ``reports/spares.txt`` lists the groups and their sites, and the ECO

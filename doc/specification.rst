@@ -1858,8 +1858,9 @@ standard cells, in groups of eight gates with their own tie cells:
      - ``sg13g2_buf_1``
      - 1
 
-In release 1.1 the partition had 22 groups (176 gates), so the four copies
-held 704. The top holds 12 groups (96 gates) for its 9,944 synthesized cells,
+The partition holds 24 groups (192 gates) for its 19,508 synthesized cells,
+at a grid pitch of 150.4 um, so the four copies hold 768 (release 1.1 had
+22). The top holds 12 groups (96 gates) for its 9,944 synthesized cells,
 at a grid pitch of 210.9 um, where release 1.1 had 9. The groups are placed
 after global placement on a regular grid among the placed logic, never in a
 halo, a channel or a blockage, nor within 50 um of a port. Every input is tied
