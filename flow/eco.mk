@@ -77,3 +77,11 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 eco-selftest:
 	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_DIR) \
 	  bash tests/cases/eco/run.sh
+
+# The changed top's sources: the patched copies, and sign-off's lock, design
+# and bench checks on them
+ECO_SIGNOFF_CONFIG := signoff/mbf_top.eco_swap_flag.toml
+.PHONY: eco-design
+eco-design: eco-rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/mbf_top.eco_design

@@ -158,6 +158,23 @@ proc nets_over_pins {held touched} {
   return $found
 }
 
+# every cell on its master, place and orientation, none added or removed
+proc check_cells_kept {step} {
+  global cells_before
+  set cells_now [placements]
+  if {$cells_now eq $cells_before} {
+    return
+  }
+  set changed {}
+  foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_now]]] {
+    if {![dict exists $cells_before $name] || ![dict exists $cells_now $name]
+        || [dict get $cells_before $name] ne [dict get $cells_now $name]} {
+      lappend changed $name
+    }
+  }
+  error "eco: after $step a metal-only change added, removed, moved or resized [llength $changed] cells: [lrange $changed 0 9]"
+}
+
 # nets named in a router's violation report
 proc drc_nets {report} {
   set found {}
@@ -227,6 +244,9 @@ foreach net [$block getNets] {
   }
 }
 
+if {$eco_kind eq "metal"} {
+  check_cells_kept "the edits"
+}
 if {$eco_kind eq "functional"} {
   # Only new and resized cells move in the legalization.
   set cells_after [placements]
@@ -330,19 +350,9 @@ if {$antenna_nets > 0} {
 }
 
 # A metal-only change keeps every cell as it was, antenna diodes included, so
-# the check comes after the antenna repair.
+# the check runs again after the antenna repair.
 if {$eco_kind eq "metal"} {
-  set cells_final [placements]
-  if {$cells_final ne $cells_before} {
-    set changed {}
-    foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_final]]] {
-      if {![dict exists $cells_before $name] || ![dict exists $cells_final $name]
-          || [dict get $cells_before $name] ne [dict get $cells_final $name]} {
-        lappend changed $name
-      }
-    }
-    error "eco: a metal-only change added, removed, moved or resized [llength $changed] cells: [lrange $changed 0 9]"
-  }
+  check_cells_kept "the antenna repair"
 }
 
 set report [open $reports/eco.nets.txt w]
