@@ -1,6 +1,11 @@
 # Scan netlist of a placed level, and the length that each chain must have
 
-read_db $::env(RESULTS)/5_place.odb
+# the placed database, or the routed one of a change (ODB)
+if {[info exists ::env(ODB)]} {
+  read_db $::env(ODB)
+} else {
+  read_db $::env(RESULTS)/5_place.odb
+}
 set block [ord::get_db_block]
 write_verilog $::env(NETLIST)
 
@@ -38,7 +43,9 @@ proc clock_port {inst} {
   return ""
 }
 
-# A chain holds every scan flop of its clock, spares aside.
+# A chain holds every scan flop of its clock. Spares are exempt while their
+# clock pin is still on its tie net, and join their clock's chain once a
+# change takes them.
 foreach chain $chains {
   set length([dict get $chain clock]) 0
 }
@@ -48,8 +55,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set skip 0
+  set clock_net [[$inst findITerm CLK] getNet]
   foreach pattern $exempt {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [$inst getName]] && $clock_net ne "NULL"
+        && [regexp {^spare_\d+_tie_} [$clock_net getName]]} {
       set skip 1
     }
   }
