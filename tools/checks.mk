@@ -89,3 +89,44 @@ xprop-broken:
 	@grep -q 'FAIL xprop' $(CHECK_DIR)/xprop/broken.log \
 	  || { echo "xprop: the broken RTL failed for another reason"; tail -20 $(CHECK_DIR)/xprop/broken.log; exit 1; }
 	@echo "missing reset caught: $$(grep -m1 -o 'FAIL xprop.*' $(CHECK_DIR)/xprop/broken.log)"
+
+# The changed top of an ECO: its chains from the routed database of the
+# change, and the same netlist with the flag's successor left on the flag's
+# predecessor (a chain left open), which must fail.
+ECO_SCAN_ODB ?= $(BUILD)/eco/pnr/mbf_top/8_final.odb
+ECO_SCAN_FLOP ?= spare_5_flop_0
+SCAN_ECO := $(CHECK_DIR)/scan/eco_mbf_top
+.PHONY: scan-shift-eco scan-shift-eco-open check-scan-eco xprop-eco
+
+check-scan-eco: scan-shift-eco scan-shift-eco-open
+
+scan-shift-eco: $(CELL_MODELS)
+	@mkdir -p $(SCAN_ECO)
+	@[ -f $(ECO_SCAN_ODB) ] || { echo "scan shift: $(ECO_SCAN_ODB) is missing"; exit 1; }
+	@DESIGN=mbf_top RESULTS=$(PNR_DIR)/mbf_top ODB=$(ECO_SCAN_ODB) NETLIST=$(SCAN_ECO)/netlist.v LENGTHS=$(SCAN_ECO)/lengths.f \
+	  SETTINGS=flow/settings/mbf_top.tcl PNR_DIR=$(PNR_DIR) $(PNR) $(CHECK_PNR_FLAGS) -exit tests/scan/write_netlist.tcl \
+	  > $(SCAN_ECO)/netlist.log 2>&1 </dev/null || { tail -20 $(SCAN_ECO)/netlist.log; exit 1; }
+	@grep 'scan flops on\|exempt' $(SCAN_ECO)/netlist.log
+	$(call scan_netlist,mbf_partition,$(SCAN_ECO)/partition)
+	@{ awk '/^module /{on = 1} on && /^ *(wire|sg13g2_|RM_)/{exit} on{print}' $(SCAN_ECO)/partition/netlist.v; \
+	  echo endmodule; } > $(SCAN_ECO)/partition_box.v
+	@$(call scan_shift,mbf_top,$(SCAN_ECO),$(SCAN_ECO)/shift.log,$(SCAN_ECO)/partition_box.v) \
+	  || { tail -20 $(SCAN_ECO)/shift.log; exit 1; }
+	@grep '^PASS' $(SCAN_ECO)/shift.log
+
+scan-shift-eco-open: scan-shift-eco
+	@mkdir -p $(SCAN_ECO)/open
+	@cp $(SCAN_ECO)/lengths.f $(SCAN_ECO)/open/lengths.f
+	@python3 tests/cases/scan/open_link.py $(SCAN_ECO)/netlist.v $(SCAN_ECO)/open/netlist.v '$(ECO_SCAN_FLOP)'
+	@if $(call scan_shift,mbf_top,$(SCAN_ECO)/open,$(SCAN_ECO)/open/shift.log,$(SCAN_ECO)/partition_box.v); then \
+	  echo "scan shift: the chain left open passed"; exit 1; fi
+	@grep -q 'FAIL scan_in' $(SCAN_ECO)/open/shift.log \
+	  || { echo "scan shift: the open chain failed for another reason"; tail -20 $(SCAN_ECO)/open/shift.log; exit 1; }
+	@echo "open chain caught: $$(grep -m1 -o 'FAIL scan_in.*' $(SCAN_ECO)/open/shift.log)"
+
+# four-state reset check of the patched RTL of an ECO
+xprop-eco:
+	@mkdir -p $(CHECK_DIR)/xprop
+	@[ -d $(ECO_DIR)/rtl ] || { echo "xprop: $(ECO_DIR)/rtl is missing, run make eco-rtl"; exit 1; }
+	@$(call xprop_run,$(ECO_DIR),$(CHECK_DIR)/xprop/eco.log) || { tail -20 $(CHECK_DIR)/xprop/eco.log; exit 1; }
+	@grep '^PASS' $(CHECK_DIR)/xprop/eco.log
