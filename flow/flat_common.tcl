@@ -87,7 +87,12 @@ proc parasitics {level} {
 }
 
 if {[info exists ::env(TOP_SPEF)]} {
-  set top_spef [need [string map [list {{corner}} $corner] $::env(TOP_SPEF)] "top parasitics"]
+  set pattern [string map [list {{corner}} $corner] $::env(TOP_SPEF)]
+  set found [glob -nocomplain $pattern]
+  if {[llength $found] != 1} {
+    fail "top parasitics $pattern: [llength $found] files"
+  }
+  set top_spef [need [lindex $found 0] "top parasitics"]
   puts "parasitics of mbf_top: given $top_spef"
 } else {
   set top_spef [parasitics mbf_top]
