@@ -40,6 +40,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# at most twice the 22 nets whose pins the change moves
+[[goal]]
+figure = "nets_rerouted"
+max = 44
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbf_top.func.sdc", "constraints/mbf_top.mission.sdc"]
