@@ -63,6 +63,17 @@ dict set groups "event bank read data to AHB-Lite" \
 dict set groups "event bank read data to preload" \
   [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_sequencer.cfg_data_q*/D]]
 
+# SWAPPED on the spares of a changed top: its next state, the read term into
+# hrdata_q[4], and its scan links, once its clock is no longer tied
+set flag [get_cells -quiet spare_5_flop_0]
+if {$flag ne "" && ![string match spare_* [get_full_name [get_nets -of_objects [get_pins spare_5_flop_0/CLK]]]]} {
+  dict set groups "SWAPPED next state" [list -to [get_pins spare_5_flop_0/D]]
+  dict set groups "SWAPPED read term" [list -through [get_pins spare_5_nor2_0/A] -to [get_pins -quiet u_ahb_slave.hrdata_q\[4\]*/D]]
+  dict set groups "read data into hrdata_q\[4\]" [list -through [get_pins spare_5_nor2_0/B]]
+  dict set groups "SWAPPED scan links" [list -to [get_pins "spare_5_flop_0/SCD u_sequencer.ignored_q*/SCD"]]
+  dict set groups "SWAPPED to its loads" [list -from [get_pins spare_5_flop_0/CLK]]
+}
+
 # {slack startpoint endpoint} of the worst path, or {} where there is none
 proc worst_path {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
