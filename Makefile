@@ -46,8 +46,8 @@ stamp = $(shell mkdir -p $(STAMPS); \
 include tools/tools.mk
 -include flow/stages.mk
 include flow/checks_timing.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: all lint synth synth-partition synth-top equiv equiv-partition equiv-top sim \
   check-design layout early check-floorplan test signoff clean
@@ -161,7 +161,7 @@ check-layout-top:
 # Power and static drop on the mission workload and on the memory test, side
 # by side. Each level runs both workloads, the partition first, because the
 # top takes each partition's power from the partition's run of the same
-# workload. TEST_WORKLOAD gives the memory test's plusargs, with their +,
+# workload. The top runs as release 1.4 built it and as the ECO changed it. TEST_WORKLOAD gives the memory test's plusargs, with their +,
 # since no run of either bench is the plain test alone.
 MISSION_WORKLOAD := test=workload
 MISSION_WINDOW := workload_start_ns workload_end_ns
@@ -184,24 +184,33 @@ test-power:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
 	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top.test
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) \
+	  -D partition_report=$(BUILD)/signoff/mbf_partition.mission/report.json --out $(BUILD)/signoff/mbf_top-eco.mission
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
+	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top-eco.test
 	@python3 flow/power_compare.py \
-	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
+	  $(foreach level,$(LEVELS) mbf_top-eco,--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
 
 # The kit's extra DRC rules on each level's final GDS. Sign-off leaves them out
 # of every run of a design of over 10,000 cells, so the configuration is copied
 # with them switched on and only drc runs.
 EXTRA_DRC_DIR := $(BUILD)/extra_drc
 EXTRA_DRC_LEVELS ?= $(LEVELS)
+EXTRA_DRC_CONFIGS ?= $(foreach level,$(EXTRA_DRC_LEVELS),signoff/$(level).toml)
 .PHONY: extra-drc
 extra-drc:
 	@mkdir -p $(EXTRA_DRC_DIR)
-	@for level in $(EXTRA_DRC_LEVELS); do \
-	  sed '/^\[decks\]/,/^$$/d' signoff/$$level.toml > $(EXTRA_DRC_DIR)/$$level.toml; \
-	  printf '\n[decks]\nextra_rules = true\n' >> $(EXTRA_DRC_DIR)/$$level.toml; \
+	@for config in $(EXTRA_DRC_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  sed '/^\[decks\]/,/^$$/d' $$config > $(EXTRA_DRC_DIR)/$$name.toml; \
+	  printf '\n[decks]\nextra_rules = true\n' >> $(EXTRA_DRC_DIR)/$$name.toml; \
 	done
-	@failed=0; for level in $(EXTRA_DRC_LEVELS); do \
-	  signoff run $(EXTRA_DRC_DIR)/$$level.toml --only drc -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/$$level.extra_drc || failed=1; \
+	@failed=0; for config in $(EXTRA_DRC_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $(EXTRA_DRC_DIR)/$$name.toml --only drc -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$$name.extra_drc || failed=1; \
 	done; [ $$failed -eq 0 ]
 
 # Constraints and taps of each level, on its latest placed DEF or else on its
@@ -249,12 +258,18 @@ include flow/ci.mk
 # the whole flow from a clean checkout, the full sign-off of each level, then
 # the project's own checks of the signed-off layouts (SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv)
+# Release 1.5 is the partition with the top as the ECO changed it, so the
+# change, its synthesis and its own configuration run too, and the project's
+# checks run on both tops.
 SIGNOFF_FLAGS ?=
 signoff: synth equiv
 	$(MAKE) layout LAYOUT_GOAL="mbf_partition-final mbf_top-final"
+	$(MAKE) eco-synth eco-mbf_top
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_mbf_top) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-scan check-xprop flat-timing clock-report
+	$(MAKE) check-scan-eco xprop-eco flat-timing-eco clock-report-eco
 
 # standard cells of each level, synthesized and placed, by origin
 .PHONY: cell-counts

@@ -3,6 +3,8 @@
 ECO_DIR ?= $(BUILD)/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_PNR := $(ECO_DIR)/pnr
+ECO_SIGNOFF_CONFIG := signoff/mbf_top.eco_swap_flag.toml
+ECO_SIGNOFF_NAME := mbf_top-eco_swap_flag
 
 .PHONY: eco-rtl eco-synth
 
@@ -80,7 +82,6 @@ eco-selftest:
 
 # The changed top's sources: the patched copies, and sign-off's lock, design
 # and bench checks on them
-ECO_SIGNOFF_CONFIG := signoff/mbf_top.eco_swap_flag.toml
 .PHONY: eco-design
 eco-design: eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \

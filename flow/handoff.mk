@@ -9,29 +9,46 @@ HANDOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_STA_THREADS ?= 4
 
+# Release 1.5 hands off the partition as built and the top as the ECO
+# changed it: its layout, sign-off run and configuration are the change's.
+# HANDOFF_TOP=build hands off the top of the main build instead.
+HANDOFF_TOP ?= eco
+HANDOFF_LAYOUT_mbf_partition := $(PNR_DIR)/mbf_partition
+HANDOFF_SIGNOFF_mbf_partition := $(SIGNOFF_DIR)/mbf_partition
+HANDOFF_CONFIG_mbf_partition := $(SIGNOFF_CONFIG_mbf_partition)
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF_LAYOUT_mbf_top := $(ECO_PNR)/mbf_top
+HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME)
+HANDOFF_CONFIG_mbf_top := $(ECO_SIGNOFF_CONFIG)
+else
+HANDOFF_LAYOUT_mbf_top := $(PNR_DIR)/mbf_top
+HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/mbf_top
+HANDOFF_CONFIG_mbf_top := $(SIGNOFF_CONFIG_mbf_top)
+endif
+
 # The views come from the layout folder. Where the build may only be read,
-# HANDOFF_VIEW_RESULTS_mbf_top names another folder, and the top's views are
-# written there from its final database.
+# or the top is the change's, HANDOFF_VIEW_RESULTS_mbf_top names another
+# folder, and the top's views are written there from its final database.
 HANDOFF_VIEW_RESULTS_mbf_partition ?= $(PNR_DIR)/mbf_partition
-HANDOFF_VIEW_RESULTS_mbf_top ?= $(PNR_DIR)/mbf_top
+HANDOFF_VIEW_RESULTS_mbf_top ?= $(if $(filter eco,$(HANDOFF_TOP)),$(HANDOFF_WORK)/mbf_top/layout,$(PNR_DIR)/mbf_top)
 handoff_views = $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
 
 # final netlists
 define handoff_netlist
-$(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v &: $(PNR_DIR)/$(1)/8_final.odb flow/netlist.tcl
+$(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v &: $(HANDOFF_LAYOUT_$(1))/8_final.odb flow/netlist.tcl
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	@echo "$(1): netlists from the final database"
-	@PNR_THREADS=$(HANDOFF_THREADS) ODB=$(PNR_DIR)/$(1)/8_final.odb NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v NETLIST_PG=$(HANDOFF_WORK)/$(1)/$(1).pg.v \
+	@PNR_THREADS=$(HANDOFF_THREADS) ODB=$(HANDOFF_LAYOUT_$(1))/8_final.odb NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v NETLIST_PG=$(HANDOFF_WORK)/$(1)/$(1).pg.v \
 	  $(PNR) $(PNR_FLAGS) -exit flow/netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 </dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
 endef
 
 # the top's views outside the layout folder
 ifneq ($(abspath $(HANDOFF_VIEW_RESULTS_mbf_top)),$(abspath $(PNR_DIR)/mbf_top))
-$(call handoff_views,mbf_top,$(HANDOFF_VIEW_RESULTS_mbf_top)) &: $(PNR_DIR)/mbf_top/8_final.odb \
+$(call handoff_views,mbf_top,$(HANDOFF_VIEW_RESULTS_mbf_top)) &: $(HANDOFF_LAYOUT_mbf_top)/8_final.odb \
   flow/views.tcl $(VIEW_SDC_mbf_top) $(PARTITION_VIEWS)
 	@mkdir -p $(HANDOFF_VIEW_RESULTS_mbf_top)/logs
-	@ln -sfn $(abspath $(PNR_DIR)/mbf_top/8_final.odb) $(HANDOFF_VIEW_RESULTS_mbf_top)/8_final.odb
+	@ln -sfn $(abspath $(HANDOFF_LAYOUT_mbf_top)/8_final.odb) $(HANDOFF_VIEW_RESULTS_mbf_top)/8_final.odb
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "mbf_top: views at the $$corner corner"; \
 	  log=$(HANDOFF_VIEW_RESULTS_mbf_top)/logs/views_$$corner.log; \
@@ -56,16 +73,16 @@ handoff_macro_liberty = $(if $(filter mbf_top,$(1)),$(HANDOFF_VIEW_RESULTS_mbf_p
 # that the arrival depends on. It is timed on the final netlist with
 # sign-off's parasitics.
 define handoff_arrival
-$(HANDOFF_WORK)/$(1)/arrival/done: $(HANDOFF_WORK)/$(1)/$(1).v $(SDC_FILES_$(1)) $(SIGNOFF_CONFIG_$(1)) \
-  $(SIGNOFF_DIR)/$(1)/report.json flow/handoff.py flow/handoff_arrival.tcl \
+$(HANDOFF_WORK)/$(1)/arrival/done: $(HANDOFF_WORK)/$(1)/$(1).v $(SDC_FILES_$(1)) $(HANDOFF_CONFIG_$(1)) \
+  $(HANDOFF_SIGNOFF_$(1))/report.json flow/handoff.py flow/handoff_arrival.tcl \
   $(foreach corner,$(VIEW_CORNERS),$(call handoff_macro_liberty,$(1),$(corner)))
 	@rm -rf $(HANDOFF_WORK)/$(1)/arrival
-	@python3 flow/handoff.py heads $(1) --config $(SIGNOFF_CONFIG_$(1)) --out $(HANDOFF_WORK)/$(1)/arrival
+	@python3 flow/handoff.py heads $(1) --config $(HANDOFF_CONFIG_$(1)) --out $(HANDOFF_WORK)/$(1)/arrival
 	@for head in $(HANDOFF_WORK)/$(1)/arrival/*.head.sdc; do \
 	  mode=$$$$(basename $$$$head .head.sdc); \
 	  $(foreach corner,$(VIEW_CORNERS), \
-	    spef=$$$$(ls $(SIGNOFF_DIR)/$(1)/parasitics/$(corner)_*.spef 2>/dev/null); \
-	    [ $$$$(echo $$$$spef | wc -w) -eq 1 ] || { echo "$(1): no single $(corner) SPEF in $(SIGNOFF_DIR)/$(1)/parasitics"; exit 1; }; \
+	    spef=$$$$(ls $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner)_*.spef 2>/dev/null); \
+	    [ $$$$(echo $$$$spef | wc -w) -eq 1 ] || { echo "$(1): no single $(corner) SPEF in $(HANDOFF_SIGNOFF_$(1))/parasitics"; exit 1; }; \
 	    echo "$(1): clock arrival, mode $$$$mode, $(corner) corner"; \
 	    log=$(HANDOFF_WORK)/$(1)/arrival/$$$$mode.$(corner).log; \
 	    LEVEL=$(1) NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v SPEF=$$$$spef SDC=$$$$head \
@@ -85,24 +102,25 @@ $(call handoff_netlist,$(1))
 $(call handoff_arrival,$(1))
 
 .PHONY: handoff-$(1)
-handoff-$(1): $(PNR_DIR)/$(1)/8_final.gds $(call handoff_views,$(1),$(HANDOFF_VIEW_RESULTS_$(1))) \
+handoff-$(1): $(HANDOFF_LAYOUT_$(1))/8_final.gds $(call handoff_views,$(1),$(HANDOFF_VIEW_RESULTS_$(1))) \
   $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v $(HANDOFF_WORK)/$(1)/arrival/done
-	@python3 flow/handoff.py level $(1) --out $(HANDOFF_DIR)/$(1) --layout $(PNR_DIR)/$(1) \
+	@python3 flow/handoff.py level $(1) --out $(HANDOFF_DIR)/$(1) --layout $(HANDOFF_LAYOUT_$(1)) \
 	  --views $(HANDOFF_VIEW_RESULTS_$(1))/views --netlists $(HANDOFF_WORK)/$(1) \
-	  --signoff $(SIGNOFF_DIR)/$(1) --config $(SIGNOFF_CONFIG_$(1)) --arrivals $(HANDOFF_WORK)/$(1)/arrival
+	  --signoff $(HANDOFF_SIGNOFF_$(1)) --config $(HANDOFF_CONFIG_$(1)) --arrivals $(HANDOFF_WORK)/$(1)/arrival
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(LEVELS))
-	@python3 flow/handoff.py manifest $(LEVELS) --out $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --run $(HANDOFF_RUN)
+	@python3 flow/handoff.py manifest $(LEVELS) --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  $(foreach level,$(LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level)))
 
 # Every mode and corner that sign-off reports, timed from the hand-off folder
 # alone: its netlist, parasitics, views and stand-alone SDCs with the kit's
 # Liberty. Each worst slack must lie within the tolerance of sign-off's.
 HANDOFF_TOLERANCE ?= 0.001
-HANDOFF_TIMING_FLAGS = --signoff $(SIGNOFF_DIR) \
+HANDOFF_TIMING_FLAGS = $(foreach level,$(LEVELS),--signoff $(level)=$(HANDOFF_SIGNOFF_$(level))) \
   --sta "$(STA) -no_splash -threads $(HANDOFF_STA_THREADS)" --tolerance $(HANDOFF_TOLERANCE) \
   $(foreach corner,$(VIEW_CORNERS),--kit "$(corner)=$(HANDOFF_LIBERTY_$(corner))")
 

@@ -410,6 +410,20 @@ def level(args):
 
 # manifest
 
+def signoff_folders(args):
+    """Sign-off folder of each level, from LEVEL=FOLDER entries."""
+    found = {}
+    for entry in args.signoff:
+        if "=" not in entry:
+            raise HandoffError(f"--signoff {entry}: give LEVEL=FOLDER")
+        level, folder = entry.split("=", 1)
+        found[level] = Path(folder)
+    missing = [level for level in args.levels if level not in found]
+    if missing:
+        raise HandoffError(f"no sign-off folder for {' '.join(missing)}")
+    return found
+
+
 def git(*words):
     result = subprocess.run(["git", *words], capture_output=True, text=True)
     if result.returncode != 0:
@@ -425,8 +439,9 @@ def manifest(args):
         f"hand-off run {args.run}",
         f"commit {commit}{' (working tree dirty)' if dirty else ''}",
     ]
+    signoff = signoff_folders(args)
     for name in args.levels:
-        report_path = Path(args.signoff) / name / "report.json"
+        report_path = signoff[name] / "report.json"
         report = read_report(report_path)
         lines.append(f"{name} sign-off {report_path} verdict {report['verdict']} sha256 {sha256(report_path)}")
         if not (out / name).is_dir():
@@ -498,8 +513,9 @@ def timing(args):
     print("\n".join(rows), flush=True)
     failures = 0
     count = 0
+    signoff = signoff_folders(args)
     for level in args.levels:
-        report_path = Path(args.signoff) / level / "report.json"
+        report_path = signoff[level] / "report.json"
         figures = section(json.loads(need(report_path).read_text()), "figures")
         modes = read_modes(root / level)
 
@@ -561,7 +577,7 @@ def main():
     compare = commands.add_parser("timing")
     compare.add_argument("levels", nargs="+")
     compare.add_argument("--handoff", required=True)
-    compare.add_argument("--signoff", required=True)
+    compare.add_argument("--signoff", action="append", required=True, help="LEVEL=FOLDER ...")
     compare.add_argument("--work", required=True)
     compare.add_argument("--sta", required=True)
     compare.add_argument("--kit", action="append", default=[], help="CORNER=LIBERTY ...")
@@ -570,7 +586,7 @@ def main():
     whole = commands.add_parser("manifest")
     whole.add_argument("levels", nargs="+")
     whole.add_argument("--out", required=True)
-    whole.add_argument("--signoff", required=True)
+    whole.add_argument("--signoff", action="append", required=True, help="LEVEL=FOLDER ...")
     whole.add_argument("--run", required=True)
     args = parser.parse_args()
     try:
