@@ -353,3 +353,43 @@ bench cannot see, the layout and the documents.
      - The change recorded no power figure, and the partition's power moved from the NW instance to NE.
      - Both releases are measured on both instances and both workloads (runs W1 and R4).
      - runs W1, T14 and R4
+
+Metal-only change (release 1.5)
+===============================
+
+The plan for release 1.5's change, STATUS bit 4 made on the top's spare
+cells, was read against the requirements and release 1.4's interface, ECO
+and spares documents, the sequencer and AHB-Lite slave RTL, the ECO, spares
+and scan scripts, and sign-off's rules for frozen layouts and equivalence.
+The flag's cycle behaviour held: set from ``swap_now`` it changes on the same
+edge as ACTIVE_EVENT, a set wins over a clear, and every net it needs exists
+after synthesis. Each finding below changed the plan and the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - The fill stage after a change runs the spares check, which faulted every spare gate without ``dont_touch`` and every tie cell with fewer than two loads. Taking a spare, and its group's only tie-high on the flip-flop's ``RESET_B``, would have stopped the stage before any DEF or GDS.
+     - A spare with no input left on a tie net counts as taken, and a tie cell may tie nothing once its group has a taken spare. The change stage sets ``dont_touch`` back on the gates it took. The main build still rebuilds release 1.4 to the byte.
+     - ``make eco-mbf_top`` (8 spares taken in groups 5 and 3); both DEFs of the main build equal R5's; ``make eco-selftest`` fails on a taken gate without ``dont_touch``
+   * - E2
+     - ``make eco-rtl`` stopped on a patch outside ``rtl/``, and the ECO's design descriptions named the frozen bench and model, so the ECO would have run the frozen bench, whose full-mask STATUS checks fail on the changed top (0x0011_090D after the swap to event 9).
+     - ``eco-rtl`` copies ``tb/`` and ``model/`` too, takes patches there and names the copies. The bench's STATUS checks keep their full masks with the new values.
+     - the ECO configuration's bench, coverage, mutant and gate-level runs (run R6); ``make eco-selftest`` fails on a patch outside the three folders
+   * - E3
+     - "The nearest chain" could have been chain 5 (``clk_evt``), whose link into a ``clk`` flop misses hold by about 1 ns at the fast corner in a path that no mode times. The scan check read the main build's placement and exempted every spare, so neither that nor a chain left open (the successor's scan input not moved) would have been seen.
+     - The flag joins chain 4 between ``hrdata_q[17]`` and ``ignored_q``, both on ``clk``, with ``ignored_q``'s scan input moved to the flag's output, on ``ignored_q``'s ungated leaf of ``clk``. The scan netlist and shift simulation read the changed database, and a spare is exempt only while its clock is tied.
+     - ``make check-scan-eco``: 3,124 flops on chain 4, and a copy with the chain left open fails (marker after 3,123 shifts)
+   * - E4
+     - ORed in at the D pin of ``hrdata_q[4]`` as ``D_old | SWAPPED & status_read_q``, the netlist gives 1 where the patched RTL gives 0 in the state ``hreadyout_q`` = 1, ``status_read_q`` = 1, which scan capture can load, so equivalence and the RTL check would fail.
+     - The read term is gated by ``hreadyout_q``: ``t = NOR2(NAND2(SWAPPED, status_read_q), hreadyout_q)`` and D = ``INV(NOR2(t, D_old))``. The change takes two groups. ``hreadyout_q`` is taken at the inverter after its flop, which holds the complement because the register resets to 1; taken at the flop, equivalence failed at ``hrdata_q[4]``.
+     - sign-off's equiv and rtl checks on the ECO (run R6)
+   * - E5
+     - The metal-only keep list keeps ``clock_tree``, which compares the tree's sinks. The taken flip-flop's clock moves from a tie net to a leaf of ``clk``, so the check would fail, and dropping ``clock_tree`` would leave the tree unchecked.
+     - ``clock_tree`` stays in the keep list with ``spare_5_flop_0`` under ``except``, with its reason.
+     - the ECO's frozen check (run R6)

@@ -2,9 +2,9 @@
 ECO folder
 ==========
 
-This folder holds the changes of an ECO on the signed-off layouts. It is
-empty apart from this file until an ECO is made. How an ECO is run and
-signed off is described in the ECO document (``doc/eco.rst``).
+This folder holds the changes of an ECO on the signed-off layouts. It holds
+release 1.5's change, STATUS bit 4 made on the top's spare cells. How an ECO
+is run and signed off is described in the ECO document (``doc/eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -12,17 +12,18 @@ signed off is described in the ECO document (``doc/eco.rst``).
    * - file
      - contents
    * - ``NNN_name.patch``
-     - a change to the frozen RTL, as a unified diff from the project's root
-       (``--- a/rtl/...``, ``+++ b/rtl/...``)
+     - a change to the frozen RTL, testbench or model, as a unified diff
+       from the project's root (``--- a/rtl/...``, ``+++ b/rtl/...``)
    * - ``mbf_partition.tcl``, ``mbf_top.tcl``
      - the edits of that level's routed database, and ``eco_kind``
        (``metal`` or ``functional``)
 
-``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies every
-patch in the order of its name, so the number in front gives the order.
-A patch must apply exactly, without fuzz, to the copy as the patches before
-it left it, and may touch files under ``rtl/`` only; otherwise the target
-stops. A patch is made with git from an edit of ``rtl/`` that is then reverted:
+``make eco-rtl`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco``
+and applies every patch in the order of its name, so the number in front
+gives the order. A patch must apply exactly, without fuzz, to the copies as
+the patches before it left them, and may touch files under those three
+folders only; otherwise the target stops. A patch is made with git from an
+edit that is then reverted:
 
 .. code-block:: sh
 
@@ -33,6 +34,6 @@ stops. A patch is made with git from an edit of ``rtl/`` that is then reverted:
 Each patch begins with a few lines that give the reason for the change
 (``patch`` ignores the text before the first ``---`` line).
 
-A patch is never applied to ``rtl/`` itself while the layouts built from
-it are in use. Once a release takes the change into the RTL, its patch
+A patch is never applied to the frozen folders themselves while the layouts
+built from them are in use. Once a release takes the change into the RTL, its patch
 leaves this folder in the same commit.
