@@ -86,3 +86,16 @@ eco-selftest:
 eco-design: eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/mbf_top.eco_design
+
+# Picture of the change: the west strip about spare groups 5 and 3, with only
+# the wires of the nets that the change rerouted
+ECO_PICTURE_AREA ?= 0 740 330 1090
+doc/images/mbf_top_eco.png: $(ECO_PNR)/mbf_top/8_final.def flow/eco_compare.py flow/picture.tcl
+	@mkdir -p doc/images $(ECO_PNR)/mbf_top/reports
+	@python3 flow/eco_compare.py $(ECO_PNR)/mbf_top/start.def $< \
+	  --changed-def $(ECO_PNR)/mbf_top/reports/changed.def > /dev/null
+	DESIGN=mbf_top RESULTS=$(ECO_PNR)/mbf_top PNR_DIR=$(PNR_DIR) DEF=$(ECO_PNR)/mbf_top/reports/changed.def \
+	  IMAGE=$(ECO_PNR)/mbf_top/reports/changed.png PICTURE_HIDE="Layers/Metal1" PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(ECO_PNR)/mbf_top/reports/changed_picture.log 2>&1
+	convert $(ECO_PNR)/mbf_top/reports/changed.png -resize $(DOC_IMAGE_WIDTH)x $@

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the via definitions")
     parser.add_argument("--report", help="file for the list of nets")
+    parser.add_argument("--changed-def", help="copy of the final DEF with only the changed nets' wires, for a picture")
     args = parser.parse_args()
 
     before = sections(args.start)
@@ -162,7 +163,35 @@ def main():
     text = "\n".join(lines) + "\n"
     if args.report:
         open(args.report, "w").write(text)
+    if args.changed_def:
+        write_changed(args.final, set(pins_changed) | set(rerouted_only), args.changed_def)
     print(text, end="")
+
+
+def write_changed(path, keep, target):
+    """The DEF with its supply nets' wires and every unchanged net dropped."""
+    out = []
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if section is None:
+            out.append(line)
+            if words and words[0] in ("SPECIALNETS", "NETS"):
+                section = words[0]
+                out[-1] = f"{section} {len(keep) if section == 'NETS' else 0} ;\n"
+            continue
+        if words[:2] == ["END", section]:
+            out.append(line)
+            section = None
+            continue
+        statement.append(line)
+        if words and words[-1] == ";":
+            first = statement[0].split()
+            if section == "NETS" and len(first) > 1 and first[1] in keep:
+                out.extend(statement)
+            statement = []
+    open(target, "w").writelines(out)
 
 
 if __name__ == "__main__":

@@ -14,4 +14,14 @@ set options {}
 foreach control $::env(PICTURE_HIDE) {
   lappend options -display_option [list $control false]
 }
+
+# a part of the layout, in um, with chosen nets highlighted
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+  foreach net $::env(PICTURE_NETS) {
+    select -type Net -name $net -highlight 0
+  }
+}
 save_image -width 1600 {*}$options $::env(IMAGE)
