@@ -120,6 +120,11 @@ sim-mutant:
 	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
 	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
 
+# the SWAPPED checks of the ECO's bench against bad inputs on the patched copy
+.PHONY: eco-bench-selftest
+eco-bench-selftest: eco-rtl
+	bash tests/mutants/eco_swapped.sh
+
 # the memory test with one fault a run forced into a macro's model: every class
 # into all 20 macros, one macro a class (rotated by FAULT_ROTATION), or the
 # short form on a controller that skips a March element, which must miss

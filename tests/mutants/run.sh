@@ -3,7 +3,8 @@
 #   bash tests/mutants/run.sh MUTANT BENCH PLUSARGS..
 # MUTANT names tests/mutants/MUTANT.patch, BENCH is mbf_tb or
 # mbf_partition_tb. Exits 0 when the test fails, that is when the mutant is
-# caught.
+# caught. MUTANT_SOURCES names a folder with its own rtl/, tb/ and model/, such
+# as the ECO's patched copy (build/eco), to which the mutant is applied instead.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,15 +13,17 @@ bench=$2
 shift 2
 work=build/mutants/$mutant
 patch_file=tests/mutants/$mutant.patch
+sources=${MUTANT_SOURCES:-.}
+[ -d "$sources/rtl" ] || { echo "$mutant: no $sources/rtl"; exit 2; }
 
 # mutated copy of the RTL
 rm -rf "$work"
 mkdir -p "$work"
-cp -r rtl "$work/rtl"
+cp -r "$sources/rtl" "$work/rtl"
 patch -s -d "$work" -p1 < "$patch_file" || { echo "$mutant: the patch does not apply"; exit 2; }
 
 # the bench's source list, with the RTL taken from the copy
-sed "s#^rtl/#$work/rtl/#" "tb/$bench.f" > "$work/$bench.f"
+sed -e "s#^rtl/#$work/rtl/#" -e "s#^\(tb\|model\)/#$sources/\1/#" "$sources/tb/$bench.f" > "$work/$bench.f"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module "$bench" -j 4 -Mdir "$work/obj" -f "$work/$bench.f" > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/V$bench" ]; then
