@@ -313,6 +313,18 @@ commit message.
      - -
      - -
      - ``M4_reset_after_trigger.rst``
+   * - M5
+     - mbf_top
+     - the bench and model for release 1.5's SWAPPED bit as patches: bench,
+       coverage and mutants pass on the patched copy (28 of 30, 19 of 20),
+       survivors 23, 29 and 111 as in R5, thirteen bad-input cases caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M5_swapped_bench.rst``
    * - X1
      - mbf_top
      - held-set crossbar, east strip 200 to 240 um, trial routes, a route and an ECO (1.574:1 adopted)
