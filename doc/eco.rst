@@ -232,6 +232,10 @@ Make targets
      - bad inputs: a patch outside the three folders, a taken spare gate
        without ``dont_touch`` and a change that moves a cell must each be
        refused
+   * - ``make eco-bench-selftest``
+     - the patched bench on bad copies of the patched RTL (release 1.4's RTL,
+       a clear that wins over a swap and eleven more), each of which must fail
+       with the message of its check
 
 ``ECO_DIR`` moves the whole ECO build, and ``ECO_PATCHES`` names other
 patches (for a trial).

@@ -31,6 +31,24 @@ edit that is then reverted:
    git checkout rtl/
    make eco-rtl
 
+The bench on the copy runs with ``bash build/eco/tb/run.sh``.
+``make eco-bench-selftest`` applies the bad inputs of
+``tests/mutants/mbf_top_check_swapped_*.patch`` to the copy, and each must
+fail its run with the message of the check it was written for.
+
+.. list-table:: Patches of release 1.5
+   :header-rows: 1
+
+   * - patch
+     - contents
+   * - ``001_swapped_rtl.patch``
+     - STATUS bit 4, SWAPPED, in the AHB-Lite slave and the sequencer
+   * - ``002_swapped_model.patch``
+     - SWAPPED in the reference model, judged in every STATUS read
+   * - ``003_swapped_bench.patch``
+     - the bench's STATUS values with SWAPPED, and its cases in the existing
+       runs
+
 Each patch begins with a few lines that give the reason for the change
 (``patch`` ignores the text before the first ``---`` line).
 
