@@ -79,5 +79,6 @@ After ``make eco-rtl``, ``signoff/mbf_top.eco_swap_flag.toml`` gave:
 
 The survivors are 23, 29 and 111, those of release 1.4 (see
 ``R5_release.rst``). None was drawn in the new logic, which the bad inputs
-cover instead. Lock was not applicable, since the worktree has no lock
-beside it. Gate-level runs of the new bench were not made.
+cover instead. This run did not judge the lock, since its checkout had no
+lock beside it, and made no gate-level runs of the new bench; run R6 makes
+both.
