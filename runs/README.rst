@@ -510,6 +510,16 @@ commit message.
      - 0
      - -
      - ``T15_outline_3_2.rst``
+   * - C1
+     - mbf_top
+     - SWAPPED on spare groups 5 and 3 of release 1.4's routed top: a plain reroute moved 85 other nets (the router reworks about 40 centre-channel nets on every call); with every untouched net held, 22 nets change pins, one other net is rerouted, and only Metal1 to Metal5 and Via1 to Via4 change; the first netlist failed equivalence at ``hrdata_q[4]`` and the fanout limit, both fixed
+     - +0.063 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - -
+     - 0
+     - -
+     - ``C1_swap_flag_change.rst``
    * - R5
      - both
      - release 1.4 from a clean clone at ``9f84ddd``: SIGNOFF PASS at both levels in the whole and release runs, the die 3042.24 x 2007.18 um (1.516:1), the partition's layout run R4's, power within 0.19% of release 1.3's, the top's extra DRC rules, hand-off timed alone, the top's abstract moved only along its edges; the attempt at ``47f81ab`` failed the top's placement check on fill cells inside the margins' blockages
