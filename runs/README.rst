@@ -530,3 +530,13 @@ commit message.
      - 0
      - 421,384 / 265,167 (scan netlist)
      - ``R5_release.rst``
+   * - R6
+     - both
+     - release 1.5 from a clean clone at ``6b5666c``: SIGNOFF PASS for the partition, release 1.4's top and the changed top in the whole and release runs (29, 30, 31 and 30, 31, 32 checks); the main build's DEFs R5's to the byte, the changed top's frozen check 12 of 12, no cell added, removed, moved or resized, 23 nets rerouted; power within 0.01% of R5's; the top's abstract the same as 1.4's
+     - +0.116 / +0.063
+     - 0
+     - +0.053 / +0.099
+     - 0
+     - 0
+     - 421,384 / 265,167 (scan netlist, release 1.4's)
+     - ``R6_release.rst``
