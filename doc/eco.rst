@@ -33,7 +33,7 @@ Functional ECO
 3. ``make eco-synth`` synthesizes both levels from the copy into
    ``build/eco/synth``, with stamps of their own.
 4. Write the edits of the routed database in ``eco/LEVEL.tcl``, with
-   ``set eco_kind functional``. No tool computes them: we compare the new
+   ``set eco_kind functional``. No tool computes them: compare the new
    netlist with the routed one, copy the fan-in cones of the changed
    registers into the database (register names match, gate and net names
    do not), and remove the gates that no longer drive anything.

@@ -268,7 +268,7 @@ and corner, because the arrival differs between corners. Sign-off takes as
 reference the register whose clock arrival, midway between early and late,
 lies nearest the mean over all the level's registers (macros left out). A
 ``-max`` budget then counts from that register's late arrival and a ``-min``
-budget from its early one. We measure the same figures on the final netlist
+budget from its early one. The same figures are measured on the final netlist
 with sign-off's parasitics and write them into each SDC as ``CLOCK_late``
 and ``CLOCK_early``. An input delay adds them to the budget and an output
 delay subtracts them, since it counts back from the capture edge. For

@@ -8,7 +8,7 @@ first plan used for the delay lines and the event map. Every memory is now
 edge, Metal1 to Metal4 blocked), behind the wrapper ``mbf_sram_256x64``. The
 design holds 20 of them and no instance or reference of the withdrawn shape.
 
-We chose the 256-word depth over 512 x 32 because its clock-to-output at the
+The 256-word depth was chosen over 512 x 32 because its clock-to-output at the
 slow corner is 5.16 ns against 6.39 ns. That leaves about 2 ns for the wire to
 the read-data register on an 8 ns period.
 

@@ -993,7 +993,7 @@ The enable window
 The macro's datasheet (RM_IHPSG13_1P_256x64_c2_bm_bist, section Operation
 Tables) allows no read, write or write-through one cycle before and one cycle
 after ``A_BIST_EN`` changes, and asks for ``A_MEN`` and ``A_BIST_MEN`` at 0
-then. We keep the rule in this form: if ``A_BIST_EN`` in cycle n differs from
+then. This specification keeps the rule in this form: if ``A_BIST_EN`` in cycle n differs from
 cycle n - 1, then ``A_MEN`` and ``A_BIST_MEN`` are 0 in cycles n - 1, n and
 n + 1. The rule holds from the third ``clk`` edge after the first assertion
 of ``rst_n``. It is asserted at every macro in the RTL and checked from that
@@ -1303,7 +1303,7 @@ The exchange of request and acknowledge works at any ratio of the two clocks,
 because each side waits for the other. An event-domain reset breaks that
 interlock. It clears the request and the event side's acknowledge synchronizer
 at once, while the fabric may still hold the acknowledge of the request that
-the reset dropped. We rely on the fabric dropping that acknowledge before the
+the reset dropped. The block relies on the fabric dropping that acknowledge before the
 event side looks at it again:
 
 - The fabric drops its acknowledge at most three ``clk`` periods after the

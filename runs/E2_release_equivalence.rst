@@ -7,7 +7,7 @@ column stages, the column join and the read-data registers load through
 clock gates only in the cycles that use them, and each delay bank has its own
 capture register. The partition's bus outputs therefore hold between loads,
 where release 1.2 showed a new sum in every cycle, and the two releases can
-only be equal where the specification defines those outputs. We compared the
+only be equal where the specification defines those outputs. The run compared the
 RTL of ``release13`` at ``e4eddfd`` with release 1.2 (``10f20ff``) in
 mission mode: ``scan_en`` (and at the top ``scan_mode``) held at 0, the
 partition's memory-test ports left out in both releases with their inputs at
@@ -60,7 +60,7 @@ The old job is unchanged: release 1.2 against release 1.1
 (``EQUIV_RELEASE_REVISED=10f20ff``, default base) is still equal, in 6 s.
 The partition of release 1.3 is not equal to that of release 1.2, not even
 in the valid cycles. The equivalence checker's witnesses are incomplete, so
-we looked for the cause by hand and confirmed it in simulation.
+the cause was found by reading the RTL and confirmed in simulation.
 
 A word read before the ring starts
 ==================================

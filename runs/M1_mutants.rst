@@ -1,6 +1,6 @@
-==========================
+==============================
 M1: mutant draws and survivors
-==========================
+==============================
 
 The first draw on the top (``signoff run signoff/mbf_top.toml --only
 coverage,mutants`` at commit ``8d70b3b``) passed coverage and the draw over

@@ -143,7 +143,7 @@ Open
 - ``+test=resets`` fails on the RTL at ``clk`` 24 ns, inside the limit
   (``fe_gain`` partition 0 at 116,976 ns). Its event-domain resets sit at
   fixed times after a trigger edge, and at that clock the one at 40 ns meets
-  the fabric's two-edge window. We expect the model dates that ambiguous
+  the fabric's two-edge window. The model probably dates that ambiguous
   trigger at the reset's cycle instead of the fabric's, but this was not
   confirmed. Only the three handshake runs are run away from the nominal
   clocks.

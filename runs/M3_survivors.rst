@@ -25,8 +25,8 @@ the same numbers:
 Each survivor was read against the specification first. Where it breaks a
 behaviour that the specification requires, a new test checks that behaviour
 at the ports, and three survivors fall to two tests. The other five change
-nothing that the specification defines at the ports in mission mode. We
-asked the equivalence checker to prove them equal to the RTL, and it gave
+nothing that the specification defines at the ports in mission mode. The
+equivalence checker was asked to prove them equal to the RTL, and it gave
 no proof, so they rest on the reasoning below. Each mutant is kept as a
 patch of the RTL in ``tests/mutants/`` and applied to a copy in the build
 folder, never to ``rtl/``.
@@ -98,8 +98,8 @@ top's ports.
 At the partition's own ports they do. The specification says that the
 forward registers load once per period, hold for eight cycles and load only
 while the forward-enable bit is set. The partition's bench is the top's
-testbench, which sees only the top's ports, so we added a partition
-testbench (``tb/mbf_partition_tb.sv``, run by ``make sim-partition``) as an
+testbench, which sees only the top's ports, so a partition
+testbench was added (``tb/mbf_partition_tb.sv``, run by ``make sim-partition``) as an
 extra bench of ``signoff/mbf_partition.toml``. It gives ``sync`` in cycle
 8n + 1, so X_n = 8n + 14 as in the west partitions, new random ``row_in``
 and ``col_fwd_in`` in every cycle, and a control word with the forward enable

@@ -1,6 +1,6 @@
-=====================================
+======================================
 M4: event-domain reset after a trigger
-=====================================
+======================================
 
 Run M2 left one finding open. ``+test=resets`` failed on the RTL with ``clk``
 at 24.0 ns and ``clk_evt`` at 50.0 ns, inside the clock ratio that the
@@ -15,8 +15,8 @@ trigger that swaps:
 Cause
 =====
 
-The reference model was wrong, not the RTL. We traced the request and the
-fabric's decision in a copy of the bench with print lines in the model and
+The reference model was wrong, not the RTL. The request and the
+fabric's decision were traced in a copy of the bench with print lines in the model and
 on ``u_event_interface.trigger_valid`` (commit ``4cb10ec``, build folder
 only):
 
@@ -111,7 +111,7 @@ with the sweep's points (four phases):
      - 69 fail
      - 69 pass
 
-The flow's simulator (``tools/``) gives the same verdicts where we ran it:
+The flow's simulator (``tools/``) gives the same verdicts where it was run:
 ``reset_sweep`` at 8, 24 and 25 ns and ``resets`` at 24 ns pass with the
 fixed model, and with the release 1.0 model ``resets`` at 24 ns ends with 567
 errors and ``reset_sweep`` at 25 ns with 9,649.

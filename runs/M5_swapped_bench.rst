@@ -6,7 +6,7 @@ Release 1.5 adds STATUS bit 4, SWAPPED, by the RTL patch
 ``eco/001_swapped_rtl.patch``. The frozen bench failed on the patched copy
 (workload: STATUS read 0x10215 where the model expected 0x10205; triggers,
 ahb, resets and the runs after them as well), since every read after a
-swap now shows the flag. We changed the model and the bench by two more
+swap now shows the flag. The model and the bench change by two more
 patches, so ``rtl/``, ``tb/`` and ``model/`` stay as frozen.
 
 Model and bench
@@ -63,7 +63,8 @@ example:
 Sign-off
 ========
 
-After ``make eco-rtl``, ``signoff/mbf_top.eco_swap_flag.toml`` gave:
+After ``make eco-rtl``, with the patches and bad inputs of commit
+``7fa99b6``, ``signoff/mbf_top.eco_swap_flag.toml`` gave:
 
 .. list-table::
    :header-rows: 1

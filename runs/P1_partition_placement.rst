@@ -1,6 +1,6 @@
-================================
+====================================
 P1: first placement of the partition
-================================
+====================================
 
 The partition's floorplan was sized from the scan netlist: 387,859 um2 of
 standard cells over 625,644 um2 of free core (core less the four banks and

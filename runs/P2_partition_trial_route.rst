@@ -1,6 +1,6 @@
-======================================
+=========================================
 P2: partition, trial tree, route and fill
-======================================
+=========================================
 
 The partition was taken through the tree, detailed routing and fill at the
 slow corner only (flow of commit ``e13c55d``).

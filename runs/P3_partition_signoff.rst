@@ -1,6 +1,6 @@
-==================================
+====================================
 P3: partition sign-off, SIGNOFF PASS
-==================================
+====================================
 
 The whole sign-off run of the partition (``signoff run
 signoff/mbf_partition.toml --record``) passed at commit ``594c05b``, on the

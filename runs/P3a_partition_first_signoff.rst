@@ -1,6 +1,6 @@
-=========================================
+===================================================
 P3a: first whole sign-off of the partition (failed)
-=========================================
+===================================================
 
 ``signoff run signoff/mbf_partition.toml`` at commit ``1a0c271`` gave
 SIGNOFF FAIL: 26 checks passed (slack, DRC, LVS, drop and power among them)

@@ -1,6 +1,6 @@
-=======================================
+==================================================
 P4: partition sign-off repeated at the final bench
-=======================================
+==================================================
 
 The partition's whole sign-off run was repeated at commit ``1668d5a``, with
 the bench's later changes (a falling reset edge at power-up, fabric resets

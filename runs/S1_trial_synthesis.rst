@@ -1,6 +1,6 @@
-=================================
+==================================
 S1: trial synthesis of both levels
-=================================
+==================================
 
 Both levels were synthesized at the slow corner from the RTL of commit
 ``8a18cc5`` (``make synth``), the top with the partition as a hardened block.

@@ -4,7 +4,7 @@ T10 and T11: event banks in bands for a 3:2 outline
 
 The top is 3225.12 x 1883.70 um (1.71:1) with two upright columns of event
 banks in a 300 um west strip and the crossbar in a 500 um east strip (run T3).
-Since the east strip cannot narrow, we tried to reach about 3:2 by moving
+Since the east strip cannot narrow, two trials tried to reach about 3:2 by moving
 event banks out of the west strip into bands along the die's long edges, so
 that the die gains height instead of width. Both trials take the partition's
 views of run P5 and the flow of the commit named, with the functional SDC.

@@ -1,6 +1,6 @@
-=========================================
+================================================
 T1: top placement, reset recovery across the die
-=========================================
+================================================
 
 The first placement of the top (flow of commit ``e13c55d``, RTL before
 ``8a18cc5``) had one failing group, recovery at the crossbar:

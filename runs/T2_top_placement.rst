@@ -1,6 +1,6 @@
-=========================
+=============================
 T2: top placement and outline
-=========================
+=============================
 
 With the retimed reset (commit ``8a18cc5``) the top placed with WNS +0.178 ns
 and no negative slack. The die is 3179.04 x 1873.62 um (5.96 mm2), the four

@@ -1,6 +1,6 @@
-=====================================
+=============================================
 T3: top outline against the crossbar's wiring
-=====================================
+=============================================
 
 The requirement asks for an outline of about 3:2. With the partitions at
 1197.6 x 907.2 um (4:3, fixed) within 20 um of the north and south edges, the

@@ -1,6 +1,6 @@
-================================
+===================================
 T4: top through tree, route and GDS
-================================
+===================================
 
 The top was taken through the clock tree, detailed routing, a scripted ECO
 stage on the routed database, fill and GDS (flow of commit ``28461a2``), with

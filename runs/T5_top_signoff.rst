@@ -1,6 +1,6 @@
-==============================
+===================================
 T5: first whole sign-off of the top
-==============================
+===================================
 
 ``signoff run signoff/mbf_top.toml --record`` on the layout of run T4, with
 the constraints and configuration of commit ``8b48854``, gave SIGNOFF FAIL:

@@ -1,6 +1,6 @@
-==================================
+=======================================
 T6: top rebuilt from the committed flow
-==================================
+=======================================
 
 Two clean rebuilds of the top from commit ``8b48854`` gave the same
 ``7_route`` database: 0 router violations, but a slow-corner miss of
