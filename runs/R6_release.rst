@@ -186,6 +186,18 @@ No mutant was drawn in the flag's logic; ``make eco-bench-selftest`` gives
 thirteen bad inputs there, release 1.4's RTL and a clear that wins over a
 swap among them, and each fails its named check.
 
+CI
+==
+
+CI's own command (``.ci/run``) with an empty ``HOME`` on clean clones:
+
+- commit ``c945495``, beside this run's sign-off runs: 24 of 24 steps in
+  18 min 44 s;
+- commit ``24cb304``, which records this run, on the idle machine (load
+  average 0.00 at the start): 24 of 24 steps in 8 min 56 s; the partition's
+  layout took 86 s, the top's 378 s, ``eco-design`` 36 s and ``eco-top``
+  27 s.
+
 Not done or not seen to fail
 ============================
 
