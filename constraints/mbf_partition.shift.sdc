@@ -1,5 +1,10 @@
 # Partition, scan shift
 
+# fabric period and the top's budgets of the 125 MHz grade (the specification's)
+set fabric_period 8.0
+set fe_budget 5.2
+set ahb_budget 4.0
+
 create_clock -name clk -period 40.0 [get_ports clk]
 
 # scan_en is left free, so that its change between the last shift edge and

@@ -12,10 +12,13 @@ SYNTH_DIR ?= build/synth
 
 NETLIST_mbf_partition ?= $(SYNTH_DIR)/mbf_partition/synth.v
 NETLIST_mbf_top ?= $(SYNTH_DIR)/mbf_top/synth.v
-SDC_mbf_partition ?= constraints/mbf_partition.func.sdc
-SDC_mbf_top ?= constraints/mbf_top.layout.sdc
-VIEW_SDC_mbf_partition ?= constraints/mbf_partition.views.sdc
-VIEW_SDC_mbf_top ?= constraints/mbf_top.views.sdc
+# One layout serves both grades, so it is synthesized, laid out and given its
+# timing views at the 143 MHz grade's 7.0 ns; sign-off then judges it at 8.0
+# and 7.0 ns.
+SDC_mbf_partition ?= constraints/mbf_partition.grade_143.func.sdc
+SDC_mbf_top ?= constraints/mbf_top.grade_143.layout.sdc
+VIEW_SDC_mbf_partition ?= constraints/mbf_partition.grade_143.views.sdc
+VIEW_SDC_mbf_top ?= constraints/mbf_top.grade_143.views.sdc
 
 FLOW_COMMON := flow/common.tcl
 SPARES_SCRIPT := flow/spares.tcl

@@ -35,6 +35,7 @@ module mbf_ahb_slave (
   // STATUS
   input  logic [31:0] status,
   output logic        status_clear,
+  output logic        swapped_clear,
 
   // self-test registers, in the data phase
   output logic        register_write,
@@ -107,6 +108,7 @@ module mbf_ahb_slave (
   end
 
   assign status_clear = status_write_q & ahb_hwdata[3];
+  assign swapped_clear = status_write_q & ahb_hwdata[4];
 
   // Self-test registers
   // Their address phase is registered from the ports as it stands and decoded

@@ -49,6 +49,7 @@ module mbf_sequencer
 
   // STATUS
   input  logic                  status_clear,
+  input  logic                  swapped_clear,
   output logic [31:0]           status
 );
 
@@ -78,6 +79,7 @@ module mbf_sequencer
   logic               preload_busy_q;
   logic               active_valid_q;
   logic               ignored_q;
+  logic               swapped_q;
   logic [EVENT_W-1:0] shadow_event_q;
   logic [EVENT_W-1:0] active_event_q;
   logic [EVENT_W-1:0] next_event_q;
@@ -177,6 +179,7 @@ module mbf_sequencer
       preload_busy_q <= 1'b0;
       active_valid_q <= 1'b0;
       ignored_q <= 1'b0;
+      swapped_q <= 1'b0;
       shadow_event_q <= '0;
       active_event_q <= '0;
       next_event_q <= '0;
@@ -195,6 +198,13 @@ module mbf_sequencer
         ignored_q <= 1'b1;
       end else if (status_clear) begin
         ignored_q <= 1'b0;
+      end
+      // SWAPPED: set on the edge on which ACTIVE_EVENT changes; a swap wins
+      // over a clear in the same cycle
+      if (swap_now) begin
+        swapped_q <= 1'b1;
+      end else if (swapped_clear) begin
+        swapped_q <= 1'b0;
       end
       if (take_swap) begin
         next_event_q <= trigger_index;
@@ -322,6 +332,7 @@ module mbf_sequencer
     status[1] = preload_busy_q;
     status[2] = active_valid_q;
     status[3] = ignored_q;
+    status[4] = swapped_q;
     status[12:8] = active_event_q;
     status[20:16] = shadow_event_q;
   end

@@ -111,6 +111,7 @@ module mbf_top
   logic [31:0] map_read_data;
   logic [31:0] status;
   logic        status_clear;
+  logic        swapped_clear;
 
   // self-test registers
   logic        register_write;
@@ -327,6 +328,7 @@ module mbf_top
     .map_read_data  (map_read_data),
     .status         (status),
     .status_clear   (status_clear),
+    .swapped_clear  (swapped_clear),
     .register_write (register_write),
     .register_index (register_index),
     .register_lanes (register_lanes),
@@ -457,6 +459,7 @@ module mbf_top
     .select_data          (select_data),
     .select_load          (select_load),
     .status_clear         (status_clear),
+    .swapped_clear        (swapped_clear),
     .status               (status)
   );
 

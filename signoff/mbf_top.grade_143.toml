@@ -1,57 +1,34 @@
-# Release 1.5: the top after the metal-only change on its spare cells
-# (eco/mbf_top.tcl), against release 1.4's routed top
-include = "signoff/mbf_top.limits.toml"
-design = "build/eco/designs/mbf_top.json"
-name = "mbf_top-eco_swap_flag"
+# Top level: event map, sequencer, crossbar and output stage around four
+# partitions, at the 143 MHz grade (7.0 ns). The layout, modes, macros,
+# exceptions, crossings and allows are those of signoff/mbf_top.toml; the
+# period and the port budgets that follow from it are the grade's.
+include = "signoff/mbf_top.grade_143.limits.toml"
+design = "designs/mbf_top.grade_143.json"
 patience = 4
 
+# The power and drop checks run the mission workload over its sustained
+# window by default; make test-power runs them on the memory test as well.
 [vars]
 power_workload = "test=workload"
 power_from = "workload_start_ns"
 power_to = "workload_end_ns"
-partition_report = "build/signoff/mbf_partition/report.json"
+
+# The top's run of each workload takes each partition's power from the
+# partition's run of the same workload.
+partition_report = "build/signoff/mbf_partition.grade_143/report.json"
 
 [files]
-synth = "build/eco/synth/mbf_top/synth.v"
-def = "build/eco/pnr/mbf_top/8_final.def"
-gds = "build/eco/pnr/mbf_top/8_final.gds"
-
-[frozen]
-start = "build/eco/pnr/mbf_top/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["spare_5_flop_0"]
-reason = "metal-only change on the spare cells; the taken spare flip-flop's clock moves from its tie net to a leaf of clk's tree, so it joins the tree's sinks"
-
-# no cell added, removed, moved or resized, and few wires moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# at most twice the 22 nets whose pins the change moves
-[[goal]]
-figure = "nets_rerouted"
-max = 44
+synth = "build/synth/mbf_top/synth.v"
+def = "build/pnr/mbf_top/8_final.def"
+gds = "build/pnr/mbf_top/8_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mbf_top.func.sdc", "constraints/mbf_top.mission.sdc"]
+sdc = ["constraints/mbf_top.grade_143.func.sdc", "constraints/mbf_top.mission.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mbf_top.shift.sdc"]
+sdc = ["constraints/mbf_top.grade_143.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -115,10 +92,11 @@ modes = ["shift"]
 from = ["rst_evt_n", "rst_n"]
 reason = "scan mode takes both resets from their ports, held static by the tester during shift"
 
-# ports outside the locked budgets, as in the top's SDC
+# ports outside the locked budgets, as in the top's SDC at 7.0 ns: rst_n and
+# the scan ports in the functional mode take the AHB-Lite budget
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
@@ -130,8 +108,8 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -147,23 +125,23 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "fe_*"
 modes = ["shift"]
-input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
+input_ns = [0.0, 4.55]
+output_ns = [0.0, 4.55]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "ch_*"
 modes = ["shift"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.15]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "ahb_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

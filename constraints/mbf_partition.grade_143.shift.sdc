@@ -1,0 +1,19 @@
+# Partition, scan shift, 143 MHz grade
+
+# fabric period and the top's budgets of the 143 MHz grade: 7.0 ns, with the
+# front end at 65% and AHB-Lite at 50% of the period
+set fabric_period 7.0
+set fe_budget 4.55
+set ahb_budget 3.5
+
+create_clock -name clk -period 40.0 [get_ports clk]
+
+# scan_en is left free, so that its change between the last shift edge and
+# the capture edge is timed at every scan-enable pin.
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+
+# the top's half period plus 1.0 ns of its wiring
+set scan_budget 21.0
+
+source [file join [file dirname [info script]] mbf_partition.common.sdc]
