@@ -112,7 +112,7 @@ module mbf_mbist
 
   // compare
   logic [BANK_COUNT-1:0]           inject_q;
-  logic [5:0]                      inject_bit_q;
+  logic [63:0]                     inject_mask_q;
   logic [BANK_COUNT-1:0][63:0]     word;
   logic [BANK_COUNT-1:0][63:0]     mismatch;
   logic [BANK_COUNT-1:0][7:0]      byte_miss;
@@ -347,15 +347,17 @@ module mbf_mbist
   end
 
   // inject fields, taken with the start pulse
+  // The inverted bit is held decoded, since a decode of inject_bit in the
+  // compare cycle left the miss bits 0.055 ns short of a 7.0 ns clock.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_q <= '0;
-      inject_bit_q <= '0;
+      inject_mask_q <= 64'd1;
     end else if (start & ~busy_q) begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         inject_q[bank] <= inject_all | (inject & (inject_bank == 2'(bank)));
       end
-      inject_bit_q <= inject_bit;
+      inject_mask_q <= 64'd1 << inject_bit;
     end
   end
 
@@ -366,7 +368,7 @@ module mbf_mbist
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       for (int i = 0; i < WORD_W; i++) begin
         mismatch[bank][i] = word[bank][i] ^ expect_q[1][i % 2]
-                            ^ (inject_q[bank] & (inject_bit_q == 6'(i)));
+                            ^ (inject_q[bank] & inject_mask_q[i]);
       end
       for (int k = 0; k < 8; k++) begin
         byte_miss[bank][k] = |mismatch[bank][8*k +: 8];
