@@ -5,8 +5,15 @@ FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+# the 8.0 ns SDCs, or FLAT_SDC_PREFIX=constraints/mbf_top.grade_143 for 7.0 ns
+FLAT_SDC_PREFIX ?= constraints/mbf_top
 
-.PHONY: flat-timing clock-report flat-timing-selftest
+.PHONY: flat-timing flat-timing-grade clock-report flat-timing-selftest
+
+# flat timing at the 143 MHz grade's 7.0 ns
+flat-timing-grade:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_grade_143 \
+	  FLAT_SDC_PREFIX=constraints/mbf_top.grade_143
 
 # One session for each mode and corner. Every session runs, and the target
 # fails if any of them failed.
@@ -15,7 +22,7 @@ flat-timing:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_DIR)/$$mode.$$corner.log; \
-	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) PNR_DIR=$(PNR_DIR) \
+	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) PNR_DIR=$(PNR_DIR) SDC_PREFIX=$(FLAT_SDC_PREFIX) \
 	    $(STA) -no_splash -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $$log 2>&1 </dev/null \
 	    || failed=$$((failed + 1)); \
 	  grep -v '^Warning' $$log | sed -n '/^flat timing, mode/,$$p'; \

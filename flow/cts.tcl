@@ -58,6 +58,31 @@ if {$partition_clock_buffer ne ""} {
   balance_partition_clocks estimate_parasitics -placement
 }
 
+# late clocks
+# Registers that capture from a macro with a long access take their clock
+# through extra buffers, so that the capture edge comes later. Each pattern's
+# registers on one leaf net share one buffer a stage.
+foreach {pattern stages} $late_clock_registers {
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set loads [dict create]
+    foreach cell [get_cells $pattern] {
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set net [[$inst findITerm CLK] getNet]
+      dict lappend loads [$net getName] [get_full_name $cell]/CLK
+    }
+    set index 0
+    dict for {net pins} $loads {
+      set name late_clock_[regsub -all {[^A-Za-z0-9_]} [lindex [split $pattern .] 0] _]_${stage}_$index
+      insert_buffer -buffer_cell $late_clock_buffer -load_pins [get_pins $pins] -buffer_name $name -net_name $name
+      # The new net may take a suffix, so it is found from a load.
+      set load [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]
+      [[$load findITerm CLK] getNet] setSigType CLOCK
+      incr index
+    }
+    puts "late clock: $pattern, stage $stage, [dict size $loads] buffers"
+  }
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -setup_margin $setup_margin

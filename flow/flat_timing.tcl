@@ -12,7 +12,10 @@ source [file join [file dirname [info script]] flat_common.tcl]
 # paths between partitions, without the top's unbuffered clock nets.
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-set sdc constraints/mbf_top.$mode.sdc
+# SDC_PREFIX picks the grade: constraints/mbf_top (8.0 ns) or
+# constraints/mbf_top.grade_143 (7.0 ns)
+set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/mbf_top"}]
+set sdc $sdc_prefix.$mode.sdc
 if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)
 }
@@ -62,6 +65,28 @@ dict set groups "event bank read data to AHB-Lite" \
   [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_ahb_slave.hrdata_q*/D]]
 dict set groups "event bank read data to preload" \
   [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_sequencer.cfg_data_q*/D]]
+dict set groups "event bank read data to memory test compare" \
+  [list -through [get_pins -quiet $bank_cells/A_DOUT*] -to [get_pins -quiet u_mbist.*/D]]
+
+# path classes inside the partitions
+dict set groups "delay bank address and write data" \
+  [list -to [get_pins -quiet "u_part_*/u_delay_line.u_bank_*.u_macro/A_ADDR* u_part_*/u_delay_line.u_bank_*.u_macro/A_DIN* u_part_*/u_delay_line.u_bank_*.u_macro/A_MEN"]]
+dict set groups "delay bank read data" [list -through [get_pins -quiet u_part_*/u_delay_line.u_bank_*.u_macro/A_DOUT*]]
+dict set groups "fine delay" [list -to [get_pins -quiet u_part_*/g_fine*/D]]
+dict set groups "tile step" [list -to [get_pins -quiet u_part_*/g_column*/D]]
+dict set groups "column join inside a partition" [list -to [get_pins -quiet u_part_*/u_column_join.*/D]]
+dict set groups "partition memory test compare" [list -to [get_pins -quiet u_part_*/u_mbist.miss*/D]]
+
+# top path classes
+dict set groups "crossbar to channel register" \
+  [list -from [get_cells -quiet u_crossbar.*] -to [get_pins -quiet u_output.*/D]]
+dict set groups "channel outputs" [list -to [get_ports ch_*]]
+dict set groups "AHB-Lite inputs" [list -from [get_ports ahb_* -filter "direction == input"]]
+dict set groups "AHB-Lite outputs" [list -to [get_ports ahb_* -filter "direction == output"]]
+dict set groups "partition rst_n recovery" [list -through [get_pins u_part_*/rst_n]]
+dict set groups "retimed reset recovery" [list -from [get_cells -quiet u_reset_retime.released*]]
+dict set groups "clk to clk_evt bound" [list -from [get_clocks clk] -to [get_clocks clk_evt]]
+dict set groups "clk_evt to clk bound" [list -from [get_clocks clk_evt] -to [get_clocks clk]]
 
 # SWAPPED on the spares of a changed top: its next state, the read term into
 # hrdata_q[4], and its scan links, once its clock is no longer tied
@@ -134,7 +159,10 @@ dict for {name selection} $groups {
     }
   }
   row $name setup [worst_path max {*}$selection]
-  row $name hold [worst_path min {*}$selection]
+  # A crossing bound has no hold check, which set_false_path -hold removes.
+  if {![string match "* bound" $name]} {
+    row $name hold [worst_path min {*}$selection]
+  }
   set file [open $report a]
   puts $file "\n==== $name"
   close $file

@@ -706,6 +706,23 @@ foreach port $express_ports {
   puts "placement: $port express net with $index groups, [drop_unloaded_buffers] buffers left without loads taken out"
 }
 
+# Each signal port keeps its own buffer. Repair at 7.0 ns once moved two
+# capture registers onto fe_data[6] beside its buffer, which sign-off's port
+# buffer check fails, so a port net with its buffer alone is held.
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {[llength $cells] == 1 && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "placement: $held_ports port nets held with their buffers"
+
 source $flow_dir/spares.tcl
 place_spares $spare_share $spare_group $spare_ties $spare_high_pins $spare_min_density $spare_port_clearance $macro_halo
 

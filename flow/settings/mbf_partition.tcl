@@ -100,12 +100,16 @@ set clock_cluster_size 8
 set clock_buffer_distance {}
 # Registers on port paths must stay near the mean clock arrival.
 set clock_max_skew 0.15
+set late_clock_registers {}
+set late_clock_buffer sg13g2_buf_2
 
 # timing repair
 # Hold is repaired at the fast corner too. The SRAMs' inputs get the wider
 # margin, which the port paths cannot afford. hold_uncertainty is the SDC's.
 set timing_corners {slow fast}
-set setup_margin 0.1
+# At 7.0 ns a margin of 0.1 ns left the fine delay 0.020 ns short in flat
+# timing, where the top's clock tree feeds the partition (first trial).
+set setup_margin 0.2
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
@@ -117,7 +121,7 @@ set hold_uncertainty 0.05
 # resizes its drivers on the extracted wires, and only the nets it touched
 # are routed again, since a reroute of every wire cost the path 0.3 ns.
 set routed_stage 7_eco
-set eco_setup_margin 0.1
+set eco_setup_margin 0.2
 set eco_reroute_all 0
 # Hold is met once routed. At the 0.05 ns margin of the global routes the
 # ECO added 630 hold buffers, which cost the compare path 1.1 ns.

@@ -203,6 +203,17 @@ set bare_clock_buffer sg13g2_buf_4
 # ahead of the top's mean at the slow corner (0.19 typical, 0.10 fast).
 set partition_clock_buffer sg13g2_buf_2
 set partition_clock_buffers_max 8
+# The event banks' read data reaches the AHB-Lite read-data register and the
+# preload register 5.46 ns after the banks' clock at the slow corner, and the
+# tree clocked the banks 0.35 ns after those registers, which missed 7.0 ns
+# by 0.04 and 0.10 ns in the first trial. Their clocks come one and two
+# buffers later. Both have over 0.45 ns of hold slack into them, and over
+# 1.1 ns of setup slack from them.
+set late_clock_registers {
+  u_ahb_slave.hrdata_q* 1
+  u_sequencer.cfg_data_q* 2
+}
+set late_clock_buffer sg13g2_buf_2
 
 # timing repair at both corners
 # The repairs on the global routes keep 0.1 ns in hand, which extraction of
