@@ -44,7 +44,7 @@ define eco_level
 .PHONY: eco-$(1)
 eco-$(1): $(ECO_PNR)/$(1)/8_final.gds $(ECO_PNR)/$(1)/reports/eco.compare.txt
 
-$(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl
+$(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl flow/held_nets.tcl
 	@mkdir -p $(ECO_PNR)/$(1)/logs
 	@cp $(PNR_DIR)/$(1)/8_final.def $(ECO_PNR)/$(1)/start.def
 	@cp $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb
