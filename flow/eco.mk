@@ -74,11 +74,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 
-# bad inputs that eco-rtl, the spares check and the change stage must refuse
+# A rehearsal change on the spares of the main build's routed top, which
+# must route clean with every other net held, and bad inputs that eco-rtl,
+# the spares check, the change stage and the comparison must refuse
 .PHONY: eco-selftest
 eco-selftest:
-	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_DIR) \
-	  bash tests/cases/eco/run.sh
+	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef bash tests/cases/eco/run.sh
 
 # The changed top's sources: the patched copies, and sign-off's lock, design
 # and bench checks on them

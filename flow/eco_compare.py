@@ -110,6 +110,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the via definitions")
     parser.add_argument("--report", help="file for the list of nets")
     parser.add_argument("--changed-def", help="copy of the final DEF with only the changed nets' wires, for a picture")
+    parser.add_argument("--freed", help="the change's freed nets, one a line with its cause, and # before "
+                        "a comment; any other net rerouted with the same pins fails")
+    parser.add_argument("--frozen-layers", default="", help="layers, comma separated, whose wires and vias must not change")
     args = parser.parse_args()
 
     before = sections(args.start)
@@ -166,6 +169,20 @@ def main():
     if args.changed_def:
         write_changed(args.final, set(pins_changed) | set(rerouted_only), args.changed_def)
     print(text, end="")
+
+    faults = []
+    if args.freed is not None:
+        # The database's names against the DEF's, which escape brackets
+        freed = {line.split()[0].replace("\\", "") for line in open(args.freed)
+                 if line.strip() and not line.startswith("#")}
+        faults += [f"held net rerouted: {name}" for name in rerouted_only if name.replace("\\", "") not in freed]
+    for layer in filter(None, args.frozen_layers.split(",")):
+        if layers.get(layer):
+            faults.append(f"frozen layer changed: {layer} ({layers[layer]} items)")
+    for fault in faults:
+        print("FAIL " + fault)
+    if faults:
+        sys.exit(1)
 
 
 def write_changed(path, keep, target):

@@ -1,6 +1,7 @@
-# The flag's change with one spare buffer moved a site to the right, which
-# the metal-only check must refuse.
-source eco/mbf_top.tcl
-set moved [[ord::get_db_block] findInst spare_3_buf_0]
+# The rehearsal with its buffer moved a site to the right, which the
+# metal-only check must refuse.
+source tests/cases/eco/rehearsal.tcl
+set moved [[ord::get_db_block] findInst $buffer]
 lassign [$moved getLocation] x y
-$moved setLocation [expr {$x + 480}] $y
+$moved setLocation [expr {$x + [[find_site CoreSite] getWidth]}] $y
+puts "moved_cell: [$moved getName] one site to the right"
