@@ -189,14 +189,8 @@ test-power:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
 	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top.test
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
-	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) \
-	  -D partition_report=$(BUILD)/signoff/mbf_partition.mission/report.json --out $(BUILD)/signoff/mbf_top-eco.mission
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
-	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
-	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top-eco.test
 	@python3 flow/power_compare.py \
-	  $(foreach level,$(LEVELS) mbf_top-eco,--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
 
 # The kit's extra DRC rules on each level's final GDS. Sign-off leaves them out
 # of every run of a design of over 10,000 cells, so the configuration is copied
@@ -263,18 +257,12 @@ include flow/ci.mk
 # the whole flow from a clean checkout, the full sign-off of each level, then
 # the project's own checks of the signed-off layouts (SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv)
-# Release 1.5 is the partition with the top as the ECO changed it, so the
-# change, its synthesis and its own configuration run too, and the project's
-# checks run on both tops.
 SIGNOFF_FLAGS ?=
 signoff: synth equiv
 	$(MAKE) layout LAYOUT_GOAL="mbf_partition-final mbf_top-final"
-	$(MAKE) eco-synth eco-mbf_top
 	signoff run $(SIGNOFF_CONFIG_mbf_partition) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_mbf_top) $(SIGNOFF_FLAGS)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-scan check-xprop flat-timing clock-report
-	$(MAKE) check-scan-eco xprop-eco flat-timing-eco clock-report-eco
 
 # standard cells of each level, synthesized and placed, by origin
 .PHONY: cell-counts

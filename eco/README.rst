@@ -3,8 +3,13 @@ ECO folder
 ==========
 
 This folder holds the changes of an ECO on the signed-off layouts. It holds
-release 1.5's change, STATUS bit 4 made on the top's spare cells. How an ECO
-is run and signed off is described in the ECO document (``doc/eco.rst``).
+no live change at present. Release 1.5's change (STATUS bit 4, SWAPPED) has
+been taken into ``rtl/``, ``tb/`` and ``model/`` for release 2.0, and its
+patches and the edits of ``mbf_top.tcl`` stand at tag ``v1.5``, which still
+builds that release. How an ECO is run and signed off is described in the
+ECO document (``doc/eco.rst``).
+
+A change is made of these files:
 
 .. list-table::
    :header-rows: 1
@@ -31,27 +36,16 @@ edit that is then reverted:
    git checkout rtl/
    make eco-rtl
 
-The bench on the copy runs with ``bash build/eco/tb/run.sh``.
-``make eco-bench-selftest`` applies the bad inputs of
-``tests/mutants/mbf_top_check_swapped_*.patch`` to the copy, and each must
-fail its run with the message of the check it was written for.
-
-.. list-table:: Patches of release 1.5
-   :header-rows: 1
-
-   * - patch
-     - contents
-   * - ``001_swapped_rtl.patch``
-     - STATUS bit 4, SWAPPED, in the AHB-Lite slave and the sequencer
-   * - ``002_swapped_model.patch``
-     - SWAPPED in the reference model, judged in every STATUS read
-   * - ``003_swapped_bench.patch``
-     - the bench's STATUS values with SWAPPED, and its cases in the existing
-       runs
-
 Each patch begins with a few lines that give the reason for the change
-(``patch`` ignores the text before the first ``---`` line).
+(``patch`` ignores the text before the first ``---`` line). The bench on the
+copy runs with ``bash build/eco/tb/run.sh``.
+
+The edits of a level's routed database name the nets and cells of one
+layout, so they are written against the signed-off layout that the change is
+for and never carried over to a new one. ``tests/cases/eco/rehearsal.tcl`` is
+an example of a metal-only change that finds its spares by name at run time,
+and ``make eco-selftest`` runs it on the main build's top.
 
 A patch is never applied to the frozen folders themselves while the layouts
-built from them are in use. Once a release takes the change into the RTL, its patch
-leaves this folder in the same commit.
+built from them are in use. Once a release takes the change into the RTL, its
+patches and edits leave this folder in the same commit.

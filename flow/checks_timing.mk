@@ -39,13 +39,3 @@ clock-report:
 # both scripts on bad inputs, which must fail for the expected reason
 flat-timing-selftest:
 	@STA="$(STA) -no_splash -threads $(FLAT_THREADS)" PNR_DIR=$(PNR_DIR) bash tests/cases/flat_timing/run.sh
-
-# The same reports with the top as the ECO changed it, from its netlist and
-# sign-off's extraction of it
-ECO_FLAT_DIR ?= $(BUILD)/flat_eco
-ECO_TOP_NETLIST ?= $(BUILD)/eco/pnr/mbf_top/8_final.v
-ECO_TOP_SPEF ?= $(BUILD)/signoff/mbf_top-eco_swap_flag/parasitics/{corner}_*.spef
-.PHONY: flat-timing-eco clock-report-eco
-flat-timing-eco clock-report-eco: %-eco:
-	@TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_SPEF='$(ECO_TOP_SPEF)' \
-	  $(MAKE) --no-print-directory $* FLAT_DIR=$(ECO_FLAT_DIR)

@@ -10,7 +10,7 @@ CI_SIGNOFF_JOBS_LAYOUT := 6
 CI_ALL := check-design-partition check-design-top sim-sweep sim-gates sim-gates-selftest \
   fault-bench-short check-power-up synth-partition synth-top layout-partition layout-top-place \
   layout-top place-reports check-layout-partition check-layout-top early check-floorplan \
-  check-targets-selftest check-scan check-xprop equiv-partition equiv-top eco-design eco-top
+  check-targets-selftest check-scan check-xprop equiv-partition equiv-top eco-top
 CI_STEPS ?= $(CI_ALL)
 
 # lanes
@@ -18,11 +18,11 @@ CI_STEPS ?= $(CI_ALL)
 # lanes' threads add up to about 15 cores while the layout runs: 8 for place
 # and route (PNR_THREADS, as in a release), 4 and 3 for sign-off's source
 # checks, 1 to 4 for synthesis of the top, equivalence and the simulations.
-# After the top's layout, its layout checks (6) run beside the change stage
-# of the ECO, then the route trials and pictures (8).
+# After the top's layout, its layout checks (6) run beside the ECO's
+# rehearsal and self-tests, then the route trials and pictures (8).
 CI_LANE_LAYOUT := synth-partition layout-partition layout-top-place layout-top check-layout-top
 CI_LANE_REPORTS := layout-top eco-top place-reports check-floorplan check-targets-selftest
-CI_LANE_SOURCES := check-design-top eco-design
+CI_LANE_SOURCES := check-design-top
 CI_LANE_PARTITION := check-design-partition check-layout-partition early check-scan
 CI_LANE_SIM := synth-top equiv-partition equiv-top sim-sweep sim-gates sim-gates-selftest \
   fault-bench-short check-power-up check-xprop
@@ -59,8 +59,7 @@ $(eval $(call ci_step,check-scan,check-scan,layout-top-place))
 $(eval $(call ci_step,check-xprop,check-xprop,))
 $(eval $(call ci_step,equiv-partition,equiv-partition,synth-partition))
 $(eval $(call ci_step,equiv-top,equiv-top,synth-top))
-$(eval $(call ci_step,eco-design,eco-design SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS_TOP),))
-$(eval $(call ci_step,eco-top,eco-mbf_top check-scan-eco eco-selftest,layout-top))
+$(eval $(call ci_step,eco-top,eco-selftest,layout-top))
 
 # Lanes keep only the steps that run, so that a subset of CI_STEPS pulls in
 # no more than the steps it reads from.

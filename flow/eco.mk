@@ -3,8 +3,6 @@
 ECO_DIR ?= $(BUILD)/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_PNR := $(ECO_DIR)/pnr
-ECO_SIGNOFF_CONFIG := signoff/mbf_top.eco_swap_flag.toml
-ECO_SIGNOFF_NAME := mbf_top-eco_swap_flag
 
 .PHONY: eco-rtl eco-synth
 
@@ -82,17 +80,11 @@ eco-selftest:
 	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef bash tests/cases/eco/run.sh
 
-# The changed top's sources: the patched copies, and sign-off's lock, design
-# and bench checks on them
-.PHONY: eco-design
-eco-design: eco-rtl
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/mbf_top.eco_design
-
-# Picture of the change: the west strip about spare groups 5 and 3, with only
-# the wires of the nets that the change rerouted
-ECO_PICTURE_AREA ?= 0 740 330 1090
+# Picture of a change of the top, with only the wires of the nets that it
+# rerouted, in ECO_PICTURE_AREA (x1 y1 x2 y2 in um) about its spares
+ECO_PICTURE_AREA ?=
 doc/images/mbf_top_eco.png: $(ECO_PNR)/mbf_top/8_final.def flow/eco_compare.py flow/picture.tcl
+	@[ -n "$(ECO_PICTURE_AREA)" ] || { echo "give ECO_PICTURE_AREA, the area about the change's spares"; exit 1; }
 	@mkdir -p doc/images $(ECO_PNR)/mbf_top/reports
 	@python3 flow/eco_compare.py $(ECO_PNR)/mbf_top/start.def $< \
 	  --changed-def $(ECO_PNR)/mbf_top/reports/changed.def > /dev/null

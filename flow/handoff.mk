@@ -9,28 +9,18 @@ HANDOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_STA_THREADS ?= 4
 
-# Release 1.5 hands off the partition as built and the top as the ECO
-# changed it: its layout, sign-off run and configuration are the change's.
-# HANDOFF_TOP=build hands off the top of the main build instead.
-HANDOFF_TOP ?= eco
 HANDOFF_LAYOUT_mbf_partition := $(PNR_DIR)/mbf_partition
 HANDOFF_SIGNOFF_mbf_partition := $(SIGNOFF_DIR)/mbf_partition
 HANDOFF_CONFIG_mbf_partition := $(SIGNOFF_CONFIG_mbf_partition)
-ifeq ($(HANDOFF_TOP),eco)
-HANDOFF_LAYOUT_mbf_top := $(ECO_PNR)/mbf_top
-HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME)
-HANDOFF_CONFIG_mbf_top := $(ECO_SIGNOFF_CONFIG)
-else
 HANDOFF_LAYOUT_mbf_top := $(PNR_DIR)/mbf_top
 HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/mbf_top
 HANDOFF_CONFIG_mbf_top := $(SIGNOFF_CONFIG_mbf_top)
-endif
 
 # The views come from the layout folder. Where the build may only be read,
-# or the top is the change's, HANDOFF_VIEW_RESULTS_mbf_top names another
-# folder, and the top's views are written there from its final database.
+# HANDOFF_VIEW_RESULTS_mbf_top names another folder, and the top's views are
+# written there from its final database.
 HANDOFF_VIEW_RESULTS_mbf_partition ?= $(PNR_DIR)/mbf_partition
-HANDOFF_VIEW_RESULTS_mbf_top ?= $(if $(filter eco,$(HANDOFF_TOP)),$(HANDOFF_WORK)/mbf_top/layout,$(PNR_DIR)/mbf_top)
+HANDOFF_VIEW_RESULTS_mbf_top ?= $(PNR_DIR)/mbf_top
 handoff_views = $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
 
 # final netlists
