@@ -59,7 +59,7 @@ $(eval $(call ci_step,check-scan,check-scan,layout-top-place))
 $(eval $(call ci_step,check-xprop,check-xprop,))
 $(eval $(call ci_step,equiv-partition,equiv-partition,synth-partition))
 $(eval $(call ci_step,equiv-top,equiv-top,synth-top))
-$(eval $(call ci_step,eco-top,eco-selftest,layout-top))
+$(eval $(call ci_step,eco-top,eco-selftest check-eco-held,layout-top))
 
 # Lanes keep only the steps that run, so that a subset of CI_STEPS pulls in
 # no more than the steps it reads from.

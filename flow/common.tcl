@@ -71,6 +71,8 @@ set eco_design_margin 10
 set eco_cap_margin 10
 # A level may route only the nets that the repair touched, not every wire.
 set eco_reroute_all 1
+# Such a level may hold every other routed net meanwhile, as an ECO's change stage does.
+set eco_hold_nets 0
 set tree_registers {}
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4

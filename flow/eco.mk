@@ -80,6 +80,17 @@ eco-selftest:
 	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef bash tests/cases/eco/run.sh
 
+# The top's repair stage reroutes no net but those that it repaired or freed
+# (reports/7_eco.freed.txt), against the routed stage before it.
+.PHONY: check-eco-held
+check-eco-held:
+	@python3 flow/eco_compare.py $(PNR_DIR)/mbf_top/7_route.def $(PNR_DIR)/mbf_top/7_eco.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --freed $(PNR_DIR)/mbf_top/reports/7_eco.freed.txt \
+	  > $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt \
+	  || { grep '^FAIL' $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt | head -10; exit 1; }
+	@head -3 $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt
+	@head -1 $(PNR_DIR)/mbf_top/reports/7_eco.freed.txt
+
 # Picture of a change of the top, with only the wires of the nets that it
 # rerouted, in ECO_PICTURE_AREA (x1 y1 x2 y2 in um) about its spares
 ECO_PICTURE_AREA ?=

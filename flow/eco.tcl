@@ -2,6 +2,7 @@
 # route the touched nets again
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/held_nets.tcl
 
 set ::clock_tree_built 1
 load_stage 7_route $timing_corners
@@ -29,12 +30,53 @@ if {$partition_clock_buffer ne ""} {
   }
 }
 
+# Nets repaired and freed, with eco_hold_nets
+set repaired_nets {}
+set held_count 0
+set freed_nets {}
+
+proc write_freed_report {} {
+  global reports repaired_nets held_count freed_nets eco_reroute_all
+  set out [open $reports/7_eco.freed.txt w]
+  if {$eco_reroute_all && [llength $repaired_nets] > 0} {
+    puts $out "# [llength $repaired_nets] nets repaired, every signal wire rerouted"
+  } else {
+    puts $out "# [llength $repaired_nets] nets repaired, $held_count held, [dict size $freed_nets] freed"
+  }
+  foreach name $repaired_nets {
+    puts $out "$name repaired"
+  }
+  dict for {name cause} $freed_nets {
+    puts $out "$name $cause"
+  }
+  close $out
+  puts "7_eco: [llength $repaired_nets] nets repaired, $held_count held, [dict size $freed_nets] freed"
+}
+
+# Wires of the repaired nets are removed and routed again with every other
+# routed net held, as the change stage of an ECO holds them.
+proc route_repaired {repaired} {
+  global reports repaired_nets held_count freed_nets
+  set block [ord::get_db_block]
+  foreach name $repaired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [route_holding $repaired $reports/7_eco.drc.rpt] held freed
+  set held_count [expr {max($held_count, $held)}]
+  set freed_nets [dict merge $freed_nets $freed]
+  set repaired_nets [lsort -unique [concat $repaired_nets $repaired]]
+}
+
 # A design that meets timing at every corner, with the margin, and whose
 # partitions are clocked with the top's registers, is kept as routed.
 if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0.0
     && $clock_offset >= -$partition_clock_tolerance
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "7_eco: timing met, nothing to repair"
+  write_freed_report
   save_stage 7_eco
   exit
 }
@@ -47,6 +89,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
+set nets_before [connections]
+set cells_before [placements]
 
 global_route -start_incremental
 if {$clock_offset < -$partition_clock_tolerance} {
@@ -117,11 +161,12 @@ foreach inst $unchanged {
 check_placement -verbose
 
 global_route -end_incremental
+set repaired [changed_nets $nets_before $cells_before]
 
 # With eco_reroute_all, every signal wire is routed again from the global
 # routes. At the top the long control nets share the few top-metal tracks of
-# the centre channel, and a reroute of the touched nets alone left up to 240
-# shorts there, which later calls did not clear.
+# the centre channel, and a reroute of the touched nets alone, with the other
+# nets free, left up to 240 shorts there, which later calls did not clear.
 if {$eco_reroute_all} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -133,10 +178,15 @@ if {$eco_reroute_all} {
   puts "7_eco: wires of $rerouted nets destroyed for the reroute"
 }
 
-route_in_detail $reports/7_eco.drc.rpt
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 30
+if {$eco_hold_nets} {
+  route_repaired $repaired
+} else {
+  set repaired_nets $repaired
   route_in_detail $reports/7_eco.drc.rpt
+  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    route_in_detail $reports/7_eco.drc.rpt
+  }
 }
 set antenna_nets [check_antennas -report_file $reports/7_eco.antenna.rpt]
 if {$antenna_nets > 0} {
@@ -146,7 +196,7 @@ if {$antenna_nets > 0} {
 # Load limits after the reroute
 # The reroute can take a net well away from its global route: an event bank's
 # data output went from 33 to 80 fF against its 64 fF limit in the first 1.3
-# top. Such nets are repaired on the extracted wires and routed again alone.
+# top. Such nets are repaired on the extracted wires and routed again.
 extract_for_timing $results/7_eco.reroute.spef
 set overloaded [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
 if {$overloaded > 0} {
@@ -157,6 +207,8 @@ if {$overloaded > 0} {
       dict set before [$inst getName] [[$inst getMaster] getName]
     }
   }
+  set nets_before [connections]
+  set cells_before [placements]
   global_route -start_incremental
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
   set unchanged {}
@@ -173,10 +225,16 @@ if {$overloaded > 0} {
   }
   check_placement -verbose
   global_route -end_incremental
-  route_in_detail $reports/7_eco.drc.rpt
-  for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 30
+  set repaired [changed_nets $nets_before $cells_before]
+  if {$eco_hold_nets} {
+    route_repaired $repaired
+  } else {
+    set repaired_nets [lsort -unique [concat $repaired_nets $repaired]]
     route_in_detail $reports/7_eco.drc.rpt
+    for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+      repair_antennas -ratio_margin 30
+      route_in_detail $reports/7_eco.drc.rpt
+    }
   }
   set antenna_nets [check_antennas -report_file $reports/7_eco.antenna.rpt]
   if {$antenna_nets > 0} {
@@ -187,6 +245,7 @@ if {$overloaded > 0} {
 source $flow_dir/spares.tcl
 check_spares $spare_group
 
+write_freed_report
 save_stage 7_eco
 
 extract_for_timing $results/7_eco.spef

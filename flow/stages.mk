@@ -107,7 +107,7 @@ $(PNR_DIR)/$(1)/6_cts.odb: $(PNR_DIR)/$(1)/5_place.odb $(call pnr_inputs,$(1),6_
 $(PNR_DIR)/$(1)/7_route.odb: $(PNR_DIR)/$(1)/6_cts.odb $(call pnr_inputs,$(1),7_route,route)
 	$(call pnr_step,$(1),route,7_route)
 
-$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb $(call pnr_inputs,$(1),7_eco,eco,$(SPARES_SCRIPT))
+$(PNR_DIR)/$(1)/7_eco.odb: $(PNR_DIR)/$(1)/7_route.odb $(call pnr_inputs,$(1),7_eco,eco,$(SPARES_SCRIPT) flow/held_nets.tcl)
 	$(call pnr_step,$(1),eco,7_eco)
 
 $(PNR_DIR)/$(1)/8_final.odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(call pnr_inputs,$(1),8_final,finish,$(SPARES_SCRIPT))

@@ -230,8 +230,11 @@ set route_calls 3
 # kit's it reads the worst path 0.02 ns worse.
 set routed_stage 7_eco
 set eco_setup_margin 0.3
-# Every signal wire is routed again after the repair. With 10% in hand for the
-# load, a bank's data output came back at 64.08 fF against its 64 fF limit.
+# Only the repaired nets are routed again, with every other routed net held.
+set eco_reroute_all 0
+set eco_hold_nets 1
+# With 10% in hand for the load, and every signal wire routed again, a bank's
+# data output came back at 64.08 fF against its 64 fF limit.
 set eco_cap_margin 20
 # Hold is repaired only where it is within a small margin. At the full margin
 # of the global routes the ECO added 370 hold buffers to a design that met
