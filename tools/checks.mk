@@ -91,10 +91,11 @@ xprop-broken:
 	@echo "missing reset caught: $$(grep -m1 -o 'FAIL xprop.*' $(CHECK_DIR)/xprop/broken.log)"
 
 # The changed top of an ECO: its chains from the routed database of the
-# change, and the same netlist with the flag's successor left on the flag's
-# predecessor (a chain left open), which must fail.
+# change, and the same netlist with the successor of the flop that the change
+# took (ECO_SCAN_FLOP) left on that flop's predecessor (a chain left open),
+# which must fail.
 ECO_SCAN_ODB ?= $(BUILD)/eco/pnr/mbf_top/8_final.odb
-ECO_SCAN_FLOP ?= spare_5_flop_0
+ECO_SCAN_FLOP ?=
 SCAN_ECO := $(CHECK_DIR)/scan/eco_mbf_top
 .PHONY: scan-shift-eco scan-shift-eco-open check-scan-eco xprop-eco
 
@@ -115,6 +116,7 @@ scan-shift-eco: $(CELL_MODELS)
 	@grep '^PASS' $(SCAN_ECO)/shift.log
 
 scan-shift-eco-open: scan-shift-eco
+	@[ -n "$(ECO_SCAN_FLOP)" ] || { echo "scan shift: give ECO_SCAN_FLOP, the spare flop that the change took"; exit 1; }
 	@mkdir -p $(SCAN_ECO)/open
 	@cp $(SCAN_ECO)/lengths.f $(SCAN_ECO)/open/lengths.f
 	@python3 tests/cases/scan/open_link.py $(SCAN_ECO)/netlist.v $(SCAN_ECO)/open/netlist.v '$(ECO_SCAN_FLOP)'
