@@ -166,7 +166,7 @@ check-layout-top:
 # Power and static drop on the mission workload and on the memory test, side
 # by side. Each level runs both workloads, the partition first, because the
 # top takes each partition's power from the partition's run of the same
-# workload. The top runs as release 1.4 built it and as the ECO changed it. TEST_WORKLOAD gives the memory test's plusargs, with their +,
+# workload. TEST_WORKLOAD gives the memory test's plusargs, with their +,
 # since no run of either bench is the plain test alone.
 MISSION_WORKLOAD := test=workload
 MISSION_WINDOW := workload_start_ns workload_end_ns
