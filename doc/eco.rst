@@ -13,9 +13,10 @@ There are two kinds. A functional ECO changes the logic: the change is
 made to the RTL as a patch, synthesized, and carried into the routed
 database. A metal-only ECO reconnects the spare cells that the layout
 already holds and leaves every cell where it is, so only metal and via
-masks change. Release 1.5 is the block's first change after sign-off: STATUS
-bit 4 (SWAPPED) is made on the top's spares by a metal-only ECO (see The
-swap flag below).
+masks change. Release 1.5 made STATUS bit 4 (SWAPPED) on the top's spares
+by a metal-only ECO (see Release 1.5 below). Release 2.0 takes that change
+into the RTL, so no change is live in ``eco/`` and the machinery is kept
+working by a rehearsal on the main build's top (see Rehearsal below).
 
 Functional ECO
 ==============
@@ -105,9 +106,10 @@ The change stage
      - locks every cell that kept its master, legalizes the new and resized
        ones, and unlocks the rest again
    * - route
-     - removes the wires of the nets whose pins changed and ends the
-       incremental global route. In a ``metal`` change every other routed
-       net is held (below) for the detailed route and the antenna repair.
+     - removes the wires of the changed nets (pins changed, or on a cell
+       added, resized or moved) and ends the incremental global route. In a
+       ``metal`` change every other routed net is held (below) for the
+       detailed route and the antenna repair.
    * - checks after routing
      - stops, for ``metal``, if the antenna repair added a diode or any
        other cell changed, or if antenna violations are left
@@ -135,72 +137,78 @@ wires found no violation (run C1). The router's clean-up windows rework the
 crowded channel each time. A change that rerouted only its own nets
 therefore moved those wires as well, and in the repair ECO of release 1.3
 they met the repaired nets and left shorts in the channel that later calls
-did not clear, which is why that stage reroutes every signal wire.
+did not clear, which is why that stage rerouted every signal wire until it
+held the other nets as well.
 
 The change stage holds every routed net that the change does not touch. A
 held net becomes a special net for the route, with each of its shapes copied
 as a special wire, so the router keeps it as it is. Its own wires are
 detached meanwhile, since the router would otherwise see each of them twice,
 and attached again once the route and antenna repair are done. A held net is
-freed where its Metal1 or Metal2 wires lie over a pin of the change, which
-would leave that pin without an access point, and where a route call's
-violations name it. Each freed net is listed with its cause. The repair ECO
-of the flow (``7_eco``) is left as it is, because the main build must still
-rebuild release 1.4 to the byte.
+freed where its Metal1 or Metal2 wires, or Via1 or Via2 cuts, lie over a pin
+of the change, which would leave that pin without an access point, and where
+a route call's violations name it. The incremental global route also takes
+the wires off some nets around its overflow whose pins stay as they were, and
+those are routed and listed as freed too. Each freed net is listed with its
+cause. The procedures stand in ``flow/held_nets.tcl``.
 
-The swap flag
-=============
+The top's repair stage (``7_eco``) routes its repairs the same way, with
+``eco_hold_nets`` set in ``flow/settings/mbf_top.tcl``. Before, it rerouted
+every signal wire of the top, because a reroute of the repaired nets alone
+left shorts in the centre channel. On a trial top of release 2.0 the held
+route repaired 2,123 nets, held 16,577 and freed 1,343, and ended with no
+violation in 26 s at 4 threads, where the full reroute moved 16,380 nets in
+10 min at 8 threads (run C2). ``reports/7_eco.freed.txt`` lists the repaired nets and the freed ones
+with their causes, and ``make check-eco-held`` fails if any other net's wires
+differ from ``7_route``. The partition's repair routes its few repaired nets
+without holding the others, as before.
 
-Release 1.5 adds STATUS bit 4, SWAPPED, on the top's spares
-(``eco/001_swapped_rtl.patch``, with the model and bench in ``eco/002`` and
-``eco/003``). Its next state is ``INV(AOI21(SWAPPED, NAND2(status_write_q,
-hwdata[4]), swap_now))``. The read term is gated by ``hreadyout_q`` as the
-RTL's read-data register is, ``t = NOR2(NAND2(SWAPPED, status_read_q),
-hreadyout_q)``, and the D pin of ``hrdata_q[4]`` becomes ``INV(NOR2(t,
-D_old))``, so the netlist equals the patched RTL in every state and not only
-in reachable ones.
+Rehearsal
+=========
+
+The edits of a change name cells and nets of one layout, so release 1.5's
+``eco/mbf_top.tcl`` left main with the change. The machinery is tested
+instead by ``tests/cases/eco/rehearsal.tcl``, a metal-only change that finds
+its spares at run time. It takes the first group whose flop, inverters and
+buffer are free and connects them in a row (flop output, inverter, inverter,
+buffer input). The flop keeps its tied clock and the buffer's output stays
+open, so no logic, chain or clock tree changes.
+
+``make eco-selftest`` runs the change stage with it on a copy of the main
+build's routed top (``7_eco``) in ``build/checks/eco`` and judges the result
+and the bad inputs against it:
 
 .. list-table::
    :header-rows: 1
 
-   * - what
-     - where
-   * - flag, next state, read term, final NOR2 and inverter
-     - group 5 (132.5, 1001.7 um), 62 um from the centre of the pins the
-       change connects: ``spare_5_flop_0``, both NAND2, the AOI21, both
-       inverters and the NOR2
-   * - NOR2 of the read term
-     - group 3 (132.5, 790.0 um), 219 um away, the next nearest; the NOR2
-       and inverter on the path from the event banks stay in group 5
-   * - clock
-     - ``clknet_leaf_16_clk``, ``ignored_q``'s leaf of ``clk``, ahead of the
-       memory test's clock gate
-   * - reset
-     - ``ignored_q``'s fabric reset (``net2406``)
-   * - scan
-     - chain 4 between ``hrdata_q[17]`` and ``ignored_q``; scan enable from
-       ``fanout7118``, a branch of ``scan_en``'s tree with four loads
-   * - ``hwdata[4]``
-     - after its hold buffers at the slave (``net589``), as ``hwdata[3]`` is
-       taken for TRIG_IGNORED's clear
-   * - ``swap_now``
-     - at the inverter that drives it (``_03134_``), since its buffered copy
-       at ``swap_west_q`` runs on into the centre channel
-   * - ``hreadyout_q``
-     - at the inverter after its flop (``net5079``), because the register
-       resets to 1 and its flop holds the complement
+   * - case
+     - must
+   * - rehearsal
+     - route clean, pass the spares check, and change no wires but those of
+       the touched and freed nets, and none on TopMetal1, TopMetal2 or their
+       vias (``flow/eco_compare.py --freed --frozen-layers``)
+   * - held net moved
+     - fail the comparison, with one wire of a held net moved by a site in a
+       copy of the changed DEF
+   * - patch outside the frozen folders
+     - stop ``make eco-rtl``
+   * - taken spare gate without ``dont_touch``
+     - fail the spares check on the changed database
+   * - spare moved
+     - stop the change stage before the route
 
-``hreadyout_q``'s own flop output was taken first, and sign-off's
-equivalence check then failed at ``hrdata_q[4]``. ``ignored_q``'s scan-enable
-net already drove eight pins, and a nearer branch of the tree than the one
-taken has TopMetal1 wires, which a new route of that net would have changed.
+On the trial top the rehearsal took group 0, changed the pins of 4 nets and
+rerouted no other, and the whole self-test ran in 23 s at 4 threads.
 
-The change takes 8 spares, changes the pins of 22 nets and frees 12 held
-nets, of which the router moves one (``_02792_``, over the output of
-``spare_5_inv_0``). Only Metal1 to Metal5 and Via1 to Via4 change, 9 of
-the 13 metal and via masks. TopMetal1, TopMetal2 and their vias, and every
-cell and fill cell, are release 1.4's (run C1). Run R6 gives the sign-off
-figures.
+Release 1.5
+===========
+
+Release 1.5 added STATUS bit 4, SWAPPED, on spare groups 5 and 3 of release
+1.4's routed top. The change took 8 spares, changed the pins of 22 nets and
+rerouted one other, and only Metal1 to Metal5 and Via1 to Via4 changed. Tag
+``v1.5`` holds its patches, its edits and its sign-off configuration
+(``signoff/mbf_top.eco_swap_flag.toml``), and runs C1 and R6 give its
+trials and figures.
 
 Make targets
 ============
@@ -218,20 +226,17 @@ Make targets
    * - ``make eco-mbf_partition``, ``make eco-mbf_top``
      - the change stage of ``eco/LEVEL.tcl`` on the level's routed database,
        fill, GDS and ``reports/eco.compare.txt`` in ``build/eco/pnr/LEVEL``
-   * - ``make eco-design``
-     - ``eco-rtl``, then sign-off's lock, design and bench checks on the ECO
-       configuration
-   * - ``make check-scan-eco``
+   * - ``make check-scan-eco ECO_SCAN_FLOP=NAME``
      - the chains of the changed top from its final database, and the same
-       netlist with the flag's successor left on its predecessor, which must
-       fail
-   * - ``make xprop-eco``, ``make flat-timing-eco``, ``make clock-report-eco``
-     - the four-state reset check of the patched RTL, and the flat reports
-       with the changed top
+       netlist with the taken flop's successor left on its predecessor, which
+       must fail
+   * - ``make xprop-eco``
+     - the four-state reset check of the patched RTL
    * - ``make eco-selftest``
-     - bad inputs: a patch outside the three folders, a taken spare gate
-       without ``dont_touch`` and a change that moves a cell must each be
-       refused
+     - the rehearsal and the bad inputs (see Rehearsal)
+   * - ``make check-eco-held``
+     - the top's ``7_eco`` against its ``7_route``: no net rerouted but the
+       repaired and freed ones
    * - ``make eco-bench-selftest``
      - the patched bench on bad copies of the patched RTL (release 1.4's RTL,
        a clear that wins over a swap and eleven more), each of which must fail
@@ -243,8 +248,7 @@ patches (for a trial).
 Sign-off of an ECO
 ==================
 
-Every ECO has its own sign-off configuration, ``signoff/LEVEL.eco_NAME.toml``,
-and release 1.5's is ``signoff/mbf_top.eco_swap_flag.toml``.
+Every ECO has its own sign-off configuration, ``signoff/LEVEL.eco_NAME.toml``.
 It is the level's configuration with its own name, the same limits file
 included, ``[files]`` pointing into ``build/eco``, and a ``[frozen]`` table.
 For a metal-only ECO of the partition:
@@ -273,8 +277,8 @@ For a metal-only ECO of the partition:
 ``layers`` names the layers whose wires, vias and fill must stay as they
 were. A taken flip-flop's clock moves from its tie net to a leaf of the
 tree, so it goes under ``except`` for ``clock_tree``, with that reason, and
-the rest of the tree is still compared. The swap flag's configuration keeps
-TopMetal1, TopMetal2 and their vias, and its goals allow no cell added,
+the rest of the tree is still compared. Release 1.5's configuration kept
+TopMetal1, TopMetal2 and their vias, and its goals allowed no cell added,
 removed, moved or resized and at most twice as many rerouted nets as nets
 whose pins change. A functional ECO keeps ``ports``, ``pins``, ``pin_order`` and
 ``outline``, and names ``build/eco/designs/LEVEL.json`` as its design and

@@ -540,3 +540,13 @@ commit message.
      - 0
      - 421,384 / 265,167 (scan netlist, release 1.4's)
      - ``R6_release.rst``
+   * - C2
+     - mbf_top
+     - the repair stage of a trial top of release 2.0 routes its 2,123 repaired nets with every other net held (16,577 held, 1,343 freed): 701 other nets rerouted against 14,402 with every wire rerouted, 26 s against 10 min
+     - +0.077
+     - 0
+     - +0.095
+     - -
+     - 0
+     - -
+     - ``C2_held_repair.rst``
