@@ -3,8 +3,6 @@
 ECO_DIR ?= $(BUILD)/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_PNR := $(ECO_DIR)/pnr
-ECO_SIGNOFF_CONFIG := signoff/mbf_top.eco_swap_flag.toml
-ECO_SIGNOFF_NAME := mbf_top-eco_swap_flag
 
 .PHONY: eco-rtl eco-synth
 
@@ -44,7 +42,7 @@ define eco_level
 .PHONY: eco-$(1)
 eco-$(1): $(ECO_PNR)/$(1)/8_final.gds $(ECO_PNR)/$(1)/reports/eco.compare.txt
 
-$(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl
+$(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb: $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb eco/$(1).tcl flow/eco_change.tcl flow/held_nets.tcl
 	@mkdir -p $(ECO_PNR)/$(1)/logs
 	@cp $(PNR_DIR)/$(1)/8_final.def $(ECO_PNR)/$(1)/start.def
 	@cp $(PNR_DIR)/$(1)/$(ROUTED_$(1)).odb $(ECO_PNR)/$(1)/$(ROUTED_$(1)).odb
@@ -74,23 +72,30 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 
-# bad inputs that eco-rtl, the spares check and the change stage must refuse
+# A rehearsal change on the spares of the main build's routed top, which
+# must route clean with every other net held, and bad inputs that eco-rtl,
+# the spares check, the change stage and the comparison must refuse
 .PHONY: eco-selftest
 eco-selftest:
-	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) ECO_DIR=$(ECO_DIR) \
-	  bash tests/cases/eco/run.sh
+	@PNR="$(PNR) $(PNR_FLAGS)" PNR_ENV="$(call pnr_env,mbf_top)" PNR_DIR=$(PNR_DIR) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef bash tests/cases/eco/run.sh
 
-# The changed top's sources: the patched copies, and sign-off's lock, design
-# and bench checks on them
-.PHONY: eco-design
-eco-design: eco-rtl
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/mbf_top.eco_design
+# The top's repair stage reroutes no net but those that it repaired or freed
+# (reports/7_eco.freed.txt), against the routed stage before it.
+.PHONY: check-eco-held
+check-eco-held:
+	@python3 flow/eco_compare.py $(PNR_DIR)/mbf_top/7_route.def $(PNR_DIR)/mbf_top/7_eco.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --freed $(PNR_DIR)/mbf_top/reports/7_eco.freed.txt \
+	  > $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt \
+	  || { grep '^FAIL' $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt | head -10; exit 1; }
+	@head -3 $(PNR_DIR)/mbf_top/reports/7_eco.compare.txt
+	@head -1 $(PNR_DIR)/mbf_top/reports/7_eco.freed.txt
 
-# Picture of the change: the west strip about spare groups 5 and 3, with only
-# the wires of the nets that the change rerouted
-ECO_PICTURE_AREA ?= 0 740 330 1090
+# Picture of a change of the top, with only the wires of the nets that it
+# rerouted, in ECO_PICTURE_AREA (x1 y1 x2 y2 in um) about its spares
+ECO_PICTURE_AREA ?=
 doc/images/mbf_top_eco.png: $(ECO_PNR)/mbf_top/8_final.def flow/eco_compare.py flow/picture.tcl
+	@[ -n "$(ECO_PICTURE_AREA)" ] || { echo "give ECO_PICTURE_AREA, the area about the change's spares"; exit 1; }
 	@mkdir -p doc/images $(ECO_PNR)/mbf_top/reports
 	@python3 flow/eco_compare.py $(ECO_PNR)/mbf_top/start.def $< \
 	  --changed-def $(ECO_PNR)/mbf_top/reports/changed.def > /dev/null
