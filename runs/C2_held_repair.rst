@@ -62,6 +62,13 @@ global route had stripped, so they are now listed as freed. A second run of
 the stage gave the same DEF to the byte. The partition, whose repair holds no
 net, gave its ``7_eco`` and ``8_final`` DEFs of before to the byte.
 
+OpenROAD's own check of the routed DEFs (``drt::check_drc``, outside the
+flow) finds 22 markers on ``7_route``, each naming a single net (21 Metal
+Spacing, one Min Width on TopMetal1 of ``net1581``). The held route's final
+DEF has exactly the same 22 and no other, and the full reroute's has 15. The
+router's own report of each stage gives 0. Held nets keep whatever the route
+stage left on them, so these markers stand until sign-off's DRC judges them.
+
 Not checked: the slack figures are the flow's extraction, not sign-off's, and
 no sign-off run was made on the held route's layout. The full reroute and the
 held route ran at different thread counts, so the times are not a like for
