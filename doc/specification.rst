@@ -3,8 +3,9 @@ Tapaculo-MBF specification
 =============================
 
 Tapaculo-MBF is the micro-beamformer core of a matrix-probe ASIC on IHP SG13G2.
-One die serves 16 x 12 transducer elements. Every 8 cycles of the 125 MHz fabric
-clock it takes one 10-bit sample from each element, delays each sample by a
+One die serves 16 x 12 transducer elements. Every 8 cycles of the fabric clock
+(125 MHz, or 142.9 MHz in the 143 MHz speed grade) it takes one 10-bit sample
+from each element, delays each sample by a
 programmed amount, adds the delayed samples onto configurable row and column
 buses, and sends 32 channel sums of 14 bits to the cable serializers. The
 configuration of each acquisition event comes from an event map written over
@@ -13,8 +14,8 @@ period boundary. A built-in self-test of the 20 SRAM macros is started and
 read over AHB-Lite.
 
 This document is the block's specification. The ports and registers, with every
-outcome that verification needs, are in the interface description
-(``interface.rst``). The reference model in ``model/`` follows this document.
+outcome that verification needs, are in the Tapaculo-MBF interface. The
+reference model in ``model/`` follows this document.
 
 Levels, clocks and names
 ========================
@@ -27,16 +28,16 @@ Levels, clocks and names
      - notes
    * - top level
      - ``mbf_top``
-     - ``design.json``, ``signoff/mbf_top.toml``
+     - ``design.json``, ``signoff/mbf_top.toml``; ``signoff/mbf_top.grade_143.toml`` for the 143 MHz grade
    * - partition level
      - ``mbf_partition``
-     - ``designs/mbf_partition.json``, ``signoff/mbf_partition.toml``; hardened once, placed four times
+     - ``designs/mbf_partition.json``, ``signoff/mbf_partition.toml``; ``signoff/mbf_partition.grade_143.toml`` for the 143 MHz grade; hardened once, placed four times
    * - partition instances
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
      - NW and NE in R0, SW and SE in MX
    * - fabric clock
-     - ``clk``, 8.0 ns
-     - partitions, AHB-Lite, sequencer, crossbar, output stage
+     - ``clk``, 8.0 ns (125 MHz grade) or 7.0 ns (143 MHz grade)
+     - partitions, AHB-Lite, sequencer, crossbar, output stage; see Speed grades
    * - event clock
      - ``clk_evt``, 50.0 ns
      - event interface only, asynchronous to ``clk``; 50.0 ns or longer, and at least two ``clk`` periods (see Clock ratio)
@@ -52,6 +53,214 @@ Levels, clocks and names
 
 ``COLS`` is 8 in this release. The partition then holds four tile columns, a
 sample period is 8 cycles, and each partition has four delay banks.
+
+Speed grades
+============
+
+The block comes in two speed grades, which differ only in the period of
+``clk``. Each element is sampled once every 8 cycles, so the period sets the
+element sample rate, and a matrix probe with a higher centre frequency needs a
+higher rate than the 15.6 MHz of the 125 MHz grade. The 143 MHz grade runs
+``clk`` at 7.0 ns for such probes. Every time that follows from a fixed number
+of cycles scales with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - 125 MHz grade
+     - 143 MHz grade
+   * - ``clk`` period
+     - 1
+     - 8.0 ns (125 MHz)
+     - 7.0 ns (142.9 MHz)
+   * - sample period, element sample rate
+     - 8
+     - 64 ns, 15.6 MHz
+     - 56 ns, 17.9 MHz
+   * - span of the coarse delay (128 periods)
+     - 1,024
+     - 8.2 us
+     - 7.2 us
+   * - step of the fine delay (a quarter sample)
+     - 2
+     - 16 ns
+     - 14 ns
+   * - largest latency L
+     - 21
+     - 168 ns
+     - 147 ns
+   * - memory test, from the START write until DONE reads 1
+     - 7,691
+     - 61.5 us
+     - 53.8 us
+   * - ratio of the ``clk_evt`` period (50.0 ns) to the ``clk`` period
+     -
+     - 6.25
+     - 7.14
+
+One layout serves both grades. It is laid out for 7.0 ns in release 1.4's
+outline and signed off twice, at 7.0 ns against the grade's limits and at
+8.0 ns against the limits of this specification. A part is used at one grade
+or the other, set by the clock that the chip gives it. Nothing in the RTL
+selects the grade, and no register or pin reports it.
+
+Everything counted in cycles is the same at both grades: 8 cycles per sum, the
+one-cycle tile step, the slot order and memory schedule, the event record and
+the latency L of every element and output slot (21 cycles at most). The
+console aligns 12 dies on the measured latency, so L must not differ between
+the grades. Software sees the same register map, the same STATUS, the same
+AHB-Lite wait states and collisions, the same preload and the same memory
+test, cycle for cycle, and the same reset behaviour. What it sees in time
+scales: the sample rate, the delay span, the test time and the length of an
+AHB-Lite transfer (a read's data phase, with its wait state, takes 16 ns at
+8.0 ns and 14 ns at 7.0 ns). The event clock ``clk_evt`` (50.0 ns) and the scan shift clock
+(40.0 ns) do not change.
+
+The period of the 143 MHz grade is set by the SRAM read. At the slow corner the
+macro's clock-to-output is 5.15 to 5.46 ns over its load range, so with 5%
+OCV and 240 ps of setup uncertainty a read-data register at the macro's pins
+needs about 5.9 ns. The grade was therefore set at 7.0 ns rather than
+6.67 ns (150 MHz), which would leave too little for the register's setup and
+its wire.
+
+Two measures close the shorter period without a change of any cycle figure.
+The memory test's controller holds the bit of the fail-path check decoded, in
+a 64-bit one-hot register loaded with the start pulse, instead of decoding
+INJECT_BIT in the compare cycle. This RTL was proved equivalent to release
+1.5's. The event banks' read data reaches the AHB-Lite read-data register and
+the preload register in time because the layout clocks those two registers
+later in the tree, so no wait state or preload cycle is added.
+
+Elsewhere in this specification a time in ns or us that follows from ``clk``
+is given at 8.0 ns, the 125 MHz grade's period, unless both grades are
+named. The layout and power figures of earlier releases were measured at
+8.0 ns.
+
+Budgets
+-------
+
+Each fabric interface of the top keeps its share of the period, and the other
+bounds are fixed or counted in fabric periods. Budgets count from the mean
+clock arrival at the block's registers, and every minimum is 0.0 ns.
+
+.. list-table:: Top-level budgets and bounds (ns)
+   :header-rows: 1
+
+   * - ports or paths
+     - rule
+     - 125 MHz grade
+     - 143 MHz grade
+   * - ``fe_*`` in and out
+     - 65% of the period
+     - 5.2
+     - 4.55
+   * - ``ch_data``, ``ch_frame`` out
+     - 45% of the period
+     - 3.6
+     - 3.15
+   * - ``ahb_*`` in and out
+     - 50% of the period
+     - 4.0
+     - 3.5
+   * - ``rst_n`` in, and the scan chains in the functional mode
+     - the AHB-Lite budget
+     - 4.0
+     - 3.5
+   * - ``evt_*`` in and out, on ``clk_evt``
+     - fixed
+     - 25.0
+     - 25.0
+   * - ``scan_en``, and the scan chains in the shift mode
+     - fixed, at the 40.0 ns shift clock
+     - 20.0
+     - 20.0
+   * - crossings between ``clk`` and ``clk_evt``, both ways
+     - one fabric period
+     - 8.0
+     - 7.0
+   * - ``rst_n`` into the ``clk_evt`` domain
+     - two fabric periods
+     - 16.0
+     - 14.0
+   * - ``rst_evt_n`` to every endpoint
+     - one fabric period
+     - 8.0
+     - 7.0
+
+The margins do not change with the grade: 240 ps of setup and 50 ps of hold
+uncertainty, 5% OCV on cells and nets, a slack floor of +0.05 ns at every
+corner and mode, and at most 0.15 ns of skew between partitions that exchange
+sums.
+
+The partition's budgets follow from the top's and from fixed terms, which are
+a register's 1.0 ns from clock to pin, the channels' wire and the 0.15 ns of
+skew. A fixed term keeps its value at both grades, so the time left inside the
+partition shrinks by the whole 1.0 ns where the budget is fixed.
+
+.. list-table:: Partition budgets (ns)
+   :header-rows: 1
+
+   * - ports
+     - rule
+     - 125 MHz grade
+     - 143 MHz grade
+   * - ``fe_data`` in, ``fe_gain`` and ``fe_frame`` out
+     - the top's front-end budget
+     - 5.2
+     - 4.55
+   * - ``row_in``, ``col_fwd_in`` in
+     - 1.0 from the neighbour's register, 0.4 of channel, 0.15 of skew
+     - 1.55
+     - 1.55
+   * - ``row_out``, ``col_end`` out
+     - the period less 1.0
+     - 7.0
+     - 6.0
+   * - ``row_fwd_out``, ``col_fwd_out`` out
+     - 2.0 for the east strip's wire and the crossbar's capture register
+     - 2.0
+     - 2.0
+   * - ``col_part_out`` out
+     - the period less 1.0
+     - 7.0
+     - 6.0
+   * - ``col_part_in`` in
+     - 1.0 from the register, 0.1 of channel, 0.15 of skew
+     - 1.25
+     - 1.25
+   * - ``sync``, ``cfg_*`` in
+     - the period less 2.0
+     - 6.0
+     - 5.0
+   * - ``bist_inject*`` in
+     - the period less 2.0
+     - 6.0
+     - 5.0
+   * - ``bist_start`` in
+     - the period less 3.0, since it also opens the controller's clock gate
+     - 5.0
+     - 4.0
+   * - ``bist_done``, ``bist_miss*`` out
+     - the period less 1.0
+     - 7.0
+     - 6.0
+   * - ``rst_n`` in
+     - the top's AHB-Lite budget and 1.0 of wiring
+     - 5.0
+     - 4.5
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in the functional mode
+     - the top's AHB-Lite budget and 1.0 of wiring
+     - 5.0
+     - 4.5
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in the shift mode
+     - the top's 20.0 and 1.0 of wiring
+     - 21.0
+     - 21.0
+
+With the forward registers' fixed 2.0 ns, for example, up to 1.3 mm of wire
+inside the partition has 6.0 ns at 8.0 ns and 5.0 ns at 7.0 ns.
 
 Element array and partitions
 ============================
@@ -545,7 +754,7 @@ net, the test's reads are timed by the ``A_CLK`` arcs, and a change of
      - bank b: events 8b to 8b + 7, at address 32 * (event mod 8) + word
 
 The release withdrew the 512-word macro of the same width that the first
-plan used. Its replacements are listed in ``doc/memory_rebanking.rst``. The
+plan used. Its replacements are listed in Memory rebanking (section Mapping). The
 latency is unchanged, since the four banks of a partition see exactly the
 accesses that its two old macros saw, in the same cycles.
 
@@ -787,8 +996,9 @@ appear at the pins. Where these bits lie in the array does not enter into it.
 
 The test makes 30 operations per word, 7,680 on a memory of 256 words. All 20
 memories are tested at once, so the test of all 20 takes as long as that of
-one: 7,680 cycles of operations (61.44 us at 8.0 ns), inside 7,688 cycles in
-which the memories are taken from the mission (61.50 us). A test that passes
+one: 7,680 cycles of operations (61.44 us at 8.0 ns, 53.76 us at 7.0 ns),
+inside 7,688 cycles in which the memories are taken from the mission (61.50 us
+and 53.82 us). A test that passes
 leaves every word of all 20 memories at zero.
 
 Faults detected
@@ -861,8 +1071,8 @@ memory, and the test program decides what it means for the die.
 Running a test
 --------------
 
-The test is started and read over AHB-Lite alone, and it runs on ``clk``
-(125 MHz in the mission). There is no pin that starts it. The registers
+The test is started and read over AHB-Lite alone, and it runs on ``clk`` at
+the grade's period. There is no pin that starts it. The registers
 MBIST_CONTROL, MBIST_STATUS, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are
 described in the interface description.
 
@@ -921,7 +1131,8 @@ A test program after the power-up reset, before the first trigger:
 
 1. Write 0x0000_0001 to MBIST_CONTROL (0x2004). BUSY and MAP_LOST read 1 from
    the next cycle.
-2. Poll MBIST_STATUS (0x2008) until DONE = 1, about 62 us later. A passing
+2. Poll MBIST_STATUS (0x2008) until DONE = 1, about 62 us later at 8.0 ns
+   (54 us at 7.0 ns). A passing
    test reads 0x0000_000E (DONE, PASS and MAP_LOST).
 3. If PASS = 0, read MBIST_RESULT (0x200C), MBIST_FAILURE (0x2010) and
    MBIST_COUNT (0x2014). For example, MBIST_RESULT = 0x0001_0000 and
@@ -1321,14 +1532,18 @@ has finished with the one before it.
 The system must give ``clk_evt`` a period of at least two ``clk`` periods in
 mission mode. This keeps one ``clk`` period of the two ``clk_evt`` periods for
 clock-to-output delay, setup and a synchronizer that resolves late. The
-nominal clocks (8.0 ns and 50.0 ns) have a ratio of 6.25.
+nominal clocks of the 125 MHz grade (8.0 ns and 50.0 ns) have a ratio of
+6.25. The 143 MHz grade keeps ``clk_evt`` at 50.0 ns, so its ratio is 7.14.
+A shorter fabric period only raises the ratio, and at 7.0 ns the rule asks
+for a ``clk_evt`` period of 14.0 ns or longer, with three ``clk`` periods
+(21.0 ns) against two ``clk_evt`` periods of 100 ns.
 
-The layout is timed at the nominal clocks, so ``clk_evt`` must not run faster
-than 50.0 ns (20 MHz), whatever the ratio allows. Slower clocks keep their
-timing, because every budget and crossing bound is a fixed time that a longer
-period only widens. The ratio bound therefore matters where ``clk`` runs
-slower than 8.0 ns, as it can in test or on a slower fabric clock: at
-``clk_evt`` 50.0 ns, ``clk`` may be as slow as 25.0 ns. The function is also
+The layout is timed at the nominal clocks of each grade, so ``clk_evt`` must
+not run faster than 50.0 ns (20 MHz), whatever the ratio allows. Slower clocks
+keep their timing, because every budget and crossing bound is a fixed time
+that a longer period only widens. The ratio bound therefore matters where
+``clk`` runs slower than the grade's period, as it can in test or on a slower
+fabric clock: at ``clk_evt`` 50.0 ns, ``clk`` may be as slow as 25.0 ns. The function is also
 simulated at ``clk`` 8.0 ns with ``clk_evt`` 16.0 ns, the ratio limit from the
 other side, which is outside the timed range. In shift mode both clocks run
 at 40.0 ns, but then every register shifts and no handshake takes place.
@@ -1421,14 +1636,16 @@ against the 40 ns shift clock at the top and 21 ns at the partition (the
 top's 20 ns and 1 ns of its wiring), without case analysis, so that its change
 between the last shift edge and the capture edge is timed at every
 scan-enable pin. Mission operation holds it low, so the functional mode of
-both levels sets it to 0 by case analysis. The layout flow has a single mode.
-At the top it gives the paths from ``scan_en`` to ``clk`` registers five
-fabric periods after the port's 20 ns, which is the shift mode's requirement
-on the same paths. The partition's layout flow times ``scan_en`` in one
-fabric period with an input delay of 5.0 ns (the top's 4.0 ns and 1.0 ns of
-its wiring). That is stricter than the shift mode's requirement on the same
-paths, so a partition that closes timing in the flow also meets the shift
-mode, and the flow needs no exception for the port.
+both levels sets it to 0 by case analysis. The layout flow has a single mode
+and runs at the 143 MHz grade's 7.0 ns (see Speed grades). At the top it gives
+the paths from ``scan_en`` to ``clk`` registers five fabric periods after the
+port's 20 ns, 35 ns in all, which is stricter than the 40 ns that the shift
+mode requires on the same paths. The partition's layout flow times
+``scan_en`` in one fabric period with an input delay of 4.5 ns (the top's
+AHB-Lite budget of 3.5 ns and 1.0 ns of its wiring). That is stricter than the
+shift mode's requirement on the same paths, so a partition that closes timing
+in the flow also meets the shift mode, and the flow needs no exception for the
+port.
 
 Size
 ====
@@ -1660,10 +1877,11 @@ the tree, which makes the partition-to-crossbar paths the tightest for hold.
 Front-end paths
 ---------------
 
-The front-end ports have a budget of 5.2 ns, so an input has 2.8 ns of the
-8.0 ns period inside the block to reach its capture register, and an output
-2.8 ns from its launch register to the port. The partition's constraints keep
-the whole 5.2 ns at its own pins, so what the top spends comes out of the
+The front-end ports have a budget of 65% of the period, 5.2 ns at 8.0 ns, so
+an input has 2.8 ns inside the block to reach its capture register, and an
+output 2.8 ns from its launch register to the port. At 7.0 ns the budget is
+4.55 ns and the block keeps 2.45 ns. The partition's constraints keep the
+whole budget at its own pins, so what the top spends comes out of the
 partition's slack, and only flat timing shows it. On the top an input passes
 one port buffer beside the partition pin and the wire from the die edge; in
 the partition, one input buffer drives the four capture registers by the
@@ -1672,7 +1890,7 @@ output buffer, the top's wire and its port buffer, which hold repair may
 size to a delay cell, since the port's minimum budget of 0 ns meets an early
 clock at the fast corner.
 
-.. list-table:: The top's share and the worst slack of the front-end paths (ns, flat timing)
+.. list-table:: The top's share and the worst slack of the front-end paths (ns, flat timing at 8.0 ns)
    :header-rows: 1
 
    * - figure
@@ -1711,7 +1929,8 @@ The block's power is reported, not limited, at the typical corner (1.20 V,
 layout and the activity of a simulation of the final netlist without cell
 delays, so glitch power is left out. The mission workload is the testbench's
 ``test=workload`` over its sustained window (4,240 to 31,416 ns), and the
-memory test is ``+test=mbist`` from 640 to 62,504 ns.
+memory test is ``+test=mbist`` from 640 to 62,504 ns. These windows, and every
+figure below, are at 8.0 ns, the 125 MHz grade's period.
 
 The top counts each of the four partitions with the figure of one partition
 run, in which the partition has the activity of one bench instance. The east
@@ -1881,5 +2100,7 @@ via masks change. A spare flip-flop brought into use needs its clock pin on a
 leaf of the clock tree, and its timing is checked again. The ECO document
 describes the stage and its make targets.
 
-Release 1.5 makes SWAPPED (STATUS bit 4) on spare cells of the routed top,
-by a metal-only change that the ECOs document describes.
+Release 1.5 made SWAPPED (STATUS bit 4) on spare cells of the routed top, by
+a metal-only change that the ECOs document describes. From release 2.0 the RTL
+holds it as an ordinary register of the sequencer (``swapped_q``, see
+Sequencer and events, STATUS).
