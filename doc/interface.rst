@@ -25,7 +25,7 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - in
      - 1
      - west
-     - 8.0 ns
+     - 8.0 ns, or 7.0 ns in the 143 MHz grade
      - fabric clock
    * - ``clk_evt``
      - in
@@ -49,43 +49,43 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - in
      - 60
      - north (south for ``sw``, ``se``)
-     - ``clk``, 5.2 ns
+     - ``clk``, 5.2 ns (4.55 ns)
      - one tile of six 10-bit samples per cycle, element e in bits 10e + 9 to 10e
    * - ``fe_<q>_gain``
      - out
      - 4
      - north (south)
-     - ``clk``, 5.2 ns
+     - ``clk``, 5.2 ns (4.55 ns)
      - gain code of the tile in the current slot
    * - ``fe_<q>_frame``
      - out
      - 1
      - north (south)
-     - ``clk``, 5.2 ns
+     - ``clk``, 5.2 ns (4.55 ns)
      - high in the cycle before slot 0
    * - ``ch_data``
      - out
      - 56
      - east
-     - ``clk``, 3.6 ns
+     - ``clk``, 3.6 ns (3.15 ns)
      - four channel sums of 14 bits
    * - ``ch_frame``
      - out
      - 1
      - east
-     - ``clk``, 3.6 ns
+     - ``clk``, 3.6 ns (3.15 ns)
      - high with channels 0 to 3
    * - ``ahb_hsel``, ``ahb_haddr[13:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      -
      - west
-     - ``clk``, 4.0 ns
+     - ``clk``, 4.0 ns (3.5 ns)
      - AHB-Lite slave inputs
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
      - out
      -
      - west
-     - ``clk``, 4.0 ns
+     - ``clk``, 4.0 ns (3.5 ns)
      - AHB-Lite slave outputs
    * - ``evt_trigger``, ``evt_index[4:0]``
      - in
@@ -112,7 +112,9 @@ Each front-end group is repeated for ``nw``, ``ne``, ``sw`` and ``se``.
      - shift at 40.0 ns
      - chains 0 to 3 through NW, NE, SW, SE, 4 through the top's ``clk`` registers, 5 through its ``clk_evt`` registers
 
-Every output comes from a register. The memory test adds no port at the top.
+A budget in parentheses is that of the 143 MHz grade. The specification
+derives the budgets of both grades (section Speed grades, Budgets). Every
+output comes from a register. The memory test adds no port at the top.
 
 Partition ports
 ===============
@@ -404,7 +406,7 @@ The poll needs a bound because some triggers make no swap. A trigger that
 finds the shadow set empty, as the first one after a fabric reset or a memory
 test does, starts a preload and sets neither bit, and an ignored trigger sets
 only TRIG_IGNORED. A swap sets SWAPPED at most 12 ``clk`` cycles (96 ns at
-8.0 ns) after the ``clk_evt`` edge that takes the trigger. The fabric sees
+8.0 ns, 84 ns at 7.0 ns) after the ``clk_evt`` edge that takes the trigger. The fabric sees
 the request in the cycle that follows the second ``clk`` edge after it, a
 late synchronizer adds one cycle, and the west partitions' ``cfg_swap`` then
 rises in the first cycle c at least two cycles later with c mod 8 = 7, which
@@ -595,6 +597,63 @@ zero-wait OKAY.
   the data phase and high in the second, with ``ahb_hrdata``. Reads of STATUS
   and of the memory test registers take the same single wait state.
 - ``ahb_hrdata`` is 0 outside the last cycle of a read's data phase.
+
+Every cycle figure of this description holds at both speed grades. The 143 MHz
+grade changes the period of ``clk`` alone, and neither grade adds a wait state,
+a preload cycle or a cycle of the memory test or of a reset. A time in ns
+scales with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - at 8.0 ns
+     - at 7.0 ns
+   * - write, data phase (no wait state)
+     - 1
+     - 8 ns
+     - 7 ns
+   * - read, data phase (one wait state)
+     - 2
+     - 16 ns
+     - 14 ns
+   * - read held behind a write to the same bank (two wait states)
+     - 3
+     - 24 ns
+     - 21 ns
+   * - collisions
+     - as in the table of Collisions
+     -
+     -
+   * - preload
+     - one word a cycle while its bank is free, 32 words and then the four control words
+     -
+     -
+   * - memory test, START's data phase S to DONE
+     - 7,691
+     - 61.5 us
+     - 53.8 us
+   * - memory test, memories owned (t0 = S + 2 to t0 + 7,687)
+     - 7,688
+     - 61.5 us
+     - 53.8 us
+   * - memory test, failing read R to the test registers
+     - 5
+     - 40 ns
+     - 35 ns
+   * - ``rst_n`` asserted during a test: ``A_BIST_EN`` falls, the mission's enables return
+     - at the 1st and after the 3rd ``clk`` edge
+     -
+     -
+   * - first ``fe_frame`` after the release of ``rst_n``, NW and SW (NE and SE)
+     - cycle 2 (cycle 6), cycle 0 following the first edge with ``rst_n`` high
+     -
+     -
+   * - trigger's ``clk_evt`` edge to SWAPPED, at most
+     - 12
+     - 96 ns
+     - 84 ns
 
 Collisions
 ----------
