@@ -406,15 +406,15 @@ The poll needs a bound because some triggers make no swap. A trigger that
 finds the shadow set empty, as the first one after a fabric reset or a memory
 test does, starts a preload and sets neither bit, and an ignored trigger sets
 only TRIG_IGNORED. A swap sets SWAPPED at most 12 ``clk`` cycles (96 ns at
-8.0 ns, 84 ns at 7.0 ns) after the ``clk_evt`` edge that takes the trigger. The fabric sees
-the request in the cycle that follows the second ``clk`` edge after it, a
-late synchronizer adds one cycle, and the west partitions' ``cfg_swap`` then
-rises in the first cycle c at least two cycles later with c mod 8 = 7, which
-takes up to nine cycles (Tapaculo-MBF specification, section Sequencer and
-events, Handshake). A STATUS read whose data phase starts after that returns
-the bit. Software that counts from its
-request to the cable controller adds the controller's delay to
-``evt_trigger`` and one ``clk_evt`` period.
+8.0 ns, 84 ns at 7.0 ns) after the ``clk_evt`` edge that takes the trigger.
+The fabric sees the request in the cycle that follows the second ``clk`` edge
+after it, a late synchronizer adds one cycle, and the west partitions'
+``cfg_swap`` then rises in the first cycle c at least two cycles later with
+c mod 8 = 7, which takes up to nine cycles (Tapaculo-MBF specification,
+section Sequencer and events, Handshake). A STATUS read whose data phase
+starts after that returns the bit. Software that counts from its request to
+the cable controller adds the controller's delay to ``evt_trigger`` and one
+``clk_evt`` period.
 
 Memory test registers
 ---------------------
