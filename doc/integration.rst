@@ -5,15 +5,16 @@ Integration notes
 ``mbf_top`` is a hard block for the chip's top level. It holds the four
 partitions (``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``, one
 hardened ``mbf_partition`` placed four times), the four event banks and the
-top's own logic. These notes describe release 1.4, which brings the die to
-3:2 and keeps the function, ports and partition block of release 1.3, and say
-what the chip must give the block and what it gets back. Port behaviour is in
-the interface description. The outline and the power and drop figures come
-from release 1.4 (run R5, commit ``9f84ddd``). The other figures come from
-release 1.0 (run R1, commit ``e87ac9e``), whose layout release 1.1 kept,
-unless another run is named; later releases were laid out again, so they
-stand as that run's and were not measured again here. Release 1.5 adds one
-STATUS bit (see Swap status).
+top's own logic. These notes describe release 2.0, and say what the chip must
+give the block and what it gets back. Release 2.0 keeps release 1.4's outline,
+ports and function, adds the 143 MHz speed grade (see Speed grades) and holds
+release 1.5's STATUS bit in its RTL (see Swap status). Port behaviour is in the
+Tapaculo-MBF interface. The outline and the power and drop figures come from
+release 1.4 (run R5, commit ``9f84ddd``). The other figures come from release
+1.0 (run R1, commit ``e87ac9e``), whose layout release 1.1 kept, unless
+another run is named. Later releases, release 2.0 among them, were laid out
+again, so the measured figures stand as those runs' at 8.0 ns and were not
+measured again here.
 
 Outline
 =======
@@ -113,7 +114,7 @@ The block's limits take the whole drop budget of 3% on each rail: 2% inside
 a partition, from its TopMetal1 pins, and 1% at the top, from the TopMetal2
 straps. Both are measured with ideal supplies at those pins.
 
-.. list-table:: Power at the typical corner and static drop (R5)
+.. list-table:: Power at the typical corner and static drop (R5, at 8.0 ns)
    :header-rows: 1
 
    * - workload
@@ -135,22 +136,104 @@ straps. Both are measured with ideal supplies at those pins.
 The top's figure counts each partition as the east instance, whose run the
 partition's configuration takes; with the two west partitions at their own
 25.04 mW the block draws 114.37 mW in the mission. The memory test accesses
-all 20 SRAMs in every cycle for 61.9 us, so the block draws 209.03 mW while
-it runs, 1.8 times the mission workload's, 195.3 mW of it in the SRAMs and
+all 20 SRAMs in every cycle for 61.9 us, so the block draws 209.03 mW while it
+runs, 1.8 times the mission workload's, 195.3 mW of it in the SRAMs and
 partitions. None of the 3% is set aside for the chip's grid and bumps by the
-block's limits. The block uses 0.145% at worst (the memory test's VSS,
-0.085% in a partition and 0.060% at the top), so most of the budget can be
-given to the chip without a change to the layout; the limits would then be
-tightened to match.
+block's limits. The block uses 0.145% at worst (the memory test's VSS, 0.085%
+in a partition and 0.060% at the top), so most of the budget can be given to
+the chip without a change to the layout; the limits would then be tightened to
+match.
+
+Speed grades
+============
+
+The same die is used at two speed grades, which differ only in the period of
+``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - element sample rate
+     - span of the coarse delay
+     - sign-off configurations
+   * - 125 MHz
+     - 8.0 ns
+     - 15.6 MHz
+     - 8.2 us
+     - ``signoff/mbf_top.toml``, ``signoff/mbf_partition.toml``
+   * - 143 MHz
+     - 7.0 ns (142.9 MHz)
+     - 17.9 MHz
+     - 7.2 us
+     - ``signoff/mbf_top.grade_143.toml``, ``signoff/mbf_partition.grade_143.toml``
+
+The grade follows the probe. Every element is sampled once in 8 cycles of
+``clk``, and the probe's centre frequency sets the sample rate it needs. A
+probe that 15.6 MHz serves takes the 125 MHz grade. A probe with a higher
+centre frequency takes the 143 MHz grade, whose 128-period delay line spans
+7.2 us, so the largest delay that its events program must fit in that span.
+
+One layout serves both grades, and their hand-offs differ only in constraints
+and reports. The layout is built for 7.0 ns in release 1.4's outline and signed off at 7.0 ns against the grade's limits
+and at 8.0 ns against the specification's. Nothing in the RTL selects the
+grade, and no register or pin tells it. The chip picks the grade by the
+period it gives ``clk``, the port budgets it meets (see Port budgets) and the
+constraints with which it times the block. The files of the two grades differ
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - 125 MHz grade
+     - 143 MHz grade
+   * - GDS, abstract, netlists, parasitics, Liberty views
+     - the same files
+     - the same files
+   * - the top's constraints
+     - ``constraints/mbf_top.func.sdc`` and ``mbf_top.mission.sdc``, ``mbf_top.shift.sdc``
+     - ``constraints/mbf_top.grade_143.func.sdc`` and ``mbf_top.mission.sdc``, ``mbf_top.grade_143.shift.sdc``
+   * - the partition's constraints
+     - ``constraints/mbf_partition.func.sdc`` and ``mbf_partition.mission.sdc``, ``mbf_partition.shift.sdc``
+     - ``constraints/mbf_partition.grade_143.func.sdc`` and ``mbf_partition.mission.sdc``, ``mbf_partition.grade_143.shift.sdc``
+   * - sign-off configurations and limits
+     - ``signoff/mbf_top.toml``, ``signoff/mbf_partition.toml``
+     - ``signoff/mbf_top.grade_143.toml``, ``signoff/mbf_partition.grade_143.toml``
+   * - stand-alone SDCs and timing reports of the hand-off
+     - from the 125 MHz configurations
+     - from the 143 MHz configurations
+
+The Liberty views are written once from the final databases, with the 143 MHz
+grade's view constraints (``constraints/mbf_top.grade_143.views.sdc`` and
+``mbf_partition.grade_143.views.sdc``), and both grades' sign-off reads them.
+
+The event clock ``clk_evt`` stays at 50.0 ns and the scan shift at 40.0 ns in
+both grades, with the same budgets for the event interface and for scan in the
+shift mode. The ratio of the
+``clk_evt`` period to the ``clk`` period is 6.25 at 8.0 ns and 7.14 at
+7.0 ns, well above the two periods that the specification requires (section
+Sequencer and events, Clock ratio).
+
+Software and the console see no difference in cycles. The register map,
+STATUS, the AHB-Lite wait states, the preload, the memory test and the reset
+behaviour are the same cycle for cycle, and so is the latency of every
+element and output slot, 21 cycles at most (168 ns at 8.0 ns, 147 ns at
+7.0 ns). Dies that are aligned on their measured latency in cycles therefore
+align in the same way at either grade. Only times scale with the period, such
+as the test time (see Memory test, Test time) and the length of an AHB-Lite
+transfer.
 
 Clocks
 ======
 
-``clk`` is the 125 MHz fabric clock and ``clk_evt`` the 20 MHz clock of the
-cable controller. The two are asynchronous, and every crossing between them
-is inside the block. The port budgets count from the mean arrival of the
-block's tree at its registers, so the chip's tree must treat each clock pin
-as a sink with that insertion delay and arrive there earlier by it.
+``clk`` is the fabric clock, 125 MHz or 142.9 MHz by grade, and ``clk_evt``
+the 20 MHz clock of the cable controller at both grades. The two are
+asynchronous, and every crossing between them is inside the block. The port
+budgets count from the mean arrival of the block's tree at its registers, so
+the chip's tree must treat each clock pin as a sink with that insertion delay
+and arrive there earlier by it.
 
 .. list-table:: Insertion delay, mean arrival at the registers (ns)
    :header-rows: 1
@@ -188,10 +271,11 @@ Resets
 ======
 
 ``rst_n`` is the fabric reset. It may be asserted at any time and must be
-released synchronously to ``clk`` within the input budget of 4.0 ns, like
-AHB-Lite's HRESETn. Its recovery and removal are timed at every register
-(recovery +0.393 ns and removal +0.501 ns at the slow corner, removal
-+0.170 ns at the fast corner, R1).
+released synchronously to ``clk`` within the AHB-Lite input budget (4.0 ns
+at 8.0 ns, 3.5 ns at 7.0 ns), like AHB-Lite's HRESETn. Its recovery and
+removal are timed at every register (recovery +0.393 ns and removal
++0.501 ns at the slow corner, removal +0.170 ns at the fast corner, R1 at
+8.0 ns).
 ``rst_evt_n`` is the event-domain reset. It may be asserted and released at
 any time, since two ``clk_evt`` stages inside release it.
 
@@ -213,50 +297,71 @@ Port budgets
 ============
 
 Each budget is the external delay the chip may take, counted from the mean
-clock arrival at the block's registers. Every minimum is 0.0 ns.
+clock arrival at the block's registers. Every minimum is 0.0 ns. The fabric
+interfaces keep a share of the period at both grades, and the shift mode
+keeps the functional budgets but for the scan ports.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - functional mode (ns)
-     - shift mode (ns)
+     - rule
+     - functional mode, 8.0 ns
+     - functional mode, 7.0 ns
+     - shift mode
    * - ``fe_*_data`` in, ``fe_*_gain`` and ``fe_*_frame`` out
      - ``clk``
+     - 65% of the period
      - 5.2
-     - 5.2
+     - 4.55
+     - as functional
    * - ``ch_data``, ``ch_frame`` out
      - ``clk``
+     - 45% of the period
      - 3.6
-     - 3.6
+     - 3.15
+     - as functional
    * - ``ahb_*`` in and out
      - ``clk``
+     - 50% of the period
      - 4.0
-     - 4.0
+     - 3.5
+     - as functional
    * - ``evt_trigger``, ``evt_index`` in, ``evt_ready`` out
      - ``clk_evt``
+     - fixed
+     - 25.0
      - 25.0
      - 25.0
    * - ``rst_n`` in
      - ``clk``
+     - the AHB-Lite budget
      - 4.0
-     - 4.0
+     - 3.5
+     - as functional
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``clk``
+     - the AHB-Lite budget; half the shift period
      - 4.0
+     - 3.5
      - 20.0
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``clk_evt``
+     - the AHB-Lite budget; half the shift period
      - 4.0
+     - 3.5
      - 20.0
 
-The functional mode runs ``clk`` at 8.0 ns and ``clk_evt`` at 50.0 ns, the
-shift mode both at 40.0 ns. The layout is timed at those periods, so
-``clk_evt`` must not run faster than 50.0 ns. Either clock may run slower,
-with ``clk_evt`` at two ``clk`` periods or more (``clk`` up to 25.0 ns at
-``clk_evt`` 50.0 ns). ``rst_evt_n`` has no budget; a maximum delay of
-8.0 ns bounds its tree inside the block.
+All figures are in ns. The functional mode runs ``clk`` at the grade's period
+(8.0 or 7.0 ns) and ``clk_evt`` at 50.0 ns, the shift mode both at 40.0 ns.
+The layout is timed at those periods, so ``clk_evt`` must not run faster than
+50.0 ns. Either clock may run slower, with ``clk_evt`` at two ``clk`` periods
+or more (``clk`` up to 25.0 ns at ``clk_evt`` 50.0 ns). ``rst_evt_n`` has no
+budget. Inside the block a maximum delay of one fabric period (8.0 ns, or
+7.0 ns at the 143 MHz grade) bounds its tree and every crossing between the
+two clocks, and two fabric periods (16.0 ns, or 14.0 ns) bound the path from
+``rst_n`` into the ``clk_evt`` domain.
 
 Clock arrival in the handed-off constraints
 -------------------------------------------
@@ -281,7 +386,8 @@ example, the top's ``ahb_*`` inputs at the slow corner read:
    set_input_delay -clock clk -max [expr {4.0 + $clk_late}] $ahb_inputs
    set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $ahb_inputs
 
-The values are the same in both modes (run H1, commit ``6280f43``):
+At the 143 MHz grade the budget in the first line is 3.5 ns. The values
+are the same in both modes (run H1, commit ``6280f43``, at 8.0 ns):
 
 .. list-table:: Clock arrival written into the handed-off SDCs (ns)
    :header-rows: 1
@@ -355,8 +461,7 @@ Scan
 ====
 
 Every register is on one of six chains, and every chain is on the west edge.
-The spare flip-flops are on none (see Spares), apart from the one that
-release 1.5 takes for SWAPPED (see Swap status).
+The spare flip-flops are on none (see Spares).
 
 .. list-table:: Chains of the layouts of P6 and T12
    :header-rows: 1
@@ -513,8 +618,9 @@ Test time
 
 S is the cycle of the data phase of the START write. The memories are taken
 from the mission from S + 2 to S + 7,689 (7,688 cycles), and DONE reads 1
-from S + 7,691. A test therefore takes 7,691 ``clk`` cycles, 61.5 us at
-8.0 ns, and longer in proportion when the chip runs ``clk`` slower. All 20
+from S + 7,691. A test therefore takes 7,691 ``clk`` cycles at either grade,
+61.5 us at 8.0 ns and 53.8 us at 7.0 ns (seven eighths of the 8.0 ns time),
+and longer in proportion when the chip runs ``clk`` slower. All 20
 memories are tested at once, each with one operation in every cycle from
 S + 6 to S + 7,685.
 
@@ -700,7 +806,7 @@ Faults detected).
 Swap status
 ===========
 
-Release 1.5 adds SWAPPED, bit 4 of STATUS (0x2000), read and write 1 to
+Release 1.5 added SWAPPED, bit 4 of STATUS (0x2000), read and write 1 to
 clear. Every swap of the active set sets it, also a swap to the event that
 is already active, which changes no other STATUS bit. A write of 0x0000_0010
 clears it without touching TRIG_IGNORED, and a fabric reset clears it, but
@@ -712,10 +818,11 @@ poll must have a bound, since a trigger that preloads into an empty shadow
 set sets neither bit. The procedure and its bound are in the Tapaculo-MBF
 interface (section AHB-Lite slave, Checking a swap).
 
-The bit is made on spare cells of the routed top by a metal-only change (see
-the ECOs document). Its flip-flop is a spare that the change stitches into
-scan chain 4, next to ``ignored_q``, so chain 4 has one flop more than in
-release 1.4.
+Release 1.5 made the bit on spare cells of release 1.4's routed top, by a
+metal-only change (see the ECOs document). From release 2.0 it is an ordinary
+register of the sequencer in the RTL (``swapped_q``), synthesized and placed
+with the rest of the top, and on scan chain 4 with the top's other ``clk``
+registers.
 
 Spares
 ======
@@ -741,7 +848,7 @@ sign-off run:
    * - file
      - contents
    * - ``LEVEL.gds``
-     - the GDS that sign-off judged (the helper compares its hash)
+     - the GDS that sign-off judged (its hash is compared with sign-off's)
    * - ``LEVEL.lef``
      - the abstract
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
@@ -765,7 +872,10 @@ and which SDC and SPEF time each mode and corner.
 
 Each SDC is built from the files that sign-off reads for the mode
 (``[[mode]]`` in ``signoff/LEVEL.toml``, for the top's functional mode
-``mbf_top.func.sdc`` and then ``mbf_top.mission.sdc``). The files that they
+``mbf_top.func.sdc`` and then ``mbf_top.mission.sdc``). The 143 MHz grade's
+SDCs are built in the same way from ``signoff/LEVEL.grade_143.toml``, for
+the top's functional mode from ``mbf_top.grade_143.func.sdc`` and then
+``mbf_top.mission.sdc``. The files that they
 source from ``constraints/`` are copied in where they are sourced, and the
 arrival of the Port budgets section replaces the sign-off command's
 procedures (``/opt/signoff/sdc.tcl``), which the hand-off no longer needs.
