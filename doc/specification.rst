@@ -115,15 +115,14 @@ AHB-Lite wait states and collisions, the same preload and the same memory
 test, cycle for cycle, and the same reset behaviour. What it sees in time
 scales: the sample rate, the delay span, the test time and the length of an
 AHB-Lite transfer (a read's data phase, with its wait state, takes 16 ns at
-8.0 ns and 14 ns at 7.0 ns). The event clock ``clk_evt`` (50.0 ns) and the scan shift clock
-(40.0 ns) do not change.
+8.0 ns and 14 ns at 7.0 ns). The event clock ``clk_evt`` (50.0 ns) and the
+scan shift clock (40.0 ns) do not change.
 
-The period of the 143 MHz grade is set by the SRAM read. At the slow corner the
-macro's clock-to-output is 5.15 to 5.46 ns over its load range, so with 5%
+The period of the 143 MHz grade is set by the SRAM read. At the slow corner
+the macro's clock-to-output is 5.15 to 5.46 ns over its load range, so with 5%
 OCV and 240 ps of setup uncertainty a read-data register at the macro's pins
-needs about 5.9 ns. The grade was therefore set at 7.0 ns rather than
-6.67 ns (150 MHz), which would leave too little for the register's setup and
-its wire.
+needs about 5.9 ns. The grade was therefore set at 7.0 ns rather than 6.67 ns
+(150 MHz), which would leave too little margin over that read.
 
 Two measures close the shorter period without a change of any cycle figure.
 The memory test's controller holds the bit of the fail-path check decoded, in
