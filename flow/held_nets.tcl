@@ -67,11 +67,18 @@ proc pin_bins {changed} {
       continue
     }
     foreach iterm [$net getITerms] {
+      # Held metal beside a pin, not only over it, can shut the router out
+      # of it (DRT-0073 on a repaired clock buffer of the 7.0 ns trial), so
+      # each pin counts two tracks wider on every side.
       set box [$iterm getBBox]
-      set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      for {set i [expr {[$box xMin] / $pin_bin_size}]} {$i <= [$box xMax] / $pin_bin_size} {incr i} {
-        for {set j [expr {[$box yMin] / $pin_bin_size}]} {$j <= [$box yMax] / $pin_bin_size} {incr j} {
+      set margin [dbu 0.96]
+      set x1 [expr {max(0, [$box xMin] - $margin)}]
+      set y1 [expr {max(0, [$box yMin] - $margin)}]
+      set x2 [expr {[$box xMax] + $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      set pin [list $x1 $y1 $x2 $y2 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      for {set i [expr {$x1 / $pin_bin_size}]} {$i <= $x2 / $pin_bin_size} {incr i} {
+        for {set j [expr {$y1 / $pin_bin_size}]} {$j <= $y2 / $pin_bin_size} {incr j} {
           dict lappend bins $i,$j $pin
         }
       }

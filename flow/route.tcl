@@ -78,6 +78,19 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental
+
+# The port nets that placement held with their buffers may take diodes too,
+# so they are released for the antenna repairs and held again after them.
+set held_port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]
+      && [llength [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]] == 1} {
+    $net setDoNotTouch 0
+    lappend held_port_nets $net
+  }
+}
+
 repair_antennas -ratio_margin 30
 check_antennas
 
@@ -89,6 +102,9 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   route_in_detail $reports/7_route.drc.rpt
 }
 set antenna_nets [check_antennas -report_file $reports/7_route.antenna.rpt]
+foreach net $held_port_nets {
+  $net setDoNotTouch 1
+}
 if {$antenna_rounds > 0 && $antenna_nets > 0} {
   error "route: $antenna_nets antenna violations left after $antenna_rounds repairs"
 }
