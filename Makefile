@@ -147,6 +147,15 @@ check-design-partition:
 check-design-top:
 	signoff run $(SIGNOFF_CONFIG_mbf_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
+# The 143 MHz grade's configurations read the same RTL and bench at 7.0 ns;
+# coverage and mutants are the 125 MHz runs'.
+.PHONY: check-design-grade
+check-design-grade:
+	@failed=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.grade_143.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$$level.grade_143.design || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 # The layout flow of both levels to their final GDS, with the placement
 # pictures and the trial congestion reports on the way
 LAYOUT_GOAL ?= pnr-place mbf_partition-final mbf_top-final
@@ -177,20 +186,36 @@ POWER_CHECKS := power,ir
 # read the same GDS, so the partition's runs add LVS (about 8 minutes).
 PARTITION_POWER_CHECKS := power,ir,lvs
 power_vars = -D power_workload=$(1) -D power_from=$(word 1,$(2)) -D power_to=$(word 2,$(2))
-.PHONY: test-power
+# GRADE= runs the 125 MHz configurations, GRADE=grade_143 the 143 MHz ones,
+# on the same layout, with folders of their own.
+GRADE ?=
+grade_suffix = $(if $(GRADE),.$(GRADE))
+.PHONY: test-power test-power-grades
 test-power:
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
-	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) --out $(BUILD)/signoff/mbf_partition.mission
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
-	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) --out $(BUILD)/signoff/mbf_partition.test
-	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/mbf_partition$(grade_suffix).toml --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) --out $(BUILD)/signoff/mbf_partition$(grade_suffix).mission
+	signoff run signoff/mbf_partition$(grade_suffix).toml --only $(PARTITION_POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) --out $(BUILD)/signoff/mbf_partition$(grade_suffix).test
+	signoff run signoff/mbf_top$(grade_suffix).toml --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(MISSION_WORKLOAD),$(MISSION_WINDOW)) \
-	  -D partition_report=$(BUILD)/signoff/mbf_partition.mission/report.json --out $(BUILD)/signoff/mbf_top.mission
-	signoff run $(SIGNOFF_CONFIG_mbf_top) --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
+	  -D partition_report=$(BUILD)/signoff/mbf_partition$(grade_suffix).mission/report.json \
+	  --out $(BUILD)/signoff/mbf_top$(grade_suffix).mission
+	signoff run signoff/mbf_top$(grade_suffix).toml --only $(POWER_CHECKS) -j $(SIGNOFF_JOBS) \
 	  $(call power_vars,$(TEST_WORKLOAD),$(TEST_WINDOW)) \
-	  -D partition_report=$(BUILD)/signoff/mbf_partition.test/report.json --out $(BUILD)/signoff/mbf_top.test
+	  -D partition_report=$(BUILD)/signoff/mbf_partition$(grade_suffix).test/report.json \
+	  --out $(BUILD)/signoff/mbf_top$(grade_suffix).test
 	@python3 flow/power_compare.py \
-	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/signoff/$(level).mission/report.json $(BUILD)/signoff/$(level).test/report.json)
+	  $(foreach level,$(LEVELS),--level $(level)$(grade_suffix) $(BUILD)/signoff/$(level)$(grade_suffix).mission/report.json \
+	    $(BUILD)/signoff/$(level)$(grade_suffix).test/report.json)
+
+# both grades side by side
+test-power-grades:
+	@$(MAKE) --no-print-directory -j 2 -Otarget test-power-grade-125 test-power-grade-143
+.PHONY: test-power-grade-125 test-power-grade-143
+test-power-grade-125:
+	@$(MAKE) --no-print-directory test-power GRADE=
+test-power-grade-143:
+	@$(MAKE) --no-print-directory test-power GRADE=grade_143
 
 # The kit's extra DRC rules on each level's final GDS. Sign-off leaves them out
 # of every run of a design of over 10,000 cells, so the configuration is copied
@@ -260,9 +285,19 @@ include flow/ci.mk
 SIGNOFF_FLAGS ?=
 signoff: synth equiv
 	$(MAKE) layout LAYOUT_GOAL="mbf_partition-final mbf_top-final"
-	signoff run $(SIGNOFF_CONFIG_mbf_partition) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_CONFIG_mbf_top) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-scan check-xprop flat-timing clock-report
+	$(MAKE) -j 2 -Otarget signoff-grade-125 signoff-grade-143
+	$(MAKE) check-floorplan check-scan check-xprop flat-timing flat-timing-grade clock-report
+
+# One layout, signed off at each grade: the partition first, since the top
+# takes its power from the partition's run of the same grade. The two grades
+# run side by side.
+.PHONY: signoff-grade-125 signoff-grade-143
+signoff-grade-125:
+	signoff run signoff/mbf_partition.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/mbf_top.toml $(SIGNOFF_FLAGS)
+signoff-grade-143:
+	signoff run signoff/mbf_partition.grade_143.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/mbf_top.grade_143.toml $(SIGNOFF_FLAGS)
 
 # standard cells of each level, synthesized and placed, by origin
 .PHONY: cell-counts

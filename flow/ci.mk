@@ -10,7 +10,7 @@ CI_SIGNOFF_JOBS_LAYOUT := 6
 CI_ALL := check-design-partition check-design-top sim-sweep sim-gates sim-gates-selftest \
   fault-bench-short check-power-up synth-partition synth-top layout-partition layout-top-place \
   layout-top place-reports check-layout-partition check-layout-top early check-floorplan \
-  check-targets-selftest check-scan check-xprop equiv-partition equiv-top eco-top
+  check-targets-selftest check-scan check-xprop equiv-partition equiv-top eco-top check-design-grade
 CI_STEPS ?= $(CI_ALL)
 
 # lanes
@@ -22,7 +22,7 @@ CI_STEPS ?= $(CI_ALL)
 # rehearsal and self-tests, then the route trials and pictures (8).
 CI_LANE_LAYOUT := synth-partition layout-partition layout-top-place layout-top check-layout-top
 CI_LANE_REPORTS := layout-top eco-top place-reports check-floorplan check-targets-selftest
-CI_LANE_SOURCES := check-design-top
+CI_LANE_SOURCES := check-design-top check-design-grade
 CI_LANE_PARTITION := check-design-partition check-layout-partition early check-scan
 CI_LANE_SIM := synth-top equiv-partition equiv-top sim-sweep sim-gates sim-gates-selftest \
   fault-bench-short check-power-up check-xprop
@@ -60,6 +60,7 @@ $(eval $(call ci_step,check-xprop,check-xprop,))
 $(eval $(call ci_step,equiv-partition,equiv-partition,synth-partition))
 $(eval $(call ci_step,equiv-top,equiv-top,synth-top))
 $(eval $(call ci_step,eco-top,eco-selftest check-eco-held,layout-top))
+$(eval $(call ci_step,check-design-grade,check-design-grade SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS_TOP),))
 
 # Lanes keep only the steps that run, so that a subset of CI_STEPS pulls in
 # no more than the steps it reads from.

@@ -1,6 +1,10 @@
 # Hand-off of each level to the chip
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+# HANDOFF_GRADE=grade_143 hands off the same layout with the 143 MHz grade's
+# constraints, sign-off runs and timing, in folders of their own.
+HANDOFF_GRADE ?=
+handoff_suffix := $(if $(HANDOFF_GRADE),.$(HANDOFF_GRADE))
+HANDOFF_DIR ?= $(BUILD)/handoff$(handoff_suffix)
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_RUN ?= dev
 # The scripts set this thread count themselves, so that a hand-off can run
@@ -10,11 +14,11 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_STA_THREADS ?= 4
 
 HANDOFF_LAYOUT_mbf_partition := $(PNR_DIR)/mbf_partition
-HANDOFF_SIGNOFF_mbf_partition := $(SIGNOFF_DIR)/mbf_partition
-HANDOFF_CONFIG_mbf_partition := $(SIGNOFF_CONFIG_mbf_partition)
+HANDOFF_SIGNOFF_mbf_partition := $(SIGNOFF_DIR)/mbf_partition$(handoff_suffix)
+HANDOFF_CONFIG_mbf_partition := signoff/mbf_partition$(handoff_suffix).toml
 HANDOFF_LAYOUT_mbf_top := $(PNR_DIR)/mbf_top
-HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/mbf_top
-HANDOFF_CONFIG_mbf_top := $(SIGNOFF_CONFIG_mbf_top)
+HANDOFF_SIGNOFF_mbf_top := $(SIGNOFF_DIR)/mbf_top$(handoff_suffix)
+HANDOFF_CONFIG_mbf_top := signoff/mbf_top$(handoff_suffix).toml
 
 # The views come from the layout folder. Where the build may only be read,
 # HANDOFF_VIEW_RESULTS_mbf_top names another folder, and the top's views are
