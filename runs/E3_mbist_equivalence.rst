@@ -37,3 +37,10 @@ instances are expected to keep the result, but that is reasoned and not
 proved here. Those instances are judged by the locked testbench, the
 gate-level runs and the fault bench. The layout's netlists are proved equal
 to the RTL by each level's equivalence check, as before.
+
+The partition as a whole was also compared with release 1.5's in mission
+mode (``make equiv-release LEVEL=mbf_partition EQUIV_RELEASE_BASE=820a247``,
+4 threads, 940 s): no answer (exit 2). The prover found no relation between
+release 1.5's 6-bit index register and the 64-bit mask that replaces it
+within its budget, so the partition's mission-mode proof stays open and
+the unit's proof above stands for the change.
