@@ -80,6 +80,19 @@ SWEEP ?= sweep
 sim-sweep:
 	SIM="$(SIM)" MBF_TB_BUILD=$(BUILD)/tb/sweep bash tb/run.sh $(SWEEP)
 
+# The 143 MHz grade's handshake: a second trigger one clk_evt edge before,
+# at and after the return of evt_ready, placed from the clock periods, at clk
+# 7.0 and 8.0 ns (sim-grade-handshake-selftest: bad ready flags, which must
+# fail; sim-grade-placement: where the top-level testbench's own triggers and
+# resets fall in the handshake at both periods)
+.PHONY: sim-grade-handshake sim-grade-handshake-selftest sim-grade-placement
+sim-grade-handshake:
+	bash tests/grade/run.sh handshake
+sim-grade-handshake-selftest:
+	bash tests/grade/run.sh selftest
+sim-grade-placement:
+	bash tests/grade/run.sh placement
+
 # the partition's own testbench, on its ports
 PARTITION_TB_BUILD := $(BUILD)/tb/partition
 .PHONY: sim-partition

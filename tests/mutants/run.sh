@@ -1,8 +1,9 @@
 #!/bin/bash
 # Run one bench test on a copy of the RTL with a mutant applied
 #   bash tests/mutants/run.sh MUTANT BENCH PLUSARGS..
-# MUTANT names tests/mutants/MUTANT.patch, BENCH is mbf_tb or
-# mbf_partition_tb. Exits 0 when the test fails, that is when the mutant is
+# MUTANT names tests/mutants/MUTANT.patch, BENCH is mbf_tb, mbf_partition_tb
+# or a bench of the project's own tests whose source list is
+# tests/*/BENCH.f. Exits 0 when the test fails, that is when the mutant is
 # caught. MUTANT_SOURCES names a folder with its own rtl/, tb/ and model/, such
 # as the ECO's patched copy (build/eco), to which the mutant is applied instead.
 set -u
@@ -23,7 +24,10 @@ cp -r "$sources/rtl" "$work/rtl"
 patch -s -d "$work" -p1 < "$patch_file" || { echo "$mutant: the patch does not apply"; exit 2; }
 
 # the bench's source list, with the RTL taken from the copy
-sed -e "s#^rtl/#$work/rtl/#" -e "s#^\(tb\|model\)/#$sources/\1/#" "$sources/tb/$bench.f" > "$work/$bench.f"
+list=$sources/tb/$bench.f
+[ -f "$list" ] || list=$(ls tests/*/"$bench.f" 2>/dev/null | head -n 1)
+[ -n "$list" ] && [ -f "$list" ] || { echo "$mutant: no source list for $bench"; exit 2; }
+sed -e "s#^rtl/#$work/rtl/#" -e "s#^\(tb\|model\)/#$sources/\1/#" "$list" > "$work/$bench.f"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module "$bench" -j 4 -Mdir "$work/obj" -f "$work/$bench.f" > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/V$bench" ]; then
