@@ -73,8 +73,8 @@ sim:
 sim-boundary:
 	SIM="$(SIM)" bash tb/run.sh boundary
 
-# resets against triggers from the nominal clk to the clock-ratio limit
-# (sweep-full steps clk by 0.25 ns)
+# resets against triggers from the 143 MHz grade's clk (7.0 ns) to the
+# clock-ratio limit (sweep-full steps clk by 0.25 ns)
 SWEEP ?= sweep
 .PHONY: sim-sweep
 sim-sweep:

@@ -48,14 +48,14 @@ case $mode in
   boundary)
     ;;
   sweep)
-    # resets against triggers from the nominal clk to the ratio limit
-    for period in 8 10 12 14 16 18 20 22 24 25; do
+    # resets against triggers from the 143 MHz grade's clk to the ratio limit
+    for period in 7 8 10 12 14 16 18 20 22 24 25; do
       run "resets-$period" +test=resets +period_ns=$period
       run "reset_sweep-$period" +test=reset_sweep +period_ns=$period
     done
     ;;
   sweep-full)
-    period=8.00
+    period=7.00
     while [ "$(echo "$period <= 25" | bc)" = 1 ]; do
       run "resets-$period" +test=resets +period_ns=$period
       run "reset_sweep-$period" +test=reset_sweep +period_ns=$period +sweep_phases=8
