@@ -133,10 +133,12 @@ sim-mutant:
 	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
 	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
 
-# the SWAPPED checks of the ECO's bench against bad inputs on the patched copy
-.PHONY: eco-bench-selftest
-eco-bench-selftest: eco-rtl
-	bash tests/mutants/eco_swapped.sh
+# the SWAPPED checks of the top-level testbench and their guards against bad
+# inputs of the RTL (eco-bench-selftest is the name of release 1.5)
+.PHONY: bench-selftest-swapped eco-bench-selftest
+bench-selftest-swapped:
+	bash tests/mutants/swapped.sh
+eco-bench-selftest: bench-selftest-swapped
 
 # the memory test with one fault a run forced into a macro's model: every class
 # into all 20 macros, one macro a class (rotated by FAULT_ROTATION), or the
