@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs for the SWAPPED checks of the top-level testbench
+# Bad inputs for the SWAPPED checks of the top-level testbench and their guards
 #   bash tests/mutants/swapped.sh [NAME..]
 # Each patch must apply to rtl/ exactly and fail the named run with the named
 # check's message. A second run of one bad input reuses its build.
@@ -23,6 +23,9 @@ cases=(
   "swapped_no_reset|+test=resets|in the first read after a fabric reset, expected SWAPPED 0"
   "swapped_event_reset|+test=resets|in the first read after the release of rst_evt_n, expected SWAPPED 1"
   "swapped_test_begin|+test=mbist_mission|after a swap in the cycle in which a test took the banks"
+  "guard_swap_cycle_stall|+test=triggers|no write of 1 to SWAPPED had its data phase 1 cycles from the swap_now cycle"
+  "guard_swap_wait_stall|+test=mbist_mission|not in the swap_now cycle"
+  "guard_ready_toggle|+test=handshake|rst_n alone: SWAPPED was not set when the reset came"
 )
 
 mkdir -p build/mutants
