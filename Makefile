@@ -73,12 +73,25 @@ sim:
 sim-boundary:
 	SIM="$(SIM)" bash tb/run.sh boundary
 
-# resets against triggers from the nominal clk to the clock-ratio limit
-# (sweep-full steps clk by 0.25 ns)
+# resets against triggers from the 143 MHz grade's clk (7.0 ns) to the
+# clock-ratio limit (sweep-full steps clk by 0.25 ns)
 SWEEP ?= sweep
 .PHONY: sim-sweep
 sim-sweep:
 	SIM="$(SIM)" MBF_TB_BUILD=$(BUILD)/tb/sweep bash tb/run.sh $(SWEEP)
+
+# The 143 MHz grade's handshake: a second trigger one clk_evt edge before,
+# at and after the return of evt_ready, placed from the clock periods, at clk
+# 7.0 and 8.0 ns (sim-grade-handshake-selftest: bad ready flags, which must
+# fail; sim-grade-placement: where the top-level testbench's own triggers and
+# resets fall in the handshake at both periods)
+.PHONY: sim-grade-handshake sim-grade-handshake-selftest sim-grade-placement
+sim-grade-handshake:
+	bash tests/grade/run.sh handshake
+sim-grade-handshake-selftest:
+	bash tests/grade/run.sh selftest
+sim-grade-placement:
+	bash tests/grade/run.sh placement
 
 # the partition's own testbench, on its ports
 PARTITION_TB_BUILD := $(BUILD)/tb/partition
@@ -120,10 +133,12 @@ sim-mutant:
 	@[ -f tests/mutants/$(MUTANT).patch ] || { echo "sim-mutant: no tests/mutants/$(MUTANT).patch"; exit 2; }
 	bash tests/mutants/run.sh $(MUTANT) $(BENCH) $(PLUSARGS)
 
-# the SWAPPED checks of the ECO's bench against bad inputs on the patched copy
-.PHONY: eco-bench-selftest
-eco-bench-selftest: eco-rtl
-	bash tests/mutants/eco_swapped.sh
+# the SWAPPED checks of the top-level testbench and their guards against bad
+# inputs of the RTL (eco-bench-selftest is the name of release 1.5)
+.PHONY: bench-selftest-swapped eco-bench-selftest
+bench-selftest-swapped:
+	bash tests/mutants/swapped.sh
+eco-bench-selftest: bench-selftest-swapped
 
 # the memory test with one fault a run forced into a macro's model: every class
 # into all 20 macros, one macro a class (rotated by FAULT_ROTATION), or the
