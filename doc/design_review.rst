@@ -393,3 +393,41 @@ after synthesis. Each finding below changed the plan and the work.
      - The metal-only keep list keeps ``clock_tree``, which compares the tree's sinks. The taken flip-flop's clock moves from a tie net to a leaf of ``clk``, so the check would fail, and dropping ``clock_tree`` would leave the tree unchecked.
      - ``clock_tree`` stays in the keep list with ``spare_5_flop_0`` under ``except``, with its reason.
      - the ECO's frozen check (run R6)
+
+Speed grade: 143 MHz (release 2.0)
+==================================
+
+The plan for the 143 MHz grade was read against the requirements, the
+grade's limits, release 1.5's specification, RTL, constraints, sign-off
+configurations and ECO patches, runs R5, R6, F4, T10, H1 and C1, and the
+macro's Liberty. The locked testbench equals release 1.5's with its three
+patches applied. Each finding changed the plan and the work, except S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - The AHB-Lite address and write-data phase reaches the event banks unregistered (``ahb_hwdata[4]`` to bank 2's ``A_DIN[4]``, +0.262 ns in run R5 at 8.0 ns with a 4.0 ns input delay). With 3.5 ns at 7.0 ns it keeps 0.5 ns less, and registering the read data would not reach it.
+     - The class is timed on its own in flat timing. No register was needed: the trial layout met it at +0.247 ns, and the banks' clock was kept where it is, so the read-data registers were clocked later instead of the banks earlier.
+     - the trial's path table (run G1); flat timing of the release (run R7)
+   * - S2
+     - The locked testbench places its trigger edges on a 1,600 ns alignment, which is 200 ``clk`` cycles at 8.0 ns but 228.57 at 7.0 ns, and its 200 ns power-up is not a whole number of cycles either. At 7.0 ns the edge-placed handshake cases are no longer guaranteed, though the testbench still passes.
+     - A handshake test of the project's own places a second trigger one ``clk_evt`` edge before, at and after the return of ``evt_ready``, from the clock periods, at 7.0 and 8.0 ns. The resets sweep starts at 7.0 ns, and its record says which resets keep their handshake state there.
+     - ``make sim-grade-handshake`` and its bad inputs (``make sim-grade-handshake-selftest``); ``make sim-sweep`` and run G2
+   * - S3
+     - A lock of ``tb/`` with one pending row ``*`` lets any testbench failure be listed, which reads as a weakening.
+     - Not changed. A listed item leaves its configuration SIGNOFF OPEN, never PASS, and the testbench files cannot change.
+     - the grade's sign-off verdicts (run R7)
+   * - S4
+     - A register on the sample path would spend the spare latency cycles and change the 125 MHz product's latency against releases 1.0 to 1.5, which the console aligns 12 dies on.
+     - No register is added on the sample path. The one RTL change is in the memory test's compare, and it keeps every cycle figure.
+     - ``bench_latency_cycles`` and the testbench's per-slot latency check at both grades (run R7); run E3
+   * - S5
+     - The west row end's budget was derived from the adder allowance instead of the partition's SDC term (1.55 ns at ``row_in``), and the plan quoted old figures.
+     - Every partition budget is derived in its SDC from the period and fixed terms, with both values written beside it.
+     - the trial's path table by class (run G1)
