@@ -237,10 +237,12 @@ Make targets
    * - ``make check-eco-held``
      - the top's ``7_eco`` against its ``7_route``: no net rerouted but the
        repaired and freed ones
-   * - ``make eco-bench-selftest``
-     - the patched bench on bad copies of the patched RTL (release 1.4's RTL,
-       a clear that wins over a swap and eleven more), each of which must fail
-       with the message of its check
+   * - ``make bench-selftest-swapped`` (``make eco-bench-selftest``)
+     - the testbench's SWAPPED checks on bad copies of the RTL (release 1.4's
+       RTL, a clear that wins over a swap, the three guards of release 1.5's
+       cases and eleven more), each of which must fail with the message of
+       its check; since release 2.0 the RTL holds the flag, so the bad inputs
+       apply to ``rtl/`` itself
 
 ``ECO_DIR`` moves the whole ECO build, and ``ECO_PATCHES`` names other
 patches (for a trial).
