@@ -550,3 +550,33 @@ commit message.
      - 0
      - -
      - ``C2_held_repair.rst``
+   * - G1
+     - both
+     - trial layouts at 7.0 ns from release 1.5's RTL with its change: the path table by class; the first trial missed by 0.103 ns flat (crossbar after the full reroute of the repair stage, the event banks' read data, the memory test's compare, the fine delay); the third, with the decoded fail-path bit, later clocks on the read-data and preload registers, the held repair route and held port nets, met 7.0 ns at both levels and flat
+     - +0.149 (flat, third trial)
+     - 0
+     - +0.082 (flat, fast)
+     - 0
+     - 0
+     - -
+     - ``G1_grade_trial.rst``
+   * - E3
+     - unit
+     - the memory test controller with the decoded fail-path bit proved equal to release 1.5's from reset with every input free, and a copy with the mask one bit too high found to differ; the partition in mission mode gave no answer in 940 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``E3_mbist_equivalence.rst``
+   * - G2
+     - bench
+     - the resets sweep from ``clk`` 7.0 ns: every run passes, and 49 of 50 resets of ``resets`` and 32 of 32 of ``reset_sweep`` meet the handshake in the state they were written for; the fabric reset 170 ns after a trigger does not at 7.0 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``G2_reset_sweep.rst``
