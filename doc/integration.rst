@@ -875,7 +875,10 @@ Each SDC is built from the files that sign-off reads for the mode
 ``mbf_top.func.sdc`` and then ``mbf_top.mission.sdc``). The 143 MHz grade's
 SDCs are built in the same way from ``signoff/LEVEL.grade_143.toml``, for
 the top's functional mode from ``mbf_top.grade_143.func.sdc`` and then
-``mbf_top.mission.sdc``. The files that they
+``mbf_top.mission.sdc``, by ``make handoff HANDOFF_GRADE=grade_143``, which
+writes the grade's hand-off under ``build/handoff.grade_143/``. The GDS,
+LEF, netlists, SPEF and timing views in it are the same files as in the
+125 MHz hand-off. The files that they
 source from ``constraints/`` are copied in where they are sourced, and the
 arrival of the Port budgets section replaces the sign-off command's
 procedures (``/opt/signoff/sdc.tcl``), which the hand-off no longer needs.
