@@ -42,7 +42,9 @@ SDC_LOCAL = re.compile(r"^\[file join \[file dirname \[info script\]\] ([\w.]+)\
 SIGNOFF_HELPER = "/opt/signoff/sdc.tcl"
 HELPER_MARK = "\0helper"
 ARRIVAL_CALL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-DELAY_LINE = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$")
+# The value is a number, a variable or one bracketed command such as
+# [expr {$fabric_period - 1.0}].
+DELAY_LINE = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\[[^\[\]]*\]|[^\s\[]+)\s+(.+)$")
 ARRIVAL_COLUMNS = ["clock", "mean", "late", "early", "registers", "reference"]
 
 
