@@ -191,8 +191,8 @@ Results
 The third trial's top held 12,951 nets in its repair stage and freed 4,136
 within two tracks of the 2,106 changed nets' pins. The partition's
 ``--only timing`` at 8.0 ns gave +0.110 / +0.066 ns, the same worst paths as
-at 7.0 ns (``bist_inject`` into ``u_mbist.inject_q``, whose budget follows
-the period). No RTL change was needed on the event map, so no wait state,
+at 7.0 ns (``u_column_join.column_end[13]`` to the output ``col_end[13]``,
+whose budget is the period less 1.0 ns). No RTL change was needed on the event map, so no wait state,
 preload cycle or collision moves.
 
 Not checked here: the shift mode and the 8.0 ns top, which the release run

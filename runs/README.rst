@@ -580,3 +580,13 @@ commit message.
      - -
      - -
      - ``G2_reset_sweep.rst``
+   * - R7
+     - both
+     - release 2.0 from a clean clone at ``dcbd2fe``: one layout, SIGNOFF PASS at 8.0 ns and at 7.0 ns for the partition and the top in the whole and release runs (29, 30 and 30, 31 checks at each grade); flat timing, clock report, scan and reset checks at both periods; power and drop at both grades; both abstracts the same as release 1.5's; the kit's extra DRC rules at both levels
+     - +0.110 / +0.149 (7.0 ns)
+     - 0
+     - +0.066 / +0.097
+     - 0
+     - 0
+     - 427,536 / 269,431 (scan netlist)
+     - ``R7_release.rst``
