@@ -188,6 +188,16 @@ Results
      - +0.247 / +0.044
      - +0.323 / +0.095
 
+The third trial failed twice before it finished. Its route stage stopped
+with one antenna violation left after three repairs (``scan_in[0]`` at the
+top, ratio 334.7 against 200), because the newly held port net could take
+no diode: held port nets are now released for the antenna repairs and
+held again after them. Its repair stage then stopped on a repaired clock
+buffer, ``u_part_nw_clk_delay11040``, left without an access point by held
+metal beside its pin (DRT-0073): a held net is now freed where its Metal1 or
+Metal2 lies within two tracks of a changed pin, not only over it. Both
+fixes are in commit ``70a8bc7``.
+
 The third trial's top held 12,951 nets in its repair stage and freed 4,136
 within two tracks of the 2,106 changed nets' pins. The partition's
 ``--only timing`` at 8.0 ns gave +0.110 / +0.066 ns, the same worst paths as

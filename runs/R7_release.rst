@@ -74,6 +74,10 @@ failed only the check ``record``, because the whole runs had not yet written
 the layout's figures to ``runs/signoff.csv`` (cell area 505,503 um2 against
 release 1.5's 492,310 um2). Started again after the whole runs, they passed.
 
+The runs were made with the locked row ``*`` in ``tb/pending``. No item
+failed, so no verdict depended on it, and the row was dropped afterwards
+(``signoff lock`` still passes, since the project's copy may drop rows).
+
 The layout is the third trial's of run G1 to the byte (partition DEF md5
 ``830bca13``, top ``70be3b1e``).
 
