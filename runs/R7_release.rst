@@ -67,7 +67,8 @@ same commit beside the layout:
      - 22 min 22 s
      - 26 of 26 steps passed, beside this run's layout (load average 0.71 at
        the start, about 15 during it); at ``46fa2d9``, which adds the
-       figures, 26 of 26 in 14 min 17 s beside the extra DRC run
+       figures, 26 of 26 in 14 min 17 s beside the extra DRC run; at
+       ``14d14cf``, with ``tb/pending`` empty, 26 of 26 in 16 min 40 s
 
 The first release runs of the partitions started beside the whole runs and
 failed only the check ``record``, because the whole runs had not yet written
