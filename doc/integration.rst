@@ -637,11 +637,13 @@ OKAY and its usual wait states, but writes are dropped and reads return 0.
 The test registers answer as at any other time. Software should therefore
 leave the map alone from the START write until DONE = 1.
 
-In cycle S + 2 the sequencer abandons any preload and empties the shadow
-set. SHADOW_FULL and PRELOAD_BUSY read 0 from the next cycle, and
-``evt_ready`` falls at the third rising ``clk_evt`` edge after S + 2 (the
-fourth if its synchronizer resolves late). A swap decided before S + 2 still
-takes place at its boundary.
+In cycle S + 2 the sequencer abandons any preload under way and empties the
+shadow set. SHADOW_FULL and PRELOAD_BUSY read 0 from the next cycle, unless
+a trigger decided in S + 2 starts a preload, and ``evt_ready`` falls at the
+third rising ``clk_evt`` edge after S + 2 (the fourth if its synchronizer
+resolves late). A swap decided before or in S + 2 still takes place at its
+boundary. A preload decided in S + 2 is not abandoned and waits for the
+banks.
 
 The active configuration keeps running, and ``ch_frame``, ``fe_gain`` and
 ``fe_frame`` keep their timing. The delay lines, however, lose their writes
@@ -698,13 +700,17 @@ of the results loses them.
    * - assertion of ``rst_n``
      - outcome
    * - from S to S + 1
-     - the test is cancelled before any memory is owned
+     - the test is cancelled before any memory is owned, and every memory is
+       left as it was
    * - from S + 2 while BUSY = 1
      - the test is aborted, and the contents of all 20 memories are undefined
    * - low at a single ``clk`` edge, aborting a test
-     - the memories are still the test's in cycle 0, so an event-map read
-       whose bank cycle is cycle 0 returns 0. A write whose address phase is
-       in cycle 0 is made
+     - after an assertion from S + 4 to S + 7,686, while ``A_BIST_EN`` is 1,
+       the memories are still the test's in cycle 0, so an event-map read
+       whose bank cycle is cycle 0 returns 0. After one in S + 2 or S + 3 the
+       read returns the word as it stands, and after one from S + 7,687 the
+       word as the test left it. A write whose address phase is in cycle 0 is
+       made
    * - ``rst_evt_n`` at any time
      - no effect on the test
 

@@ -271,9 +271,10 @@ specification (Memory test, Schedule), counted here from the cycle B in which
 
 The read's word is in a register in R + 2, where it is compared, and the
 compare result leaves on ``bist_miss`` from a register in R + 3. The top's
-controller reports the event banks in the same cycle, and the test registers
-show the failure from R + 5. A ``bist_start`` pulse in cycles B + 1 to
-B + 7,687 is ignored, and the top sends none before the test is done.
+controller reports the event banks in the same cycle, and the top's test
+registers keep the results from these pulses (see Memory test registers). A
+``bist_start`` pulse in cycles B + 1 to B + 7,687 is ignored, and the top
+sends none before the test is done.
 
 Partition inputs are registered at the pin where the schedule allows:
 ``sync``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``cfg_swap`` and
@@ -373,12 +374,18 @@ STATUS (0x2000)
      - read
      - 0
 
-A fabric reset clears STATUS. SHADOW_EVENT and PRELOAD_BUSY change in the
-cycle after the fabric decides on a trigger, ACTIVE_EVENT and ACTIVE_VALID
-in the cycle of the west partitions' ``cfg_swap``, and SHADOW_FULL when the
-last control word has been written. A memory test clears SHADOW_FULL and
-PRELOAD_BUSY at the end of cycle t0 (see Memory test). A test should read
-STATUS only once it has settled.
+A fabric reset clears STATUS. PRELOAD_BUSY changes in the cycle after the
+fabric decides on a trigger, and so does SHADOW_EVENT for a preload without a
+swap. ACTIVE_EVENT and ACTIVE_VALID change in the cycle of the west
+partitions' ``cfg_swap``. At a swap SHADOW_EVENT changes with ACTIVE_EVENT.
+SHADOW_FULL changes when the last control word has been written. A memory
+test clears SHADOW_FULL and PRELOAD_BUSY at the end of cycle t0 (see Memory
+test). A test should read STATUS only once it has settled.
+
+A STATUS read returns, in the second cycle of its data phase, the value that
+STATUS has in the first. With c the cycle of the west partitions'
+``cfg_swap``, a read whose address phase is in c - 1 therefore returns the
+new ACTIVE_EVENT, and one in c - 2 the old.
 
 SWAPPED (release 1.5) is set by every swap and reads 1 from the cycle of the
 west partitions' ``cfg_swap``, the cycle in which ACTIVE_EVENT changes. That
@@ -580,9 +587,11 @@ START is ignored.
      - 0
 
 Writes to MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT are ignored. They may
-already show failures while a test runs, from cycle R + 5 for a read made in
-cycle R, and they are final once DONE = 1. A read of a test register returns
-its value in the first cycle of the read's data phase.
+already show failures while a test runs, and they are final once DONE = 1.
+With R the cycle of a failing read, the three registers show the first failure
+from R + 5, and MBIST_COUNT counts each later failing read of that memory from
+R + 4. A read of a test register returns its value in the first cycle of the
+read's data phase.
 
 Timing
 ------
@@ -626,8 +635,24 @@ scales with the period:
      - as in the table of Collisions
      -
      -
-   * - preload
-     - one word a cycle while its bank is free, 32 words and then the four control words
+   * - preload without a swap, bank free: PRELOAD_BUSY rises to SHADOW_FULL reading 1
+     - 38
+     - 304 ns
+     - 266 ns
+   * - preload after a swap, bank free: west partitions' ``cfg_swap`` in cycle c to the first word read
+     - 25
+     - 200 ns
+     - 175 ns
+   * - preload after a swap, bank free: cycle c to SHADOW_FULL set
+     - 62
+     - 496 ns
+     - 434 ns
+   * - preload: each cycle in which AHB-Lite holds the bank of the word that the preload reads next
+     - adds 1
+     -
+     -
+   * - SHADOW_FULL rising to ``evt_ready`` rising, handshake idle and no trigger held
+     - the 3rd ``clk_evt`` edge (the 4th if the synchronizer resolves late)
      -
      -
    * - memory test, START's data phase S to DONE
@@ -638,11 +663,15 @@ scales with the period:
      - 7,688
      - 61.5 us
      - 53.8 us
-   * - memory test, failing read R to the test registers
+   * - memory test, failing read R to the test registers, first failure
      - 5
      - 40 ns
      - 35 ns
-   * - ``rst_n`` asserted during a test: ``A_BIST_EN`` falls, the mission's enables return
+   * - memory test, failing read R to MBIST_COUNT, each later failure
+     - 4
+     - 32 ns
+     - 28 ns
+   * - ``rst_n`` asserted during a test with ``A_BIST_EN`` = 1: ``A_BIST_EN`` falls, the mission's enables return
      - at the 1st and after the 3rd ``clk`` edge
      -
      -
@@ -722,11 +751,11 @@ around a test:
    * - AHB-Lite access to the test registers during a test
      - reads and writes as at any other time. START is ignored, the other fields of MBIST_CONTROL are written but do not change the running test, a clear of MAP_LOST is ignored, and MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT show the failures found so far
    * - the shadow set and a preload when a test starts
-     - in cycle t0 any preload is abandoned and the shadow set is emptied, whatever it held. SHADOW_FULL and PRELOAD_BUSY are 0 from t0 + 1, and ``evt_ready`` is low from the third rising ``clk_evt`` edge after t0 (the fourth if its synchronizer resolves late). A swap decided before t0 still takes place at its boundary, and the preload that would follow it is abandoned
+     - in cycle t0 any preload under way is abandoned and the shadow set is emptied, whatever it held. SHADOW_FULL and PRELOAD_BUSY are 0 from t0 + 1, unless a trigger decided in t0 starts a preload, and ``evt_ready`` is low from the third rising ``clk_evt`` edge after t0 (the fourth if its synchronizer resolves late). A swap decided before t0 still takes place at its boundary, and the preload that would follow it is abandoned. A swap decided in t0 takes place as one decided before it. A preload decided in t0 is not abandoned, so PRELOAD_BUSY reads 1 from t0 + 1 and the preload waits for the banks
    * - triggers and the event handshake during and after a test
      - the handshake and the trigger rules are those of release 1.1. With the shadow set empty, the first trigger after t0 starts a preload without a swap. The preload waits while the memories are owned and then reads the words as the test left them, all zero after a passing test, so it loads an all-zero event
    * - ``rst_n`` during a test
-     - the test is aborted. No memory operation follows the assertion, ``A_BIST_EN`` falls at the first ``clk`` edge and the mission's enables stay off for two more edges. BUSY, DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT clear, MAP_LOST is set, and every memory's contents are undefined. An assertion from S to t0 - 1 cancels the test before t0. After a reset that is low at a single ``clk`` edge and aborts a test, an event-map read whose bank cycle is cycle 0 returns 0, and a write whose address phase is in cycle 0 is made
+     - the test is aborted. No memory operation follows the assertion. BUSY, DONE, MBIST_RESULT, MBIST_FAILURE and MBIST_COUNT clear and MAP_LOST is set. An assertion from S to t0 - 1 cancels the test before t0 and leaves every memory as it was, including a write whose data phase is in S + 1. After a later one every memory's contents are undefined. Where ``A_BIST_EN`` is 1 at the assertion, it falls at the first ``clk`` edge and the mission's enables stay off for two more edges. After a reset that is low at a single ``clk`` edge while ``A_BIST_EN`` is 1 (t0 + 2 to t0 + 7,684), the memories are still the test's in cycle 0, so an event-map read whose bank cycle is cycle 0 returns 0. After one in t0 or t0 + 1 the read returns the word as it stands, and after one from t0 + 7,685 the word as the test left it. A write whose address phase is in cycle 0 is made
    * - ``rst_evt_n`` during a test
      - no effect on the test
    * - SWAPPED when a test starts and while it runs (release 1.5)
@@ -757,7 +786,7 @@ Reset behaviour at the ports
      - after release
    * - ``rst_n`` low
      - ``ch_data`` = 0, ``ch_frame`` = 0, every ``fe_<q>_gain`` = 0 and ``fe_<q>_frame`` = 0, ``ahb_hreadyout`` = 1, ``ahb_hrdata`` = 0, ``ahb_hresp`` = 0, ``evt_ready`` = 0
-     - cycle 0 follows the first edge with ``rst_n`` high; the first ``fe_frame`` of NW and SW is in cycle 2, of NE and SE in cycle 6; the active set is all zeros, so every channel sum is 0 until the first swap; an AHB-Lite transfer in cycle 0 is taken
+     - cycle 0 follows the first edge with ``rst_n`` high; the first ``fe_frame`` of NW and SW is in cycle 2, of NE and SE in cycle 6; the active set is all zeros, so every channel sum is 0 until the first swap; an AHB-Lite transfer in cycle 0 is taken, and so is one whose address phase ends at the first edge with ``rst_n`` high, in the cycle before cycle 0
    * - ``rst_evt_n`` low
      - ``evt_ready`` = 0; no trigger is taken; the fabric keeps running with its active set
      - ``evt_ready`` rises once the synchronizer releases, if the shadow set is full and the handshake is idle

@@ -429,7 +429,9 @@ bits). The read for sample period n takes sample n - D + 1, from address
 128r + ((n - D + 1) mod 128). With D = 1 the read takes the sample written in
 the cycle before, two cycles after it arrived. The bank's memory is not
 cleared by a reset, so a read can return a sample written before the last
-release of ``rst_n``, or a word never written since power-up.
+release of ``rst_n``, or a word never written since power-up. A fabric reset
+keeps every word, except that a write due at the assertion may be dropped or
+land on another word of its bank.
 
 A bank read in cycle R returns its word in cycle R + 1, which the bank's
 read-data register holds in cycle R + 2. The register holds bits 59:0. In the
@@ -1186,16 +1188,17 @@ While they are owned the mission's ``A_MEN`` of every memory is 0.
    * - S + 7,691
      - DONE reads 1 and BUSY 0
 
-A failing read in cycle R leaves its controller as a miss pulse in cycle
-R + 3 (the word is in a register in R + 2, where it is compared, and the
-result is registered at the end of R + 2). All five controllers have this
-latency, and the top's test registers keep the FAIL bits, the first failure
-and the count of all 20 memories from those pulses. MBIST_RESULT,
-MBIST_FAILURE and MBIST_COUNT show the failure from R + 5. The last read is in
-t0 + 7,683, so its result is in the registers by t0 + 7,688, one cycle before
-DONE rises in S + 7,691 (t0 + 7,689). The testbench measures the count from S
-to the first cycle in which
-DONE is 1 and prints it as FIGURE bist_cycles, which must be 7,691.
+A failing read in cycle R leaves its controller as a miss pulse in cycle R + 3
+(the word is in a register in R + 2, where it is compared, and the result is
+registered at the end of R + 2). All five controllers have this latency, and
+the top's test registers keep the FAIL bits, the first failure and the count
+of all 20 memories from those pulses. MBIST_RESULT, MBIST_FAILURE and
+MBIST_COUNT show the first failure from R + 5, and MBIST_COUNT counts each
+later failing read of that memory from R + 4. The last read is in t0 + 7,683,
+so its result is in the registers by t0 + 7,688, one cycle before DONE rises
+in S + 7,691 (t0 + 7,689). The testbench measures the count from S to the
+first cycle in which DONE is 1 and prints it as FIGURE bist_cycles, which must
+be 7,691.
 
 The enable window
 -----------------
@@ -1220,21 +1223,22 @@ than two clock periods to settle before the next operation.
 
 A fabric reset can come at any time during a test, asynchronously. The
 registers that drive ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` reset
-at once, so no operation follows the assertion. ``A_BIST_EN`` must not fall
-at the same moment, because that would switch the ports right behind an
+at once, so no operation follows the assertion. ``A_BIST_EN`` must not fall at
+the same moment, because that would switch the ports right behind an
 operation. Its register and the two that delay it for the mission's enable
 gate therefore have no reset. They clear synchronously from the controller's
-state, which is reset at once. ``A_BIST_EN`` falls at the first clk edge
-after the assertion, and the mission's ``A_MEN`` stays at 0 for two more
-edges. These three registers take every clk edge and must not sit behind the
-controller's clock gate, which closes when the controller's state is reset.
-At power-up they start with any value and clear in the same three edges.
+state, which is reset at once. Where ``A_BIST_EN`` is 1 at the assertion, it
+falls at the first clk edge after it, and the mission's ``A_MEN`` stays at 0
+for two more edges. These three registers take every clk edge and must not sit
+behind the controller's clock gate, which closes when the controller's state
+is reset. At power-up they start with any value and clear in the same three
+edges.
 
 Once the registers have been cleared by the first reset, a later reset keeps
 the rule at every edge. If the assertion comes so close before an edge that
 the operation registers cannot settle, the operation at that edge is
 undefined, as for any memory access cut by a reset. The contents of the
-memories are undefined after a reset during a test in any case.
+memories are undefined after a reset that aborts a test in any case.
 
 Mission behaviour
 -----------------
@@ -1266,14 +1270,17 @@ phase (see the interface description, Collisions).
 
 A preload cut by a test would read some words before t0 and the rest as the
 test left them, and would still mark the shadow set full. In cycle t0 the
-sequencer therefore abandons any preload and empties the shadow set, so
-SHADOW_FULL and PRELOAD_BUSY read 0 from t0 + 1. ``evt_ready`` follows the
-shadow set through its synchronizer and is low from the third rising edge of
-``clk_evt`` after cycle t0 (the fourth if the synchronizer resolves late). A
-swap decided before t0 still takes place at its boundary, since it moves
-registers and reads no memory, but the preload that would follow it is
-abandoned as well. Such a swap sets SWAPPED (release 1.5) as any swap does.
-The handshake and the triggers keep their release 1.1 rules. The first trigger
+sequencer therefore abandons any preload under way and empties the shadow set,
+so SHADOW_FULL and PRELOAD_BUSY read 0 from t0 + 1 unless a trigger decided in
+t0 starts a preload. ``evt_ready`` follows the shadow set through its
+synchronizer and is low from the third rising edge of ``clk_evt`` after cycle
+t0 (the fourth if the synchronizer resolves late). A swap decided before t0
+still takes place at its boundary, since it moves registers and reads no
+memory, but the preload that would follow it is abandoned as well. Such a swap
+sets SWAPPED (release 1.5) as any swap does. A swap decided in t0 takes place
+as one decided before it. A preload decided in t0 is not abandoned, so
+PRELOAD_BUSY reads 1 from t0 + 1 and the preload waits for the banks. The
+handshake and the triggers keep their release 1.1 rules. The first trigger
 after t0 finds the shadow set empty and starts a preload without a swap, as
 after a fabric reset. That preload waits while the banks are owned and then
 reads the map as the test left it, which after a passing test is an all-zero
@@ -1378,20 +1385,26 @@ Preload
 
 A preload of event k reads the 32 words of event k, one a cycle while its bank
 is free, writes word w's tile fields to partition w / 8, tile w mod 8, and its
-select and join bit to the crossbar's and the sequencer's shadow registers.
-It then writes the four control words (the forward enable is set in NE and
-SE). The shadow set is then full. AHB-Lite has priority over the preload on a
-bank, so a preload takes longer while AHB-Lite uses the bank, and it waits
-while a memory test owns the banks.
+select and join bit to the crossbar's and the sequencer's shadow registers. It
+then writes the four control words (the forward enable is set in NE and SE).
+The shadow set is then full. For a preload without a swap and with the bank
+free, SHADOW_FULL reads 1 38 cycles after PRELOAD_BUSY rises. The preload that
+follows a swap reads its first word in c + 25 and sets SHADOW_FULL in c + 62,
+where c is the cycle of the west partitions' ``cfg_swap``. AHB-Lite has
+priority over the preload on a bank, and each cycle in which AHB-Lite holds
+the bank of the word that the preload reads next adds one cycle. The preload
+waits while a memory test owns the banks.
 
 Triggers
 --------
 
 The event interface takes a trigger at every rising edge of ``clk_evt`` at
 which ``evt_trigger`` is high and both ``rst_evt_n`` and ``rst_n`` are
-released (each as seen through its synchronizer in the ``clk_evt`` domain).
-It sends the trigger to the fabric with ``evt_index`` and with the value of
-``evt_ready`` at that edge (the ready flag). The fabric acts on it as follows:
+released, each as seen through a synchronizer of two stages in the ``clk_evt``
+domain, so the first edge that takes a trigger is the third after the release
+(the fourth if the synchronizer resolves late). It sends the trigger to the
+fabric with ``evt_index`` and with the value of ``evt_ready`` at that edge
+(the ready flag). The fabric acts on it as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1417,10 +1430,12 @@ trigger in that time is ignored.
 ``evt_ready`` is high while the shadow set is full, no trigger is in flight
 and no trigger is held. It falls on the ``clk_evt`` edge that takes a trigger
 and stays low until the handshake is idle again and the preload is complete.
-After a fabric reset the shadow set is empty, so the first trigger starts a
-preload without a swap, and ``evt_ready`` rises when that preload is done. A
-memory test empties the shadow set in the same way (see Memory test, Mission
-behaviour).
+It rises at the third ``clk_evt`` edge after SHADOW_FULL rises (the fourth if
+the synchronizer resolves late), if the handshake is idle and no trigger is
+held. After a fabric reset the shadow set is empty, so the first trigger
+starts a preload without a swap, and ``evt_ready`` rises when that preload is
+done. A memory test empties the shadow set in the same way (see Memory test,
+Mission behaviour).
 
 STATUS
 ------
@@ -1476,8 +1491,8 @@ The AHB-Lite slave marks a STATUS write that includes byte lane 0 in
 ``status_write_q`` and forms the two clears in the data phase, ``status_clear
 = status_write_q & ahb_hwdata[3]`` and ``swapped_clear = status_write_q &
 ahb_hwdata[4]``. A STATUS read returns the whole word, SWAPPED included, in
-the second cycle of its data phase. For both sticky flags a set wins
-over a clear in the same cycle.
+the second cycle of its data phase, with the value that STATUS has in the
+first. For both sticky flags a set wins over a clear in the same cycle.
 
 ``swap_now`` is the D input of the register that drives the west
 partitions' ``cfg_swap``, so SWAPPED rises on the edge on which ACTIVE_EVENT
@@ -1552,16 +1567,18 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously to ``clk`` by
 the chip's reset controller, like AHB-Lite's HRESETn. The fabric uses it
-without a synchronizer, and its recovery and removal are timed. An AHB-Lite
-transfer in the first cycle after its release is taken normally. Only after a
-reset that was low at a single ``clk`` edge and aborted a memory test does an
-event-map read in that cycle return 0 (see below). The AHB-Lite
-slave, the event map and the sequencer sit next to the reset pin and use
-``rst_n`` itself. The partitions, the crossbar and the output stage spread
-over the whole die, so they take ``rst_n`` through one retiming register at
-the top and leave reset one edge later, with a full cycle for the reset tree.
-Nothing that they drive at the ports changes in that cycle, so the port
-timing below counts from the release of ``rst_n`` alone.
+without a synchronizer, and its recovery and removal are timed. The AHB-Lite
+slave, the event map, the sequencer and the test registers sit next to the
+reset pin and use ``rst_n`` itself, so they are out of reset at the first
+``clk`` edge with ``rst_n`` high. An AHB-Lite transfer in cycle 0, the first
+cycle after the release, is taken normally. A transfer whose address phase
+ends at the first ``clk`` edge with ``rst_n`` high, in the cycle before
+cycle 0, is also taken normally. The exception is the event map after a reset
+that cuts a memory test short (see below). The partitions, the crossbar and the
+output stage spread over the whole die, so they take ``rst_n`` through one
+retiming register at the top and leave reset one edge later, with a full cycle
+for the reset tree. Nothing that they drive at the ports changes in that
+cycle, so the port timing below counts from the release of ``rst_n`` alone.
 ``rst_evt_n`` is asserted asynchronously and released through a reset
 synchronizer in the ``clk_evt`` domain. In scan mode both resets come straight
 from their ports.
@@ -1595,19 +1612,21 @@ assertion has always passed at least one ``clk`` edge, so it swaps as if no
 reset had come.
 
 A fabric reset during a memory test aborts it. BUSY, DONE, MBIST_RESULT,
-MBIST_FAILURE and MBIST_COUNT clear, MAP_LOST is set, and the contents of all
-20 memories are undefined. A reset from cycle S on, before t0, cancels the
-test before any memory is owned. The exit from a test takes three ``clk``
-edges after the assertion (see Memory test, The enable window).
-``A_BIST_EN`` falls at the first, and the mission's enables are back after
-the third. A reset that is low at more than one edge has ended the exit by
-cycle 0. After a reset that is low at a single edge and aborts a test, the
-memories are still the test's in cycle 0. An event-map read whose bank cycle
-is cycle 0 then returns 0, and a write whose address phase is in cycle 0 is
-made, since its data phase is in cycle 1. The same three edges clear the enable
-registers at power-up. Without a clock no memory operation takes place,
-``A_BIST_EN`` keeps its value, and the exit completes once ``clk`` runs.
-``rst_evt_n`` has no effect on a test.
+MBIST_FAILURE and MBIST_COUNT clear and MAP_LOST is set. An assertion from S
+to t0 - 1 cancels the test before t0 and leaves every memory as it was. After
+a later one the contents of all 20 memories are undefined. Where ``A_BIST_EN``
+is 1 at the assertion, the exit from the test takes three ``clk`` edges (see
+Memory test, The enable window). ``A_BIST_EN`` falls at the first, and the
+mission's enables are back after the third. A reset that is low at more than
+one edge has ended the exit by cycle 0. After a reset that is low at a single
+``clk`` edge while ``A_BIST_EN`` is 1 (t0 + 2 to t0 + 7,684), the memories are
+still the test's in cycle 0, so an event-map read whose bank cycle is cycle 0
+returns 0. After one in t0 or t0 + 1 the read returns the word as it stands,
+and after one from t0 + 7,685 the word as the test left it. A write whose
+address phase is in cycle 0 is made, since its data phase is in cycle 1. The
+same three edges clear the enable registers at power-up. Without a clock no
+memory operation takes place, ``A_BIST_EN`` keeps its value, and the exit
+completes once ``clk`` runs. ``rst_evt_n`` has no effect on a test.
 
 Scan
 ====
