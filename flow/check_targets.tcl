@@ -10,9 +10,27 @@ if {[info exists ::env(SETTINGS)]} {
 }
 
 set failures 0
+set open_items 0
+array set pending {}
+set reported [dict create]
 
-proc result {name passed figure} {
-  global failures
+# An item listed in the pending list prints OPEN when it fails, and fails when
+# it passes, since a row under which nothing fails must go. A check that
+# could not run fails whatever the list says.
+proc result {name passed figure {may_be_open 1}} {
+  global failures open_items pending design reported
+  set key floorplan.$design.[string map {" " _} $name]
+  dict set reported $key 1
+  if {$may_be_open && [info exists pending($key)]} {
+    if {$passed} {
+      incr failures
+      puts "FAIL $name: $figure; passes, but is listed as pending ($key)"
+    } else {
+      incr open_items
+      puts "OPEN $name: $figure; pending ($key): $pending($key)"
+    }
+    return
+  }
   if {!$passed} {
     incr failures
   }
@@ -22,7 +40,7 @@ proc result {name passed figure} {
 # A check that stops on an error counts as failed.
 proc check {name body} {
   if {[catch {uplevel #0 $body} message]} {
-    result $name 0 "could not run ($message)"
+    result $name 0 "could not run ($message)" 0
   }
 }
 
@@ -39,9 +57,31 @@ proc examples {items} {
 }
 
 proc give_up {name message} {
-  result $name 0 $message
+  result $name 0 $message 0
   exit 1
 }
+
+# pending list
+# Rows are KEY REASON. Keys of the form floorplan.DESIGN.ITEM, with the
+# item's spaces as underscores, are this check's, and the rest are left to
+# the sign-off command and the project's other checks.
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+} else {
+  set pending_file [file join $flow_dir .. tb pending]
+}
+if {[catch {open $pending_file} file]} {
+  give_up pending "$pending_file does not read: $file"
+}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(floorplan\.\S+)\s*(.*?)\s*$} $line -> key reason]} {
+    if {$reason eq ""} {
+      give_up pending "row $key of $pending_file gives no reason"
+    }
+    set pending($key) $reason
+  }
+}
+close $file
 
 # settings
 # The settings are sourced in an interpreter of their own, so that none of
@@ -186,18 +226,8 @@ check utilization {
   set figure [format "%.1f%% scan netlist (%d cells, %.0f um2), %.1f%% as placed, of %.0f um2 free core" \
     $planned $scan_cells $scan_area $placed $free]
 
-  # With the outline frozen (die_size set), utilization no longer sizes the
-  # partition: the scan netlist must then fill the fixed core to 61 to 66%,
-  # and the outline must be the one in the settings.
-  if {$design eq "mbf_partition" && [llength [setting die_size]] == 2} {
-    lassign [setting die_size] frozen_width frozen_height
-    lassign $die x1 y1 x2 y2
-    set kept [expr {abs([um [expr {$x2 - $x1}]] - $frozen_width) < 0.005 \
-      && abs([um [expr {$y2 - $y1}]] - $frozen_height) < 0.005}]
-    set passed [expr {$kept && $planned >= 61.0 && $planned <= 66.0}]
-    result utilization $passed \
-      "$figure; outline frozen at $frozen_width x $frozen_height um, scan netlist 61 to 66%"
-  } elseif {$design eq "mbf_partition"} {
+  # The target holds whatever the outline, frozen or not.
+  if {$design eq "mbf_partition"} {
     set target [setting target_utilization]
     set passed [expr {abs($planned - 62.0) <= 1.0 && abs($target - 0.62) < 1e-6}]
     result utilization $passed "$figure; target 62 +- 1%, settings [expr {100.0 * $target}]%"
@@ -231,6 +261,24 @@ check outline {
   set figure [format "%.2f x %.2f um, %.3f mm2, %.4f:1; target %.3f to %.3f:1 within %.2f mm2" \
     $width $height $area $aspect $low $high $most]
   result outline [expr {$aspect >= $low && $aspect <= $high && $area <= $most}] $figure
+}
+
+# The partition keeps the outline of its settings (die_size), frozen since
+# release 1.3 so that the top's floorplan, partition pins and channels stand.
+if {$design eq "mbf_partition"} {
+  check "frozen outline" {
+    set frozen [setting die_size]
+    if {[llength $frozen] != 2} {
+      error "die_size is '$frozen', not a width and a height"
+    }
+    lassign $frozen frozen_width frozen_height
+    lassign $die x1 y1 x2 y2
+    set width [um [expr {$x2 - $x1}]]
+    set height [um [expr {$y2 - $y1}]]
+    set kept [expr {abs($width - $frozen_width) < 0.005 && abs($height - $frozen_height) < 0.005}]
+    result "frozen outline" $kept [format "%.2f x %.2f um, settings %.2f x %.2f um" \
+      $width $height $frozen_width $frozen_height]
+  }
 }
 
 # keep-outs
@@ -1112,7 +1160,14 @@ check "pin layers" {
     "[llength $above] of $pins port and macro pin shapes above $expected_top[examples $above]"
 }
 
-puts "$design: $failures checks failed"
+# rows of this level that name no item of the check
+foreach key [lsort [array names pending floorplan.$design.*]] {
+  if {![dict exists $reported $key]} {
+    result pending 0 "row $key of $pending_file names no item of the check" 0
+  }
+}
+
+puts "$design: $failures checks failed, $open_items open"
 if {$failures > 0} {
   exit 1
 }

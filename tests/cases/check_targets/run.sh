@@ -56,7 +56,18 @@ expect_failure top_layer "routing layers" RESULTS=$GOOD SETTINGS=$SCRATCH/top_la
 grep -v '^set macro_halo' flow/settings/$LEVEL.tcl > "$SCRATCH/no_halo.tcl"
 expect_failure no_halo "halo" RESULTS=$GOOD SETTINGS=$SCRATCH/no_halo.tcl
 sed 's/^set die_size .*/set die_size {1200.00 900.00}/' flow/settings/$LEVEL.tcl > "$SCRATCH/moved_outline.tcl"
-expect_failure moved_outline "utilization" RESULTS=$GOOD SETTINGS=$SCRATCH/moved_outline.tcl
+expect_failure moved_outline "frozen outline" RESULTS=$GOOD SETTINGS=$SCRATCH/moved_outline.tcl
+
+# pending list cases
+grep -v '^floorplan\.mbf_partition\.utilization\s' tb/pending > "$SCRATCH/no_row.pending"
+expect_failure no_row "utilization" RESULTS=$GOOD PENDING=$SCRATCH/no_row.pending
+{ cat tb/pending; echo "floorplan.mbf_partition.halo    a row for an item that passes"; } > "$SCRATCH/passing_row.pending"
+expect_failure passing_row "halo" RESULTS=$GOOD PENDING=$SCRATCH/passing_row.pending
+{ cat tb/pending; echo "floorplan.mbf_partition.spacing    a row that names no item"; } > "$SCRATCH/stale_row.pending"
+expect_failure stale_row "pending" RESULTS=$GOOD PENDING=$SCRATCH/stale_row.pending
+{ cat tb/pending; echo "floorplan.mbf_partition.halo"; } > "$SCRATCH/bare_row.pending"
+expect_failure bare_row "pending" RESULTS=$GOOD PENDING=$SCRATCH/bare_row.pending
+expect_failure no_pending "pending" RESULTS=$GOOD PENDING=$SCRATCH/missing.pending
 
 # no database at all
 mkdir -p "$SCRATCH/empty"
@@ -87,7 +98,7 @@ expect_failure top_no_west "pin order" DESIGN=$TOP RESULTS=$GOOD_TOP PIN_ORDER=$
 # the good databases
 for level in $LEVEL $TOP; do
   if DESIGN=$level RESULTS=$PNR_DIR/$level $PNR -exit $CHECK > "$SCRATCH/good_$level.log" 2>&1 </dev/null; then
-    echo "passed   good $level: $(grep -c '^PASS' "$SCRATCH/good_$level.log") checks"
+    echo "passed   good $level: $(grep -c '^PASS' "$SCRATCH/good_$level.log") checks, $(grep -c '^OPEN' "$SCRATCH/good_$level.log") open"
   else
     echo "FAILED   good $level: $(grep '^FAIL' "$SCRATCH/good_$level.log" | head -3)"
     failures=$((failures + 1))
