@@ -1728,26 +1728,29 @@ Partition
 .. image:: images/mbf_partition.png
    :width: 400
 
-The partition's size follows from utilization. The cell area of the
-synthesized partition's scan netlist, the memory test's logic included, is
-divided by 0.62, and the four delay banks with their 10 um halos are added.
-The core has that area at 4:3, and core insets of 3.84 um and 3.78 um are
-added around it. The outline must stay within the partition's area goal of
-1.13 mm2. In release 1.2 the scan netlist is 408,432 um2, so the core is
-1213.44 x 910.98 um and the partition 1221.12 x 918.54 um (1.122 mm2,
-1.329:1, run R3), where release 1.1's was 1197.60 x 907.20 um (1.086 mm2).
-The memory test's logic made it 23.52 um wider and 11.34 um taller. Its
-first version kept a first-failure record in each partition and took
-1.139 mm2, so the partitions now report misses and the top keeps the results
-(run T13).
+The partition's outline was sized from utilization in release 1.2. The cell
+area of the synthesized partition's scan netlist, the memory test's logic
+included, is divided by 0.62, and the four delay banks with their 10 um
+halos are added. The core has that area at 4:3, and core insets of 3.84 um
+and 3.78 um are added around it. The outline must stay within the
+partition's area goal of 1.13 mm2. In release 1.2 the scan netlist is
+408,432 um2, so the core is 1213.44 x 910.98 um and the partition 1221.12 x
+918.54 um (1.122 mm2, 1.329:1, run R3), where release 1.1's was 1197.60 x
+907.20 um (1.086 mm2). The memory test's logic made it 23.52 um wider and
+11.34 um taller. Its first version kept a first-failure record in each
+partition and took 1.139 mm2, so the partitions now report misses and the
+top keeps the results (run T13).
 
-Release 1.3 keeps release 1.2's outline, so that the top's floorplan, the
-partitions' pins and the channels stand as they are. Utilization then no
-longer sizes the partition: the outline is fixed in the layout settings, and
-the floorplan check requires that outline and a scan netlist of 61 to 66% of
-the free core. The lower bound is the old band's, so the outline is not left
-oversized, and the upper bound leaves two points over release 1.3's 64.0%
-(scan netlist 421,543 um2), at which the partition routed without violations.
+The partition's utilization must be 62% within one point, counted on the
+scan netlist over the free core. This target is missed. Since release 1.3 the
+outline is frozen at release 1.2's in the layout settings, so that the top's
+floorplan, the partitions' pins and the channels stand as they are, while the
+scan netlist has grown from 408,432 um2 to 427,536 um2. In run R7 it fills
+64.9% of the free core (658,837 um2). Meeting 62% needs a larger partition
+and with it a new floorplan of the top. The floorplan check tests the 62%
+target at the partition whatever its outline, and it tests separately that
+the outline is the one in the settings. The miss is listed as an open item,
+so the check prints it as OPEN.
 
 The four delay banks stand upright (R90) at the west side of their tile
 columns, pins facing the tile logic (from 68.04 um to 852.52 um). The memory test's controller is placed beside the banks, with each
