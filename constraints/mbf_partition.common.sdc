@@ -26,10 +26,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # front end (north edge)
-# The partition lies within 20 um of the die's front-end pins, so it keeps
-# the full budget of the top (5.2 ns at 8.0, 4.55 ns at 7.0). The gain
-# register sits at the pins, and the four capture registers by their banks,
-# which the remaining 2.8 ns (2.45 ns at 7.0) reach.
+# The partition keeps the top's whole budget (5.2 ns at 8.0, 4.55 ns at 7.0)
+# because the top puts no register or logic on these paths, only a port
+# buffer beside each pin and the wire straight across the margin from the
+# die's pin. What the top spends there comes out of the partition's slack,
+# which the partition's own timing does not show and flat timing does. The
+# gain register sits at the pins, and the four capture registers by their
+# banks, which the remaining 2.8 ns (2.45 ns at 7.0) reach.
 set fe_inputs [get_ports fe_data*]
 set fe_outputs [get_ports {fe_gain* fe_frame}]
 set_input_delay {*}$outside -max $fe_budget $fe_inputs

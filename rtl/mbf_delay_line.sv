@@ -108,8 +108,12 @@ module mbf_delay_line
     end
   end
 
-  // Bank pin registers. They have no reset, so an assertion of rst_n cannot
-  // turn an access into a write elsewhere.
+  // Bank pin registers. They have no reset but load from the schedule, whose
+  // phase ring and sample count rst_n clears at once. An assertion inside
+  // their setup window can therefore split them and write the captured tile
+  // to another word of the bank. From the next edge on they load no access
+  // until the ring restarts, and the word is one more stale sample of the
+  // kind that the bank, never cleared by a reset, already holds.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_enable[bank] <= write_next[bank] | read_next[bank];

@@ -102,7 +102,7 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
