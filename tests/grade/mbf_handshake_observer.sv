@@ -42,8 +42,8 @@ module mbf_handshake_observer #(
   // Values before the edge: the event side's registers change on this edge
   // only in the NBA region, after this block has read them.
   always @(posedge clk_evt) begin
-    logic request;
-    logic held;
+    logic busy;
+    logic slot;
     logic ready;
     logic take;
     logic acknowledge_seen;
@@ -52,8 +52,8 @@ module mbf_handshake_observer #(
     logic full_stage;
     logic ready_now;
     logic ready_next;
-    request = dut.u_event_interface.request_q;
-    held = dut.u_event_interface.held_q;
+    busy = dut.u_event_interface.busy_q;
+    slot = dut.u_event_interface.slot_q;
     ready = dut.u_event_interface.ready_q;
     take = dut.u_event_interface.take;
     acknowledge_seen = dut.u_event_interface.u_acknowledge_sync.q;
@@ -63,8 +63,8 @@ module mbf_handshake_observer #(
     evt_edges++;
 
     // the ready condition at this edge, and at the next if nothing is taken
-    ready_now = full_seen & ~request & ~acknowledge_seen & ~held;
-    ready_next = full_stage & ~(request & ~acknowledge_seen) & ~acknowledge_stage & ~held;
+    ready_now = full_seen & ~busy & ~acknowledge_seen & ~slot;
+    ready_next = full_stage & ~(busy & ~acknowledge_seen) & ~acknowledge_stage & ~slot;
 
     if (take) begin
       triggers++;
