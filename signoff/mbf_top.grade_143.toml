@@ -75,13 +75,22 @@ scheme = "qualified"
 from = ["u_event_interface.request_index_q", "u_event_interface.request_ready_q"]
 reason = "held with the request and loaded only when a request starts; the fabric reads them only while the synchronized request is high"
 
-# Both resets release through clk_evt reset synchronizers in mission mode.
+# Both resets assert at once and release through clk_evt reset synchronizers
+# in mission mode. The catcher of rst_evt_n is the first stage of one.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_evt_n", "rst_n"]
-to = ["u_event_interface.u_event_reset.*", "u_event_interface.u_ready_reset.*"]
-reason = "rst_evt_n, and rst_n through the ready reset, are asserted at once and released by two clk_evt stages"
+to = ["u_event_interface.u_event_reset.*", "u_event_interface.u_fabric_reset.*", "u_event_interface.u_request_reset.*", "u_event_interface.event_caught"]
+reason = "rst_evt_n, rst_n and both together are asserted at once and released by two clk_evt stages; event_caught holds an rst_evt_n pulse for the synchronizer behind it"
+
+# rst_n as a level on clk_evt, for taking triggers
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_event_interface.u_fabric_run.stage"]
+reason = "rst_n sampled by two clk_evt stages; a trigger taken meanwhile waits in the slot"
 
 # In scan mode the reset synchronizers are bypassed, so both resets reach the
 # clk_evt registers straight from their ports. The tester holds them steady
