@@ -285,6 +285,21 @@ check-scan: scan-shift-mbf_partition scan-shift-mbf_top scan-shift-broken
 # no control output unknown after reset, on the RTL and on a copy without a reset
 check-xprop: xprop-top xprop-broken
 
+# Reset crossings of the synthesized top: no asynchronously asserted reset may
+# reach the D or enable pin of a register that it does not clear, except at a
+# listed synchronizer. The event interface must pass, and findings elsewhere
+# are listed as known.
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_CROSSINGS = python3 flow/reset_crossings.py \
+  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --liberty $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(if $(PARTITION_LIB),--liberty $(PARTITION_LIB) --block mbf_partition,--block mbf_partition=rtl/mbf_partition.sv) \
+  --reset rst_n --reset rst_evt_n --constant scan_mode=0 --constant scan_en=0 \
+  --scope u_event_interface --synchronizers flow/reset_synchronizers.txt
+.PHONY: check-reset-crossings
+check-reset-crossings: $(SYNTH_DIR)/mbf_top/synth.v
+	@$(RESET_CROSSINGS) $<
+
 # the resets run at every power-up length from 0 to 200 ns
 .PHONY: check-power-up
 check-power-up:
