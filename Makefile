@@ -288,7 +288,8 @@ check-xprop: xprop-top xprop-broken
 # Reset crossings of the synthesized top: no asynchronously asserted reset may
 # reach the D or enable pin of a register that it does not clear, except at a
 # listed synchronizer. The event interface must pass, and findings elsewhere
-# are listed as known.
+# are listed as known. (check-reset-crossings-selftest: bad netlists, which
+# must fail, then the synthesized top)
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_CROSSINGS = python3 flow/reset_crossings.py \
   --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -296,9 +297,11 @@ RESET_CROSSINGS = python3 flow/reset_crossings.py \
   $(if $(PARTITION_LIB),--liberty $(PARTITION_LIB) --block mbf_partition,--block mbf_partition=rtl/mbf_partition.sv) \
   --reset rst_n --reset rst_evt_n --constant scan_mode=0 --constant scan_en=0 \
   --scope u_event_interface --synchronizers flow/reset_synchronizers.txt
-.PHONY: check-reset-crossings
+.PHONY: check-reset-crossings check-reset-crossings-selftest
 check-reset-crossings: $(SYNTH_DIR)/mbf_top/synth.v
 	@$(RESET_CROSSINGS) $<
+check-reset-crossings-selftest: $(SYNTH_DIR)/mbf_top/synth.v
+	@RESET_CROSSINGS="$(RESET_CROSSINGS)" NETLIST=$< bash tests/cases/reset_crossings/run.sh
 
 # the resets run at every power-up length from 0 to 200 ns
 .PHONY: check-power-up
