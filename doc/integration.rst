@@ -285,7 +285,9 @@ The two resets can be used apart:
   stage and AHB-Lite slave, drives ``ch_data``, ``ch_frame``, ``fe_*_gain``,
   ``fe_*_frame`` and ``evt_ready`` to zero at once, and keeps the event
   map's contents unless it aborts a memory test. A trigger held in the event
-  domain is sent after the release as a new request.
+  domain, or taken at the first two ``clk_evt`` edges after the assertion,
+  stays in its slot however long the reset lasts and is sent after the
+  release as a new request.
 - An event-domain reset alone clears the handshake, the held trigger and
   ``evt_ready``, and leaves the active configuration running. ``evt_ready``
   rises at the fifth ``clk_evt`` edge after the release if the shadow set is

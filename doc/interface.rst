@@ -722,6 +722,12 @@ See the specification for the handshake. As seen at the ports:
 - ``evt_ready`` rises again only after the fabric has acted on the trigger,
   the handshake has returned to idle, no held trigger remains and the shadow
   set is full.
+- The first edge that takes a trigger is the third after the release of
+  ``rst_n`` and the fourth after the release of ``rst_evt_n``.
+- A trigger taken while the handshake is busy or the fabric is in reset waits
+  in one slot, and a later one replaces it. A fabric reset of any length
+  leaves it there, and it is sent after the release. An event-domain reset
+  clears it.
 - With the ``clk_evt`` period at two ``clk`` periods or more (derived in the
   Tapaculo-MBF specification, section Clock ratio), a trigger taken at the
   first edge after an event-domain reset is sent at once, and a trigger held

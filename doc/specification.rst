@@ -1400,11 +1400,17 @@ Triggers
 
 The event interface takes a trigger at every rising edge of ``clk_evt`` at
 which ``evt_trigger`` is high and both ``rst_evt_n`` and ``rst_n`` are
-released, each as seen through a synchronizer of two stages in the ``clk_evt``
-domain, so the first edge that takes a trigger is the third after the release
-(the fourth if the synchronizer resolves late). It sends the trigger to the
-fabric with ``evt_index`` and with the value of ``evt_ready`` at that edge
-(the ready flag). The fabric acts on it as follows:
+released, as seen in the ``clk_evt`` domain. ``rst_n`` is seen through a
+synchronizer of two stages, so the first edge after its release that takes a
+trigger is the third (the fourth if the synchronizer resolves late).
+``rst_evt_n`` is held by a register that catches a pulse of any length and
+seen through two stages behind it, so the first edge after its release that
+takes a trigger is the fourth (the fifth if late). The same stages delay the
+assertion, so the first two edges after the assertion of either reset (three
+if late) still take a trigger (see Resets). The trigger goes to the fabric
+with ``evt_index`` and a ready flag, which is the value of ``evt_ready`` at
+that edge for a trigger sent at once and 0 for one that waited in the slot
+(see Handshake). The fabric acts on it as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1508,11 +1514,14 @@ Handshake
 ---------
 
 The trigger crosses to ``clk`` by a four-phase request and acknowledge
-handshake. The event side holds the index and the ready flag in registers
-without reset, which change only when a new request starts. A trigger taken
-while a handshake is in progress is held in one slot (a later one replaces
-it, and the ready flag of a held trigger is 0) and sent once the handshake is
-idle.
+handshake. Every trigger that is taken goes into one slot, and a later one
+replaces it. The slot is sent as a request at the first edge at which the
+handshake is idle and the fabric is out of reset, at once when that is the
+edge that takes the trigger. A trigger that waited in the slot is held, and
+its ready flag is 0. The slot empties at the second edge after its request
+went out, unless a later trigger has replaced it by then. The index and the
+ready flag stand beside the request in registers that only ``rst_n`` clears
+and that change only when a request starts.
 
 Without metastability the fabric sees a request in the cycle that follows
 the second rising edge of ``clk`` after the ``clk_evt`` edge that raised it.
@@ -1525,23 +1534,25 @@ Clock ratio
 -----------
 
 The exchange of request and acknowledge works at any ratio of the two clocks,
-because each side waits for the other. An event-domain reset breaks that
-interlock. It clears the request and the event side's acknowledge synchronizer
-at once, while the fabric may still hold the acknowledge of the request that
-the reset dropped. The block relies on the fabric dropping that acknowledge before the
-event side looks at it again:
+because each side waits for the other. An event-domain reset drops the
+request at once but leaves the event side's acknowledge synchronizer running,
+so the next request waits until the fabric has dropped its acknowledge of the
+one that the reset dropped. A fabric reset clears the request, both
+acknowledge registers and both synchronizers at once. After its release the
+fabric counts a request as new only once it has seen it low:
 
-- The fabric drops its acknowledge at most three ``clk`` periods after the
-  request falls (two synchronizer stages and the acknowledge register).
-- The event side takes its first sample of the acknowledge at the third
-  ``clk_evt`` edge after the release of ``rst_evt_n``, since the reset
-  synchronizer has two stages. That edge is never sooner than two ``clk_evt``
-  periods after the assertion, whatever the length of the reset.
+- The fabric takes its first real sample of the request at most three
+  ``clk`` periods after the release (two synchronizer stages, one of them
+  late, and the register that records the low).
+- The event side raises its first request after the reset at the third
+  ``clk_evt`` edge after the release at the earliest, since the reset
+  synchronizer of ``rst_n`` has two stages. That edge is at least two
+  ``clk_evt`` periods after the release.
 
 Three ``clk`` periods must therefore be shorter than two ``clk_evt`` periods.
-If they are not, the event side takes the old acknowledge as the answer to
-the first trigger after the reset and sends a held trigger before the fabric
-has finished with the one before it.
+If they are not, the fabric takes the first request after the reset for one
+left over from before it, acknowledges and drops it, and that trigger is
+lost.
 
 The system must give ``clk_evt`` a period of at least two ``clk`` periods in
 mission mode. This keeps one ``clk`` period of the two ``clk_evt`` periods for
@@ -1592,16 +1603,32 @@ from registers without reset, and its data from ``ahb_hwdata``, so an
 assertion of ``rst_n`` in any phase cannot turn a transfer into a write
 elsewhere. Reads are driven from the address phase and never write. The only
 word that can change is the one whose AHB-Lite write data phase the assertion
-meets, which takes the master's ``ahb_hwdata`` at that edge. After the release, the fabric
-acknowledges and drops a request that it sees high before it has seen it low,
-so a request left over from before the reset is never replayed.
+meets, which takes the master's ``ahb_hwdata`` at that edge.
 
-An event-domain reset (``rst_evt_n`` alone) clears the handshake, the held
-trigger and ``evt_ready``, and leaves the active configuration running.
-``evt_ready`` rises at the fifth ``clk_evt`` edge after the release of
-``rst_evt_n`` if the shadow set is full and no trigger is in flight or held. A fabric reset leaves a held trigger in its slot. It is sent
-after the reset as a new request, once the left-over request has been
-dropped. A
+A fabric reset drops a request on its way at once, on both sides of the
+handshake, so a request sent before the assertion is never replayed. After
+the release the fabric also acknowledges and drops a request that it sees
+high before it has seen it low. A trigger in the slot at the assertion stays
+there, whatever the length of the reset, and is sent as a new request at the
+third ``clk_evt`` edge after the release (the fourth if the synchronizer
+resolves late), with a ready flag of 0. A trigger at the first two
+``clk_evt`` edges after the assertion (three if late) is still taken, into the
+slot, and is sent in the same way unless a later one replaces it. Only a
+request that would go out at the ``clk_evt`` edge at which ``rst_n`` falls can
+go either way: its trigger is dropped, or kept in the slot and sent after the
+reset. No reset reaches the data or enable input of a register that it does
+not clear, except the first stage of a synchronizer that is there to resolve
+it, so a trigger is always taken whole, with its own index.
+
+An event-domain reset (``rst_evt_n`` alone) drops a request on its way and
+clears ``evt_ready`` at once, and leaves the active configuration running. It
+clears the slot and the event side's copy of the handshake at the third
+``clk_evt`` edge after the assertion, once its pulse has passed the two
+stages behind the catching register. A trigger at the first two edges after
+the assertion is taken into the slot and cleared with it, since no request
+goes out until the release. ``evt_ready`` rises at the fifth ``clk_evt`` edge
+after the release of ``rst_evt_n`` if the shadow set is full and no trigger
+is in flight or held. A
 trigger within three ``clk`` cycles of the assertion of ``rst_evt_n`` may or
 may not take effect, and if it does, it takes effect with its own index. It
 takes effect exactly when the first stage of the fabric's request
