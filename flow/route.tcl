@@ -73,11 +73,24 @@ global_route -congestion_report_file $reports/7_route.congestion.rpt
 estimate_parasitics -global_routing
 
 # repair on the global routes, rerouting only what it touched
+# The diodes stay at the partitions' pins. Hold repair had moved some of them
+# up to 190 um along the centre channel, and their nets then ran the channel's
+# length and overflowed it.
+set pinned_diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match partition_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend pinned_diodes $inst
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental
+foreach inst $pinned_diodes {
+  $inst setPlacementStatus PLACED
+}
 
 # The port nets that placement held with their buffers may take diodes too,
 # so they are released for the antenna repairs and held again after them.
