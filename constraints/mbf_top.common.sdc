@@ -92,10 +92,11 @@ set_false_path -hold -from [get_clocks clk_evt] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_evt] 40.0
 
 # fabric reset into the event domain
-# rst_n also clears the ready reset synchronizer (and in scan mode the clk_evt
-# registers behind it) at once. Its release is resynchronized by two clk_evt
-# stages, so the path needs a bound rather than recovery against clk_evt. Two
-# fabric periods leave room for the rst_n tree.
+# rst_n also clears the event interface's fabric and request reset
+# synchronizers (and in scan mode the clk_evt registers behind them) at once,
+# and a two-stage synchronizer samples it as a level. Its release is
+# resynchronized by two clk_evt stages, so the path needs a bound rather than
+# recovery against clk_evt. Two fabric periods leave room for the rst_n tree.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_evt] [expr {2 * $fabric_period}]
 # removal against clk_evt is meaningless behind the synchronizer
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_evt]

@@ -11,7 +11,7 @@ CI_ALL := check-design-partition check-design-top sim-sweep sim-gates sim-gates-
   fault-bench-short check-power-up synth-partition synth-top layout-partition layout-top-place \
   layout-top place-reports check-layout-partition check-layout-top early check-floorplan \
   check-targets-selftest check-scan check-xprop equiv-partition equiv-top eco-top check-design-grade \
-  sim-grade-handshake sim-grade-handshake-selftest
+  sim-grade-handshake sim-grade-handshake-selftest check-reset-crossings check-reset-crossings-selftest
 CI_STEPS ?= $(CI_ALL)
 
 # lanes
@@ -26,7 +26,8 @@ CI_LANE_REPORTS := layout-top eco-top place-reports check-floorplan check-target
 CI_LANE_SOURCES := check-design-top check-design-grade
 CI_LANE_PARTITION := check-design-partition check-layout-partition early check-scan
 CI_LANE_SIM := synth-top equiv-partition equiv-top sim-sweep sim-gates sim-gates-selftest \
-  fault-bench-short check-power-up check-xprop sim-grade-handshake sim-grade-handshake-selftest
+  fault-bench-short check-power-up check-xprop sim-grade-handshake sim-grade-handshake-selftest \
+  check-reset-crossings check-reset-crossings-selftest
 
 # $(1) step, $(2) make goals and pinned variables, $(3) steps whose output it reads
 # Each step's make starts without this make's flags, so that it runs serially,
@@ -64,6 +65,8 @@ $(eval $(call ci_step,eco-top,eco-selftest check-eco-held,layout-top))
 $(eval $(call ci_step,check-design-grade,check-design-grade SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS_TOP),))
 $(eval $(call ci_step,sim-grade-handshake,sim-grade-handshake,))
 $(eval $(call ci_step,sim-grade-handshake-selftest,sim-grade-handshake-selftest,))
+$(eval $(call ci_step,check-reset-crossings,check-reset-crossings,synth-top))
+$(eval $(call ci_step,check-reset-crossings-selftest,check-reset-crossings-selftest,synth-top))
 
 # Lanes keep only the steps that run, so that a subset of CI_STEPS pulls in
 # no more than the steps it reads from.
