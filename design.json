@@ -69,9 +69,6 @@
       "+test=handshake",
       "+test=handshake +period_ns=25",
       "+test=swap_event_reset +period_ns=25",
-      "+test=held_reset",
-      "+test=held_reset_sweep",
-      "+test=reset_at_trigger",
       "+test=mbist +bist_controllers=1f",
       "+test=mbist_mission",
       "+test=mbist_reset"

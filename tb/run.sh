@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # the top's sign-off runs, then the ones that only this script adds
-tests="workload datapath triggers resets ahb ends handshake held_reset held_reset_sweep reset_at_trigger"
+tests="workload datapath triggers resets ahb ends handshake"
 tests="$tests mbist mbist_mission mbist_reset"
 tests="$tests reset_sweep"
 extra=${MBF_TB_PLUSARGS:-}
