@@ -590,3 +590,33 @@ commit message.
      - 0
      - 427,536 / 269,431 (scan netlist)
      - ``R7_release.rst``
+   * - M6
+     - bench
+     - the event interface under a fabric reset: a held trigger kept for any reset length, and no reset reaching a register it does not clear; the reset-crossing check fails release 2.0's event interface (9 crossings) and passes this one; ``held_reset`` and ``held_reset_sweep`` fail on the old design at 20 and 80 clk edges and pass on the new; the model's acknowledge return made exact
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M6_event_resets.rst``
+   * - T16
+     - mbf_top
+     - first layout of the slot design failed global routing after the repairs (GRT-0232, 2,007 tracks); hold repair had moved the partitions' pin diodes along the centre channel; with them held FIRM the top routed clean
+     - +0.691 / +0.191 (7.0 ns)
+     - 0
+     - +0.107
+     - 0 (after the fix)
+     - 0
+     - -
+     - ``T16_channel_diodes.rst``
+   * - R8
+     - both
+     - release 2.1 from a clean clone at ``2cd2f9e``: one layout, SIGNOFF PASS at 8.0 ns and at 7.0 ns for the partition and the top in the whole and release runs (29, 30 and 30, 31 checks at each grade); flat timing, clock report, scan and reset checks at both periods; power and drop at both grades; both abstracts the same as release 2.0's
+     - +0.110 / +0.191 (7.0 ns)
+     - 0
+     - +0.066 / +0.107
+     - 0
+     - 0
+     - 427,536 / 366,148 (partition scan netlist, top cells)
+     - ``R8_release.rst``
