@@ -6,8 +6,9 @@ Release 2.1 is the design of commit ``2cd2f9e``: the event interface's slot
 and its reset paths (run M6), the route stage's held diodes (run T16), the
 partition's utilization checked against 62% and listed as missed, and the
 documents' corrections. The commits after it change only documents, run
-records, figures and report excerpts, and no file that synthesis, layout or
-sign-off reads.
+records, pictures and report excerpts, and ``runs/signoff.csv``, which
+takes the figures that the whole runs recorded; no other file that
+synthesis, layout or sign-off reads.
 
 Commands and results
 ====================
