@@ -301,7 +301,7 @@ still needs before the RTL follows it.
    * - B10
      - The partition's ``bist_`` outputs cannot be checked from the interface, which gives them no cycle. It says that the four partitions and the top's controller report with the same latency, but not the latency, nor when ``bist_done`` rises after ``bist_start``. A partition whose ``bist_fail`` follows a failing read one cycle later than the top's controller would record an event bank ahead of a delay bank that failed in the same read, and no planned run makes two memories fail at once.
      - minor
-     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, and ``bist_done`` rises in cycle B + 7,689. The partitions keep no results: a failing read made in cycle R leaves on ``bist_miss`` and ``bist_miss_bit`` in R + 3, the top's controller reports its event banks in the same cycle, and the top's registers, which keep the FAIL bits, first failure and count of all 20 memories, show it from R + 5. (The results moved to the top so that the partition's outline stays within its 1.13 mm2 goal.)
+     - Give the partition's cycles from the cycle B in which ``bist_start`` is high at its pin, as the RTL has them. The banks are owned from B + 1 to B + 7,688, ``A_BIST_EN`` is high from B + 3 to B + 7,685, and ``bist_done`` rises in cycle B + 7,689. The partitions keep no results: a failing read made in cycle R leaves on ``bist_miss`` and ``bist_miss_bit`` in R + 3, the top's controller reports its event banks in the same cycle, and the top's registers, which keep the FAIL bits, first failure and count of all 20 memories, show the first failure from R + 5 and count each later failing read of that memory from R + 4. (The results moved to the top so that the partition's outline stays within its 1.13 mm2 goal.)
      - ``+test=bist`` (the check of all 20 memories of B1); partition testbench
 
 Power recovery (release 1.3)
