@@ -53,6 +53,14 @@ same commit beside the layout:
      - 10 min 57 s
      - 28 of 28 steps passed
 
+A first release attempt, from a clean clone at ``57d0393``, was stopped
+during its whole runs: CI's clone of the same commit failed ``design`` in
+``check-design-top`` and ``check-design-grade`` with ``fail bench/runs: 15
+runs (at most 12)``, since the three new reset cases had been added to the
+bench lists as runs of their own. They now run inside ``handshake``
+(``cff12e5``), and both top configurations keep 12 runs. That attempt's
+layout was the same as this one's.
+
 The layouts equal the development build's to the byte: partition DEF
 ``830bca13`` (release 2.0's), top ``21de788c``.
 

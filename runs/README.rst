@@ -612,7 +612,7 @@ commit message.
      - ``T16_channel_diodes.rst``
    * - R8
      - both
-     - release 2.1 from a clean clone at ``2cd2f9e``: one layout, SIGNOFF PASS at 8.0 ns and at 7.0 ns for the partition and the top in the whole and release runs (29, 30 and 30, 31 checks at each grade); flat timing, clock report, scan and reset checks at both periods; power and drop at both grades; both abstracts the same as release 2.0's
+     - release 2.1 from a clean clone at ``2cd2f9e`` (a first attempt at ``57d0393`` stopped: 15 bench runs against sign-off's 12): one layout, SIGNOFF PASS at 8.0 ns and at 7.0 ns for the partition and the top in the whole and release runs (29, 30 and 30, 31 checks at each grade); flat timing, clock report, scan and reset checks at both periods; power and drop at both grades; both abstracts the same as release 2.0's
      - +0.110 / +0.191 (7.0 ns)
      - 0
      - +0.066 / +0.107
