@@ -205,14 +205,17 @@ module mbf_event_interface
   end
 
   // evt_ready
-  // rst_evt_n clears ready_q on clk_evt edges and the gate at once. The gate
-  // opens on the edge at which ready_q has been cleared, and ready_q rises
+  // rst_evt_n clears the gate at once and ready_q on clk_evt edges. ready_q
+  // is cleared at every edge at which event_run or event_run_late is low, so
+  // it is 0 at the first edge after the reset that takes a trigger, however
+  // short the pulse, and the ready flag loaded there equals evt_ready. The
+  // gate opens on an edge at which ready_q is being cleared, and ready_q rises
   // only after the slot and the request state are running again.
   always_ff @(posedge clk_evt or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= event_run_late & full_seen & idle & ~slot_q & ~take;
+      ready_q <= event_run & event_run_late & full_seen & idle & ~slot_q & ~take;
     end
   end
 
