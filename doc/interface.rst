@@ -723,7 +723,11 @@ See the specification for the handshake. As seen at the ports:
   the handshake has returned to idle, no held trigger remains and the shadow
   set is full.
 - The first edge that takes a trigger is the third after the release of
-  ``rst_n`` and the fourth after the release of ``rst_evt_n``.
+  ``rst_n``, after a reset that two or more ``clk_evt`` edges see low, and
+  the fourth after the release of ``rst_evt_n``. After a shorter reset the
+  first two edges after the assertion can come after the release and still
+  take a trigger: after ``rst_n`` it waits in the slot and is sent at the
+  third edge, and after ``rst_evt_n`` it is cleared with the slot.
 - A trigger taken while the handshake is busy or the fabric is in reset waits
   in one slot, and a later one replaces it. A fabric reset of any length
   leaves it there, and it is sent after the release. An event-domain reset

@@ -1400,17 +1400,27 @@ Triggers
 
 The event interface takes a trigger at every rising edge of ``clk_evt`` at
 which ``evt_trigger`` is high and both ``rst_evt_n`` and ``rst_n`` are
-released, as seen in the ``clk_evt`` domain. ``rst_n`` is seen through a
-synchronizer of two stages, so the first edge after its release that takes a
-trigger is the third (the fourth if the synchronizer resolves late).
-``rst_evt_n`` is held by a register that catches a pulse of any length and
-seen through two stages behind it, so the first edge after its release that
-takes a trigger is the fourth (the fifth if late). The same stages delay the
-assertion, so the first two edges after the assertion of either reset (three
-if late) still take a trigger (see Resets). The trigger goes to the fabric
-with ``evt_index`` and a ready flag, which is the value of ``evt_ready`` at
-that edge for a trigger sent at once and 0 for one that waited in the slot
-(see Handshake). The fabric acts on it as follows:
+released, as seen in the ``clk_evt`` domain. ``rst_n`` is sampled by a
+synchronizer of two stages, so an edge takes a trigger when ``rst_n`` was
+high at the ``clk_evt`` edge two before it (three if the synchronizer
+resolves late). After a reset that two or more ``clk_evt`` edges see low,
+the first edge after the release that takes a trigger is therefore the
+third. ``rst_evt_n`` is held by a register that catches a pulse of any
+length and seen through two stages behind it, so an edge takes a trigger
+when ``rst_evt_n`` was high from the ``clk_evt`` edge three before it to the
+edge two before it (both one edge earlier if a stage resolves late). After a
+reset that two or more ``clk_evt`` edges see low, the first edge after the
+release that takes a trigger is therefore the fourth. The same stages delay
+the assertion, so the first two edges after the assertion of either reset
+(three if late) still take a trigger (see Resets); after a shorter reset
+these edges can come after the release. Such a trigger waits in the slot:
+after ``rst_n`` it is sent at the third edge after the release, and after
+``rst_evt_n`` it is cleared with the slot, so the first edge after the
+release of ``rst_evt_n`` whose trigger goes to the fabric is the fourth,
+however short the reset. The trigger goes to the fabric with ``evt_index``
+and a ready flag, which is the value of ``evt_ready`` at that edge for a
+trigger sent at once and 0 for one that waited in the slot (see Handshake).
+The fabric acts on it as follows:
 
 .. list-table::
    :header-rows: 1
