@@ -199,8 +199,23 @@ if {$antenna_nets > 0} {
 # top. Such nets are repaired on the extracted wires and routed again.
 extract_for_timing $results/7_eco.reroute.spef
 set overloaded [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-if {$overloaded > 0} {
+# Hold after the reroute
+# The reroute can also take hold slack back from the repaired paths: a port
+# path into an event bank came back at 0.034 ns from the repair's 0.08 in the
+# first top of release 2.2, and at +0.049 ns against the +0.05 ns floor at
+# sign-off. Where eco_hold_floor is set, hold below it on the extracted wires
+# is repaired to eco_hold_margin in the same second round.
+set short_hold 0
+if {[info exists eco_hold_floor]} {
+  sram_hold_uncertainty 1
+  set short_hold [expr {[sta::worst_slack -min] < $eco_hold_floor}]
+  sram_hold_uncertainty 0
+}
+if {$overloaded > 0 || $short_hold} {
   puts "7_eco: $overloaded load and slew violations after the reroute"
+  if {$short_hold} {
+    puts "7_eco: hold [format %.3f [sta::worst_slack -min]] ns after the reroute, under the floor of $eco_hold_floor ns"
+  }
   set before {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -211,6 +226,9 @@ if {$overloaded > 0} {
   set cells_before [placements]
   global_route -start_incremental
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_cap_margin
+  if {$short_hold} {
+    repair_hold $eco_hold_margin
+  }
   set unchanged {}
   foreach {name master} $before {
     set inst [$block findInst $name]

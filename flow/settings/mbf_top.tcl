@@ -252,6 +252,9 @@ set eco_cap_margin 20
 # hold. At 0.05 the fast corner's worst hold, a scan input of the memory
 # test's controller, read 0.047 ns at sign-off in the first 1.3 layout.
 set eco_hold_margin 0.08
+# After the reroute, hold under this floor on the extracted wires is repaired
+# once more, and the touched nets are routed again (run T17).
+set eco_hold_floor 0.07
 # An AHB-Lite address input kept four delay cells (1.9 ns at the slow corner)
 # from hold repair on the estimated wires, and 0.41 ns of hold slack once
 # routed, and missed the setup margin at +0.038 ns in the first 1.3 layout.
