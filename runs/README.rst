@@ -620,3 +620,23 @@ commit message.
      - 0
      - 427,536 / 366,148 (partition scan netlist, top cells)
      - ``R8_release.rst``
+   * - M7
+     - bench
+     - the ready flag of the first trigger after an ``rst_evt_n`` pulse that no ``clk_evt`` edge sees low: ``ready_q`` held its 1 from before the reset and the trigger swapped while ``evt_ready`` was 0; ``ready_q`` now also needs ``event_run``; ``event_pulse_idle`` fails on release 2.1's event interface at 8.0 and 7.0 ns and passes on the mend
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``M7_ready_after_pulse.rst``
+   * - T17
+     - mbf_top
+     - first layout of the mend read hold +0.049 ns at sign-off (floor +0.05) after the repair stage's reroute; the stage's second round now repairs hold under a floor of 0.07 ns on the rerouted wires
+     - +0.585 / +0.085 (7.0 ns)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - -
+     - ``T17_hold_after_reroute.rst``
