@@ -640,3 +640,13 @@ commit message.
      - 0
      - -
      - ``T17_hold_after_reroute.rst``
+   * - R9
+     - both
+     - release 2.2 from a clean clone at ``852fe1d``: one layout, SIGNOFF PASS at 8.0 ns and at 7.0 ns for the partition and the top in the whole and release runs (29, 30 and 30, 31 checks at each grade); flat timing, clock report, scan and reset checks at both periods; power and drop at both grades; both abstracts the same as release 2.1's
+     - +0.110 / +0.085 (7.0 ns)
+     - 0
+     - +0.066 / +0.105
+     - 0
+     - 0
+     - 427,536 / 378,244 (partition scan netlist, top cells)
+     - ``R9_release.rst``

@@ -44,19 +44,19 @@ mbf_top,bench_cycles_per_sum,8
 mbf_top,bench_latency_cycles,21
 mbf_top,bench_workload_end_ns,31416
 mbf_top,bench_workload_start_ns,4240
-mbf_top,cell_area_um2,366148
+mbf_top,cell_area_um2,378244
 mbf_top,core_area_um2,6.06797e+06
 mbf_top,die_area_um2,6.10632e+06
 mbf_top,excepted_endpoints,329
 mbf_top,exceptions,12
-mbf_top,hold_slack_ns,0.106674
+mbf_top,hold_slack_ns,0.1051
 mbf_top,max_delays_ns,64
 mbf_top,period_ns,8
-mbf_top,power_mw,113.96
-mbf_top,setup_slack_ns,0.69141
-mbf_top,synth_cells,10079
+mbf_top,power_mw,114.121
+mbf_top,setup_slack_ns,0.584772
+mbf_top,synth_cells,10068
 mbf_top,timed_endpoints,26975
-mbf_top,wire_length_um,1.87864e+06
+mbf_top,wire_length_um,1.99158e+06
 mbf_top.grade_143,bench_bist_cycles,7691
 mbf_top.grade_143,bench_bist_end_ns,54754
 mbf_top.grade_143,bench_bist_start_ns,623
@@ -64,16 +64,16 @@ mbf_top.grade_143,bench_cycles_per_sum,8
 mbf_top.grade_143,bench_latency_cycles,21
 mbf_top.grade_143,bench_workload_end_ns,27587
 mbf_top.grade_143,bench_workload_start_ns,3794
-mbf_top.grade_143,cell_area_um2,366148
+mbf_top.grade_143,cell_area_um2,378244
 mbf_top.grade_143,core_area_um2,6.06797e+06
 mbf_top.grade_143,die_area_um2,6.10632e+06
 mbf_top.grade_143,excepted_endpoints,329
 mbf_top.grade_143,exceptions,12
-mbf_top.grade_143,hold_slack_ns,0.106674
+mbf_top.grade_143,hold_slack_ns,0.1051
 mbf_top.grade_143,max_delays_ns,61
 mbf_top.grade_143,period_ns,7
-mbf_top.grade_143,power_mw,130.403
-mbf_top.grade_143,setup_slack_ns,0.191411
-mbf_top.grade_143,synth_cells,10079
+mbf_top.grade_143,power_mw,130.608
+mbf_top.grade_143,setup_slack_ns,0.084772
+mbf_top.grade_143,synth_cells,10068
 mbf_top.grade_143,timed_endpoints,26975
-mbf_top.grade_143,wire_length_um,1.87864e+06
+mbf_top.grade_143,wire_length_um,1.99158e+06
